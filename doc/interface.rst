@@ -203,8 +203,9 @@ adapter this bound.
 Pass-through bus
 ----------------
 
-``pt_out`` equals ``pt_in`` of two clock edges earlier, every cycle, in every
-mode and through either reset. The bus has no reset, so ``pt_out`` is unknown
+``pt_out`` equals ``pt_in`` of two clock edges earlier, every cycle, in the
+func and mbist modes and through either reset. In shift mode the stations are
+part of the scan chains. The bus has no reset, so ``pt_out`` is unknown
 for two cycles after power-up.
 
 Configuration ring
