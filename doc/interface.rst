@@ -300,7 +300,12 @@ Writing IND_CONTROL with bit 0 set reads the word at IND_MACRO, IND_ADDR into
 IND_DATA. Writing it with bit 1 set writes IND_DATA to that word. Bit 15 reads
 1 until the access has finished, which takes at most 16 clock cycles. With
 bit 2 set, a read of IND_DATA3 adds 1 to IND_ADDR and starts a read of the
-next word, so a pool can be read with one four-word frame a word. An indirect
+next word, so a pool can be read with one four-word frame a word.
+IND_MACRO keeps 5 bits and IND_ADDR 7 bits, and their other bits read 0. A
+macro number above 25 does nothing. Bits 0 and 1 of IND_CONTROL read 1 while
+their access is busy, and a write that sets both starts a write. While an
+access is busy, writes to IND_MACRO, IND_ADDR and IND_DATA and new commands
+are ignored. An indirect
 access takes a slot of the macro's pipeline, so it sees every earlier update
 and is ordered against traffic like any other update.
 
@@ -315,8 +320,10 @@ returns are dropped and counted, and ring frames for the block are refused.
 When it ends, STATUS bit 0 is set and requests are accepted again.
 
 Software starts a sweep only with the block idle and the adapter drained. A
-sweep started with requests or grants in flight discards them, and
-``gnt_valid`` may fall without a transfer.
+sweep started with requests or grants in flight discards them, the requests
+held in the lane buffers included, and ``gnt_valid`` may fall without a
+transfer. Because ``req_ready`` comes from a register, a request accepted on
+the edge after the CONTROL write is discarded too.
 
 MBIST
 -----
@@ -350,7 +357,9 @@ therefore be held low for at least 4 ``ring_clk`` periods and at least 4
 ``clk`` periods: two edges to cross, one to act, and one for the unknown
 phase. At the nominal clocks that is 32 ns for either reset.
 
-After ``rst_n`` rises, the block refuses ring frames for at most 4
+The resets are synchronized, so ``req_ready`` and ``gnt_valid`` fall within
+three ``clk`` edges of ``rst_n`` falling, and the same delay applies when it
+rises. After ``rst_n`` rises, the block refuses ring frames for at most 4
 ``ring_clk`` cycles, accepts ring frames from then on, and accepts no request
 until a sweep has ended. After ``ring_rst_n`` rises, the next frame is taken
 as normal, even one that starts on the first edge.

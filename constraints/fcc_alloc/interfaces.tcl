@@ -1,0 +1,62 @@
+# Port budgets of the allocator
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# The top's views are written without a driver on clk, since
+# write_timing_model would count its delay into every arc.
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk]
+}
+
+# Budgets count from the mean clock arrival at our registers.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+proc input_budget {delay ports} {
+    global core_clock
+    set_input_delay {*}$core_clock -min 0 [get_ports $ports]
+    set_input_delay {*}$core_clock -max $delay [get_ports $ports]
+}
+
+proc output_budget {delay ports} {
+    global core_clock
+    set_output_delay {*}$core_clock -min 0 [get_ports $ports]
+    set_output_delay {*}$core_clock -max $delay [get_ports $ports]
+}
+
+if {$sdc_mode eq "shift"} {
+    # Tester pins, with the top's wires
+    input_budget 3300 [all_inputs -no_clocks]
+    output_budget 3300 [all_outputs]
+} else {
+    # Every output but the grant lanes leaves a register, so the allocator
+    # keeps 250 ps of the period and the rest belongs to the receiver.
+    output_budget 861 {cpl_valid cpl_data slot_pop lend_ready rpq_ready rpy_valid rpy_data owes_valid owes_data}
+    output_budget 861 {sweep_busy mnt_ack mnt_rdata bist_fail}
+
+    # Results and repay requests from the tiles
+    input_budget 350 {res_valid res_data rpq_valid rpq_data}
+
+    # Grant lanes: the top's port budget plus its wires to the north edge
+    input_budget 590 gnt_ready
+    output_budget 590 {gnt_valid gnt_data}
+
+    # Sweep, indirect access and BIST from the top
+    input_budget 360 {sweep_start mnt_valid mnt_write mnt_macro mnt_addr mnt_wdata bist_bus}
+
+    # Synchronized reset from the top, with its distribution there
+    input_budget 520 rst_n
+}
+
+# Scan ports are timed at the core period outside shift, with the shift
+# budget's share of it, so that the chains get their hold repair in the flow.
+# The flow leaves the test controls free and gives them the same share.
+if {$sdc_mode ne "shift"} {
+    set scan_budget [expr {0.33 * $clk_period}]
+    input_budget $scan_budget scan_in
+    output_budget $scan_budget scan_out
+}
+if {$sdc_mode eq "flow"} {
+    input_budget $scan_budget {test_mode scan_en mbist_mode}
+}

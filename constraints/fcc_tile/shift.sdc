@@ -1,0 +1,11 @@
+# fcc_tile, scan shift at 100 MHz (ps, fF)
+set sdc_mode shift
+set clk_period 10000
+source [file join [file dirname [info script]] clocks.tcl]
+
+# Scan shift, with BIST off
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_mode]
+
+source [file join [file dirname [info script]] interfaces.tcl]

@@ -1,0 +1,22 @@
+# Crossings and resets of the top level
+
+# clk and ring_clk are asynchronous in every mode. The groups keep their paths
+# (-allow_paths) so that the bounds below stay in force.
+set_clock_groups -asynchronous -allow_paths -group clk -group ring_clk
+
+# Ring crossing: the toggle request and acknowledge pass fcc_sync, and the
+# address and data that they qualify are held until the far side has taken
+# them. We bound every path between the clocks to one core period, so held
+# data settles well before the two receiving edges of the synchronizer, and
+# cut hold, which has no meaning between asynchronous clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1111
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Resets: rst_n and ring_rst_n are asynchronous to both clocks and enter
+# through two-flop synchronizers, or straight from the pin under test_mode.
+# Each is bounded from its pin to one core period, with hold cut, since a
+# release may fall anywhere in the cycle.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 1111
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
