@@ -129,6 +129,11 @@ port p, the stage count first repays the lenders in the order k+1, k+2, k+3
 loaned count falls by the amount repaid, and the ledger count falls by the
 same amount. Only the remainder reaches stage(k,p).
 
+A loan and a repayment that meet on one (plane, port) are applied in either
+order. The order changes how much that return repays, since a loan recorded
+first is repaid at once, but both orders conserve every credit and reach the
+same end state.
+
 No balance passes its limit. A return that would pass it is clipped at the
 limit and counted once in RET_OVERFLOWS of the tile, for each pool clipped.
 
@@ -305,7 +310,8 @@ IND_MACRO keeps 5 bits and IND_ADDR 7 bits, and their other bits read 0. A
 macro number above 25 does nothing. Bits 0 and 1 of IND_CONTROL read 1 while
 their access is busy, and a write that sets both starts a write. While an
 access is busy, writes to IND_MACRO, IND_ADDR and IND_DATA and new commands
-are ignored. An indirect
+are ignored. An indirect write of a ledger word does not update the tiles' record of which
+planes owe credit, so ledger words are written only in an idle block. An indirect
 access takes a slot of the macro's pipeline, so it sees every earlier update
 and is ordered against traffic like any other update.
 
