@@ -1,0 +1,271 @@
+Top level
+=========
+
+The top level (``fcc_top``) holds everything that is not a pool tile or the
+allocator: the request and return lanes, the grant lanes' wiring, the ring
+master with its crossing into the core clock, the register file, the MBIST
+controller and the two pass-through stations. The partitions' signals are
+fixed in the partition interfaces document, and what is seen at the ports is
+in the interface specification. This page explains how the top's own units
+work and gives the numbers that verification needs beyond those two.
+
+========================= ================= ====================================================
+unit                      clock             contents
+========================= ================= ====================================================
+``fcc_req_lane`` (4)      clk               two-word buffer, parity check, plane fold, steering
+``fcc_ret_lane`` (4)      clk               pin register, parity check, steering register
+``fcc_ring_master``       ring_clk          12-stage delay line, frame trackers, handshake
+``fcc_reg_bridge``        clk               core side of the handshake, access sequencer
+``fcc_regfile``           clk               registers, counters, sweep, indirect access
+``fcc_reg_counter`` (16)  clk               16-bit saturating event counter
+``fcc_mbist_ctrl``        clk, gated        March C- sequencer and its clock gate
+``fcc_pt_station`` (2)    clk               576 flops, no reset
+========================= ================= ====================================================
+
+Request lanes
+-------------
+
+Each request lane has a two-entry buffer. A word accepted at edge E1 with
+good parity is written with its plane and a one-hot tile select taken from
+port[7:6], and the head entry drives the tiles' ``in_valid`` and ``in_data``
+straight from its flops. The word is therefore offered to its tile in the
+cycle after E1, and the tile's intake is E2 of the latency table. The parity
+check and the plane fold sit in front of the buffer, inside the 445 ps input
+budget. ``in_data`` goes to all four tiles, and only the selected tile sees
+``in_valid``.
+
+``req_ready`` is a register. It is set when at most one entry will be full
+after the current edge, so a lane takes one word every cycle while its tile
+keeps up. It is also 0 unless every tile reports ``ready``, the allocator's
+``sweep_busy`` is 0, no sweep command is pending (``core_busy`` below) and
+``mbist_mode`` is 0. A word with bad parity is accepted, dropped and counted
+in REQ_PARITY_ERRORS of its lane.
+
+A sweep command clears both entries in the cycle after the command, so
+requests waiting in a lane are discarded like those inside the partitions.
+Since ``req_ready`` comes from a register, it falls one edge after the
+command, and a request accepted on that edge is discarded too.
+
+Return lanes
+------------
+
+Returns arrive 610 ps into the cycle, so each lane is registered at the south
+edge with no logic in front. Parity is checked behind that register, and a
+good word is steered to the tile of port[7:6] through a second register: one
+21-bit word for all four tiles and a valid bit for each. A return reaches its
+tile's ``ret_valid`` two edges after it is sampled at the pins. A word with
+bad parity is dropped and counted in RET_PARITY_ERRORS of its lane. Returns
+that the tiles cannot take are dropped there, and the tiles report them with
+``evt_ret_drop``.
+
+Ring master
+-----------
+
+Every ring word passes a line of 12 registers, so a word sampled at edge h
+leaves on ``ring_out`` after edge h+11 and is sampled by the next block at
+edge h+12. The first two stages have no reset. Because ``ring_rst_n`` reaches
+the ring logic through a two-flop synchronizer, those two stages hold the
+words of the first two edges after the reset pin rises until the rest of the
+line has left reset, so a frame that starts on the first edge is kept.
+
+An input tracker parses frames on the second stage. A header for this block
+(hop 0, done 0) is accepted unless one of these holds, and is refused
+otherwise:
+
+- the core is in reset (``rst_n`` synchronized into ``ring_clk``),
+- a sweep is running (``core_busy`` synchronized into ``ring_clk``),
+- an earlier accepted frame has not yet left the line,
+- an earlier access has not yet been acknowledged.
+
+An accepted header gets a tag bit that travels beside it down the line. The
+tracker stores the address word and, for a write, the data words, and starts
+the access when the last word is in. An output tracker at the end of the line
+rewrites each header as it leaves. A frame for another block gets hop - 1
+(done 0) or passes unchanged (done 1). A frame for this block gets done, and
+also not_ready unless it carries the tag and its access has been
+acknowledged by then. The data words of an acknowledged read are replaced by
+the read words, and those of every other frame pass unchanged. The ring
+timing, counted from the edge h that samples the header:
+
+============================ =================================
+event                        edge
+============================ =================================
+header accepted or refused   h+2
+address word stored          h+3
+data word i stored           h+4+i
+access started (toggle)      h+4+count
+acknowledge must be seen     before h+11
+header leaves (rewritten)    h+11, sampled downstream at h+12
+read word i leaves           h+13+i
+next frame can be accepted   after h+13+count
+============================ =================================
+
+A frame with four data words leaves the core about two ring cycles (16 ns)
+to answer. The core needs at most eight ``clk`` cycles, and the smoke test
+measured 7.8 ns, so a frame is refused for lateness only when the core was
+reset during its access. With frame headers 16 cycles apart, no frame is
+refused because of the one before it.
+
+Crossing to the core clock
+--------------------------
+
+The ring master and the register file talk through a toggle handshake. The
+ring side flips ``req_toggle`` to start an access, and the core side flips
+``ack_toggle`` back when it has finished. Each toggle crosses through an
+``fcc_sync``. The data on both sides is held stable while the other clock
+reads it, so it needs no synchronizer of its own.
+
+============== ============= ===============================================================
+signal         from          held stable
+============== ============= ===============================================================
+req_toggle     ring_clk      synchronized in the core
+req_addr       ring_clk      from the accept until the acknowledge
+req_count      ring_clk      from the accept until the acknowledge
+req_write      ring_clk      from the accept until the acknowledge
+req_wdata      ring_clk      from the accept until the acknowledge
+ack_toggle     clk           synchronized in the ring
+ack_rdata      clk           from the acknowledge until the next request
+core_busy      clk           level, synchronized in the ring
+============== ============= ===============================================================
+
+The bridge starts when the synchronized request differs from its
+acknowledge. It accesses the ``count+1`` registers one a clock cycle, holds
+the read words in ``ack_rdata`` (no reset, so they survive a core reset while
+their frame is leaving), and flips the acknowledge one cycle after the last
+access. ``core_busy`` rises in the cycle of a sweep command, so it is seen on
+the ring side no later than the acknowledge of the write that started the
+sweep.
+
+Each reset, synchronized into the other clock, clears that side's handshake
+flops: ``rst_n`` clears the ring side's toggle and its acknowledge
+synchronizer, and ``ring_rst_n`` clears the bridge. Either reset reaches the
+far side's handshake in two edges of its clock, which is inside the minimum
+reset length, so both toggles are 0 before either side leaves reset and no
+access is repeated or invented. A frame whose access was cleared leaves with
+not_ready, or is lost with the line if ``ring_rst_n`` cleared it.
+
+================== ======== ============== ==========================================
+instance           clock    pin            clears
+================== ======== ============== ==========================================
+u_core_reset       clk      ``rst_n``      core logic, partitions, bridge
+u_ring_reset       ring_clk ``ring_rst_n`` ring master
+u_core_reset_ring  ring_clk ``rst_n``      ring handshake, and frames are refused
+u_ring_reset_core  clk      ``ring_rst_n`` bridge
+================== ======== ============== ==========================================
+
+All four are ``fcc_reset_sync``, which ``test_mode`` bypasses.
+
+Register file
+-------------
+
+The register file decodes word addresses 0x00 to 0x3F, and the bridge
+returns 0 for any address above, including one that wraps past 0xFFFF. The
+configuration registers drive the ``cfg`` bus to the tiles directly. Writes
+to them are refused during a sweep, so ``cfg`` is stable while the
+partitions copy it.
+
+A write of CONTROL bit 0 sends ``sweep_start`` to the four tiles and the
+allocator in the same cycle. STATUS bit 0 is set when ``core_busy`` falls
+after a sweep. A write of CONTROL bit 1 clears all 16 counters at once. Each
+counter adds its events every cycle and saturates at 0xFFFF. RET_DROPS adds
+the number of bits set in the tile's ``evt_ret_drop``, and RET_OVERFLOWS
+those in ``evt_overflow``.
+
+MBIST_FAIL_LO and MBIST_FAIL_HI read the partitions' ``bist_fail`` outputs
+directly, in macro order: tile 0's six bits are macros 0 to 5, and the
+allocator's two are macros 24 and 25.
+
+Indirect access
+~~~~~~~~~~~~~~~
+
+A read or write command sends a one-cycle ``mnt_valid`` to the partition
+that holds the macro, with the macro number within it on ``mnt_macro``
+(macro m below 24 is tile m/6, macro m mod 6; 24 and 25 are the allocator's
+0 and 1). ``mnt_addr`` and ``mnt_wdata`` come straight from IND_ADDR and
+IND_DATA. The access is busy from the command until that partition's
+``mnt_ack``, when a read loads IND_DATA. The register file adds these rules,
+which the interface specification leaves open:
+
+- IND_MACRO keeps 5 bits and IND_ADDR 7 bits; the other bits read 0.
+- A command for a macro number above 25 does nothing and never sets busy.
+- Bits 0 and 1 of IND_CONTROL read 1 while a read or a write is busy, and 0
+  once it has finished. With both written as 1, the command is a write.
+- While busy, writes to IND_MACRO, IND_ADDR and IND_DATA and new commands
+  are ignored, so the request stays stable. Bit 2 can be written at any
+  time.
+- With bit 2 set, a read of IND_DATA3 while not busy adds 1 to IND_ADDR
+  (wrapping at 127) and starts a read. IND_DATA3 returns the word read before.
+
+For example, to read the stage pool of plane 2 of tile 1 (macro 10): write
+IND_MACRO = 10, IND_ADDR = 0 and IND_CONTROL = 0x5. Then each four-word read
+frame at 0x34 returns one word and starts the read of the next.
+
+MBIST controller
+----------------
+
+The controller runs on a clock from ``fcc_clock_gate``, enabled by
+``mbist_mode`` and forced on by ``test_mode`` for scan, so it takes no clock
+power in operation. A flop on the free clock detects ``mbist_mode`` rising and
+restarts the sequence, since the gated state is undefined before the first
+run. The done flag also sits on the free clock, so ``rst_n`` clears it
+whatever the gate does.
+
+On the first edge after ``mbist_mode`` rises, the controller sends a clear of
+every collar's fail bit, then one operation a cycle on ``bist_bus``:
+
+======= ========== =========== =================================
+element order      operation   bus fields
+======= ========== =========== =================================
+M0      up         w0          wen
+M1      up         r0, w1      ren, compare, wen, wdata 1
+M2      up         r1, w0      ren, compare, expected 1, wen
+M3      down       r0, w1      ren, compare, wen, wdata 1
+M4      down       r1, w0      ren, compare, expected 1, wen
+M5      up         r0          ren, compare
+======= ========== =========== =================================
+
+Each element covers words 0 to 127, and a 64-word macro takes part only in
+words 0 to 63. A read and a write of one word in the same cycle return the
+old word, so each element step takes one cycle. An operation leaves the
+controller's output register, is registered once at the partition's input
+and drives every macro in the next cycle, and the collar compares the read
+word one cycle later. The controller therefore waits three cycles after the
+last read before it sets STATUS bit 1. A full run takes 1 + 768 + 3 cycles,
+and the done flag is seen 773 cycles after ``mbist_mode`` rises, against the
+1,400 allowed.
+
+Pass-through bus
+----------------
+
+Two ``fcc_pt_station`` instances, ``u_pt_west`` and then ``u_pt_east``, carry
+the 576-bit cell bus, so ``pt_out`` equals ``pt_in`` of two edges earlier.
+They have no reset and keep running through either reset.
+
+Scan
+----
+
+Chains 0 to 31 go to the tiles (tile t on chains 8t to 8t+7) and 32 to 37 to
+the allocator. Chains 38 to 45 are the top's own. They are tied to 0 in the
+RTL and stitched by the flow, with the ring master's flops on chain 45.
+
+Size
+----
+
+A quick Yosys mapping to the ASAP7 RVT library at the slow corner, with the
+partitions as black boxes, gives the estimate below. The count includes 1,770
+inverters that come from mapping every flop to a flop with an inverted
+output, and the flow's own synthesis will give the figure of record.
+
+================================ =======
+item                             count
+================================ =======
+flip-flops                       2,325
+of which pass-through            1,152
+of which on ``ring_clk``         312
+logic cells, inverters excluded  3,533
+inverters                        1,770
+total cells                      7,628
+================================ =======
+
+This is below the 11,000 cells planned for the top's own logic. The plan's
+figure was an estimate, and nothing is added to reach it.

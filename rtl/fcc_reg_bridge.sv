@@ -1,0 +1,72 @@
+// Core side of the ring crossing. A change of the ring's request toggle, seen
+// through a two-flop synchronizer, starts an access of up to four consecutive
+// registers, one a cycle. The address and write words come straight from the
+// ring side, which holds them until we answer, and the read words are held here
+// until the next request. The acknowledge toggle follows the last access by one
+// cycle, so a sweep that the access started is already seen as busy by then.
+module fcc_reg_bridge (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req_toggle,
+  input  logic [15:0] req_addr,
+  input  logic [1:0]  req_count,
+  input  logic        req_write,
+  input  logic [63:0] req_wdata,
+  output logic        ack_toggle,
+  output logic [63:0] ack_rdata,
+  output logic        acc_valid,
+  output logic        acc_write,
+  output logic [5:0]  acc_addr,
+  output logic [15:0] acc_wdata,
+  input  logic [15:0] acc_rdata
+);
+
+  logic        req_seen;
+  logic        active;
+  logic [2:0]  step;
+  logic        access;
+  logic        last;
+  logic [16:0] word_addr;
+  logic        mapped;
+
+  fcc_sync u_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(req_toggle),
+    .q(req_seen)
+  );
+
+  assign active = req_seen ^ ack_toggle;
+  assign access = active && step <= {1'b0, req_count};
+  assign last = step == {1'b0, req_count} + 3'd1;
+
+  // Registers live below 0x40. Any address above reads 0, even past 0xFFFF.
+  assign word_addr = {1'b0, req_addr} + 17'(step[1:0]);
+  assign mapped = word_addr[16:6] == '0;
+
+  assign acc_valid = access & mapped;
+  assign acc_write = req_write;
+  assign acc_addr = word_addr[5:0];
+  assign acc_wdata = req_wdata[16*step[1:0] +: 16];
+
+  // access steps and acknowledge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+      ack_toggle <= 1'b0;
+    end else if (active && last) begin
+      step <= '0;
+      ack_toggle <= req_seen;
+    end else if (active) begin
+      step <= step + 3'd1;
+    end
+  end
+
+  // read words for the ring
+  always_ff @(posedge clk) begin
+    if (access && !req_write) begin
+      ack_rdata[16*step[1:0] +: 16] <= mapped ? acc_rdata : 16'h0000;
+    end
+  end
+
+endmodule
