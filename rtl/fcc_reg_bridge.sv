@@ -63,9 +63,13 @@ module fcc_reg_bridge (
   end
 
   // read words for the ring
+  // Each word is selected by a compare, since Yosys reads a variable
+  // part-select on the left-hand side as a write to word 0 only.
   always_ff @(posedge clk) begin
-    if (access && !req_write) begin
-      ack_rdata[16*step[1:0] +: 16] <= mapped ? acc_rdata : 16'h0000;
+    for (int word = 0; word < 4; word++) begin
+      if (access && !req_write && step[1:0] == 2'(word)) begin
+        ack_rdata[16*word +: 16] <= mapped ? acc_rdata : 16'h0000;
+      end
     end
   end
 

@@ -1,0 +1,1614 @@
+// Top-level testbench of fcc_top. One run per +test=NAME; every run ends with the pools read
+// back over the ring and held to their swept values.
+module fcc_tb;
+
+  import fcc_pkg::*;
+  import fcc_bench_pkg::*;
+
+  // clocks and resets
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic mbist_mode = 1'b0;
+  longint cycle = 0;
+
+  // ports
+  logic [LANES-1:0] req_valid;
+  logic [LANES-1:0] req_ready;
+  logic [LANES*REQ_W-1:0] req_data;
+  logic [LANES-1:0] gnt_valid;
+  logic [LANES-1:0] gnt_ready;
+  logic [LANES*GNT_W-1:0] gnt_data;
+  logic [PLANES-1:0] ret_valid;
+  logic [PLANES*RET_W-1:0] ret_data;
+  logic [PT_W-1:0] pt_in;
+  logic [PT_W-1:0] pt_out;
+  logic [RING_W-1:0] ring_in;
+  logic [RING_W-1:0] ring_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  string test_name = "workload";
+  bit pools_all = 1'b0;
+  int pool_words_read = 0;
+  int seed = 1;
+  int errors = 0;
+  config_t cfg;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    /* verilator lint_off ZERODLY */
+    forever #(period_ns * 0.5ns) clk = ~clk;
+    /* verilator lint_on ZERODLY */
+  end
+
+  // ring clock at 8 ns, with a phase that is no multiple of the core period
+  initial begin
+    #3.217ns;
+    forever #4ns ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  fcc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .gnt_valid(gnt_valid),
+    .gnt_ready(gnt_ready),
+    .gnt_data(gnt_data),
+    .ret_valid(ret_valid),
+    .ret_data(ret_data),
+    .pt_in(pt_in),
+    .pt_out(pt_out),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .mbist_mode(mbist_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  fcc_tb_traffic u_traffic (
+    .clk(clk),
+    .cycle(cycle),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .gnt_valid(gnt_valid),
+    .gnt_ready(gnt_ready),
+    .gnt_data(gnt_data),
+    .ret_valid(ret_valid),
+    .ret_data(ret_data)
+  );
+
+  fcc_tb_score u_score (
+    .clk(clk),
+    .rst_n(rst_n),
+    .mbist_mode(mbist_mode),
+    .cycle(cycle),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .gnt_valid(gnt_valid),
+    .gnt_ready(gnt_ready),
+    .gnt_data(gnt_data),
+    .ret_valid(ret_valid),
+    .ret_data(ret_data)
+  );
+
+  fcc_tb_ring u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_out(ring_out)
+  );
+
+  fcc_tb_passthrough u_pass (
+    .clk(clk),
+    .pt_in(pt_in),
+    .pt_out(pt_out)
+  );
+
+  // verdict
+  function automatic int total_errors();
+    return errors + u_score.errors + u_ring.errors + u_pass.errors;
+  endfunction
+
+  task automatic fail(string text);
+    errors++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, text);
+  endtask
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", total_errors(), test_name);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (total_errors() > 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", total_errors());
+      $finish;
+    end
+  end
+
+  // watchdog
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+      limit_us = 1500;
+    end
+    #(limit_us * 1us);
+    $display("BENCH FAIL: watchdog, run %s still going after %0d us", test_name, limit_us);
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------------------------
+  // common steps
+
+  function automatic bit same_config(config_t a, config_t b);
+    return a.e2e_balance == b.e2e_balance && a.e2e_limit == b.e2e_limit && a.stage_balance == b.stage_balance
+        && a.stage_limit == b.stage_limit && a.stage_floor == b.stage_floor;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic read_register(int address, output int value);
+    u_ring.read_register(address, value);
+  endtask
+
+  task automatic write_register(int address, int value);
+    u_ring.write_register(address, value);
+  endtask
+
+  task automatic do_expect_register(int address, int value, string what);
+    int seen;
+    u_ring.read_register(address, seen);
+    if (seen != value) begin
+      fail($sformatf("%s (register %h) reads %h, expected %h", what, address, seen, value));
+    end
+  endtask
+
+  task automatic read_word(int macro, int address, output logic [63:0] word);
+    u_ring.read_block(macro, address, 1);
+    word = u_ring.block_words[0];
+  endtask
+
+  function automatic void request(int lane, int port, int plane, int class_id);
+    u_traffic.push_request(lane, port, flow_for_plane(port, plane), class_id, 1'b0);
+  endfunction
+
+  // both resets from time 0, then the ring settles
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #60.3ns;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic do_configure(config_t value);
+    logic [15:0] data [4];
+    logic [15:0] rdata [4];
+    data[0] = 16'(value.e2e_balance);
+    data[1] = 16'(value.e2e_limit);
+    data[2] = 16'(value.stage_balance);
+    data[3] = 16'(value.stage_limit);
+    u_ring.access(1'b1, REG_E2E_BALANCE, 3, data, rdata);
+    write_register(REG_STAGE_FLOOR, value.stage_floor);
+    u_ring.read_registers(REG_E2E_BALANCE, 4, rdata);
+    for (int i = 0; i < 4; i++) begin
+      if (rdata[i] !== data[i]) begin
+        fail($sformatf("configuration register %h reads %h, written %h", REG_E2E_BALANCE + i, rdata[i], data[i]));
+      end
+    end
+    do_expect_register(REG_STAGE_FLOOR, value.stage_floor, "STAGE_FLOOR");
+    cfg = value;
+  endtask
+
+  // A sweep clears every request, grant and return in flight, so the bench forgets them too.
+  task automatic do_sweep();
+    int status;
+    u_score.discard_ok = 1'b1;
+    write_register(REG_CONTROL, 1);
+    u_score.apply_sweep(cfg);
+    u_traffic.forget_all();
+    wait_cycles(160);
+    u_score.discard_ok = 1'b0;
+    read_register(REG_STATUS, status);
+    if ((status & 1) != 1) begin
+      fail($sformatf("STATUS %h shows no sweep after the sweep", status));
+    end
+  endtask
+
+  task automatic start_block(config_t value);
+    power_up();
+    expect_register(REG_ID, BLOCK_ID, "ID");
+    expect_register(REG_STATUS, 0, "STATUS before the first sweep");
+    if (!same_config(value, default_config())) begin
+      configure(value);
+    end else begin
+      cfg = value;
+    end
+    u_score.checking = 1'b1;
+    sweep();
+  endtask
+
+  function automatic bit quiet();
+    return u_traffic.requests_empty() && u_traffic.returns_empty() && u_score.open_requests == 0
+        && u_score.flights.size() == 0 && gnt_valid == '0;
+  endfunction
+
+  task automatic do_wait_quiet(int limit, string what);
+    int calm;
+    calm = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      calm = quiet() ? calm + 1 : 0;
+      if (calm >= 8) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: %0d requests still waiting after %0d cycles", what, u_score.open_requests, limit));
+  endtask
+
+  // every granted cell returns its credits
+  task automatic do_drain();
+    u_traffic.generate_on = 1'b0;
+    do_wait_quiet(20000, "drain");
+    u_traffic.return_all();
+    do_wait_quiet(20000, "drain returns");
+  endtask
+
+  task automatic run_traffic(int cycles, int percent);
+    u_traffic.generate_percent = percent;
+    u_traffic.generate_on = 1'b1;
+    wait_cycles(cycles);
+    u_traffic.generate_on = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------------------------
+  // end of run: every pool word and counter over the ring
+
+  function automatic logic [63:0] swept_word(int macro);
+    if (macro >= 24) begin
+      return '0;
+    end else if (macro % 6 < 2) begin
+      return {16'(cfg.e2e_limit), 16'(cfg.e2e_balance), 16'(cfg.e2e_limit), 16'(cfg.e2e_balance)};
+    end
+    return {16'(cfg.stage_limit), 16'(cfg.stage_floor), 16'h0000, 16'(cfg.stage_balance)};
+  endfunction
+
+  function automatic int port_of_word(int macro, int address);
+    if (macro >= 24) begin
+      return 128 * (macro - 24) + address;
+    end else if (macro % 6 < 2) begin
+      return 64 * (macro / 6) + address / 2;
+    end
+    return 64 * (macro / 6) + address;
+  endfunction
+
+  // Every word of every pool, or with pools_all 0 the words of the ports that the run used.
+  // Untouched words between two touched ones are read too when that saves a new address.
+  task automatic check_pools();
+    int bad;
+    int words_read;
+    bad = 0;
+    words_read = 0;
+    for (int macro = 0; macro < 26; macro++) begin
+      int words;
+      int first;
+      words = (macro >= 24 || macro % 6 < 2) ? 128 : 64;
+      first = 0;
+      while (first < words) begin
+        int last;
+        if (!pools_all && !u_score.touched[port_of_word(macro, first)]) begin
+          first++;
+          continue;
+        end
+        last = first;
+        while (last + 1 < words && (pools_all || u_score.touched[port_of_word(macro, last + 1)]
+               || (last + 2 < words && u_score.touched[port_of_word(macro, last + 2)]))) begin
+          last++;
+        end
+        u_ring.read_block(macro, first, last - first + 1);
+        for (int address = first; address <= last; address++) begin
+          logic [63:0] word;
+          word = u_ring.block_words[address - first];
+          if (macro >= 24) begin
+            word[63:60] = 4'h0;
+          end
+          if (word !== swept_word(macro)) begin
+            bad++;
+            if (bad <= 8) begin
+              fail($sformatf("pool macro %0d word %0d reads %h, expected %h", macro, address, word, swept_word(macro)));
+            end
+          end
+        end
+        words_read += last - first + 1;
+        first = last + 1;
+      end
+    end
+    if (bad > 8) begin
+      fail($sformatf("%0d pool words differ from their swept values", bad));
+    end
+    pool_words_read = words_read;
+  endtask
+
+  task automatic do_check_counters();
+    logic [15:0] values [4];
+    u_ring.read_registers(REG_REQ_PARITY_ERRORS, 4, values);
+    for (int i = 0; i < 4; i++) begin
+      if (values[i] != 16'(u_score.exp_req_parity[i])) begin
+        fail($sformatf("REQ_PARITY_ERRORS%0d reads %0d, expected %0d", i, values[i], u_score.exp_req_parity[i]));
+      end
+    end
+    u_ring.read_registers(REG_RET_PARITY_ERRORS, 4, values);
+    for (int i = 0; i < 4; i++) begin
+      if (values[i] != 16'(u_score.exp_ret_parity[i])) begin
+        fail($sformatf("RET_PARITY_ERRORS%0d reads %0d, expected %0d", i, values[i], u_score.exp_ret_parity[i]));
+      end
+    end
+    u_ring.read_registers(REG_RET_DROPS, 4, values);
+    for (int i = 0; i < 4; i++) begin
+      if (values[i] != 16'(u_score.exp_ret_drops[i])) begin
+        fail($sformatf("RET_DROPS%0d reads %0d, expected %0d", i, values[i], u_score.exp_ret_drops[i]));
+      end
+    end
+    u_ring.read_registers(REG_RET_OVERFLOWS, 4, values);
+    for (int i = 0; i < 4; i++) begin
+      if (values[i] != 16'(u_score.exp_ret_overflows[i])) begin
+        fail($sformatf("RET_OVERFLOWS%0d reads %0d, expected %0d", i, values[i], u_score.exp_ret_overflows[i]));
+      end
+    end
+  endtask
+
+  task automatic do_end_check();
+    int status;
+    do_drain();
+    do_check_counters();
+    read_register(REG_STATUS, status);
+    if ((status & 5) != 1) begin
+      fail($sformatf("STATUS reads %h at the end", status));
+    end
+    do_expect_register(REG_MBIST_FAIL_LO, 0, "MBIST_FAIL_LO");
+    do_expect_register(REG_MBIST_FAIL_HI, 0, "MBIST_FAIL_HI");
+    check_pools();
+    $display("run %s: %0d grants, %0d borrowed, %0d pool words read, %0d frames refused", test_name,
+             u_score.grants_total, u_score.borrowed_grants, pool_words_read, u_ring.refusals);
+    finish_run();
+  endtask
+
+
+  // --------------------------------------------------------------------------------------------
+  // Common steps run in one process and the tests post them. Verilator copies a task into every
+  // place that calls it, and this keeps one copy of each step.
+  localparam int STEP_EXPECT = 1;
+  localparam int STEP_CONFIGURE = 2;
+  localparam int STEP_SWEEP = 3;
+  localparam int STEP_QUIET = 4;
+  localparam int STEP_DRAIN = 5;
+  localparam int STEP_COUNTERS = 6;
+  localparam int STEP_READ_PORT = 7;
+  localparam int STEP_EXPECT_PORT = 8;
+  localparam int STEP_TAKE_OUT = 9;
+
+  int step = 0;
+  int step_address;
+  int step_value;
+  int step_count;
+  string step_text;
+  config_t step_config;
+  int step_balances [4];
+  int step_loans [4];
+  int step_owed [4][4];
+
+  task automatic run_step(int kind);
+    step = kind;
+    while (step != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic expect_register(int address, int value, string what);
+    step_address = address;
+    step_value = value;
+    step_text = what;
+    run_step(STEP_EXPECT);
+  endtask
+
+  task automatic configure(config_t value);
+    step_config = value;
+    run_step(STEP_CONFIGURE);
+  endtask
+
+  task automatic sweep();
+    run_step(STEP_SWEEP);
+  endtask
+
+  task automatic wait_quiet(int limit, string what);
+    step_count = limit;
+    step_text = what;
+    run_step(STEP_QUIET);
+  endtask
+
+  task automatic drain();
+    run_step(STEP_DRAIN);
+  endtask
+
+  task automatic check_counters();
+    run_step(STEP_COUNTERS);
+  endtask
+
+  task automatic read_port(int port, output int balances [4], output int loans [4], output int owed [4][4]);
+    step_address = port;
+    run_step(STEP_READ_PORT);
+    balances = step_balances;
+    loans = step_loans;
+    owed = step_owed;
+  endtask
+
+  task automatic expect_port(int port, int balances [4], int loans [4], int owed [4][4], string what);
+    step_address = port;
+    step_balances = balances;
+    step_loans = loans;
+    step_owed = owed;
+    step_text = what;
+    run_step(STEP_EXPECT_PORT);
+  endtask
+
+  task automatic take_out(int port, int plane, int count);
+    step_address = port;
+    step_value = plane;
+    step_count = count;
+    run_step(STEP_TAKE_OUT);
+  endtask
+
+  initial begin
+    forever begin
+      while (step == 0) begin
+        @(posedge clk);
+      end
+      case (step)
+        STEP_EXPECT: do_expect_register(step_address, step_value, step_text);
+        STEP_CONFIGURE: do_configure(step_config);
+        STEP_SWEEP: do_sweep();
+        STEP_QUIET: do_wait_quiet(step_count, step_text);
+        STEP_DRAIN: do_drain();
+        STEP_COUNTERS: do_check_counters();
+        STEP_READ_PORT: do_read_port(step_address, step_balances, step_loans, step_owed);
+        STEP_EXPECT_PORT: do_expect_port(step_address, step_balances, step_loans, step_owed, step_text);
+        STEP_TAKE_OUT: do_take_out(step_address, step_value, step_count);
+        default: begin
+        end
+      endcase
+      step = 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------------------------
+  // runs
+
+  // sustained uniform traffic on all four lanes; also the activity for power
+  task automatic test_workload();
+    longint first;
+    longint start;
+    int rate;
+    u_traffic.port_span = 64;
+    u_traffic.generate_percent = 100;
+    u_traffic.generate_on = 1'b1;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime / 1ns));
+    wait_cycles(500);
+    first = u_score.grants_total;
+    start = cycle;
+    wait_cycles(3000);
+    rate = int'((u_score.grants_total - first) * 1000 / (cycle - start));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
+    $display("FIGURE grants_per_kcycle %0d", rate);
+    for (int k = 0; k < 4; k++) begin
+      if (u_score.lane_grants[k] == 0) begin
+        fail($sformatf("grant lane %0d idle in the workload", k));
+      end
+    end
+    if (rate < 3000) begin
+      fail($sformatf("sustained rate %0d grants per 1000 cycles, below 3000", rate));
+    end
+  endtask
+
+  // one request at a time: 8 cycles, 9 with a loan
+  task automatic test_latency();
+    u_score.uncontended = 1'b1;
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        request(lane, 64 * tile + int'($urandom_range(0, 63)), int'($urandom_range(0, 3)), int'($urandom_range(0, 7)));
+        wait_quiet(400, "plain grant");
+      end
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      int port;
+      int plane;
+      int borrowed;
+      port = (round == 0) ? 64 + 17 : 192 + 40;
+      plane = (round == 0) ? 2 : 0;
+
+      // empty stage(plane, port), then one more request on that plane
+      u_score.uncontended = 1'b0;
+      u_traffic.auto_return = 1'b0;
+      for (int i = 0; i < cfg.stage_balance; i++) begin
+        request(i % 4, port, plane, 2 * (i % 4) + (i / 4) % 2);
+      end
+      wait_quiet(2000, "stage drain");
+      u_score.uncontended = 1'b1;
+      borrowed = u_score.borrowed_grants;
+      request(int'($urandom_range(0, 3)), port, plane, int'($urandom_range(0, 7)));
+      wait_quiet(400, "borrowed grant");
+      if (u_score.borrowed_grants != borrowed + 1) begin
+        fail("the grant after the stage pool ran dry was not borrowed");
+      end
+      u_score.uncontended = 1'b0;
+      u_traffic.auto_return = 1'b1;
+      u_traffic.return_all();
+      wait_quiet(2000, "repay");
+    end
+
+    $display("FIGURE grant_latency_cycles %0d", u_score.max_latency);
+    if (u_score.max_latency > 10) begin
+      fail($sformatf("uncontended latency %0d cycles", u_score.max_latency));
+    end
+  endtask
+
+  // pt_out follows pt_in by two edges through resets and mode changes
+  task automatic test_passthrough();
+    run_traffic(300, 60);
+    drain();
+    u_score.checking = 1'b0;
+    @(posedge clk);
+    #0.3ns;
+    rst_n = 1'b0;
+    #32ns;
+    rst_n = 1'b1;
+    wait_cycles(20);
+    @(posedge ring_clk);
+    #1.1ns;
+    ring_rst_n = 1'b0;
+    #32ns;
+    ring_rst_n = 1'b1;
+    wait_cycles(20);
+    @(negedge clk);
+    mbist_mode = 1'b1;
+    wait_cycles(1500);
+    @(negedge clk);
+    mbist_mode = 1'b0;
+    wait_cycles(20);
+    $display("FIGURE pt_latency_cycles %0d", u_pass.latency);
+    if (u_pass.latency != 2) begin
+      fail($sformatf("pass-through latency %0d cycles", u_pass.latency));
+    end
+    u_score.checking = 1'b1;
+    u_traffic.forget_all();
+    sweep();
+    run_traffic(300, 60);
+  endtask
+
+  // March C- on every macro, fail bits over the ring, then back to operation
+  task automatic test_mbist();
+    longint rise;
+    longint finished;
+    int status;
+    logic [63:0] word;
+    run_traffic(400, 80);
+    drain();
+
+    @(negedge clk);
+    mbist_mode = 1'b1;
+    rise = cycle;
+    wait_cycles(30);
+
+    // requests wait, returns are dropped and counted
+    request(0, 5, 1, 3);
+    for (int k = 0; k < 4; k++) begin
+      u_traffic.push_return(k, return_word(64 * k + 3, k, 1, 1, 1'b0));
+    end
+
+    finished = 0;
+    for (int poll = 0; poll < 200 && finished == 0; poll++) begin
+      longint issued;
+      issued = cycle;
+      read_register(REG_STATUS, status);
+      if ((status & 4) == 0) begin
+        fail($sformatf("STATUS %h does not show mbist_mode", status));
+      end
+      if ((status & 2) != 0) begin
+        finished = cycle;
+        if (cycle - rise < 700) begin
+          fail($sformatf("STATUS shows MBIST done %0d cycles after mbist_mode rose", cycle - rise));
+        end
+      end else if (issued - rise > 1400 + 100) begin
+        fail($sformatf("MBIST not done %0d cycles after mbist_mode rose", issued - rise));
+      end
+    end
+    $display("FIGURE mbist_cycles %0d", finished - rise);
+    if (finished == 0 || finished - rise > 20000) begin
+      fail("MBIST did not finish");
+    end
+    expect_register(REG_MBIST_FAIL_LO, 0, "MBIST_FAIL_LO");
+    expect_register(REG_MBIST_FAIL_HI, 0, "MBIST_FAIL_HI");
+    u_traffic.forget_requests();
+    wait_cycles(10);
+    @(negedge clk);
+    mbist_mode = 1'b0;
+    wait_cycles(10);
+    read_register(REG_STATUS, status);
+    if ((status & 4) != 0) begin
+      fail($sformatf("STATUS %h still shows mbist_mode", status));
+    end
+
+    // March C- leaves every word at 0
+    for (int i = 0; i < 4; i++) begin
+      int macro;
+      macro = (i == 0) ? 0 : (i == 1) ? 9 : (i == 2) ? 23 : 25;
+      read_word(macro, 7 * i + 1, word);
+      if (word !== 64'h0) begin
+        fail($sformatf("macro %0d word %0d reads %h after MBIST, expected 0", macro, 7 * i + 1, word));
+      end
+    end
+
+    sweep();
+    run_traffic(400, 80);
+  endtask
+
+  // rst_n alone: mid-traffic at its minimum length, then a long one with a refused frame
+  task automatic test_reset_core();
+    config_t second;
+    int tag;
+    int frame_status;
+    logic [15:0] data [4];
+    logic [15:0] rdata [4];
+    longint issued;
+    longint answered;
+    longint accepted;
+
+    u_traffic.generate_percent = 70;
+    u_traffic.generate_on = 1'b1;
+    wait_cycles(400);
+
+    // returns pause around the reset, so none lands in its synchronizer window
+    u_ring.refuse_ok = 1'b1;
+    u_traffic.return_hold = 1'b1;
+    wait_cycles(4);
+
+    // reset at its minimum, 32 ns; a frame on the first ring edge after it and a request waiting
+    @(posedge ring_clk);
+    #1.3ns;
+    rst_n = 1'b0;
+    u_traffic.generate_on = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    u_traffic.forget_requests();
+    request(0, 70, 2, 5);
+    u_ring.last_issue = -1000;
+    data = '{default: 16'h0};
+    u_ring.issue(1'b0, REG_ID, 0, data, 0, tag);
+    #1.3ns;
+    rst_n = 1'b1;
+    u_ring.wait_result(tag, frame_status, rdata);
+    if (frame_status == 2) begin
+      fail("frame right after rst_n was lost");
+    end else if (frame_status == 0 && rdata[0] !== BLOCK_ID) begin
+      fail($sformatf("ID reads %h right after rst_n", rdata[0]));
+    end
+    u_ring.frame(1'b0, REG_ID, 0, data, frame_status, rdata);
+    if (frame_status != 0 || rdata[0] !== BLOCK_ID) begin
+      fail($sformatf("frame 16 ring cycles after rst_n: status %0d, ID %h", frame_status, rdata[0]));
+    end
+
+    // returns of grants from before the reset are dropped and counted until the sweep
+    wait_cycles(10);
+    u_score.drop_returns = 1'b1;
+    u_traffic.return_all();
+    u_traffic.return_hold = 1'b0;
+    while (!u_traffic.returns_empty()) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    u_score.drop_returns = 1'b0;
+    u_traffic.forget_all();
+    request(0, 70, 2, 5);
+    check_counters();
+    expect_register(REG_STATUS, 0, "STATUS after rst_n");
+    if (u_score.open_requests != 0) begin
+      fail("a request was accepted before the first sweep");
+    end
+
+    // a long reset refuses frames for the block, and clears the counters
+    @(posedge ring_clk);
+    #2.1ns;
+    rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    u_ring.last_issue = -1000;
+    u_ring.frame(1'b0, REG_ID, 0, data, frame_status, rdata);
+    if (frame_status != 1) begin
+      fail($sformatf("frame during rst_n ends with status %0d, expected refused", frame_status));
+    end
+    u_ring.pass_frame(3, 1'b0);
+    #100ns;
+    rst_n = 1'b1;
+    u_score.clear_counters();
+    repeat (6) @(posedge ring_clk);
+    check_counters();
+
+    // new configuration, then a sweep that lets the waiting request in
+    u_ring.refuse_ok = 1'b0;
+    second.e2e_balance = 20;
+    second.e2e_limit = 40;
+    second.stage_balance = 24;
+    second.stage_limit = 48;
+    second.stage_floor = 2;
+    configure(second);
+    u_score.discard_ok = 1'b1;
+    issued = cycle;
+    write_register(REG_CONTROL, 1);
+    answered = cycle;
+    u_score.apply_sweep(cfg);
+    accepted = 0;
+    for (int i = 0; i < 400 && accepted == 0; i++) begin
+      @(posedge clk);
+      if (req_valid[0] && req_ready[0]) begin
+        accepted = cycle;
+      end
+    end
+    u_score.discard_ok = 1'b0;
+    if (accepted == 0 || accepted < issued + 145 || accepted > answered + 150) begin
+      fail($sformatf("request waiting since rst_n accepted at cycle %0d, sweep written at %0d to %0d",
+                     accepted, issued, answered));
+    end
+    expect_register(REG_STATUS, 1, "STATUS after the sweep");
+    wait_quiet(400, "request after the sweep");
+    u_traffic.auto_return = 1'b1;
+    run_traffic(400, 70);
+  endtask
+
+  // ring_rst_n alone in every cycle of an access; each access bumps IND_ADDR once at most
+  task automatic test_reset_ring();
+    int address;
+    int seen;
+    logic [15:0] data [4];
+    logic [15:0] rdata [4];
+    u_traffic.generate_percent = 30;
+    u_traffic.generate_on = 1'b1;
+    write_register(REG_IND_MACRO, 24);
+    write_register(REG_IND_ADDR, 0);
+    write_register(REG_IND_CONTROL, 4);
+    address = 0;
+    data = '{default: 16'h0};
+
+    u_ring.refuse_ok = 1'b1;
+    for (int offset = 0; offset < 24; offset++) begin
+      int tag;
+      int first_status;
+      int second_status;
+      int second_tag;
+
+      u_ring.pass_frame(2 + offset % 3, offset % 4 == 0);
+      u_ring.issue(1'b0, REG_IND_DATA + 3, 0, data, 0, tag);
+
+      // the header is sampled one edge after it is queued
+      repeat (offset + 1) @(posedge ring_clk);
+      #2.7ns;
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      u_ring.last_issue = -1000;
+      u_ring.issue(1'b0, REG_IND_ADDR, 0, data, 0, second_tag);
+      #2.2ns;
+      ring_rst_n = 1'b1;
+      u_ring.wait_result(tag, first_status, rdata);
+      u_ring.wait_result(second_tag, second_status, rdata);
+      seen = int'(rdata[0]);
+      if (second_status != 0) begin
+        fail($sformatf("offset %0d: frame on the first edge after ring_rst_n ends with status %0d", offset, second_status));
+      end else if (first_status == 0 && seen != address + 1) begin
+        fail($sformatf("offset %0d: IND_ADDR %0d after a finished access from %0d", offset, seen, address));
+      end else if (first_status == 1 && seen != address) begin
+        fail($sformatf("offset %0d: IND_ADDR %0d after a refused access from %0d", offset, seen, address));
+      end else if (seen != address && seen != address + 1) begin
+        fail($sformatf("offset %0d: IND_ADDR %0d after a lost access from %0d", offset, seen, address));
+      end
+      address = seen;
+      repeat (16) @(posedge ring_clk);
+    end
+
+    u_ring.refuse_ok = 1'b0;
+    expect_register(REG_E2E_BALANCE, 12, "E2E_BALANCE after ring resets");
+    expect_register(REG_STATUS, 1, "STATUS after ring resets");
+  endtask
+
+  // both resets together, from a random state, for several seeds
+  task automatic test_reset_both();
+    for (int round = 0; round < 4; round++) begin
+      config_t random_config;
+      int frame_status;
+      logic [15:0] data [4];
+      logic [15:0] rdata [4];
+
+      // random activity: junk on the ring, bad words, stalls and a MBIST burst
+      u_score.checking = 1'b0;
+      u_ring.refuse_ok = 1'b1;
+      u_ring.checking = (round > 0);
+      u_ring.junk_on = 1'b1;
+      u_traffic.bad_percent = 20;
+      u_traffic.auto_return = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        u_traffic.ready_percent[k] = 50;
+      end
+      u_traffic.generate_percent = 80;
+      u_traffic.generate_on = 1'b1;
+      if (round > 0) begin
+        wait_cycles(int'($urandom_range(50, 400)));
+        if ($urandom_range(0, 1) == 1) begin
+          @(negedge clk);
+          mbist_mode = 1'b1;
+          wait_cycles(int'($urandom_range(10, 300)));
+          @(negedge clk);
+          mbist_mode = 1'b0;
+        end
+      end
+      wait_cycles(int'($urandom_range(20, 300)));
+
+      // both resets at their minimum length
+      @(posedge ring_clk);
+      #(real'($urandom_range(100, 7900)) * 1ps);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      u_ring.junk_on = 1'b0;
+      u_traffic.generate_on = 1'b0;
+      u_traffic.bad_percent = 0;
+      u_traffic.forget_all();
+      for (int k = 0; k < 4; k++) begin
+        u_traffic.ready_percent[k] = 100;
+      end
+      #32ns;
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      u_score.forget_flights();
+      u_score.clear_counters();
+      u_score.checking = 1'b1;
+      u_ring.checking = 1'b1;
+
+      // the first frames after the resets may be refused for four ring cycles
+      @(posedge ring_clk);
+      u_ring.last_issue = -1000;
+      data = '{default: 16'h0};
+      u_ring.frame(1'b0, REG_STATUS, 0, data, frame_status, rdata);
+      if (frame_status == 2) begin
+        fail("first frame after both resets was lost");
+      end
+      u_ring.frame(1'b0, REG_STATUS, 0, data, frame_status, rdata);
+      if (frame_status != 0 || rdata[0] !== 16'h0000) begin
+        fail($sformatf("STATUS frame after both resets: status %0d, value %h", frame_status, rdata[0]));
+      end
+      u_ring.refuse_ok = 1'b0;
+      check_counters();
+      expect_register(REG_MBIST_FAIL_LO, 0, "MBIST_FAIL_LO after reset");
+
+      random_config.e2e_balance = int'($urandom_range(1, 3000));
+      random_config.e2e_limit = random_config.e2e_balance + int'($urandom_range(0, 1000));
+      random_config.stage_balance = int'($urandom_range(8, 300));
+      random_config.stage_limit = random_config.stage_balance + int'($urandom_range(0, 300));
+      random_config.stage_floor = int'($urandom_range(0, random_config.stage_balance - 1));
+      configure(random_config);
+      sweep();
+      run_traffic(300, 80);
+      drain();
+      check_counters();
+    end
+  endtask
+
+  // one lender taken to 31 loans, a loan refused at that bound, round-robin over two lenders,
+  // and no loan for a request whose E2E pool is empty
+  task automatic do_read_port(int port, output int balances [4], output int loans [4], output int owed [4][4]);
+    logic [63:0] word;
+    for (int k = 0; k < 4; k++) begin
+      read_word(stage_macro(port, k), port % 64, word);
+      balances[k] = int'(word[15:0]);
+      loans[k] = int'(word[31:16]);
+    end
+    read_word(24 + port / 128, port % 128, word);
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        owed[k][j] = (j == k) ? 0 : int'((word >> ledger_lsb(k, j)) & 64'h1F);
+      end
+    end
+  endtask
+
+  task automatic do_expect_port(int port, int balances [4], int loans [4], int owed [4][4], string what);
+    int seen_balances [4];
+    int seen_loans [4];
+    int seen_owed [4][4];
+    do_read_port(port, seen_balances, seen_loans, seen_owed);
+    for (int k = 0; k < 4; k++) begin
+      if (seen_balances[k] != balances[k] || seen_loans[k] != loans[k]) begin
+        fail($sformatf("%s: stage(%0d, %0d) balance %0d loaned %0d, expected %0d and %0d", what, k, port,
+                       seen_balances[k], seen_loans[k], balances[k], loans[k]));
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (seen_owed[k][j] != owed[k][j]) begin
+          fail($sformatf("%s: ledger of port %0d, plane %0d owes plane %0d %0d, expected %0d", what, port, k, j,
+                         seen_owed[k][j], owed[k][j]));
+        end
+      end
+    end
+  endtask
+
+  // credits added by a return with no grant behind it are taken out again by grants whose
+  // stage credit is kept and whose E2E credit goes back
+  task automatic do_take_out(int port, int plane, int count);
+    for (int i = 0; i < count; i++) begin
+      request(i % 4, port, plane, i % 8);
+    end
+    do_wait_quiet(4000, "take out");
+    for (int c = 0; c < 8; c++) begin
+      int key;
+      key = port * 8 + c;
+      if (u_traffic.owed[key][plane] > 0) begin
+        u_traffic.push_return(c % 4, return_word(port, c, 0, u_traffic.owed[key][plane], 1'b0));
+        u_traffic.owed[key][plane] = 0;
+      end
+    end
+    do_wait_quiet(400, "take out returns");
+  endtask
+
+  task automatic test_borrow();
+    int port;
+    int balances [4];
+    int loans [4];
+    int owed [4][4];
+    int borrowed;
+    int open;
+    int first_lender;
+    int second_lender;
+    int third_lender;
+
+    u_traffic.auto_return = 1'b0;
+    port = 64 + 9;
+
+    // plane 1 raised to the limit; plane 0 emptied
+    u_traffic.push_return(1, return_word(port, 0, 32, 0, 1'b0));
+    wait_quiet(400, "raise lender");
+    for (int i = 0; i < 32; i++) begin
+      request(i % 4, port, 0, i % 8);
+    end
+    wait_quiet(4000, "empty plane 0");
+
+    // 31 loans from plane 1
+    borrowed = u_score.borrowed_grants;
+    for (int i = 0; i < LOANED_MAX; i++) begin
+      request(i % 4, port, 0, i % 8);
+    end
+    wait_quiet(4000, "31 loans");
+    if (u_score.borrowed_grants != borrowed + LOANED_MAX) begin
+      fail($sformatf("%0d borrowed grants, expected %0d", u_score.borrowed_grants - borrowed, LOANED_MAX));
+    end
+    balances = '{0, 64 - LOANED_MAX, 32, 32};
+    loans = '{0, LOANED_MAX, 0, 0};
+    owed = '{default: '{default: 0}};
+    owed[0][1] = LOANED_MAX;
+    expect_port(port, balances, loans, owed, "after 31 loans");
+
+    // the 32nd loan is refused, so the request waits
+    request(0, port, 0, 3);
+    wait_cycles(300);
+    if (u_score.open_requests != 1) begin
+      fail("a loan past 31 was granted");
+    end
+    expect_port(port, balances, loans, owed, "after the refused loan");
+
+    // Planes 2 and 3 raised above the floor take the waiting request and then every loan, while
+    // plane 1 stays at 31. Uncontended, each loan takes 9 cycles whichever plane the round-robin
+    // reaches first.
+    u_traffic.push_return(2, return_word(port, 1, 10, 0, 1'b0));
+    u_traffic.push_return(3, return_word(port, 2, 10, 0, 1'b0));
+    wait_quiet(600, "loan from a raised plane");
+    u_score.uncontended = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      request(i, port, 0, 4 + i);
+      wait_quiet(400, "loan past a full lender");
+    end
+    u_score.uncontended = 1'b0;
+    read_port(port, balances, loans, owed);
+    if (owed[0][1] != LOANED_MAX || owed[0][2] + owed[0][3] != 4 || owed[0][2] == 0 || owed[0][3] == 0
+        || loans[2] != owed[0][2] || loans[3] != owed[0][3] || balances[2] + loans[2] != 42
+        || balances[3] + loans[3] != 42) begin
+      fail($sformatf("4 loans past a full plane 1 left the ledger at %0d, %0d, %0d", owed[0][1], owed[0][2], owed[0][3]));
+    end
+    u_score.set_port(port, balances, loans, owed);
+
+    // ten credits back on plane 0 all repay plane 1, the first in order
+    u_traffic.push_return(0, return_word(port, 1, 5, 5, 1'b0));
+    u_traffic.push_return(0, return_word(port, 2, 5, 5, 1'b0));
+    u_traffic.owed[port * 8 + 1][0] -= 5;
+    u_traffic.owed[port * 8 + 2][0] -= 5;
+    wait_quiet(400, "repay order");
+    balances[1] += 10;
+    loans[1] -= 10;
+    owed[0][1] -= 10;
+    expect_port(port, balances, loans, owed, "repay order");
+    u_score.set_port(port, balances, loans, owed);
+
+    // nine loans with three planes able to lend: round-robin shares them out
+    first_lender = owed[0][1];
+    second_lender = owed[0][2];
+    third_lender = owed[0][3];
+    for (int i = 0; i < 9; i++) begin
+      request(i % 4, port, 0, i % 8);
+    end
+    wait_quiet(2000, "round-robin loans");
+    read_port(port, balances, loans, owed);
+    first_lender = owed[0][1] - first_lender;
+    second_lender = owed[0][2] - second_lender;
+    third_lender = owed[0][3] - third_lender;
+    if (first_lender + second_lender + third_lender != 9 || first_lender < 2 || second_lender < 2 || third_lender < 2) begin
+      fail($sformatf("9 loans split %0d, %0d, %0d over planes 1, 2 and 3", first_lender, second_lender, third_lender));
+    end
+    if (loans[1] != owed[0][1] || loans[2] != owed[0][2] || loans[3] != owed[0][3] || balances[1] + loans[1] != 64
+        || balances[2] + loans[2] != 42 || balances[3] + loans[3] != 42) begin
+      fail("lenders' loaned counts do not match the ledger");
+    end
+    u_score.set_port(port, balances, loans, owed);
+
+    // everything back, then the raised credits taken out again
+    u_traffic.return_all();
+    wait_quiet(2000, "return loans");
+    take_out(port, 1, 32);
+    take_out(port, 2, 10);
+    take_out(port, 3, 10);
+
+    // E2E pool empty: no loan is tried, and the request waits
+    port = 128 + 33;
+    u_traffic.push_return(0, return_word(port, 0, 16, 0, 1'b0));
+    wait_quiet(400, "raise lender");
+    for (int i = 0; i < 32; i++) begin
+      request(i % 4, port, 3, i % 8 == 5 ? 4 : i % 8);
+    end
+    for (int i = 0; i < cfg.e2e_balance; i++) begin
+      request(1, port, 1, 5);
+    end
+    wait_quiet(4000, "empty E2E and stage");
+    request(2, port, 3, 5);
+    wait_cycles(300);
+    if (u_score.open_requests != 1) begin
+      fail("a request with an empty E2E pool was granted");
+    end
+    balances = '{48, 32 - cfg.e2e_balance, 32, 0};
+    loans = '{0, 0, 0, 0};
+    owed = '{default: '{default: 0}};
+    expect_port(port, balances, loans, owed, "E2E empty");
+    borrowed = u_score.borrowed_grants;
+    u_traffic.push_return(1, return_word(port, 5, 1, 1, 1'b0));
+    u_traffic.owed[port * 8 + 5][1] -= 1;
+    wait_quiet(600, "loan after E2E credit");
+    if (u_score.borrowed_grants != borrowed + 1) begin
+      fail("the request was not granted by a loan once its E2E pool had credit");
+    end
+    balances = '{47, 33 - cfg.e2e_balance, 32, 0};
+    loans = '{1, 0, 0, 0};
+    owed[3][0] = 1;
+    expect_port(port, balances, loans, owed, "loan from plane 0");
+    u_score.set_port(port, balances, loans, owed);
+    u_traffic.return_all();
+    wait_quiet(2000, "return all");
+    take_out(port, 0, 16);
+
+    // A repay that empties the ledger of (plane 0, port) meets a new loan for the same pair.
+    // The owes bit must end set, so the next return repays the lender.
+    port = 40;
+    u_traffic.push_return(1, return_word(port, 0, 8, 0, 1'b0));
+    wait_quiet(400, "raise lender");
+    for (int i = 0; i < 33; i++) begin
+      request(i % 4, port, 0, i % 8);
+    end
+    wait_quiet(4000, "one loan");
+    balances = '{0, 39, 32, 32};
+    loans = '{0, 1, 0, 0};
+    owed = '{default: '{default: 0}};
+    owed[0][1] = 1;
+    expect_port(port, balances, loans, owed, "one loan");
+    for (int offset = -2; offset <= 8; offset++) begin
+      int key;
+      key = port * 8 + (offset + 2) % 8;
+      u_score.set_port(port, balances, loans, owed);
+      if (offset < 0) begin
+        request(0, port, 0, (offset + 2) % 8);
+        wait_cycles(-offset);
+        u_traffic.push_return(0, return_word(port, (offset + 2) % 8, 1, 1, 1'b0));
+      end else begin
+        u_traffic.push_return(0, return_word(port, (offset + 2) % 8, 1, 1, 1'b0));
+        wait_cycles(offset);
+        request(0, port, 0, (offset + 2) % 8);
+      end
+      wait_quiet(600, "repay against a loan");
+      u_traffic.owed[key][0] -= 1;
+      expect_port(port, balances, loans, owed, $sformatf("repay and loan %0d cycles apart", offset));
+    end
+    u_score.set_port(port, balances, loans, owed);
+    u_traffic.return_all();
+    wait_quiet(2000, "return all");
+    balances = '{32, 40, 32, 32};
+    loans = '{0, 0, 0, 0};
+    owed[0][1] = 0;
+    expect_port(port, balances, loans, owed, "after the last repay");
+    take_out(port, 1, 8);
+
+    // Every borrowing plane in both ledger macros, with a swept stage balance of 3 and a floor
+    // of 1, so that six loans leave every lender at its floor. A seventh request then finds
+    // no lender and waits, and its E2E credit is refunded at every try. Returns repay all
+    // three lenders and the pools end where the sweep put them.
+    cfg.stage_balance = 3;
+    cfg.stage_floor = 1;
+    configure(cfg);
+    sweep();
+    u_traffic.auto_return = 1'b0;
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        int plane;
+        plane = (tile % 2) + 2 * pair;
+        port = 64 * tile + 8 + plane;
+        for (int i = 0; i < 9; i++) begin
+          request(i % 4, port, plane, i % 8);
+        end
+        request(3, port, plane, pair == 0 ? 5 : 1);
+      end
+    end
+    for (int i = 0; i < 4000 && !(u_traffic.requests_empty() && u_score.open_requests == 8); i++) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    if (u_score.open_requests != 8) begin
+      fail($sformatf("%0d requests wait with every lender at its floor, expected 8", u_score.open_requests));
+    end
+    u_traffic.return_all();
+    wait_quiet(4000, "lenders repaid");
+    u_traffic.return_all();
+    wait_quiet(2000, "last returns");
+  endtask
+
+  // four lanes into one tile and one E2E macro: a 10-cycle burst loses nothing, a longer one
+  // loses exactly what RET_DROPS counts
+  task automatic test_return_burst();
+    logic [23:0] words [4][$];
+    int logged [64][4];
+    int stage_lost [4][16];
+    int applied;
+    int dropped;
+    logic [15:0] values [4];
+
+    logged = '{default: '{default: 0}};
+    u_traffic.auto_return = 1'b0;
+    for (int port = 0; port < 16; port++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          int plane;
+          plane = (port + c + 2 * copy) % 4;
+          request((port + copy) % 4, port, plane, c);
+          words[plane].push_back(return_word(port, c, 1, 1, 1'b0));
+        end
+      end
+    end
+    wait_quiet(4000, "debts");
+    u_traffic.forget_all();
+
+    // ten cycles on all four lanes
+    u_traffic.return_pace = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        u_traffic.push_return(k, words[k].pop_front());
+      end
+    end
+    wait_quiet(400, "short burst");
+    expect_register(REG_RET_DROPS, 0, "RET_DROPS0 after a 10-cycle burst");
+
+    // the rest in one burst, applied by hand from what the pools show
+    u_score.manual_returns = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      while (words[k].size() > 0) begin
+        u_traffic.push_return(k, words[k].pop_front());
+      end
+    end
+    wait_quiet(400, "long burst");
+    u_score.manual_returns = 1'b0;
+    u_ring.read_registers(REG_RET_DROPS, 4, values);
+    dropped = 0;
+    u_ring.read_block(0, 0, 32);
+    for (int port = 0; port < 16; port++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [15:0] balance;
+        int waiting;
+        balance = u_ring.block_words[2 * port + c / 2][32 * (c % 2) +: 16];
+        waiting = cfg.e2e_balance - u_score.e2e[port][c];
+        foreach (u_score.manual_log[i]) begin
+          if (u_score.manual_log[i].port == port && u_score.manual_log[i].class_id == c) begin
+            logged[port][c]++;
+          end
+        end
+        if (int'(balance) > cfg.e2e_balance || int'(balance) < u_score.e2e[port][c]) begin
+          fail($sformatf("E2E(%0d, %0d) reads %0d after the burst, model %0d", port, c, balance, u_score.e2e[port][c]));
+        end
+        applied = int'(balance) - u_score.e2e[port][c];
+        if (applied > logged[port][c]) begin
+          fail($sformatf("E2E(%0d, %0d) gained %0d credits from %0d returns", port, c, applied, logged[port][c]));
+        end
+        dropped += logged[port][c] - applied;
+        u_score.e2e[port][c] = int'(balance);
+      end
+    end
+    if (values[0] != 16'(dropped) || dropped == 0 || values[1] != 0 || values[2] != 0 || values[3] != 0) begin
+      fail($sformatf("RET_DROPS %0d %0d %0d %0d after the long burst, %0d returns missing", values[0], values[1],
+                     values[2], values[3], dropped));
+    end
+    u_score.exp_ret_drops[0] = int'(values[0]);
+    u_traffic.return_pace = 1'b1;
+
+    // stage credits missing per port match the E2E credits missing
+    for (int k = 0; k < 4; k++) begin
+      u_ring.read_block(2 + k, 0, 16);
+      for (int port = 0; port < 16; port++) begin
+        stage_lost[k][port] = cfg.stage_balance - int'(u_ring.block_words[port][15:0]);
+      end
+    end
+    for (int port = 0; port < 16; port++) begin
+      int stage_missing;
+      int e2e_missing;
+      stage_missing = 0;
+      e2e_missing = 0;
+      for (int k = 0; k < 4; k++) begin
+        stage_missing += stage_lost[k][port];
+        if (stage_lost[k][port] > 0) begin
+          u_traffic.push_return(k, return_word(port, 0, stage_lost[k][port], 0, 1'b0));
+        end
+        u_score.stage[k][port] = cfg.stage_balance - stage_lost[k][port];
+      end
+      for (int c = 0; c < 4; c++) begin
+        int missing;
+        missing = cfg.e2e_balance - u_score.e2e[port][c];
+        e2e_missing += missing;
+        if (missing > 0) begin
+          u_traffic.push_return(c, return_word(port, c, 0, missing, 1'b0));
+        end
+      end
+      if (stage_missing != e2e_missing) begin
+        fail($sformatf("port %0d lost %0d stage and %0d E2E credits in the burst", port, stage_missing, e2e_missing));
+      end
+    end
+    u_score.manual_log.delete();
+    wait_quiet(400, "make up");
+
+    // 8 cycles on all four lanes into each other tile
+    for (int tile = 1; tile < 4; tile++) begin
+      for (int port = 64 * tile; port < 64 * tile + 4; port++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int copy = 0; copy < 2; copy++) begin
+            int plane;
+            plane = (port + c + 2 * copy) % 4;
+            request((port + copy) % 4, port, plane, c);
+            words[plane].push_back(return_word(port, c, 1, 1, 1'b0));
+          end
+        end
+      end
+      wait_quiet(4000, "debts");
+      u_traffic.forget_all();
+      u_traffic.return_pace = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        while (words[k].size() > 0) begin
+          u_traffic.push_return(k, words[k].pop_front());
+        end
+      end
+      wait_quiet(400, "8-cycle burst");
+      u_traffic.return_pace = 1'b1;
+    end
+    check_counters();
+
+    // A sweep that starts while a tile's queues are full empties them, so nothing queued
+    // before it reaches the fresh pools. What was dropped on the way is read, not predicted.
+    for (int tile = 0; tile < 4; tile++) begin
+      u_score.manual_returns = 1'b1;
+      u_traffic.return_pace = 1'b0;
+      for (int i = 0; i < 100; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          u_traffic.push_return(k, return_word(64 * tile + (i + k) % 4, (i + k) % 4, 1, 1, 1'b0));
+        end
+      end
+      sweep();
+      u_traffic.return_pace = 1'b1;
+      u_score.manual_returns = 1'b0;
+      u_score.manual_log.delete();
+      u_ring.read_registers(REG_RET_DROPS, 4, values);
+      if (int'(values[tile]) < u_score.exp_ret_drops[tile] || int'(values[tile]) > u_score.exp_ret_drops[tile] + 400) begin
+        fail($sformatf("RET_DROPS%0d reads %0d after a sweep over full queues", tile, values[tile]));
+      end
+      u_score.exp_ret_drops[tile] = int'(values[tile]);
+    end
+  endtask
+
+  // long gnt_ready stalls: other lanes keep going, nothing is lost or repeated
+  task automatic test_stall();
+    longint lanes_before [4];
+    u_traffic.generate_percent = 100;
+    u_traffic.generate_on = 1'b1;
+    wait_cycles(200);
+    for (int round = 0; round < 2; round++) begin
+      int lane;
+      lane = (round == 0) ? 2 : 0;
+      for (int k = 0; k < 4; k++) begin
+        u_traffic.ready_percent[k] = (round == 0) ? 100 : 60;
+      end
+      u_traffic.stall[lane] = 1'b1;
+
+      // gnt_ready is driven from a flop, so the stall holds from the second edge
+      wait_cycles(2);
+      for (int k = 0; k < 4; k++) begin
+        lanes_before[k] = u_score.lane_grants[k];
+      end
+      wait_cycles(800);
+      for (int k = 0; k < 4; k++) begin
+        if (k != lane && u_score.lane_grants[k] - lanes_before[k] < 80) begin
+          fail($sformatf("lane %0d made %0d grants while lane %0d stalled", k, u_score.lane_grants[k] - lanes_before[k], lane));
+        end
+      end
+      if (u_score.lane_grants[lane] != lanes_before[lane]) begin
+        fail($sformatf("stalled lane %0d transferred a grant", lane));
+      end
+      u_traffic.stall[lane] = 1'b0;
+      wait_cycles(300);
+    end
+    for (int k = 0; k < 4; k++) begin
+      u_traffic.ready_percent[k] = 100;
+    end
+  endtask
+
+  // bad parity on both kinds of lane, counters cleared, pools clipped at their limits
+  task automatic test_parity();
+    int port;
+    logic [63:0] word;
+    u_traffic.bad_percent = 15;
+    u_traffic.generate_percent = 60;
+    u_traffic.generate_on = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      wait_cycles(int'($urandom_range(5, 30)));
+      u_traffic.push_return(i % 4, return_word(u_traffic.random_port(), 3, 2, 2, 1'b1));
+    end
+    u_traffic.generate_on = 1'b0;
+    u_traffic.bad_percent = 0;
+    drain();
+    check_counters();
+
+    // CONTROL bit 1 clears every counter
+    write_register(REG_CONTROL, 2);
+    u_score.clear_counters();
+    check_counters();
+
+    // one return clipped in both pools counts twice
+    port = 192 + 21;
+    u_traffic.push_return(2, return_word(port, 6, 40, 60, 1'b0));
+    wait_quiet(400, "overflow");
+    if (u_score.exp_ret_overflows[3] != 2) begin
+      fail("bench model: the clipped return should count two overflows");
+    end
+    check_counters();
+    read_word(e2e_macro(port, 6), e2e_word_address(port, 6), word);
+    if (word[15:0] != 16'(cfg.e2e_limit) || word[47:32] != 16'(cfg.e2e_balance)) begin
+      fail($sformatf("E2E word of port %0d reads %h after clipping", port, word));
+    end
+    read_word(stage_macro(port, 2), port % 64, word);
+    if (word[15:0] != 16'(cfg.stage_limit)) begin
+      fail($sformatf("stage word of port %0d reads %h after clipping", port, word));
+    end
+
+    // back to the swept balances: 48 grants of one (port, class) on plane 2
+    u_traffic.auto_return = 1'b0;
+    for (int i = 0; i < cfg.e2e_limit - cfg.e2e_balance; i++) begin
+      request(i % 4, port, 2, 6);
+    end
+    wait_quiet(8000, "unclip");
+    u_traffic.owed[port * 8 + 6][2] = 0;
+    u_traffic.push_return(2, return_word(port, 6, cfg.stage_balance - (cfg.stage_limit - (cfg.e2e_limit - cfg.e2e_balance)), 0, 1'b0));
+    wait_quiet(400, "unclip returns");
+    u_traffic.auto_return = 1'b1;
+    run_traffic(300, 60);
+    drain();
+
+    // 2, 6, 10 and 14 overflows in the four tiles, then a sweep puts the pools back
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int i = 0; i <= 2 * tile; i++) begin
+        u_traffic.push_return(tile, return_word(64 * tile + 2, 4, 40, 60, 1'b0));
+      end
+    end
+    wait_quiet(400, "overflows");
+    check_counters();
+    sweep();
+  endtask
+
+  // both halves of one E2E word in adjacent pipeline slots
+  task automatic test_same_word();
+    int accepted;
+    bit seen_grant;
+
+
+    // grant then grant: two halves, and two classes sharing a stage word
+    for (int i = 0; i < 8; i++) begin
+      int port;
+      int pair;
+      port = 68 + i;
+      pair = 2 * int'($urandom_range(0, 3));
+      request(0, port, int'($urandom_range(0, 3)), pair);
+      request(1, port, int'($urandom_range(0, 3)), pair + 1);
+      request(2, port, i % 4, pair ^ 4);
+      request(3, port, i % 4, (pair ^ 4) + 1);
+      wait_quiet(600, "grant then grant");
+    end
+
+    // grant then return, the return offset from the request
+    u_traffic.auto_return = 1'b0;
+    for (int offset = -6; offset <= 12; offset++) begin
+      int port;
+      int plane;
+      port = 138 + offset;
+      plane = int'($urandom_range(0, 3));
+      request(1, port, plane, 3);
+      wait_quiet(400, "debt");
+      u_traffic.owed[port * 8 + 3][plane] = 0;
+      if (offset < 0) begin
+        u_traffic.push_return(plane, return_word(port, 3, 1, 1, 1'b0));
+        wait_cycles(-offset);
+        request(0, port, int'($urandom_range(0, 3)), 2);
+      end else begin
+        request(0, port, int'($urandom_range(0, 3)), 2);
+        wait_cycles(offset);
+        u_traffic.push_return(plane, return_word(port, 3, 1, 1, 1'b0));
+      end
+      wait_quiet(400, "grant then return");
+    end
+
+    // return then return, in one cycle on two lanes
+    for (int i = 0; i < 4; i++) begin
+      int port;
+      port = 196 + i;
+      request(0, port, 1, 6);
+      request(1, port, 2, 7);
+      wait_quiet(400, "debts");
+      u_traffic.owed[port * 8 + 6][1] = 0;
+      u_traffic.owed[port * 8 + 7][2] = 0;
+      u_traffic.push_return(1, return_word(port, 6, 1, 1, 1'b0));
+      u_traffic.push_return(2, return_word(port, 7, 1, 1, 1'b0));
+      wait_quiet(400, "return then return");
+    end
+
+    // one (port, class) taken and given back in adjacent cycles
+    for (int offset = -4; offset <= 8; offset++) begin
+      int port;
+      int plane;
+      port = 138 + offset;
+      plane = int'($urandom_range(0, 3));
+      request(1, port, plane, 5);
+      wait_quiet(400, "debt");
+      u_traffic.owed[port * 8 + 5][plane] = 0;
+      if (offset < 0) begin
+        u_traffic.push_return(plane, return_word(port, 5, 1, 1, 1'b0));
+        wait_cycles(-offset);
+        request(0, port, plane, 5);
+      end else begin
+        request(0, port, plane, 5);
+        wait_cycles(offset);
+        u_traffic.push_return(plane, return_word(port, 5, 1, 1, 1'b0));
+      end
+      wait_quiet(400, "grant then return, one entry");
+    end
+
+    // two returns to one (port, class) in one cycle
+    for (int i = 0; i < 4; i++) begin
+      int port;
+      port = 196 + i;
+      request(0, port, 0, 4);
+      request(0, port, 2, 4);
+      wait_quiet(400, "debts");
+      u_traffic.owed[port * 8 + 4][0] = 0;
+      u_traffic.owed[port * 8 + 4][2] = 0;
+      u_traffic.push_return(0, return_word(port, 4, 1, 1, 1'b0));
+      u_traffic.push_return(2, return_word(port, 4, 1, 1, 1'b0));
+      wait_quiet(400, "return then return, one entry");
+    end
+    u_traffic.return_all();
+    wait_quiet(400, "returns");
+
+    // one (port, class) on two lanes in one cycle enters in lane order
+    u_score.lane_tie_check = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      request(0, 4 + i, 1, 4);
+      request(2, 4 + i, 3, 4);
+      wait_quiet(600, "lane order");
+    end
+    u_score.lane_tie_check = 1'b0;
+
+    // a lane holds at most four requests behind a pending one
+    for (int i = 0; i < 8; i++) begin
+      request(3, 8, i % 4, 1);
+    end
+    accepted = 0;
+    seen_grant = 1'b0;
+    for (int i = 0; i < 40 && !seen_grant; i++) begin
+      @(posedge clk);
+      if (req_valid[3] && req_ready[3]) begin
+        accepted++;
+      end
+      seen_grant = |gnt_valid;
+    end
+    if (accepted > 5) begin
+      fail($sformatf("lane 3 accepted %0d requests of one (port, class) before the first grant", accepted));
+    end
+    wait_quiet(2000, "lane capacity");
+    u_traffic.auto_return = 1'b1;
+    run_traffic(300, 80);
+  endtask
+
+  // --------------------------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    pools_all = $test$plusargs("pools=all");
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+
+    // the random start of reset_both takes no reset first
+    cfg = default_config();
+    if (test_name == "reset_ring") begin
+      cfg.e2e_balance = 12;
+    end
+    if (test_name == "borrow") begin
+      // a floor equal to the swept balance, so only planes raised above it can lend
+      cfg.stage_floor = cfg.stage_balance;
+    end
+    if (test_name != "reset_both") begin
+      start_block(cfg);
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "passthrough": test_passthrough();
+      "mbist": test_mbist();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      "borrow": test_borrow();
+      "return_burst": test_return_burst();
+      "stall": test_stall();
+      "parity": test_parity();
+      "same_word": test_same_word();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    do_end_check();
+  end
+
+endmodule
