@@ -15,6 +15,7 @@
     "rtl/fcc_tile_result.sv",
     "rtl/fcc_tile_retq.sv",
     "rtl/fcc_tile_returns.sv",
+    "rtl/fcc_tile_rr4.sv",
     "rtl/fcc_tile_slots.sv",
     "rtl/fcc_tile_sweep.sv"
   ],

@@ -1,0 +1,280 @@
+Pool tile
+=========
+
+The pool tile (``fcc_tile``, instances ``u_tile0`` to ``u_tile3``) serves 64
+ports. It keeps a pending slot for each of its 512 (port, class) pairs, picks
+one slot a cycle round-robin, and runs six read-modify-write pipelines, one
+per macro: two E2E macros (``u_e2e0`` for class[2] = 0, ``u_e2e1`` for
+class[2] = 1) and four stage macros (``u_stage0`` to ``u_stage3``, one per
+plane). A pick updates its E2E and stage entries in parallel and reports both
+outcomes to the allocator, which refunds the one that was not used. The
+signals to the allocator and the top are fixed in *Partition interfaces*.
+
+======================= ===== ======================================================
+unit                    count contents
+======================= ===== ======================================================
+``fcc_tile_intake``     1     four two-word lane buffers, entry into the table
+``fcc_tile_slots``      1     pending table (valid, in flight, plane), grant-slot
+                              credits, pick register
+``fcc_tile_pick``       1     round-robin search over the 512 slots
+``fcc_tile_lend``       1     low and can-lend bits per (plane, port), lend claim
+``fcc_tile_result``     1     pick stage, borrow stage, result register
+``fcc_tile_msgs``       1     completion register, repay result buffer
+``fcc_tile_returns``    1     four return queues (``fcc_tile_retq``), owes bits,
+                              repay request register
+``fcc_tile_mnt``        1     indirect access
+``fcc_tile_sweep``      1     sweep counter, ``sweep_busy`` and ``ready``
+``fcc_tile_rr4``        6     round-robin choice of one among four
+``fcc_pool_e2e``        2     pipeline of one E2E macro
+``fcc_pool_stage``      4     pipeline of one stage macro
+======================= ===== ======================================================
+
+Request path
+------------
+
+The tile's part of the request path runs from E2 to E6 of the latency table
+in *Partition interfaces*.
+
+===== ============================================================================
+edge  tile
+===== ============================================================================
+E2    the word enters its lane buffer
+E3    the head word enters the pending table with its plane
+E4    the pick register takes the slot, one pick a cycle
+E5    the E2E and stage macros read the two entries
+E6    both updates are written, the result register is loaded
+E7    with a loan only: the lender's entry is written, the result register loaded
+===== ============================================================================
+
+Intake
+~~~~~~
+
+Each lane has a two-word buffer and a registered ``in_ready``, so a lane
+accepts a word every cycle while its head moves on. One head a cycle enters
+the table. The lanes whose head finds its slot free take turns round-robin,
+and a head that carries the same slot as the head of a lower lane waits for
+it, so two requests for one (port, class) enter in lane order. One entry a
+cycle matches the pick rate, so the single write port costs no throughput.
+``in_ready`` is 0 whenever ``ready`` is 0.
+
+Pending table and pick
+~~~~~~~~~~~~~~~~~~~~~~
+
+Slot ``s = {port[5:0], class[2:0]}`` holds a valid bit, an in-flight bit and
+the plane. A slot is eligible when it is valid, not in flight, its plane holds
+a grant-slot credit, and neither of its two macros has other work claimed for
+the read cycle (the busy masks below). The pick is held off while a return
+queue holds 6 or more returns and while ``ready`` is 0. A pick made in the
+same cycle as a lend claim is cancelled in the pick register, which keeps
+the late claim off the pick path, and its slot stays eligible.
+
+The search is one round-robin over all 512 slots with a 9-bit pointer at the
+last slot picked. The slots form eight groups of 64, and every group finds its
+lowest eligible slot with a log-depth prefix. The pointer's group is searched
+above the pointer first, then the other groups in rotating order, and last the
+pointer's group below the pointer. The winner's plane is selected beside its
+index. To keep the 512 in-flight bits and the credit counters off the end of
+this path, both are updated from the pick register one cycle later, and until
+then the pick register masks its own slot and counts its credit as taken.
+
+Each plane has four grant-slot credits, set at reset and at a sweep. A pick
+takes one, ``slot_pop`` returns one, and so does a completion with
+``granted`` 0. A completion with ``granted`` 1 clears the slot, and one with
+``granted`` 0 clears only the in-flight bit, so the request is tried again.
+
+Pool pipelines
+--------------
+
+Every pipeline does one operation a cycle. The operation is chosen into an
+issue register at edge n-1, the macro reads at edge n, and the update is
+computed from the read data and written at edge n+1. The pick does not pass
+through the issue register: the pick register drives the read directly in a
+cycle that no other work has claimed.
+
+A read of a word that the previous operation writes returns the old word, so
+the balance being written is kept in a forward register and replaces the
+read data when the word addresses match. The addresses are compared from
+registers one cycle ahead. On an E2E word the forward is per half, because
+the two halves hold two classes, and each write sets ``wmask`` to the half
+that it changes. A stage write masks the balance, and the loaned count too
+when it changes. Limit and floor are never forwarded: a ring write, which is
+the only operation that changes them, leaves the next read cycle of its macro
+empty.
+
+The read-modify-write is the tile's limiting loop: macro clock-to-output,
+forward and half select, a 16-bit add beside the clip test, the clip select,
+the word-write select and the collar mux, and the macro's setup. The clip test
+``balance + amount > limit`` is written as one three-input sum whose sign is
+the test, so it settles beside the add rather than after it, and the
+saturated balance of the result is found from the read balance, also beside
+the add.
+
+========================= ====================== ===============================================
+operation                 pipelines              update
+========================= ====================== ===============================================
+pick                      E2E, stage             balance - 1 if balance >= 1, else no write
+lend                      stage of the lender    balance - 1 and loaned + 1, if the borrow goes
+                                                 ahead, balance > floor and loaned < 31
+refund                    E2E, stage             balance + 1, clipped at the limit
+return                    E2E, stage             balance + count, clipped at the limit
+repay, borrower           stage                  balance + remainder, clipped
+repay, lender             stage                  balance + amount, clipped; loaned - amount
+ring read, ring write     all                    whole word
+sweep                     all                    whole word from ``cfg``
+========================= ====================== ===============================================
+
+Every clip pulses the pipeline's bit of ``evt_overflow``. A refund only
+clips if returns have already filled the pool past what was granted.
+
+Order within a pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle a pipeline takes the first of these that wants it:
+
+#. sweep write
+#. nothing, in the cycle after a ring write is issued
+#. lend (stage pipelines)
+#. held work, then a new refund
+#. ring access that has waited two cycles
+#. repay update (stage pipelines)
+#. return
+#. ring access
+#. pick
+
+Completions and repay results are taken in the cycle they arrive. The lend
+claim is known late in the cycle, so a stage pipeline chooses its other work
+without it, and when a lend takes the cycle the chosen work moves to a
+one-entry hold register and goes first in the next cycle. A refund that
+arrives in the gap after a ring write waits there too. A lend never goes to a
+macro whose hold register is full or whose ring access is in progress, and a
+ring write is issued only when no refund is waiting, so one entry is enough.
+Repay results wait in a six-entry buffer, and each stage pipeline takes its
+part when it is free.
+
+The pick is chosen in the same cycle as the other work, so it sees a busy
+mask per macro built from registers only: sweep, the gap after a ring write,
+held work, a new refund, a repay update, a waiting ring access, or a return
+queue head with that part still to do. The mask may block a pick that would
+have found the macro free, never the other way round.
+
+Loans
+-----
+
+Two bits per (plane, port) follow every stage write, one cycle after it:
+``low`` (balance 2 or less) and ``can_lend`` (balance above floor and loaned
+below 31). While the pick register holds a request whose stage entry is low,
+the tile claims the next read of one lender macro at the same port, chosen
+round-robin among the other planes whose ``can_lend`` bit is set. The lend
+goes to the top of that macro's order, and the pick made in that cycle is
+cancelled, so the lender's write and the borrowed result take the next cycle
+without meeting other work. Without ``lend_ready``, or with no candidate, no
+claim is made.
+
+The mark of 2 follows from the timing. The bit that a pick looks up at E4 is
+one cycle behind the writes, and two more writes, each a decrement at most,
+can reach the entry before the pick reads it at E5. So a request that finds
+its bit clear always finds a stage credit, and a request whose stage entry is
+empty always has a lend claim behind it when some plane can lend.
+
+Example: plane 1 of port 7 is empty and plane 2 can lend. A request picked at
+E4 reads E2E(7, c) and stage(1, 7) at E5, and the lend claim reads stage(2,
+7) at E6. At E6 the E2E entry is written (balance - 1), the stage entry is
+found empty, and the tile registers that the borrow goes ahead. At E7 stage(2,
+7) is written (balance - 1, loaned + 1) and the result leaves with
+``borrowed`` 1 and ``lender`` 2, one cycle after an unborrowed result. When
+the lender turns out unable to lend, the result leaves at E7 with
+``stage_ok`` 0, and the allocator refunds the E2E credit.
+
+Returns
+-------
+
+Each plane's queue holds RET_QUEUE_DEPTH (8) returns. A return that arrives
+while ``ready`` is 0, or that finds its queue full, is dropped and pulses its
+bit of ``evt_ret_drop``. The head's two parts are applied separately. The
+E2E part goes to the E2E macro of its class[2], and the queues that want one
+E2E macro take turns round-robin, so the tile applies up to two E2E parts a
+cycle. The stage part goes to its own stage macro when the owes bit of (plane,
+port) is 0, and is otherwise sent as a repay request on ``rpq``. A part with a
+count of 0 is skipped. The head leaves when both parts are done.
+
+At most six repay requests are outstanding, counted from the request until
+its repay result has been applied, which is what the repay buffer holds. With
+the allocator's round trip of about five cycles this keeps up with one owing
+return a cycle, as long as the allocator takes the tile's repay requests at
+that rate. The burst that the return queues cover (see *Burgosa-FCC interface
+specification*, "Return lanes") therefore holds for owing returns only while
+the tile sharing the ledger macro sends no repay requests of its own. The
+owes bits are written only by ``owes`` messages and cleared by a sweep.
+
+Indirect access
+---------------
+
+A ring access waits for a cycle of its macro's pipeline and is acknowledged
+with the update that ends it, so it sees every earlier update. After two
+cycles of waiting it goes ahead of returns and repay updates. Picks avoid its
+macro from the cycle it arrives, lends avoid it until it is acknowledged, and
+refunds can hold it only as long as the picks already made produce
+completions, so ``mnt_ack`` follows ``mnt_valid`` within 10 cycles. One
+register holds the write data and then the read data, which is ``mnt_rdata``.
+
+Sweep, ready and MBIST
+----------------------
+
+``sweep_start`` raises ``sweep_busy`` at once. The next cycle clears the
+pending table, the queues, the hold registers and repay buffer, the owes, low
+and can-lend bits, and sets every plane's credits to four. Then 128 cycles
+issue one sweep write a cycle to every pipeline (the stage pipelines only for
+addresses 0 to 63), with E2E words ``{limit, balance}`` in both halves and
+stage words ``{limit, floor, 0, balance}`` from ``cfg``. ``sweep_busy`` falls
+132 cycles after ``sweep_start``, once the low and can-lend bits hold the last
+writes. A ring access still waiting when the sweep starts is acknowledged
+then and not carried out.
+
+``ready`` is a register: a sweep has ended since reset, no sweep is running
+and ``mbist_mode`` is 0. The tile registers ``bist_bus`` once and hands the
+registered word to all six collars, and ``bist_fail`` holds their fail bits in
+macro order (E2E 0, E2E 1, stage 0 to 3).
+
+Size and timing
+---------------
+
+Synthesis with Yosys and ABC on the ASAP7 RVT cells at the slow corner, with
+the macros as black boxes and without the cells that the platform leaves out
+(``*xp*``), gives the figures below. They are estimates from a synthesis
+without placement, and the flow's own runs replace them.
+
+==================================== ============
+unit                                 cells
+==================================== ============
+pending table and pick               16,900
+intake                               3,700
+return queues and owes bits          4,200
+low and can-lend bits                3,000
+six pipelines                        5,400
+completions, repays, ring, results   1,700
+MBIST collars and register           1,400
+tile                                 36,400
+==================================== ============
+
+The tile is well above the plan's 21,000 cells. Most of the difference is in
+the table, where each slot costs about 18 cells beside its four flip-flops,
+in the pick's prefix logic and in the intake's four table look-ups. The
+tile has 4,610 flip-flops against the scan budget of 4,800: 2,048 in the
+slots, 672 in the return queues, 768 in the owes, low and can-lend bits and
+about 1,100 in the lanes, pipelines, buffers and control.
+
+The same netlist, buffered and sized by OpenROAD without placement and with
+the macros derated by 10%, gives these worst setup paths at 1,111 ps with
+30 ps of uncertainty (RVT only, no wires):
+
+====================================== =========
+path                                   slack
+====================================== =========
+read-modify-write, macro to macro      -67 ps
+pick register to loan claim            -128 ps
+busy mask to pick register             -63 ps
+====================================== =========
+
+All three close with LVT cells on the path, before wires. The flow must place
+each pipeline next to its macro's pins and keep the pending table compact
+around the picker.

@@ -1,0 +1,150 @@
+// Pending table of the tile's 512 (port, class) slots and the pick register
+// (edge E4). A slot is set by the intake with its plane, marked in flight when
+// picked, and cleared or made eligible again by its completion. A slot is
+// eligible when its plane holds a grant-slot credit and both of its macros
+// have no other work claimed for the read cycle. The in-flight bit and the
+// credit of a pick are updated from the pick register one cycle later, and
+// the pick register masks them until then, which keeps the wide updates off
+// the end of the pick path. For the same reason a lend claim cancels the
+// pick made beside it instead of holding it off.
+module fcc_tile_slots
+  import fcc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+
+  // intake, one slot a cycle
+  input  logic               enter,
+  input  logic [8:0]         enter_slot,
+  input  logic [1:0]         enter_plane,
+  output logic [511:0]       slot_valid,
+
+  // completions and grant-slot credits
+  input  logic               done_valid,
+  input  logic [8:0]         done_slot,
+  input  logic [1:0]         done_plane,
+  input  logic               done_granted,
+  input  logic [PLANES-1:0]  slot_pop,
+
+  // pick
+  input  logic               pick_enable,
+  input  logic               cancel,
+  input  logic [1:0]         e2e_busy,
+  input  logic [PLANES-1:0]  stage_busy,
+  output logic               pick_valid,
+  output logic [8:0]         pick_slot,
+  output logic [1:0]         pick_plane
+);
+
+  logic [511:0]      in_flight;
+  logic [1023:0]     plane;
+  logic [2:0]        credit [PLANES];
+  logic [PLANES-1:0] plane_open;
+  logic [511:0]      eligible;
+  logic              found;
+  logic [8:0]        found_slot;
+  logic [1:0]        found_plane;
+  logic              take;
+  logic [511:0]      enter_hit;
+  logic [511:0]      done_hit;
+  logic [511:0]      done_clear;
+  logic [511:0]      picked;
+  logic              taken;
+  logic              cancelled;
+
+  // slot decoder, predecoded in three octets
+  function automatic logic [511:0] decode(input logic [8:0] slot);
+    logic [7:0] high;
+    logic [7:0] middle;
+    logic [7:0] low;
+    logic [511:0] result;
+    high = 8'b1 << slot[8:6];
+    middle = 8'b1 << slot[5:3];
+    low = 8'b1 << slot[2:0];
+    for (int s = 0; s < 512; s++) begin
+      result[s] = high[s/64] & middle[(s/8)%8] & low[s%8];
+    end
+    return result;
+  endfunction
+
+  assign enter_hit = decode(enter_slot) & {512{enter}};
+  assign done_hit = decode(done_slot) & {512{done_valid}};
+  assign done_clear = done_hit & {512{done_granted}};
+  assign picked = decode(pick_slot) & {512{pick_valid}};
+
+  // eligibility
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      plane_open[p] = (credit[p] > 3'(pick_valid && (pick_plane == 2'(p)))) && !stage_busy[p];
+    end
+    for (int s = 0; s < 512; s++) begin
+      eligible[s] = slot_valid[s] & !in_flight[s] & !picked[s] & plane_open[plane[2*s +: 2]] & !e2e_busy[(s / 4) % 2];
+    end
+  end
+
+  fcc_tile_pick u_pick (
+    .clk(clk),
+    .rst_n(rst_n),
+    .eligible(eligible),
+    .plane(plane),
+    .take(take),
+    .found(found),
+    .index(found_slot),
+    .index_plane(found_plane)
+  );
+
+  assign take = pick_enable & found;
+
+  // table
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      slot_valid <= '0;
+      in_flight <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~done_clear) | enter_hit;
+      in_flight <= (in_flight & ~done_hit) | picked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 512; s++) begin
+      if (enter_hit[s]) begin
+        plane[2*s +: 2] <= enter_plane;
+      end
+    end
+  end
+
+  // grant-slot credits
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (!rst_n || clear) begin
+        credit[p] <= 3'(GRANT_FIFO_DEPTH);
+      end else begin
+        credit[p] <= credit[p]
+                   + 3'(slot_pop[p])
+                   + 3'(done_valid && !done_granted && (done_plane == 2'(p)))
+                   - 3'(pick_valid && (pick_plane == 2'(p)));
+      end
+    end
+  end
+
+  // pick register
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      taken <= 1'b0;
+      cancelled <= 1'b0;
+    end else begin
+      taken <= take;
+      cancelled <= cancel;
+    end
+  end
+
+  assign pick_valid = taken & !cancelled;
+
+  always_ff @(posedge clk) begin
+    pick_slot <= found_slot;
+    pick_plane <= found_plane;
+  end
+
+endmodule
