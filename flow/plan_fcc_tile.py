@@ -1,0 +1,90 @@
+"""Pool tile floorplan: one macro column on the west edge, four macros along the north edge."""
+
+import math
+
+import fplib
+
+# The tile keeps the plan's 104 x 66.7 um shape. Its west and north edges
+# are outer edges in all four placements and its east edge faces the
+# centre column, so the macros take the outer edges and the pins the east.
+ASPECT = 104.0 / 66.7
+HALO = 2.0
+MARGIN_X = 0.864
+MARGIN_Y = 1.08
+STRIP = 16.0
+
+
+def outline(block, core_area):
+    # The west column (61.6 um of macros) needs two free row pairs above it.
+    height = max(fplib.round_up(math.sqrt(core_area / ASPECT), fplib.HEIGHT_STEP), 64.8)
+    width = fplib.round_up(core_area / height, fplib.WIDTH_STEP)
+    return width, height
+
+
+def place_macros(block, core):
+    x0, y0, x1, y1 = core
+    e2e0 = fplib.find_macro(block, "u_e2e0")
+    e2e1 = fplib.find_macro(block, "u_e2e1")
+    stages = [fplib.find_macro(block, f"u_stage{plane}") for plane in range(4)]
+    width, stage_height = fplib.macro_size(stages[0])
+    _, e2e_height = fplib.macro_size(e2e0)
+
+    # West column: E2E macro 0 over stage macro 0, abutted and flush with
+    # the west and south core edges so that no short row is left beside
+    # them. Both face east into the main logic area.
+    fplib.place_macro(block, stages[0], x0, y0, "MY", HALO)
+    fplib.place_macro(block, e2e0, x0, y0 + stage_height, "MY", HALO)
+
+    # North row, flush with the north edge, in back-to-back pairs. E2E
+    # macro 1 faces west across the strip that it shares with E2E macro 0;
+    # stage macros 1 and 2 face each other across the second strip, and
+    # stage macro 3 faces east toward the pins. Every strip opens south to
+    # the tile's centre.
+    top = y1
+    first = fplib.round_down(x0 + width + STRIP, fplib.SITE_WIDTH)
+    fplib.place_macro(block, e2e1, first, top - e2e_height, "R0", HALO)
+    fplib.place_macro(block, stages[1], first + width, top - stage_height, "MY", HALO)
+    second = fplib.round_down(first + 2 * width + STRIP, fplib.SITE_WIDTH)
+    fplib.place_macro(block, stages[2], second, top - stage_height, "R0", HALO)
+    fplib.place_macro(block, stages[3], second + width, top - stage_height, "MY", HALO)
+
+
+def place_pins(block, core):
+    x0, y0, x1, y1 = core
+    params = fplib.package_params()
+    lanes = {"in_data": params["IN_W"], "ret_data": params["TRET_W"]}
+
+    # North to south along the east edge, in the order of the data flow.
+    # Lane and plane buses are interleaved so that each lane's bits sit
+    # together. The clock enters at the middle of the edge.
+    groups = [
+        ("requests", ["in_valid", "in_data", "in_ready"]),
+        ("returns", ["ret_valid", "ret_data"]),
+        ("results", ["res_valid", "res_data", "cpl_valid", "cpl_data", "slot_pop"]),
+        ("clock", ["clk", "rst_n"]),
+        ("ledger", ["lend_ready", "rpq_valid", "rpq_data", "rpq_ready", "rpy_valid", "rpy_data",
+                    "owes_valid", "owes_data"]),
+        ("config", ["cfg", "sweep_start", "sweep_busy", "ready", "mnt_valid", "mnt_write", "mnt_macro",
+                    "mnt_addr", "mnt_wdata", "mnt_ack", "mnt_rdata", "evt_ret_drop", "evt_overflow"]),
+        ("test", ["bist_bus", "bist_fail", "mbist_mode", "test_mode", "scan_en", "scan_in", "scan_out"]),
+    ]
+    order = {}
+    for group_index, (_, names) in enumerate(groups):
+        for name_index, name in enumerate(names):
+            order[name] = (group_index, name_index)
+
+    keyed = []
+    for name in fplib.port_names(block):
+        base, bit = fplib.bit_index(name)
+        if base not in order:
+            raise RuntimeError(f"port {name} has no place in the tile plan")
+        group, position = order[base]
+        lane = bit // lanes[base] if base in lanes else (bit if base in ("in_valid", "in_ready", "ret_valid") else 0)
+        keyed.append(((group, lane, position, bit), name))
+    keyed.sort()
+
+    gaps = {}
+    for (key, name), (previous, _) in zip(keyed[1:], keyed):
+        if key[0] != previous[0]:
+            gaps[name] = 20
+    fplib.place_pins(block, [name for _, name in keyed], "east", "M4", y0, y1, gaps=gaps)

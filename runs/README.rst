@@ -1,0 +1,25 @@
+Runs
+====
+
+One line per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates, 30 ps setup uncertainty, scan flops swapped
+in and ideal clocks, from the flow's own report after placement
+(``build/<level>/reports/place.txt``). No run has reached the clock tree or
+routing yet, so overflow and DRC columns are empty.
+
+===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
+run   level      stage reached                WNS (ns)    TNS (ns)  hold     overflow  DRC       area (um2)    record
+===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
+R1    all        synthesis, depth 8 and 4     n/a         n/a       n/a      n/a       n/a       see record    `R1 <r1_trial_synthesis.rst>`_
+R2    fcc_tile   global placement, first RTL  -0.438      n/a       n/a      n/a       n/a       n/a           `R2 <r2_tile_placement.rst>`_
+R3    fcc_tile   placement, first RTL         -0.075      -19.006   +0.003   n/a       n/a       5,991 cells   `R2 <r2_tile_placement.rst>`_
+R4    fcc_tile   placement                    0.000       0.000     -0.002   n/a       n/a       13,426 die    `R2 <r2_tile_placement.rst>`_
+R5    fcc_alloc  placement                    -0.000      -0.000    -0.000   n/a       n/a       5,330 die     `R3 <r3_alloc_top_placement.rst>`_
+R6    fcc_alloc  placement                    +0.020      0.000     -0.000   n/a       n/a       5,330 die     `R3 <r3_alloc_top_placement.rst>`_
+R7    fcc_top    placement                    -0.128      -0.880    -0.010   n/a       n/a       78,978 die    `R3 <r3_alloc_top_placement.rst>`_
+R8    fcc_top    placement                    -0.102      -0.657    -0.009   n/a       n/a       78,978 die    `R3 <r3_alloc_top_placement.rst>`_
+R9    fcc_top    bench and mutants (RTL)      n/a         n/a       n/a      n/a       n/a       n/a           `R4 <r4_bench_mutants.rst>`_
+===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
+
+Layout pictures after placement: `fcc_tile <fcc_tile_place.png>`_,
+`fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_.
