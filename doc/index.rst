@@ -29,6 +29,8 @@ Implementation and verification
   to run them.
 - `Verification plan <verification.rst>`_: the testbench runs and what each
   one checks.
+- `Product test <test.rst>`_: pins by mode, the scan
+  chains, and the scan shift and MBIST sequences.
 
 Chip integration
 ----------------

@@ -183,8 +183,8 @@ Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``mbist_mode`` at 0,
 with both clocks at 100 MHz. Capture runs with ``scan_en`` at 0 and
 ``test_mode`` still at 1. In ``test_mode`` the reset synchronizers are
 bypassed, so ``rst_n`` and ``ring_rst_n`` act directly and must be held high
-unless a pattern drives them. The order and length of each chain come from the
-stitched netlist, which is not yet built.
+unless a pattern drives them. The chains' lengths from a trial stitch of the
+placed partitions, and the shift and MBIST sequences, are in *Product test*. The flow does not stitch the chains yet.
 
 Floorplan and power
 -------------------

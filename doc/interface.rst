@@ -89,13 +89,13 @@ address ``{flow, port}``. For example port 0x12 and flow 0x00 give plane
 Credit pools
 ------------
 
-==== ================ ==============================================================
-pool key              fields
-==== ================ ==============================================================
-E2E  (port, class)    balance and limit, 16 bits each
-stage (plane, port)   balance, loaned count, floor and limit, 16 bits each
-ledger port           for each borrowing plane k and lender j != k, a 5-bit count owed
-==== ================ ==============================================================
+====== ================ ==============================================================
+pool   key              fields
+====== ================ ==============================================================
+E2E    (port, class)    balance and limit, 16 bits each
+stage  (plane, port)    balance, loaned count, floor and limit, 16 bits each
+ledger port             for each borrowing plane k and lender j != k, a 5-bit count owed
+====== ================ ==============================================================
 
 A sweep writes every E2E entry with the balance and limit registers, every
 stage entry with the stage balance, floor and limit registers and a loaned
@@ -289,14 +289,15 @@ class[2]=0, its E2E macro for class[2]=1 and its stage macros for planes 0 to
 Pool words
 ~~~~~~~~~~
 
-========= =============== ===================================================================
-macro     word address    word
-========= =============== ===================================================================
-E2E       {port[5:0], class[1]}  class[0]=0 in bits 31:0, class[0]=1 in bits 63:32; each half
-                          is balance[15:0] and limit[31:16]
-stage     port[5:0]       balance[15:0], loaned[31:16], floor[47:32], limit[63:48]
-ledger    port[6:0]       count owed by plane k to plane (k+d) mod 4 in bits [15k+5(d-1) +: 5], d = 1 to 3
-========= =============== ===================================================================
+========= ====================== ==========================================================================
+macro     word address           word
+========= ====================== ==========================================================================
+E2E       {port[5:0], class[1]}  class[0]=0 in bits 31:0, class[0]=1 in bits 63:32; each half is
+                                 balance[15:0] and limit[31:16]
+stage     port[5:0]              balance[15:0], loaned[31:16], floor[47:32], limit[63:48]
+ledger    port[6:0]              count owed by plane k to plane (k+d) mod 4 in bits [15k+5(d-1) +: 5],
+                                 d = 1 to 3
+========= ====================== ==========================================================================
 
 Indirect access
 ~~~~~~~~~~~~~~~

@@ -5,7 +5,9 @@ One line per run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates, 30 ps setup uncertainty, scan flops swapped
 in and ideal clocks, from the flow's own report after placement
 (``build/<level>/reports/place.txt``). No run has reached the clock tree or
-routing yet, so overflow and DRC columns are empty.
+routing yet, so overflow and DRC columns are empty. The slack is that of the
+flow's own constraints, which leave the test controls free; the func-mode
+figures are in each record.
 
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 run   level      stage reached                WNS (ns)    TNS (ns)  hold     overflow  DRC       area (um2)    record

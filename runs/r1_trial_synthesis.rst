@@ -39,11 +39,11 @@ model (``python3 model/estimate.py``) shows that depth 2 drops returns under
 uniform traffic, while depths 3 to 8 all sustain 3.24 grants a cycle. What
 the depth does buy is the return burst that a tile absorbs without a drop:
 
-===== === === === === === === ===
-depth 2   3   4   5   6   7   8
-===== === === === === === === ===
-cycles 2  3   4   6   7   8   10
-===== === === === === === === ===
+====== === === === === === === ===
+depth  2   3   4   5   6   7   8
+====== === === === === === === ===
+cycles 2   3   4   6   7   8   10
+====== === === === === === === ===
 
 We kept depth 8, the largest that the requirements accept, because a drop
 loses credit until the next sweep, and the corrected size estimate stands in
