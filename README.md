@@ -38,7 +38,7 @@ repeated.
 | SLVT share | at most 35% of cells | tile 17.5%, allocator 7.5%, top 11.4% (placed) | runs R4, R6, R8 |
 | outline | 2:1, 54% start in partitions, channels at most 12 um | top 397.4 x 198.7 um; tile 141.3 x 95.0 um at 0.539; allocator 58.8 x 90.7 um at 0.538; plain channel 12 um | floorplan reports |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 44,088, 16,436 and 8,660 (with buffers) | run R1 |
-| scan | at most 48 chains of at most 600 flops | 46 chains, longest 577 (trial stitch, not yet in the flow) | `doc/test.rst` |
+| scan | at most 48 chains of at most 600 flops | 46 chains, longest 577 (trial stitch, not yet in the flow) | Product test, "Scan chains" |
 | static IR drop | 3% (2% top, 1% each partition) | not run | |
 | flat timing, all modes, extracted | met | not run | |
 | DRC, LVS, antennas | clean | not run | |
