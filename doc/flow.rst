@@ -30,7 +30,7 @@ stage                    script                               output in ``build/
 synthesis                ``flow/synth.tcl`` (Yosys)           ``synth.v``, ``reports/synth_stat.txt``
 floorplan                ``flow/floorplan.py`` and the plan   ``floorplan.odb``, ``reports/floorplan.txt``,
                                                               ``reports/synth_cells.txt``
-global placement         ``flow/global.tcl``                  ``global.odb``
+global placement         ``flow/global.tcl``                  ``global.odb`` (legalized)
 placement                ``flow/place.tcl``                   ``place.odb``, ``place.png``, ``reports/place.txt``
 partition views          ``flow/views.tcl``                   ``<level>.lef``, ``<level>_<corner>.lib``
 ======================== ==================================== ===========================================
@@ -141,7 +141,10 @@ Placement
   load and one strong driver at every pin.
 * Global placement is timing driven, so that the pool read-modify-write
   loop through each macro is kept short, and routability driven, so that
-  the strips between the macros do not crowd. Target density 0.62.
+  the strips between the macros do not crowd. Target density 0.62. The
+  placer treats the macros' keep-outs as soft, so the stage ends with a
+  legal placement, and every database from there on passes
+  ``check_placement`` and the floorplan check.
 * ``repair_design`` fixes slew, capacitance and fanout, and
   ``repair_timing`` repairs setup at the slow corner with a margin of
   10 ps and all violating endpoints in scope.

@@ -23,6 +23,11 @@ if {$::env(BUFFER_PORTS)} {
 # and routability-driven mode spreads the cells where the strips between
 # the macros would crowd.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# The placer treats macro keep-outs as soft, so the stage ends legal: every
+# database from here on passes check_placement and the floorplan check.
+detailed_placement
+check_placement
 estimate_parasitics -placement
 report_worst_slack -max > $reports/global_slack.txt
 
