@@ -22,7 +22,10 @@ Single stages are ``make synth-<level>``, ``floorplan-<level>``,
 one of ``fcc_tile``, ``fcc_alloc`` and ``fcc_top``. ``make ci`` runs the
 checks of every landing, and ``make model`` the protocol models. Every tool
 runs with ``NUM_THREADS`` threads (4 unless set on the command line), so
-that a run repeats exactly.
+that a run repeats exactly. From a clean build folder, ``make place`` takes
+about 35 minutes on 4 threads: 18 for the tile, 5 for the allocator and 9
+for the top. The tile's share of ``make ci``, through global placement, is
+about 13 minutes.
 
 ======================== ==================================== ===========================================
 stage                    script                               output in ``build/<level>/``
