@@ -66,7 +66,9 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   partitions' placed LEF and Liberty; every layout, decks and timing check of
   the sign-off command. `signoff/pending` lists each one with its reason.
 - Coverage is not yet judged, and five mutants survive (run R9 lists them).
-- The bench takes 83 s against the 40 s that the sign-off command recommends.
+- The bench takes 83 s against the 40 s that the sign-off command recommends,
+  and `.ci/run` took 31 minutes in a fresh clone (mutants 12, the tile's flow
+  13), against the 20 that CI aims at.
 - The tile is about twice its planned size (run R1), so the die is larger
   than the plan's 290 x 145 um.
 - A legal return burst longer than ten cycles into one tile and one E2E macro
