@@ -72,7 +72,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 - The tile is about twice its planned size (run R1), so the die is larger
   than the plan's 290 x 145 um.
 - A legal return burst longer than ten cycles into one tile and one E2E macro
-  drops returns (design review, second review case 1). The integration notes
+  drops returns (design review finding S1). The integration notes
   bound the adapter's burst.
 - Scan stitching is written and tested on placed databases but is not yet a
   stage of the flow.
