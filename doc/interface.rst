@@ -202,8 +202,11 @@ holds 6 or more returns, the tile starts no new grant, so returns get every
 pool slot. A return that finds its queue full is dropped and counted in
 RET_DROPS. With these rates, no return is dropped in a burst of up to ten
 cycles in which all four lanes send returns to one tile and one E2E macro,
-once the queues have drained between bursts. The integration notes give the
-adapter this bound.
+once the queues have drained between bursts. The bound holds for returns to
+ports whose plane owes no credit. A return whose stage count repays a loan
+waits for its repayment to come back from the ledger, and the two tiles that
+share a ledger macro share its rate, so such returns drain more slowly. The
+integration notes give the adapter this bound.
 
 Pass-through bus
 ----------------
