@@ -9,6 +9,7 @@ SHELL := /bin/bash
 # results repeat exactly only at one count. The top's detailed routing
 # took 27 minutes an iteration on four.
 NUM_THREADS ?= 4
+NUM_THREADS_fcc_tile ?= 8
 NUM_THREADS_fcc_top ?= 8
 threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
 BUILD := build
@@ -111,7 +112,15 @@ LAYER_ADJUSTMENTS_fcc_tile := M2 0.20 M3 0.20 M4 0.20 M5 0.10
 LAYER_ADJUSTMENTS_fcc_alloc := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 LAYER_ADJUSTMENTS_fcc_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
-  ROUTE_WNS_LIMIT_NS=-0.050 SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=0.010 DRT_END_ITERATION=64
+  ROUTE_WNS_LIMIT_NS=-0.050 SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) DRT_END_ITERATION=64
+
+# Hold margin of the repair at global route. The tile and the top pass
+# their routed databases on without an ECO, and on extracted parasitics the
+# tile missed hold by 7.5 ps (10 scan inputs, run R20) and the top by 11 ps
+# (scratch route, R19) from a margin of 10 ps.
+ROUTE_HOLD_MARGIN_NS_fcc_tile := 0.025
+ROUTE_HOLD_MARGIN_NS_fcc_alloc := 0.010
+ROUTE_HOLD_MARGIN_NS_fcc_top := 0.025
 
 # Extra global-route options. The tile's repaired paths run long on M2
 # and M3; without -resistance_aware the reroute after repair put them on

@@ -90,7 +90,7 @@ Review of the plan
        every uncontended grant.
      - serious
      - The tile reads the lender in the cycle after the empty read, ahead of
-       other work on that macro. A borrowed grant takes 9 cycles.
+       other work on that macro. A borrowed grant takes 10 cycles.
      - ``+test=latency`` (FIGURE grant_latency_cycles)
    * - R8
      - After MBIST every limit and balance reads zero, so nothing is granted
@@ -168,7 +168,7 @@ Review of the later changes
      - serious
      - The tile keeps a can-lend bit per (plane, port), updated on every
        stage write, and picks round-robin only among planes whose bit is
-       set. An uncontended borrowed grant takes 9 cycles.
+       set. An uncontended borrowed grant takes 10 cycles.
      - ``+test=borrow``, ``+test=latency``
    * - S4
      - A pick takes a grant-slot credit, and a pick that ends without a

@@ -69,7 +69,7 @@ ingress scheduler sends the next request of a queue only after its grant.
 ``req_ready`` comes from a register. Grant lane k carries the grants of plane
 k, and a lane held off by ``gnt_ready`` stops only its own plane.
 
-Without contention a grant follows its request by 8 cycles, or 9 when the
+Without contention a grant follows its request by 9 cycles, or 10 when the
 stage credit is borrowed from another plane. The ingress credit timer can
 rely on at most 10.
 

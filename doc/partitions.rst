@@ -34,17 +34,18 @@ edge  where                   what happens
 ===== ======================= ============================================================
 E1    top lane register       ``req_valid`` and ``req_ready`` both 1; parity and plane fold
 E2    tile intake             ``in_valid`` and ``in_ready`` both 1
-E3    tile pending table      the (port, class) slot is set with its plane
-E4    tile pick register      round-robin pick over the eligible slots
-E5    pool macros             E2E and stage macros read the picked entry
-E6    tile result register    both updates written, ``res_valid`` out
-E7    allocator grant slot    reconcile, grant pushed into the (tile, plane) FIFO
-E8    allocator output        grant output register, ``gnt_valid`` out
+E3    tile intake winner      the winning head's slot and plane are registered
+E4    tile pending table      the (port, class) slot is set with its plane
+E5    tile pick register      round-robin pick over the eligible slots
+E6    pool macros             E2E and stage macros read the picked entry
+E7    tile result register    both updates written, ``res_valid`` out
+E8    allocator grant slot    reconcile, grant pushed into the (tile, plane) FIFO
+E9    allocator output        grant output register, ``gnt_valid`` out
 ===== ======================= ============================================================
 
-A borrow inserts one cycle between E5 and E6, in which the lender's entry is
+A borrow inserts one cycle between E6 and E7, in which the lender's entry is
 read and written. The tile therefore turns an intake at edge ``t`` into a
-result at edge ``t+4``, or ``t+5`` with a borrow, and the allocator turns a
+result at edge ``t+5``, or ``t+6`` with a borrow, and the allocator turns a
 result at edge ``u`` into ``gnt_valid`` at edge ``u+2`` when its lane is free.
 
 Top to tile: requests

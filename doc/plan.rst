@@ -73,13 +73,15 @@ fcc_top    (top)             lanes, ring master, register file, MBIST       11,0
                              controller, pass-through stations
 ========== ================= ============================================== ====================
 
-An uncontended request takes eight cycles from the edge that accepts it to the
+An uncontended request takes nine cycles from the edge that accepts it to the
 edge that samples its grant: the top's lane register, the tile's intake, the
-pending table, the pick, the pool read and update (E2E and stage in parallel),
+intake's winner register, the pending table, the pick, the pool read and update (E2E and stage in parallel),
 the tile's result register, reconcile into the grant FIFO, and the grant
 output register. A borrow adds the lender's read and write, one more cycle, so
-a borrowed grant takes nine. The ingress credit timer allows ten, which leaves
-two cycles (one with a borrow). The edges and the job of each side are in
+a borrowed grant takes ten. The ingress credit timer allows ten, which leaves
+one cycle, and none with a borrow. The winner register was added after the
+first routed tile (run R20) missed setup by 125 ps on the path from the intake
+heads through the slot lookup into the table. The edges and the job of each side are in
 *Partition interfaces*, section "Request path and latency".
 
 Both pool updates of a pick are speculative. When one of them fails, the

@@ -32,18 +32,19 @@ unit                    count contents
 Request path
 ------------
 
-The tile's part of the request path runs from E2 to E6 of the latency table
+The tile's part of the request path runs from E2 to E7 of the latency table
 in *Partition interfaces*.
 
 ===== ============================================================================
 edge  tile
 ===== ============================================================================
 E2    the word enters its lane buffer
-E3    the head word enters the pending table with its plane
-E4    the pick register takes the slot, one pick a cycle
-E5    the E2E and stage macros read the two entries
-E6    both updates are written, the result register is loaded
-E7    with a loan only: the lender's entry is written, the result register loaded
+E3    the winning head's slot and plane are registered
+E4    the slot is set in the pending table with its plane
+E5    the pick register takes the slot, one pick a cycle
+E6    the E2E and stage macros read the two entries
+E7    both updates are written, the result register is loaded
+E8    with a loan only: the lender's entry is written, the result register loaded
 ===== ============================================================================
 
 Intake
@@ -53,7 +54,11 @@ Each lane has a two-word buffer and a registered ``in_ready``, so a lane
 accepts a word every cycle while its head moves on. One head a cycle enters
 the table. The lanes whose head finds its slot free take turns round-robin,
 and a head that carries the same slot as the head of a lower lane waits for
-it, so two requests for one (port, class) enter in lane order. One entry a
+it, so two requests for one (port, class) enter in lane order. The winner's
+slot and plane are registered before they reach the table, since the slot
+lookup, the round-robin and the table's 512 slot decodes with their 1,024
+plane bits missed the cycle by 125 ps at the slow corner in one (run R20). A
+head whose slot matches the registered winner waits as if the slot were set. One entry a
 cycle matches the pick rate, so the single write port costs no throughput.
 ``in_ready`` is 0 whenever ``ready`` is 0.
 

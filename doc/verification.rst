@@ -119,8 +119,8 @@ Runs
        checks every E2E balance, and the words of two ports of each tile.
      - throughput, R5, S4, activity for power
    * - ``latency``
-     - One request at a time on every lane and tile (exactly 8 cycles), then
-       in each tile a stage pool emptied and one borrowed grant (exactly 9
+     - One request at a time on every lane and tile (exactly 9 cycles), then
+       in each tile a stage pool emptied and one borrowed grant (exactly 10
        cycles). Prints ``grant_latency_cycles``. Then the loan storm: six
        turns in which every tile spends the credits of one plane of its port
        and borrows 24 or more, while the cells of the last turn come back a
@@ -171,7 +171,7 @@ Runs
      - resets
    * - ``borrow``
      - One lender taken to 31 loans and the 32nd loan refused. Loans from two
-       other planes take exactly 9 cycles past the full one. Repay in plane
+       other planes take exactly 10 cycles past the full one. Repay in plane
        order, loans split round-robin over three lenders, no loan for a
        request with an empty E2E pool, and a repay that empties the ledger
        meeting a new loan at 11 offsets. Then, after a sweep with a stage

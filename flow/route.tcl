@@ -51,12 +51,23 @@ write_stage_report $reports/route_global_timing.txt $start
 
 # repair, and reroute what it changed
 global_route -start_incremental {*}$gr_args
-repair_design
+# The slew and capacitance margins leave room for extraction, which read
+# slews up to 427 ps on the tile's repaired nets against the 320 ps limit.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
 detailed_placement
 check_placement
-global_route -end_incremental {*}$gr_args -congestion_report_file $reports/route_congestion_repair.rpt
+# The incremental route after repair may end with a few congested edges
+# that the detailed router clears (the top's did, in 7 passes). It is
+# allowed here; the congestion warning is counted into the stage report and
+# the router's violations decide.
+utl::teeFileBegin $reports/route_incremental.txt
+global_route -end_incremental -allow_congestion {*}$gr_args -congestion_report_file $reports/route_congestion_repair.rpt
+utl::teeFileEnd
+set channel [open $reports/route_incremental.txt]
+set incremental_congestion [regexp -all -line {GRT-0115} [read $channel]]
+close $channel
 estimate_parasitics -global_routing
 write_paths $reports/route_global
 write_stage_report $reports/route_repaired.txt $start
@@ -93,4 +104,5 @@ foreach corner [sta::scenes] {
   read_spef -corner $corner $out/route.spef
 }
 write_paths $reports/route
-write_stage_report $reports/route.txt $start [list drc_violations $violations latency_target_ps $::env(LATENCY_TARGET_PS)]
+write_stage_report $reports/route.txt $start [list drc_violations $violations incremental_congestion $incremental_congestion \
+  latency_target_ps $::env(LATENCY_TARGET_PS)]

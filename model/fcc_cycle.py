@@ -120,7 +120,7 @@ class BlockModel:
     """Cycle model of the block under saturated uniform requests.
 
     Stages follow the request path of the partition document: lane register,
-    tile intake buffer, pending table, pick, pool read, result, reconcile into
+    tile intake buffer, intake winner register, pending table, pick, pool read, result, reconcile into
     the grant FIFO, grant output register. Returns come back on the grant's
     plane lane after fabric_delay cycles, one return per grant, and pass a
     lane register before they reach the tile queue. Loans, refunds and ring
@@ -143,6 +143,7 @@ class BlockModel:
         # tiles
         self.intake = [[deque() for _ in range(LANES)] for _ in range(TILES)]
         self.pending = [dict() for _ in range(TILES)]
+        self.entering = [dict() for _ in range(TILES)]
         self.in_flight = [set() for _ in range(TILES)]
         self.pick_pointer = [0] * TILES
         self.slot_credit = [[GRANT_FIFO_DEPTH] * PLANES for _ in range(TILES)]
@@ -325,14 +326,17 @@ class BlockModel:
                 self.pick_pointer[tile] = (index + 1) % slots
                 break
 
-        # intake heads into the pending table, lower lane first
+        # last cycle's winners reach the pending table, and intake heads are
+        # registered on their way there, lower lane first
+        self.pending[tile].update(self.entering[tile])
+        self.entering[tile] = {}
         for lane in range(LANES):
             buffer = self.intake[tile][lane]
             if buffer:
                 head = buffer[0]
                 key = (head["port"] & 63, head["class"])
-                if key not in self.pending[tile]:
-                    self.pending[tile][key] = buffer.popleft()
+                if key not in self.pending[tile] and key not in self.entering[tile]:
+                    self.entering[tile][key] = buffer.popleft()
 
     def run(self, warm, measure):
         for _ in range(warm):

@@ -201,8 +201,8 @@ def test_returns_into_both_macros_drain_twice_as_fast():
     assert len(fcc_cycle.return_drops(schedule, 8)) < fcc_cycle.burst_drops(8, 16)
 
 
-def test_idle_request_takes_eight_cycles():
-    assert fcc_cycle.idle_latency() == 8
+def test_idle_request_takes_nine_cycles():
+    assert fcc_cycle.idle_latency() == 9
 
 
 # case files

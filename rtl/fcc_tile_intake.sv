@@ -2,7 +2,10 @@
 // in_ready, so a lane runs at one word a cycle. One head word a cycle enters
 // the pending table, taken round-robin among the lanes whose head finds its
 // slot free. A head that carries the same slot as the head of a lower lane
-// waits, so that such requests enter in lane order.
+// waits, so that such requests enter in lane order. The winner is registered
+// before it reaches the table, since the table's 512 slot decodes and 1,024
+// plane bits lie too far from the heads' slot lookup for one cycle. A head
+// whose slot matches the registered winner waits as if the slot were set.
 module fcc_tile_intake
   import fcc_pkg::*;
 (
@@ -33,6 +36,9 @@ module fcc_tile_intake
   logic [1:0]       last_lane;
   logic [LANES-1:0] pop;
   logic [LANES-1:0] push;
+  logic             take;
+  logic [8:0]       take_slot;
+  logic [1:0]       take_plane;
 
   // heads that may enter
   always_comb begin
@@ -41,7 +47,7 @@ module fcc_tile_intake
       slot[i] = {head[i][5:0], head[i][8:6]};
     end
     for (int i = 0; i < LANES; i++) begin
-      can_enter[i] = run & head_valid[i] & !slot_valid[slot[i]];
+      can_enter[i] = run & head_valid[i] & !slot_valid[slot[i]] & !(enter && (enter_slot == slot[i]));
       for (int j = 0; j < LANES; j++) begin
         if ((j < i) && head_valid[j] && (slot[j] == slot[i])) begin
           can_enter[i] = 1'b0;
@@ -59,25 +65,41 @@ module fcc_tile_intake
   );
 
   always_comb begin
-    enter = |can_enter;
-    enter_slot = '0;
-    enter_plane = '0;
+    take = |can_enter;
+    take_slot = '0;
+    take_plane = '0;
     for (int i = 0; i < LANES; i++) begin
-      enter_slot = enter_slot | (slot[i] & {9{win[i]}});
-      enter_plane = enter_plane | (head[i][10:9] & {2{win[i]}});
+      take_slot = take_slot | (slot[i] & {9{win[i]}});
+      take_plane = take_plane | (head[i][10:9] & {2{win[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_lane <= '0;
-    end else if (enter) begin
+    end else if (take) begin
       last_lane <= win_lane;
     end
   end
 
+  // the winner's register in front of the table
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      enter <= 1'b0;
+    end else begin
+      enter <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      enter_slot <= take_slot;
+      enter_plane <= take_plane;
+    end
+  end
+
   // lane buffers
-  assign pop = win & {LANES{enter}};
+  assign pop = win & {LANES{take}};
   assign push = in_valid & in_ready;
 
   always_ff @(posedge clk) begin

@@ -654,7 +654,7 @@ module fcc_tb;
     end
   endtask
 
-  // one request at a time: 8 cycles, 9 with a loan
+  // one request at a time: 9 cycles, 10 with a loan
   task automatic test_latency();
     int ports [4];
     u_score.uncontended = 1'b1;
@@ -1464,7 +1464,7 @@ module fcc_tb;
     expect_port(port, balances, loans, owed, "after the refused loan");
 
     // Planes 2 and 3 raised above the floor take the waiting request and then every loan, while
-    // plane 1 stays at 31. Uncontended, each loan takes 9 cycles whichever plane the round-robin
+    // plane 1 stays at 31. Uncontended, each loan takes 10 cycles whichever plane the round-robin
     // reaches first.
     u_traffic.push_return(2, return_word(port, 1, 10, 0, 1'b0));
     u_traffic.push_return(3, return_word(port, 2, 10, 0, 1'b0));
@@ -1772,7 +1772,7 @@ module fcc_tb;
     u_score.manual_log.delete();
     wait_quiet(400, "make up");
 
-    // 8 cycles on all four lanes into every tile, six words of eight on a lane for one E2E
+    // 9 cycles on all four lanes into every tile, six words of eight on a lane for one E2E
     // macro, so every queue backs up. One cell in three comes back as a stage-only and an
     // E2E-only word, so the queued words differ in which parts they have to apply.
     for (int tile = 0; tile < 4; tile++) begin

@@ -318,10 +318,12 @@ module fcc_tb_score
     end
     waiting[key][found].presented = 1'b1;
 
-    // latency from the accepting edge to the first edge with gnt_valid
+    // latency from the accepting edge to the first edge with gnt_valid:
+    // nine edges on the request path of the interface specification
+    // (section "Request path and latency"), ten with a loan
     latency = int'(cycle - waiting[key][found].accepted);
     if (uncontended) begin
-      if (latency != (borrowed ? 9 : 8)) begin
+      if (latency != (borrowed ? 10 : 9)) begin
         error($sformatf("uncontended %s grant took %0d cycles", borrowed ? "borrowed" : "plain", latency));
       end
       if (latency > max_latency) begin

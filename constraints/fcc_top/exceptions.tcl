@@ -14,6 +14,18 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# The ring side loads the address, count, write flag and write words at or
+# before the edge that flips req_toggle, and holds them until the
+# acknowledge. The core reads them first in the cycle after the second
+# synchronizer flop has seen the toggle, so the edge that captures a read
+# word comes at least two core periods after the edge that launched the
+# toggle, and the held words may take two periods where the toggle takes
+# one. The register bridge's read path (address, register file and its
+# indirect macro word, into ack_rdata) missed one period by 84 ps after
+# repair on the top's global route (run R19).
+set_max_delay -ignore_clock_latency \
+    -from [get_cells {req_addr*_reg req_count*_reg acc_write_reg req_wdata*_reg}] -to [get_clocks clk] 2222
+
 # Resets: rst_n and ring_rst_n are asynchronous to both clocks and enter
 # through two-flop synchronizers, or straight from the pin under test_mode.
 # Each is bounded from its pin to one core period, with hold cut, since a
