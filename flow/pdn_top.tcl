@@ -32,20 +32,27 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: the core's M6 straps cross each abstract and drop vias onto
-# its M5 straps, which are its supply pins. The sign-off solver draws a
-# partition's current at the middle of each supply pin, so one more M6 pair
-# straddles that line, and M7 runs at half the core pitch over the
-# partition to carry the current up to M8. A full second set of M6 straps
-# there would crowd the pass-through bus, which crosses the tiles on M6.
-# pdngen counts the offset from 0.144 um below the abstract's keep-out edge.
+# Partitions: the core grid stops at each partition's halo, so the
+# partition's own grid lays M6 strap pairs across it at the core pitch,
+# dropping vias onto its M5 straps, which are its supply pins, and M7 at
+# half the core pitch to carry the current up to M8. One pair straddles the
+# partition's middle, since the sign-off solver draws a partition's current
+# at the middle of each supply pin; the others stand a whole pitch apart
+# from it on both sides (partition_strap_rows in flow/plan_fcc_top.py gives
+# the same rows, which the pass-through bus pins keep off). With only the
+# middle pair, each tile was fed from one row, 53 um from its north and
+# south edges. pdngen counts the offset from 0.144 um below the abstract's
+# keep-out edge, and the pair's VDD strap lies 0.336 um below its centre.
 foreach master {fcc_tile fcc_alloc} {
   set height [expr {double([[[ord::get_db] findMaster $master] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set offset [expr {$height / 2 - 0.336 + 0.144}]
+  set first [expr {fmod($height / 2, 8.64)}]
+  if {$first < 0.6} {
+    set first [expr {$first + 8.64}]
+  }
+  set offset [expr {$first - 0.336 + 0.144}]
   define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
     -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
-  add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset $offset \
-    -number_of_straps 1
+  add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset $offset
   add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
   add_pdn_connect -grid $master -layers {M5 M6}
   add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078

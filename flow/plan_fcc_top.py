@@ -182,7 +182,8 @@ def place_pins(block, core):
     # edge to leave the tiles' span.
     _, tile_height = partition_size(block, "fcc_tile")
     plain = (y0 + tile_height, y1 - tile_height)
-    middles = [y0 + tile_height / 2, y1 - tile_height / 2]
+    middles = (partition_strap_rows(y0, tile_height)
+               + partition_strap_rows(y1 - tile_height, tile_height))
     for edge in ("west", "east"):
         ordered = sorted(sides[edge])
         bus = [name for _, name in ordered if name.startswith("pt_")]
@@ -199,9 +200,27 @@ def place_pins(block, core):
 # placer had left them stacked four to six in global-route cells of three
 # tracks, and the rip-up sent many round the die's edge on M2 and M3
 # (265 um against 175, 680 ps of slew). Spread evenly over the tile's span,
-# a cell meets at most two. No pin lies within BUS_KEEP_OFF of the M6 strap
-# pair at a tile's middle.
+# a cell meets at most two. No pin lies within BUS_KEEP_OFF of an M6 strap
+# pair over a tile.
 BUS_KEEP_OFF = 0.64
+STRAP_PITCH = 8.64
+
+
+def partition_strap_rows(low, height):
+    """Centres of the M6 strap pairs that flow/pdn_top.tcl lays over a partition.
+
+    One pair stands on the partition's middle and the others a whole pitch
+    apart from it, as far as a pair fits inside the outline.
+    """
+    middle = low + height / 2
+    rows = []
+    step = 0
+    while height / 2 - step * STRAP_PITCH > 0.6:
+        rows.append(middle + step * STRAP_PITCH)
+        if step:
+            rows.append(middle - step * STRAP_PITCH)
+        step += 1
+    return sorted(rows)
 
 
 def place_bus(block, names, edge, low, high, middles):
