@@ -54,7 +54,7 @@ module fcc_req_lane
     tail_next = tail_valid;
     if (head_free && tail_full) begin
       head_next = tail_valid;
-      tail_next = store ? word_tile : '0;
+      tail_next = '0;
     end else if (head_free) begin
       head_next = store ? word_tile : '0;
     end else if (store) begin

@@ -36,7 +36,7 @@ module fcc_tile_mnt (
   logic       finished;
 
   // macro numbers 6 and 7 do not exist and are acknowledged at once
-  assign select = (macro < 3'd6) ? (6'd1 << macro) : 6'd0;
+  assign select = 6'd1 << macro;
   assign request = select & {6{pending}};
   assign busy = select & {6{pending | issued}};
   assign urgent = pending && wait_cycles[1];

@@ -103,13 +103,3 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 sources.VDD = [["M9", 20.864, 18.080], ["M9", 20.864, 28.880], ["M9", 20.864, 104.480], ["M9", 20.864, 115.280], ["M9", 20.864, 201.680], ["M9", 64.064, 61.280], ["M9", 64.064, 72.080], ["M9", 74.864, 61.280], ["M9", 74.864, 72.080], ["M9", 64.064, 158.480], ["M9", 74.864, 158.480], ["M9", 107.264, 18.080], ["M9", 107.264, 28.880], ["M9", 118.064, 18.080], ["M9", 118.064, 28.880], ["M9", 107.264, 104.480], ["M9", 107.264, 115.280], ["M9", 118.064, 104.480], ["M9", 118.064, 115.280], ["M9", 107.264, 201.680], ["M9", 118.064, 201.680], ["M9", 150.464, 61.280], ["M9", 150.464, 72.080], ["M9", 161.264, 61.280], ["M9", 161.264, 72.080], ["M9", 150.464, 158.480], ["M9", 161.264, 158.480], ["M9", 204.464, 18.080], ["M9", 204.464, 28.880], ["M9", 204.464, 104.480], ["M9", 204.464, 115.280], ["M9", 204.464, 201.680], ["M9", 247.664, 61.280], ["M9", 247.664, 72.080], ["M9", 247.664, 158.480], ["M9", 290.864, 18.080], ["M9", 290.864, 28.880], ["M9", 290.864, 104.480], ["M9", 290.864, 115.280], ["M9", 290.864, 201.680], ["M9", 334.064, 61.280], ["M9", 334.064, 72.080], ["M9", 344.864, 61.280], ["M9", 344.864, 72.080], ["M9", 334.064, 158.480], ["M9", 344.864, 158.480], ["M9", 377.264, 18.080], ["M9", 377.264, 28.880], ["M9", 388.064, 18.080], ["M9", 388.064, 28.880], ["M9", 377.264, 104.480], ["M9", 377.264, 115.280], ["M9", 388.064, 104.480], ["M9", 388.064, 115.280], ["M9", 377.264, 201.680], ["M9", 388.064, 201.680], ["M9", 420.464, 61.280], ["M9", 420.464, 72.080], ["M9", 431.264, 61.280], ["M9", 431.264, 72.080], ["M9", 420.464, 158.480], ["M9", 431.264, 158.480]]
 sources.VSS = [["M9", 17.664, 68.880], ["M9", 28.464, 68.880], ["M9", 17.664, 155.280], ["M9", 28.464, 155.280], ["M9", 60.864, 14.880], ["M9", 60.864, 25.680], ["M9", 71.664, 14.880], ["M9", 71.664, 25.680], ["M9", 60.864, 112.080], ["M9", 71.664, 112.080], ["M9", 60.864, 198.480], ["M9", 60.864, 209.280], ["M9", 71.664, 198.480], ["M9", 71.664, 209.280], ["M9", 114.864, 68.880], ["M9", 114.864, 155.280], ["M9", 158.064, 14.880], ["M9", 158.064, 25.680], ["M9", 158.064, 112.080], ["M9", 158.064, 198.480], ["M9", 158.064, 209.280], ["M9", 201.264, 68.880], ["M9", 201.264, 155.280], ["M9", 244.464, 14.880], ["M9", 244.464, 25.680], ["M9", 244.464, 112.080], ["M9", 244.464, 198.480], ["M9", 244.464, 209.280], ["M9", 287.664, 68.880], ["M9", 298.464, 68.880], ["M9", 287.664, 155.280], ["M9", 298.464, 155.280], ["M9", 330.864, 14.880], ["M9", 330.864, 25.680], ["M9", 341.664, 14.880], ["M9", 341.664, 25.680], ["M9", 330.864, 112.080], ["M9", 341.664, 112.080], ["M9", 330.864, 198.480], ["M9", 330.864, 209.280], ["M9", 341.664, 198.480], ["M9", 341.664, 209.280], ["M9", 374.064, 68.880], ["M9", 384.864, 68.880], ["M9", 374.064, 155.280], ["M9", 384.864, 155.280], ["M9", 428.064, 14.880], ["M9", 428.064, 25.680], ["M9", 428.064, 112.080], ["M9", 428.064, 198.480], ["M9", 428.064, 209.280]]
 
-# Coverage exclusions: arms that no input can reach
-[[coverage.exclude]]
-module = "fcc_req_lane"
-text = ["tail_next = store ? word_tile : '0;"]
-reason = "req_ready is registered low while both buffer words are full, so no request is stored in a cycle that finds the tail full"
-
-[[coverage.exclude]]
-module = "fcc_tile_mnt"
-text = ["assign select = (macro < 3'd6) ? (6'd1 << macro) : 6'd0;"]
-reason = "the register file hands a tile only its own macro numbers, 0 to 5, so the arm for 6 and 7 is never taken"
