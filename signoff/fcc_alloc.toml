@@ -108,5 +108,5 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 # crossing, so those points are its power sources. Written by
 # signoff/partition_sources.py from the top's layout and this level's own.
 [power]
-sources.VDD = [["M5", 2.256, 7.784], ["M5", 2.256, 16.424], ["M5", 2.256, 25.064], ["M5", 2.256, 33.704], ["M5", 2.256, 42.344], ["M5", 2.256, 50.984], ["M5", 2.256, 59.624], ["M5", 2.256, 68.264], ["M5", 2.256, 76.904], ["M5", 2.256, 85.544], ["M5", 6.576, 7.784], ["M5", 6.576, 16.424], ["M5", 6.576, 25.064], ["M5", 6.576, 33.704], ["M5", 6.576, 42.344], ["M5", 6.576, 50.984], ["M5", 6.576, 59.624], ["M5", 6.576, 68.264], ["M5", 6.576, 76.904], ["M5", 6.576, 85.544], ["M5", 10.896, 7.784], ["M5", 10.896, 16.424], ["M5", 10.896, 25.064], ["M5", 10.896, 33.704], ["M5", 10.896, 42.344], ["M5", 10.896, 50.984], ["M5", 10.896, 59.624], ["M5", 10.896, 68.264], ["M5", 10.896, 76.904], ["M5", 10.896, 85.544], ["M5", 15.216, 7.784], ["M5", 15.216, 16.424], ["M5", 15.216, 25.064], ["M5", 15.216, 33.704], ["M5", 15.216, 42.344], ["M5", 15.216, 50.984], ["M5", 15.216, 59.624], ["M5", 15.216, 68.264], ["M5", 15.216, 76.904], ["M5", 15.216, 85.544], ["M5", 19.536, 7.784], ["M5", 19.536, 16.424], ["M5", 19.536, 25.064], ["M5", 19.536, 33.704], ["M5", 19.536, 42.344], ["M5", 19.536, 50.984], ["M5", 19.536, 59.624], ["M5", 19.536, 68.264], ["M5", 19.536, 76.904], ["M5", 19.536, 85.544], ["M5", 23.856, 7.784], ["M5", 23.856, 16.424], ["M5", 23.856, 25.064], ["M5", 23.856, 33.704], ["M5", 23.856, 42.344], ["M5", 23.856, 50.984], ["M5", 23.856, 59.624], ["M5", 23.856, 68.264], ["M5", 23.856, 76.904], ["M5", 23.856, 85.544], ["M5", 28.176, 7.784], ["M5", 28.176, 16.424], ["M5", 28.176, 25.064], ["M5", 28.176, 33.704], ["M5", 28.176, 42.344], ["M5", 28.176, 50.984], ["M5", 28.176, 59.624], ["M5", 28.176, 68.264], ["M5", 28.176, 76.904], ["M5", 28.176, 85.544], ["M5", 32.496, 7.784], ["M5", 32.496, 16.424], ["M5", 32.496, 25.064], ["M5", 32.496, 33.704], ["M5", 32.496, 42.344], ["M5", 32.496, 50.984], ["M5", 32.496, 59.624], ["M5", 32.496, 68.264], ["M5", 32.496, 76.904], ["M5", 32.496, 85.544], ["M5", 36.816, 7.784], ["M5", 36.816, 16.424], ["M5", 36.816, 25.064], ["M5", 36.816, 33.704], ["M5", 36.816, 42.344], ["M5", 36.816, 50.984], ["M5", 36.816, 59.624], ["M5", 36.816, 68.264], ["M5", 36.816, 76.904], ["M5", 36.816, 85.544], ["M5", 41.136, 7.784], ["M5", 41.136, 16.424], ["M5", 41.136, 25.064], ["M5", 41.136, 33.704], ["M5", 41.136, 42.344], ["M5", 41.136, 50.984], ["M5", 41.136, 59.624], ["M5", 41.136, 68.264], ["M5", 41.136, 76.904], ["M5", 41.136, 85.544], ["M5", 45.456, 7.784], ["M5", 45.456, 16.424], ["M5", 45.456, 25.064], ["M5", 45.456, 33.704], ["M5", 45.456, 42.344], ["M5", 45.456, 50.984], ["M5", 45.456, 59.624], ["M5", 45.456, 68.264], ["M5", 45.456, 76.904], ["M5", 45.456, 85.544], ["M5", 49.776, 7.784], ["M5", 49.776, 16.424], ["M5", 49.776, 25.064], ["M5", 49.776, 33.704], ["M5", 49.776, 42.344], ["M5", 49.776, 50.984], ["M5", 49.776, 59.624], ["M5", 49.776, 68.264], ["M5", 49.776, 76.904], ["M5", 49.776, 85.544], ["M5", 54.096, 7.784], ["M5", 54.096, 16.424], ["M5", 54.096, 25.064], ["M5", 54.096, 33.704], ["M5", 54.096, 42.344], ["M5", 54.096, 50.984], ["M5", 54.096, 59.624], ["M5", 54.096, 68.264], ["M5", 54.096, 76.904], ["M5", 54.096, 85.544]]
-sources.VSS = [["M5", 2.064, 7.400], ["M5", 2.064, 16.040], ["M5", 2.064, 24.680], ["M5", 2.064, 33.320], ["M5", 2.064, 41.960], ["M5", 2.064, 50.600], ["M5", 2.064, 59.240], ["M5", 2.064, 67.880], ["M5", 2.064, 76.520], ["M5", 2.064, 85.160], ["M5", 6.384, 7.400], ["M5", 6.384, 16.040], ["M5", 6.384, 24.680], ["M5", 6.384, 33.320], ["M5", 6.384, 41.960], ["M5", 6.384, 50.600], ["M5", 6.384, 59.240], ["M5", 6.384, 67.880], ["M5", 6.384, 76.520], ["M5", 6.384, 85.160], ["M5", 10.704, 7.400], ["M5", 10.704, 16.040], ["M5", 10.704, 24.680], ["M5", 10.704, 33.320], ["M5", 10.704, 41.960], ["M5", 10.704, 50.600], ["M5", 10.704, 59.240], ["M5", 10.704, 67.880], ["M5", 10.704, 76.520], ["M5", 10.704, 85.160], ["M5", 15.024, 7.400], ["M5", 15.024, 16.040], ["M5", 15.024, 24.680], ["M5", 15.024, 33.320], ["M5", 15.024, 41.960], ["M5", 15.024, 50.600], ["M5", 15.024, 59.240], ["M5", 15.024, 67.880], ["M5", 15.024, 76.520], ["M5", 15.024, 85.160], ["M5", 19.344, 7.400], ["M5", 19.344, 16.040], ["M5", 19.344, 24.680], ["M5", 19.344, 33.320], ["M5", 19.344, 41.960], ["M5", 19.344, 50.600], ["M5", 19.344, 59.240], ["M5", 19.344, 67.880], ["M5", 19.344, 76.520], ["M5", 19.344, 85.160], ["M5", 23.664, 7.400], ["M5", 23.664, 16.040], ["M5", 23.664, 24.680], ["M5", 23.664, 33.320], ["M5", 23.664, 41.960], ["M5", 23.664, 50.600], ["M5", 23.664, 59.240], ["M5", 23.664, 67.880], ["M5", 23.664, 76.520], ["M5", 23.664, 85.160], ["M5", 27.984, 7.400], ["M5", 27.984, 16.040], ["M5", 27.984, 24.680], ["M5", 27.984, 33.320], ["M5", 27.984, 41.960], ["M5", 27.984, 50.600], ["M5", 27.984, 59.240], ["M5", 27.984, 67.880], ["M5", 27.984, 76.520], ["M5", 27.984, 85.160], ["M5", 32.304, 7.400], ["M5", 32.304, 16.040], ["M5", 32.304, 24.680], ["M5", 32.304, 33.320], ["M5", 32.304, 41.960], ["M5", 32.304, 50.600], ["M5", 32.304, 59.240], ["M5", 32.304, 67.880], ["M5", 32.304, 76.520], ["M5", 32.304, 85.160], ["M5", 36.624, 7.400], ["M5", 36.624, 16.040], ["M5", 36.624, 24.680], ["M5", 36.624, 33.320], ["M5", 36.624, 41.960], ["M5", 36.624, 50.600], ["M5", 36.624, 59.240], ["M5", 36.624, 67.880], ["M5", 36.624, 76.520], ["M5", 36.624, 85.160], ["M5", 40.944, 7.400], ["M5", 40.944, 16.040], ["M5", 40.944, 24.680], ["M5", 40.944, 33.320], ["M5", 40.944, 41.960], ["M5", 40.944, 50.600], ["M5", 40.944, 59.240], ["M5", 40.944, 67.880], ["M5", 40.944, 76.520], ["M5", 40.944, 85.160], ["M5", 45.264, 7.400], ["M5", 45.264, 16.040], ["M5", 45.264, 24.680], ["M5", 45.264, 33.320], ["M5", 45.264, 41.960], ["M5", 45.264, 50.600], ["M5", 45.264, 59.240], ["M5", 45.264, 67.880], ["M5", 45.264, 76.520], ["M5", 45.264, 85.160], ["M5", 49.584, 7.400], ["M5", 49.584, 16.040], ["M5", 49.584, 24.680], ["M5", 49.584, 33.320], ["M5", 49.584, 41.960], ["M5", 49.584, 50.600], ["M5", 49.584, 59.240], ["M5", 49.584, 67.880], ["M5", 49.584, 76.520], ["M5", 49.584, 85.160], ["M5", 53.904, 7.400], ["M5", 53.904, 16.040], ["M5", 53.904, 24.680], ["M5", 53.904, 33.320], ["M5", 53.904, 41.960], ["M5", 53.904, 50.600], ["M5", 53.904, 59.240], ["M5", 53.904, 67.880], ["M5", 53.904, 76.520], ["M5", 53.904, 85.160]]
+sources.VDD = [["M5", 2.256, 2.352], ["M5", 2.256, 10.992], ["M5", 2.256, 19.632], ["M5", 2.256, 28.272], ["M5", 2.256, 36.912], ["M5", 2.256, 45.552], ["M5", 2.256, 54.192], ["M5", 2.256, 62.832], ["M5", 2.256, 71.472], ["M5", 2.256, 80.112], ["M5", 2.256, 88.752], ["M5", 6.576, 2.352], ["M5", 6.576, 10.992], ["M5", 6.576, 19.632], ["M5", 6.576, 28.272], ["M5", 6.576, 36.912], ["M5", 6.576, 45.552], ["M5", 6.576, 54.192], ["M5", 6.576, 62.832], ["M5", 6.576, 71.472], ["M5", 6.576, 80.112], ["M5", 6.576, 88.752], ["M5", 10.896, 2.352], ["M5", 10.896, 10.992], ["M5", 10.896, 19.632], ["M5", 10.896, 28.272], ["M5", 10.896, 36.912], ["M5", 10.896, 45.552], ["M5", 10.896, 54.192], ["M5", 10.896, 62.832], ["M5", 10.896, 71.472], ["M5", 10.896, 80.112], ["M5", 10.896, 88.752], ["M5", 15.216, 2.352], ["M5", 15.216, 10.992], ["M5", 15.216, 19.632], ["M5", 15.216, 28.272], ["M5", 15.216, 36.912], ["M5", 15.216, 45.552], ["M5", 15.216, 54.192], ["M5", 15.216, 62.832], ["M5", 15.216, 71.472], ["M5", 15.216, 80.112], ["M5", 15.216, 88.752], ["M5", 19.536, 2.352], ["M5", 19.536, 10.992], ["M5", 19.536, 19.632], ["M5", 19.536, 28.272], ["M5", 19.536, 36.912], ["M5", 19.536, 45.552], ["M5", 19.536, 54.192], ["M5", 19.536, 62.832], ["M5", 19.536, 71.472], ["M5", 19.536, 80.112], ["M5", 19.536, 88.752], ["M5", 23.856, 2.352], ["M5", 23.856, 10.992], ["M5", 23.856, 19.632], ["M5", 23.856, 28.272], ["M5", 23.856, 36.912], ["M5", 23.856, 45.552], ["M5", 23.856, 54.192], ["M5", 23.856, 62.832], ["M5", 23.856, 71.472], ["M5", 23.856, 80.112], ["M5", 23.856, 88.752], ["M5", 28.176, 2.352], ["M5", 28.176, 10.992], ["M5", 28.176, 19.632], ["M5", 28.176, 28.272], ["M5", 28.176, 36.912], ["M5", 28.176, 45.552], ["M5", 28.176, 54.192], ["M5", 28.176, 62.832], ["M5", 28.176, 71.472], ["M5", 28.176, 80.112], ["M5", 28.176, 88.752], ["M5", 32.496, 2.352], ["M5", 32.496, 10.992], ["M5", 32.496, 19.632], ["M5", 32.496, 28.272], ["M5", 32.496, 36.912], ["M5", 32.496, 45.552], ["M5", 32.496, 54.192], ["M5", 32.496, 62.832], ["M5", 32.496, 71.472], ["M5", 32.496, 80.112], ["M5", 32.496, 88.752], ["M5", 36.816, 2.352], ["M5", 36.816, 10.992], ["M5", 36.816, 19.632], ["M5", 36.816, 28.272], ["M5", 36.816, 36.912], ["M5", 36.816, 45.552], ["M5", 36.816, 54.192], ["M5", 36.816, 62.832], ["M5", 36.816, 71.472], ["M5", 36.816, 80.112], ["M5", 36.816, 88.752], ["M5", 41.136, 2.352], ["M5", 41.136, 10.992], ["M5", 41.136, 19.632], ["M5", 41.136, 28.272], ["M5", 41.136, 36.912], ["M5", 41.136, 45.552], ["M5", 41.136, 54.192], ["M5", 41.136, 62.832], ["M5", 41.136, 71.472], ["M5", 41.136, 80.112], ["M5", 41.136, 88.752], ["M5", 45.456, 2.352], ["M5", 45.456, 10.992], ["M5", 45.456, 19.632], ["M5", 45.456, 28.272], ["M5", 45.456, 36.912], ["M5", 45.456, 45.552], ["M5", 45.456, 54.192], ["M5", 45.456, 62.832], ["M5", 45.456, 71.472], ["M5", 45.456, 80.112], ["M5", 45.456, 88.752], ["M5", 49.776, 2.352], ["M5", 49.776, 10.992], ["M5", 49.776, 19.632], ["M5", 49.776, 28.272], ["M5", 49.776, 36.912], ["M5", 49.776, 45.552], ["M5", 49.776, 54.192], ["M5", 49.776, 62.832], ["M5", 49.776, 71.472], ["M5", 49.776, 80.112], ["M5", 49.776, 88.752], ["M5", 54.096, 2.352], ["M5", 54.096, 10.992], ["M5", 54.096, 19.632], ["M5", 54.096, 28.272], ["M5", 54.096, 36.912], ["M5", 54.096, 45.552], ["M5", 54.096, 54.192], ["M5", 54.096, 62.832], ["M5", 54.096, 71.472], ["M5", 54.096, 80.112], ["M5", 54.096, 88.752]]
+sources.VSS = [["M5", 2.064, 1.968], ["M5", 2.064, 10.608], ["M5", 2.064, 19.248], ["M5", 2.064, 27.888], ["M5", 2.064, 36.528], ["M5", 2.064, 45.168], ["M5", 2.064, 53.808], ["M5", 2.064, 62.448], ["M5", 2.064, 71.088], ["M5", 2.064, 79.728], ["M5", 2.064, 88.368], ["M5", 6.384, 1.968], ["M5", 6.384, 10.608], ["M5", 6.384, 19.248], ["M5", 6.384, 27.888], ["M5", 6.384, 36.528], ["M5", 6.384, 45.168], ["M5", 6.384, 53.808], ["M5", 6.384, 62.448], ["M5", 6.384, 71.088], ["M5", 6.384, 79.728], ["M5", 6.384, 88.368], ["M5", 10.704, 1.968], ["M5", 10.704, 10.608], ["M5", 10.704, 19.248], ["M5", 10.704, 27.888], ["M5", 10.704, 36.528], ["M5", 10.704, 45.168], ["M5", 10.704, 53.808], ["M5", 10.704, 62.448], ["M5", 10.704, 71.088], ["M5", 10.704, 79.728], ["M5", 10.704, 88.368], ["M5", 15.024, 1.968], ["M5", 15.024, 10.608], ["M5", 15.024, 19.248], ["M5", 15.024, 27.888], ["M5", 15.024, 36.528], ["M5", 15.024, 45.168], ["M5", 15.024, 53.808], ["M5", 15.024, 62.448], ["M5", 15.024, 71.088], ["M5", 15.024, 79.728], ["M5", 15.024, 88.368], ["M5", 19.344, 1.968], ["M5", 19.344, 10.608], ["M5", 19.344, 19.248], ["M5", 19.344, 27.888], ["M5", 19.344, 36.528], ["M5", 19.344, 45.168], ["M5", 19.344, 53.808], ["M5", 19.344, 62.448], ["M5", 19.344, 71.088], ["M5", 19.344, 79.728], ["M5", 19.344, 88.368], ["M5", 23.664, 1.968], ["M5", 23.664, 10.608], ["M5", 23.664, 19.248], ["M5", 23.664, 27.888], ["M5", 23.664, 36.528], ["M5", 23.664, 45.168], ["M5", 23.664, 53.808], ["M5", 23.664, 62.448], ["M5", 23.664, 71.088], ["M5", 23.664, 79.728], ["M5", 23.664, 88.368], ["M5", 27.984, 1.968], ["M5", 27.984, 10.608], ["M5", 27.984, 19.248], ["M5", 27.984, 27.888], ["M5", 27.984, 36.528], ["M5", 27.984, 45.168], ["M5", 27.984, 53.808], ["M5", 27.984, 62.448], ["M5", 27.984, 71.088], ["M5", 27.984, 79.728], ["M5", 27.984, 88.368], ["M5", 32.304, 1.968], ["M5", 32.304, 10.608], ["M5", 32.304, 19.248], ["M5", 32.304, 27.888], ["M5", 32.304, 36.528], ["M5", 32.304, 45.168], ["M5", 32.304, 53.808], ["M5", 32.304, 62.448], ["M5", 32.304, 71.088], ["M5", 32.304, 79.728], ["M5", 32.304, 88.368], ["M5", 36.624, 1.968], ["M5", 36.624, 10.608], ["M5", 36.624, 19.248], ["M5", 36.624, 27.888], ["M5", 36.624, 36.528], ["M5", 36.624, 45.168], ["M5", 36.624, 53.808], ["M5", 36.624, 62.448], ["M5", 36.624, 71.088], ["M5", 36.624, 79.728], ["M5", 36.624, 88.368], ["M5", 40.944, 1.968], ["M5", 40.944, 10.608], ["M5", 40.944, 19.248], ["M5", 40.944, 27.888], ["M5", 40.944, 36.528], ["M5", 40.944, 45.168], ["M5", 40.944, 53.808], ["M5", 40.944, 62.448], ["M5", 40.944, 71.088], ["M5", 40.944, 79.728], ["M5", 40.944, 88.368], ["M5", 45.264, 1.968], ["M5", 45.264, 10.608], ["M5", 45.264, 19.248], ["M5", 45.264, 27.888], ["M5", 45.264, 36.528], ["M5", 45.264, 45.168], ["M5", 45.264, 53.808], ["M5", 45.264, 62.448], ["M5", 45.264, 71.088], ["M5", 45.264, 79.728], ["M5", 45.264, 88.368], ["M5", 49.584, 1.968], ["M5", 49.584, 10.608], ["M5", 49.584, 19.248], ["M5", 49.584, 27.888], ["M5", 49.584, 36.528], ["M5", 49.584, 45.168], ["M5", 49.584, 53.808], ["M5", 49.584, 62.448], ["M5", 49.584, 71.088], ["M5", 49.584, 79.728], ["M5", 49.584, 88.368], ["M5", 53.904, 1.968], ["M5", 53.904, 10.608], ["M5", 53.904, 19.248], ["M5", 53.904, 27.888], ["M5", 53.904, 36.528], ["M5", 53.904, 45.168], ["M5", 53.904, 53.808], ["M5", 53.904, 62.448], ["M5", 53.904, 71.088], ["M5", 53.904, 79.728], ["M5", 53.904, 88.368]]
