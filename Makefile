@@ -112,6 +112,7 @@ LAYER_ADJUSTMENTS_fcc_tile := M2 0.20 M3 0.20 M4 0.20 M5 0.10
 LAYER_ADJUSTMENTS_fcc_alloc := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 LAYER_ADJUSTMENTS_fcc_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
+  REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" \
   ROUTE_WNS_LIMIT_NS=-0.050 SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) DRT_END_ITERATION=64
 
 # Hold margin of the repair at global route. The tile and the top pass
@@ -121,6 +122,16 @@ route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT
 ROUTE_HOLD_MARGIN_NS_fcc_tile := 0.025
 ROUTE_HOLD_MARGIN_NS_fcc_alloc := 0.010
 ROUTE_HOLD_MARGIN_NS_fcc_top := 0.025
+
+# Margins of the electrical repair at global route. Extraction read slews
+# up to 427 ps on the tile's repaired nets against the 320 ps limit (run
+# R20), so the repair leaves 20% of slew and 10% of capacitance. The
+# tile's repair with those margins stopped in the incremental global route
+# (GRT-0183, heap underflow in the 3D maze on a net that the repair had
+# made), so the tile repairs to the limits and its slew misses stay open.
+REPAIR_DESIGN_ARGS_fcc_tile :=
+REPAIR_DESIGN_ARGS_fcc_alloc := -slew_margin 20 -cap_margin 10
+REPAIR_DESIGN_ARGS_fcc_top := -slew_margin 20 -cap_margin 10
 
 # Extra global-route options. The tile's repaired paths run long on M2
 # and M3; without -resistance_aware the reroute after repair put them on

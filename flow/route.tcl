@@ -51,9 +51,8 @@ write_stage_report $reports/route_global_timing.txt $start
 
 # repair, and reroute what it changed
 global_route -start_incremental {*}$gr_args
-# The slew and capacitance margins leave room for extraction, which read
-# slews up to 427 ps on the tile's repaired nets against the 320 ps limit.
-repair_design -slew_margin 20 -cap_margin 10
+# Margins of the level for repair_design (REPAIR_DESIGN_ARGS)
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
 detailed_placement
