@@ -84,6 +84,13 @@ FLOORPLAN_SETTINGS = $(call floorplan_settings,$(level))
 PLACE_DENSITY_fcc_tile := 0.54
 PLACE_DENSITY_fcc_alloc := 0.62
 PLACE_DENSITY_fcc_top := 0.62
+
+# Placer modes beyond timing-driven. At the top the routability iterations
+# reverted to their snapshot each time, since its hot spots lie at fixed
+# pins, and in two scratch runs the placer diverged (GPL-0307, GPL-0305).
+GPL_ARGS_fcc_tile := -routability_driven
+GPL_ARGS_fcc_alloc := -routability_driven
+GPL_ARGS_fcc_top :=
 place_settings = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) SETUP_MARGIN_NS=0.01 SLVT_LIMIT=0.35
 MACRO_HOLD_DEPTH_fcc_tile := 1
 MACRO_HOLD_DEPTH_fcc_alloc := 0
@@ -238,12 +245,12 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum | $$(LIB_SLOW) $$(LIB_F
 $(BUILD)/$(1)/global.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/floorplan.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
 	  flow/platform.tcl flow/settings.tcl flow/global.tcl,$$(call place_settings,$(1)) $$(TOP_LAYER_$(1)) $$(BUFFER_PORTS_$(1)) \
-	  $$(MACRO_HOLD_DEPTH_$(1)))
+	  $$(MACRO_HOLD_DEPTH_$(1)) $$(GPL_ARGS_$(1)))
 
 $(BUILD)/$(1)/global.odb: $(BUILD)/$(1)/global.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call place_settings,$(1)) \
 	  TOP_LAYER=$$(TOP_LAYER_$(1)) BUFFER_PORTS=$$(BUFFER_PORTS_$(1)) MACRO_HOLD_DEPTH=$$(MACRO_HOLD_DEPTH_$(1)) \
-	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/global.tcl > $(BUILD)/$(1)/logs/global.log
+	  GPL_ARGS="$$(GPL_ARGS_$(1))" openroad -exit -no_init -threads $$(call threads,$(1)) flow/global.tcl > $(BUILD)/$(1)/logs/global.log
 
 $(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/global.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/global.odb flow/scan_stitch.py,)
