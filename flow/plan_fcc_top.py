@@ -24,7 +24,7 @@ UNTIMED_ENDPOINTS = [r"scan_out\[([0-9]|[12][0-9]|3[0-7])\]"]
 # allocator for the centre column's own logic. A station's 576 flops take
 # about 210 um2, a quarter of a 6 um band down the die.
 CENTRE_MARGIN = 8.0
-STATION_BAND = 6.0
+STATION_BAND = 8.0
 
 
 def partition_size(block, master_name):
