@@ -132,19 +132,18 @@ ROUTE_HOLD_MARGIN_NS_fcc_top := 0.025
 
 # Margins of the electrical repair at global route. Extraction read slews
 # up to 427 ps on the tile's repaired nets against the 320 ps limit (run
-# R20), so the repair leaves 20% of slew and 10% of capacitance. The
-# tile's repair with those margins stopped in the incremental global route
-# (GRT-0183, heap underflow in the 3D maze on a net that the repair had
-# made), so the tile repairs to the limits and its slew misses stay open.
-REPAIR_DESIGN_ARGS_fcc_tile :=
+# R20), so the repair leaves 20% of slew and 10% of capacitance.
+REPAIR_DESIGN_ARGS_fcc_tile := -slew_margin 20 -cap_margin 10
 REPAIR_DESIGN_ARGS_fcc_alloc := -slew_margin 20 -cap_margin 10
 REPAIR_DESIGN_ARGS_fcc_top := -slew_margin 20 -cap_margin 10
 
-# Extra global-route options. The tile's repaired paths run long on M2
-# and M3; without -resistance_aware the reroute after repair put them on
-# thin layers and setup fell from -0.025 to -0.099 ns at the slow corner,
-# against -0.009 ns with it (both on the same repaired database).
-GR_ARGS_fcc_tile := -resistance_aware
+# Extra global-route options, passed to every global_route call of the
+# route stage. The tile's repaired paths ran better with -resistance_aware
+# (-0.009 against -0.099 ns on one repaired database), but with it the
+# incremental route inside repair_design stopped twice on the rebuilt tile
+# (GRT-0183, heap underflow in the 3D maze), and without it the repair ran
+# through.
+GR_ARGS_fcc_tile :=
 GR_ARGS_fcc_alloc :=
 GR_ARGS_fcc_top :=
 
