@@ -137,13 +137,11 @@ REPAIR_DESIGN_ARGS_fcc_tile := -slew_margin 20 -cap_margin 10
 REPAIR_DESIGN_ARGS_fcc_alloc := -slew_margin 20 -cap_margin 10
 REPAIR_DESIGN_ARGS_fcc_top := -slew_margin 20 -cap_margin 10
 
-# Extra global-route options, passed to every global_route call of the
-# route stage. The tile's repaired paths ran better with -resistance_aware
-# (-0.009 against -0.099 ns on one repaired database), but with it the
-# incremental route inside repair_design stopped twice on the rebuilt tile
-# (GRT-0183, heap underflow in the 3D maze), and without it the repair ran
-# through.
-GR_ARGS_fcc_tile :=
+# Extra options of the route stage's first global route. Without
+# -resistance_aware the tile's first global route read setup -0.236 ns at
+# the slow corner against -0.066 ns with it (run R21), and the reroute after
+# repair on one repaired database -0.099 against -0.009 ns.
+GR_ARGS_fcc_tile := -resistance_aware
 GR_ARGS_fcc_alloc :=
 GR_ARGS_fcc_top :=
 

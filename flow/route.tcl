@@ -15,8 +15,10 @@ read_sdc $::env(SDC)
 # The clock stays on M4 and up, as the tree's wire model assumed.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Extra global-route options of the level (GR_ARGS), passed to every
-# global_route call of the stage
+# Extra global-route options of the level (GR_ARGS), passed to the first
+# global route only. With -resistance_aware in the incremental route that
+# repair_design drives, the tile's stage stopped twice (GRT-0183, heap
+# underflow in the 3D maze).
 set gr_args $::env(GR_ARGS)
 
 # Layer adjustments, as pairs of layer and share of tracks held back
@@ -50,7 +52,7 @@ write_stage_report $reports/route_global_timing.txt $start
 # target.
 
 # repair, and reroute what it changed
-global_route -start_incremental {*}$gr_args
+global_route -start_incremental
 # Margins of the level for repair_design (REPAIR_DESIGN_ARGS)
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
@@ -62,7 +64,7 @@ check_placement
 # allowed here; the congestion warning is counted into the stage report and
 # the router's violations decide.
 utl::teeFileBegin $reports/route_incremental.txt
-global_route -end_incremental -allow_congestion {*}$gr_args -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
 utl::teeFileEnd
 set channel [open $reports/route_incremental.txt]
 set incremental_congestion [regexp -all -line {GRT-0115} [read $channel]]
