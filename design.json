@@ -69,6 +69,7 @@
     "top": "fcc_tb",
     "files": [
       "tb/fcc_bench_pkg.sv",
+      "tb/fakeregfile_64x64.sv",
       "tb/fcc_tb_passthrough.sv",
       "tb/fcc_tb_ring.sv",
       "tb/fcc_tb_score.sv",

@@ -57,6 +57,7 @@
       "rtl/fcc_sync.sv",
       "rtl/fcc_top.sv",
       "tb/fcc_bench_pkg.sv",
+      "tb/fakeregfile_64x64.sv",
       "tb/fcc_tb_passthrough.sv",
       "tb/fcc_tb_ring.sv",
       "tb/fcc_tb_score.sv",

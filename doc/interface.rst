@@ -172,8 +172,8 @@ the first edge that samples its grant's ``gnt_valid`` at 1.
 ================================================= ========
 case                                              cycles
 ================================================= ========
-idle block, both pools have credit                8
-idle block, stage pool empty, a plane can lend    9
+idle block, both pools have credit                9
+idle block, stage pool empty, a plane can lend    10
 any grant without contention                      at most 10
 ================================================= ========
 

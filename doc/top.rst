@@ -327,7 +327,8 @@ layer  direction  width    VDD to VSS   pair pitch    where
 ====== ========== ======== ============ ============= ============================
 M1, M2 rails      0.018    row          0.54          top rows
 M5     vertical   0.12     0.072        4.32          top rows
-M6     horizontal 0.288    0.096        8.64          everywhere
+M6     horizontal 0.288    0.096        8.64          top rows and channels
+M6     horizontal 0.288    0.096        8.64          over partitions, one pair on the middle
 M7     vertical   0.544    0.544        10.8, 5.4     top; over partitions
 M8     horizontal 1.6      1.6          10.8          everywhere
 M9     vertical   1.6      1.6          10.8          everywhere
@@ -342,11 +343,16 @@ from M7 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of
 drop analysis sets them to the extraction rules' 8.4 and 8.9 mohm/um
 (``set_layer_rc``).
 
-Sign-off's solver takes a partition's current at the middle of each of its
-supply pins, so the whole current of a tile enters one horizontal line. One
-M6 pair straddles that line in every partition, and M7 runs at half the
-core pitch over the partitions to carry the current up to M8. The grid
-script stops when a partition's middle lacks its M6 pair.
+The core grid stops at each partition's halo, so every partition has a grid
+of its own in the top: M6 pairs at the core pitch, one of them straddling
+the partition's middle, and M7 at half the core pitch to carry the current
+up to M8. Sign-off's solver takes a partition's current at the middle of
+each of its supply pins, which is where the middle pair lands, and the
+other pairs feed the partition's own straps along their length. The
+partition's sign-off takes the crossings of these rows with its M5 straps
+as its power sources (13 rows over a tile, 11 over the allocator). The grid
+script stops when a partition's middle lacks its M6 pair, and the
+pass-through bus pins keep 0.64 um off every pair over the tiles.
 
 Bumps
 ~~~~~
@@ -383,18 +389,19 @@ grid                                                    VDD (mV)   VSS (mV)   wo
 ======================================================= ========== ========== ==========
 M6 8.64, M7 10.8 everywhere                             38.3       40.4       tile pins
 a second M6 set over the partitions, one pair centred   24.8       21.4       tile pins
-the same, and M7 at 5.4 over the partitions             16.7       15.9       top cells
-one centred M6 pair only, M7 at 5.4 (adopted)           20.1       19.7       tile pins
+the same, and M7 at 5.4 over the partitions (adopted)   16.7       15.9       top cells
+one centred M6 pair only, M7 at 5.4                     20.1       19.7       tile pins
 ======================================================= ========== ========== ==========
 
-The third grid came closest, but its second set of M6 straps over the
-tiles raised the global router's M6 overflow at placement from 267 to 597,
-where the pass-through bus crosses the tiles. The adopted grid keeps one
-extra M6 pair per partition and leaves 20.1 mV (2.9%) on VDD at the tiles'
-pins, against the 14 mV allowed. The top's own cells see at most 15.7 mV,
-in the south of the west station channel.
-The workload's own power replaces the estimate
-at sign-off.
+The top now uses the third grid (since run R23). Its second set of M6
+straps over the tiles once raised the global router's M6 overflow at
+placement from 267 to 597, where the pass-through bus crossed the tiles,
+so the fourth grid was used for a while. That grid fed each tile's own
+straps from the middle row alone, 53 um from its north and south edges,
+which the tile's own 1% cannot take. The bus now runs straight on tracks
+between the pairs (run R18), and a scratch top with the full rows placed
+with 127 overflow on the global router's estimate (run R23). The
+workload's own power replaces the estimate at sign-off.
 
 Clock tree
 ----------

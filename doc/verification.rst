@@ -32,6 +32,8 @@ Testbench
      - random cells on ``pt_in``, and the check of ``pt_out``
    * - ``tb/fcc_bench_pkg.sv``
      - lane words, ring frames, register map and plane fold
+   * - ``tb/fakeregfile_64x64.sv``
+     - the bench's model of the stage macros, which can hold read bits at 1
 
 ``clk`` runs at ``+period_ns`` and ``ring_clk`` at 8 ns, started 3.217 ns in,
 so the two clocks slide past each other through a run.
@@ -121,11 +123,13 @@ Runs
    * - ``latency``
      - One request at a time on every lane and tile (exactly 9 cycles), then
        in each tile a stage pool emptied and one borrowed grant (exactly 10
-       cycles). Prints ``grant_latency_cycles``. Then the loan storm: six
-       turns in which every tile spends the credits of one plane of its port
-       and borrows 24 or more, while the cells of the last turn come back a
-       few credits at a time and repay them. In the last turn eight words a
-       tile come back at once.
+       cycles), and a fifth on plane 0 of port 47. Before each loan one grant
+       on the next port reads another word of the same stage macro. Prints
+       ``grant_latency_cycles``. Then the loan storm: six turns in which
+       every tile spends the credits of one plane of its port and borrows 24
+       or more, while the cells of the last turn come back a few credits at
+       a time and repay them. In the last turn eight words a tile come back
+       at once.
      - latency, R7, S3, ledger under load
    * - ``indirect``
      - IND_MACRO and IND_ADDR widths, unused addresses (read 0, keep
@@ -136,11 +140,16 @@ Runs
        a ledger word written and read back. Then, under traffic in tiles 0
        and 2, requests that wait on an empty E2E pool or on a plane with no
        lender, refunded at every try, while ring writes and reads go to the
-       macros that take the refunds. Last, one request a plane in every tile
-       waits on an empty E2E pool, and no grant after the returns borrows.
+       macros that take the refunds. Ports 6 to 9 of tile 0 add refunds to
+       planes 0 and 3 from four ports in turn. Then one request a plane in
+       every tile waits on an empty E2E pool, and no grant after the returns
+       borrows. Last, in tile 0, loans from plane 3 meet returns of two
+       credits and refunds in that macro.
      - indirect access, refunds
    * - ``mbist``
-     - ``mbist_mode`` raised after traffic. STATUS is polled over the ring
+     - A first March C- with one read bit stuck at 1 in a stage macro of
+       each tile (macros 5, 8, 15 and 22) raises exactly their fail bits.
+       Then ``mbist_mode`` is raised again. STATUS is polled over the ring
        (done not before 700 cycles, and done within 1,400). The fail bits are
        read, returns are dropped and counted, a waiting request is not taken,
        and pools read as 0. A sweep and traffic follow, and then five loans
@@ -150,9 +159,11 @@ Runs
    * - ``reset_core``
      - ``rst_n`` alone for 32 ns in mid-traffic, with a frame on the first
        ring edge after it and a request waiting from the first cycle. Returns
-       of earlier grants are dropped and counted, a frame in a long reset is
-       refused, and the block is configured anew. The waiting request is taken
-       no sooner than 128 cycles after the sweep write. Last, in capture mode
+       of earlier grants are dropped and counted. A word written into each
+       macro of tile 0 before a long reset reads back after it, before any
+       sweep, a frame in the long reset is refused, and the block is
+       configured anew. The waiting request is taken no sooner than 128
+       cycles after the sweep write. Last, in capture mode
        (``test_mode`` 1, ``scan_en`` 0), ``req_ready`` falls on the first edge
        of ``rst_n`` and ``ring_out`` is 0 on the second ring edge of
        ``ring_rst_n``, since the synchronizers are bypassed.
@@ -223,9 +234,9 @@ values measured on the current RTL.
 figure                   run             bound      measured
 ======================== =============== ========== ========
 ``grants_per_kcycle``    workload        >= 3,000   3,430
-``grant_latency_cycles`` latency         <= 10      9
+``grant_latency_cycles`` latency         <= 10      10
 ``pt_latency_cycles``    every run       2          2
-``mbist_cycles``         mbist           <= 20,000  884
+``mbist_cycles``         mbist           <= 20,000  885
 ======================== =============== ========== ========
 
 ``pt_out`` is checked on every edge of every run, so ``pt_latency_cycles``
@@ -259,6 +270,10 @@ below.
   full.
 - A loan comes from a plane that can lend at the time. When three planes can
   lend, each of them takes at least 2 of 9 loans.
+- The MBIST fail bits hold the result of the last run, so a clean run clears
+  the bits that an earlier run raised.
+- A pool word keeps through ``rst_n`` what was last written to it, and a ring
+  access reads it before the first sweep.
 
 Planted faults
 --------------
@@ -273,8 +288,10 @@ larger overflow counts in ``parity``, the one-edge window for
 ``borrow`` and the capture-mode resets of ``reset_core``. The eight rows
 from the unset hold register on are the survivors of the sign-off command's
 draw at the top, planted by hand in one instance where the draw named one,
-and each failed at three seeds. The last row is a survivor of the
-allocator's draw (see Mutants below), which failed at eight seeds.
+and each failed at three seeds. The next row is a survivor of the
+allocator's draw (see Mutants below), which failed at eight seeds, and the
+last six are survivors of the tile's draw, in ``u_tile0`` alone: five planted
+by hand and the last with the draw's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +362,30 @@ allocator's draw (see Mutants below), which failed at eight seeds.
        (``fcc_alloc_repay_queue``)
      - ``latency``
      - a stage word 7 to 9 credits short after the loan storm
+   * - fail bit cleared in every MBIST cycle, ``u_tile0`` stage plane 3
+       (``fcc_sram_64x64``)
+     - ``mbist``
+     - MBIST_FAIL_LO 8100 with stuck bits, 8120 expected
+   * - E2E sweep write held on outside sweeps, ``u_tile0`` class[2] 0
+       (``fcc_tile_sweep``)
+     - ``reset_core``
+     - a word of macro 0 not kept through ``rst_n``
+   * - low bit of (plane 0, port 47) written in idle cycles, ``u_tile0``
+       (``fcc_tile_lend``)
+     - ``latency``
+     - uncontended borrowed grant after 16 cycles
+   * - waiting refund not loaded into the hold register, ``u_tile0`` stage
+       plane 0 (``fcc_pool_stage``)
+     - ``indirect``
+     - stage(0, 2) 1 to 3 credits short at the end
+   * - hold register loaded only when no refund waits, ``u_tile0`` stage
+       plane 3 (``fcc_pool_stage``)
+     - ``indirect``
+     - a stage(3, p) word one credit over, or a grant without credit
+   * - hold amount loaded only when no refund waits, ``u_tile0`` stage plane
+       3 (the draw's mutant 92)
+     - ``indirect``
+     - stage(3, 14) 3 credits over at the end
 
 Coverage
 --------
@@ -497,6 +538,83 @@ follow it, empties again:
   was started with one and with two repays in that queue, the mutant passed,
   and a monitor showed both results dropped.
 
+Tile draw
+~~~~~~~~~
+
+``signoff/fcc_tile.toml`` draws in ``u_tile0`` alone, with the same bench.
+Before the intake's winner register it caught 25 of 30 and 17 of 20, one
+short of the bar. The draw on the RTL with the winner register names the
+same places, and the numbers below are those of its table.
+
+- The collar's fail bit of ``u_stage3`` cleared in every MBIST cycle but the
+  first (mutant 7, ``fcc_sram_64x64``). No macro ever failed in the bench, so
+  a fail bit that can't rise went unseen. The bench now has its own model of
+  the 64-word macro, which holds read bits at 1 on request, and ``mbist``
+  starts with a run in which one stage macro of each tile reads one bit stuck
+  at 1. Exactly those four fail bits must rise, and the clean run after it
+  must clear them.
+- The sweep write of ``u_e2e0``'s pipeline held on outside sweeps (mutant 8,
+  ``fcc_tile_sweep``). The sweep counter stops past the last address, so the
+  change only acts between a reset and the first sweep, where the pipeline
+  then writes word 0 from the configuration in every cycle and never takes a
+  ring access. ``reset_core`` now writes a word into each macro of tile 0
+  after the first reset and reads it back after the long one, before the
+  sweep.
+- The low bit of (plane 0, port 47) taken from the pipeline's update bus in
+  every cycle without a stage write (mutant 12, ``fcc_tile_lend``). On idle
+  cycles that bus carries the macro's last read word less one, so after a
+  grant on another port the bit reads clear while stage(0, 47) is empty, and
+  the first try of a loan finds no claim and is refunded. ``latency`` now
+  reads another word of the stage macro before each loan, and borrows once
+  more on plane 0 of port 47. The retry makes that grant take 16 cycles.
+- A stage refund that waits in the hold register of plane 0 leaves the
+  register's kind as it was (mutant 28, ``fcc_pool_stage``), so the refund is
+  lost or older held work runs again. ``indirect`` refunded at every try on
+  plane 0 of tile 0 only from port 2, and its ring writes went to plane 2.
+  Ports 6 to 9 of tile 0 now wait on an empty E2E pool with one request on
+  plane 0 and one on plane 3 each, and 30 more ring writes alternate between
+  those two macros, so refunds arrive in the empty cycle after a ring write.
+- On plane 3 the hold register's amount is loaded in every cycle except the
+  one in which a refund waits (mutant 92). A waiting refund then keeps the
+  amount of the work that a loan moved into the register one cycle before.
+  Every held amount in the bench was 1, since returns and repays came one
+  credit at a time where loans ran. ``indirect`` now ends with port 12 of
+  tile 0 borrowing on plane 0 from plane 3 alone, port 13 returning credits
+  to plane 3 in words of two, and port 14 waiting on an empty E2E pool on
+  plane 3. Some refund of port 14 then follows a loan that held a return, and
+  stage(3, 14) ends 3 credits over with the mutant.
+
+Each case was checked with the sign-off command's own mutated netlist
+from the tile's mutant run (run R24), built with the bench and run with one
+mutant on at seeds 1 to 3, and the first five also with the survivor
+planted by hand in ``u_tile0`` of a copy of the RTL. All runs pass with no
+mutant on. The draw now gives 29 of 30 and 18 of 20 (run R24).
+
+Three survivors are left:
+
+- Bit 2 of the tile's count of outstanding repay requests inverted on every
+  edge (mutant 19, ``fcc_tile_returns``). The count then moves by 4 in every
+  cycle, so the bound of six holds only in every other cycle, and a seventh
+  repay request can go out. That only matters when the repay buffer fills
+  up, and a repay update waits only behind refunds, held work and ring
+  accesses, while picks stay off a macro whose repay update waits. With a
+  monitor in a scratch copy the buffer never held more than three results in
+  any run. A case with refunds on every plane of tile 0 during a burst of
+  repays of two borrowing planes reached three as well, and was dropped.
+- The round-robin pointer of the tile's repay requests never moved (mutant
+  100, ``fcc_tile_returns``). Owing queue heads are then served in a fixed
+  order, at the same rate. The repays of different borrowing planes go to
+  different ledger counts, and the specification neither orders them nor
+  bounds the time a repay takes, so no port shows the change.
+- The read enable of ``u_stage1`` raised for every issued operation (mutant
+  102, ``fcc_pool_stage``). The extra reads come with ring writes and sweep
+  writes, which take nothing from the read word, and the cycle after a ring
+  write issues nothing, so the next read replaces the word before any
+  operation looks at it. The tile's result register copies the stage
+  macro's pick outcome in every cycle, so ``res_data`` changes in cycles
+  without ``res_valid``, which the allocator ignores. We take it as
+  equivalent at the block's ports.
+
 Run time
 --------
 
@@ -508,7 +626,8 @@ simulated time. The end-of-run pool read was most of it.
 bench               simulated      processor time of the 12 runs
 =================== ============== ===================================
 first bench         769 us         76 to 95 s
-this bench          368 us         40 to 52 s
+before tile cases   368 us         31 to 52 s
+this bench          403 us         35 to 40 s
 =================== ============== ===================================
 
 The time went down by these changes:
@@ -536,6 +655,12 @@ partition levels, against the 40 s that it aims at, so the runs meet it
 only on a quiet machine. The ledger cases for the allocator's draw added
 2 us of simulated time to ``latency`` and less than 1 us to ``mbist``, and
 the next runs took 40 s at the top and 42 s at the allocator's level.
+The cases for the tile's draw added 35 us of simulated time, 20 us of it
+in ``indirect`` (more ring writes, ports 6 to 14 of tile 0 and their end
+read) and 9 us in ``latency`` (the fifth loan and the grants on the next
+port). The sign-off command's bench check then took 35 s at the top and at
+the allocator's level, and 40 s at the tile's level while the machine ran
+other jobs, against 31 s for the top before them on the same machine.
 The next step would be to read the E2E words only in the runs that
 change them, which we have not done because it drops the check of the E2E
 limits.

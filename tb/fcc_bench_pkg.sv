@@ -24,6 +24,9 @@ package fcc_bench_pkg;
   localparam logic [15:0] BLOCK_ID = 16'hFCC0;
   localparam int LOANED_MAX = 31;
 
+  // read bits that the bench's macro model holds at 1, by macro number
+  logic [63:0] stuck_bits [26] = '{default: 64'h0};
+
   // header word fields
   localparam int HDR_NOT_READY = 12;
   localparam int HDR_DONE = 13;

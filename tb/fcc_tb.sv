@@ -666,26 +666,29 @@ module fcc_tb;
       end
     end
 
-    // one borrowed grant in each tile, so that both tiles of each ledger macro record a loan
-    // straight from its result
-    for (int round = 0; round < 4; round++) begin
-      int tiles [4];
-      int planes [4];
+    // One borrowed grant in each tile, so that both tiles of each ledger macro record a loan
+    // straight from its result, and a fifth on plane 0 of port 47.
+    for (int round = 0; round < 5; round++) begin
+      int tiles [5];
+      int planes [5];
       int port;
       int plane;
       int borrowed;
-      tiles = '{1, 3, 0, 2};
-      planes = '{2, 0, 1, 3};
-      port = ports[tiles[round]];
+      tiles = '{1, 3, 0, 2, 0};
+      planes = '{2, 0, 1, 3, 0};
+      port = (round < 4) ? ports[tiles[round]] : 47;
       plane = planes[round];
 
-      // empty stage(plane, port), then one more request on that plane
+      // Empty stage(plane, port), then one grant on the next port of that plane, so that
+      // the macro's last read before the loan is another word, then one more request.
       u_score.uncontended = 1'b0;
       u_traffic.auto_return = 1'b0;
       for (int i = 0; i < cfg.stage_balance; i++) begin
         request(i % 4, port, plane, 2 * (i % 4) + (i / 4) % 2);
       end
       wait_quiet(2000, "stage drain");
+      request(0, port ^ 1, plane, 0);
+      wait_quiet(400, "grant on the next port");
       u_score.uncontended = 1'b1;
       borrowed = u_score.borrowed_grants;
       request(int'($urandom_range(0, 3)), port, plane, int'($urandom_range(0, 7)));
@@ -735,6 +738,33 @@ module fcc_tb;
     logic [63:0] word;
     run_traffic(400, 80);
     drain();
+
+    // A first run with one read bit stuck at 1 in one stage macro of each tile raises
+    // exactly those fail bits, and the run after it clears them again.
+    stuck_bits[5] = 64'h1 << 17;
+    stuck_bits[8] = 64'h1;
+    stuck_bits[15] = 64'h1 << 63;
+    stuck_bits[22] = 64'h1 << 40;
+    @(negedge clk);
+    mbist_mode = 1'b1;
+    rise = cycle;
+    finished = 0;
+    wait_cycles(700);
+    for (int poll = 0; poll < 100 && finished == 0; poll++) begin
+      read_register(REG_STATUS, status);
+      if ((status & 2) != 0) begin
+        finished = cycle;
+      end
+    end
+    if (finished == 0 || finished - rise > 1400 + 100) begin
+      fail("MBIST with stuck bits did not finish");
+    end
+    expect_register(REG_MBIST_FAIL_LO, 16'h8120, "MBIST_FAIL_LO with stuck bits in macros 5, 8 and 15");
+    expect_register(REG_MBIST_FAIL_HI, 16'h0040, "MBIST_FAIL_HI with a stuck bit in macro 22");
+    stuck_bits = '{default: 64'h0};
+    @(negedge clk);
+    mbist_mode = 1'b0;
+    wait_cycles(20);
 
     @(negedge clk);
     mbist_mode = 1'b1;
@@ -846,6 +876,7 @@ module fcc_tb;
     int owed [4][4];
     int hot_ports [2];
     int hot_planes [2];
+    int group_ports [4];
 
     e2e_swept = swept_word(0);
     stage_swept = swept_word(2);
@@ -943,9 +974,16 @@ module fcc_tb;
     // Port 3 has stage(1, 3) empty and no plane able to lend, so each try of classes 4 to 7
     // takes an E2E credit that is refunded. A ring write leaves the next cycle of its macro
     // empty, and a refund that arrives then, or behind one that did, waits in the hold
-    // register.
+    // register. Ports 6 to 9 of tile 0 have no E2E credit in classes 0 and 1, and one request
+    // each on plane 3 and on plane 0, so that consecutive refunds to one macro differ in port.
     hot_ports = '{2, 130};
     hot_planes = '{2, 3};
+    group_ports = '{6, 7, 8, 9};
+    foreach (group_ports[g]) begin
+      write_word(e2e_macro(group_ports[g], 0), e2e_word_address(group_ports[g], 0), {16'd64, 16'd0, 16'd64, 16'd0});
+      u_score.e2e[group_ports[g]][0] = 0;
+      u_score.e2e[group_ports[g]][1] = 0;
+    end
     foreach (hot_ports[h]) begin
       for (int c = 0; c < 8; c += 2) begin
         write_word(e2e_macro(hot_ports[h], c), e2e_word_address(hot_ports[h], c), {16'd64, 16'd0, 16'd64, 16'd0});
@@ -969,6 +1007,10 @@ module fcc_tb;
         request(c % 4, hot_ports[h], (c % 4 == 3) ? (hot_planes[h] + 2) % 4 : hot_planes[h], c);
       end
     end
+    foreach (group_ports[g]) begin
+      request(g, group_ports[g], 3, 0);
+      request(3 - g, group_ports[g], 0, 1);
+    end
     for (int c = 4; c < 8; c++) begin
       request(c % 4, 3, 1, c);
     end
@@ -990,12 +1032,16 @@ module fcc_tb;
     end
     u_ring.access(1'b1, REG_IND_DATA, 3, data, rdata);
     for (int i = 0; i < 30; i++) begin
+      logic [15:0] group_command [4];
       foreach (hot_ports[h]) begin
         logic [15:0] command [4];
         command = '{16'(stage_macro(hot_ports[h], hot_planes[h])), 16'(hot_ports[h] % 64 + 2 + i % 2), 16'h0002, 16'h0000};
         u_ring.access(1'b1, REG_IND_MACRO, 2, command, rdata);
         u_score.touched[hot_ports[h] + 2 + i % 2] = 1'b1;
       end
+      group_command = '{16'(stage_macro(10, 3 * (i % 2))), 16'(10 + i % 2), 16'h0002, 16'h0000};
+      u_ring.access(1'b1, REG_IND_MACRO, 2, group_command, rdata);
+      u_score.touched[10 + i % 2] = 1'b1;
     end
     for (int i = 0; i < 4; i++) begin
       data[i] = e2e_swept[16*i +: 16];
@@ -1013,11 +1059,21 @@ module fcc_tb;
         end
       end
     end
+    foreach (group_ports[g]) begin
+      if (!waiting(group_ports[g], 0) || !waiting(group_ports[g], 1)) begin
+        fail($sformatf("class 0 or 1 of port %0d was granted without credit", group_ports[g]));
+      end
+    end
     if (u_score.borrowed_grants != borrowed) begin
       fail("a plane lent with its balance at its floor");
     end
 
     // credit back: the waiting requests are granted from balances that the refunds kept
+    foreach (group_ports[g]) begin
+      u_score.e2e[group_ports[g]][0] = cfg.e2e_balance;
+      u_score.e2e[group_ports[g]][1] = cfg.e2e_balance;
+      write_word(e2e_macro(group_ports[g], 0), e2e_word_address(group_ports[g], 0), e2e_swept);
+    end
     foreach (hot_ports[h]) begin
       for (int c = 0; c < 8; c += 2) begin
         u_score.e2e[hot_ports[h]][c] = cfg.e2e_balance;
@@ -1065,6 +1121,66 @@ module fcc_tb;
     if (u_score.borrowed_grants != borrowed) begin
       fail("a grant after stage refunds borrowed");
     end
+
+    // A loan that moves a return into the hold register meets a refund. In tile 0, port 12
+    // borrows on plane 0 from plane 3 alone, since planes 1 and 2 sit at their floor, port 13
+    // returns credits to plane 3 two at a time, and port 14 waits on an empty E2E pool on
+    // plane 3. A refund that arrives in the cycle after such a loan waits behind the return.
+    u_traffic.auto_return = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      request(i % 4, 13, 3, i % 8);
+    end
+    wait_quiet(2000, "credits for the returns");
+    word = stage_swept;
+    word[15:0] = 16'h0000;
+    write_word(stage_macro(12, 0), 12, word);
+    word = stage_swept;
+    word[47:32] = word[15:0];
+    write_word(stage_macro(12, 1), 12, word);
+    write_word(stage_macro(12, 2), 12, word);
+    balances = '{0, 32, 32, 32};
+    loans = '{0, 0, 0, 0};
+    owed = '{default: '{default: 0}};
+    u_score.set_port(12, balances, loans, owed);
+    for (int c = 0; c < 8; c += 4) begin
+      write_word(e2e_macro(14, c), e2e_word_address(14, c), {16'd64, 16'd0, 16'd64, 16'd0});
+      u_score.e2e[14][c] = 0;
+      u_score.e2e[14][c + 1] = 0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      request(c, 14, 3, c);
+      request(c + 2, 14, 3, c + 4);
+    end
+    wait_cycles(20);
+    borrowed = u_score.borrowed_grants;
+    for (int i = 0; i < 24; i++) begin
+      request(i % 4, 12, 0, i % 8);
+    end
+    for (int c = 0; c < 8; c++) begin
+      u_traffic.push_return(3, return_word(13, c, 2, 2, 1'b0));
+      u_traffic.owed[13 * 8 + c][3] -= 2;
+      wait_cycles(5);
+    end
+    for (int i = 0; i < 3000 && !(u_traffic.requests_empty() && u_score.open_requests == 4); i++) begin
+      @(posedge clk);
+    end
+    if (u_score.borrowed_grants != borrowed + 24) begin
+      fail($sformatf("%0d of 24 grants on an empty plane 0 of port 12 borrowed", u_score.borrowed_grants - borrowed));
+    end
+    for (int c = 0; c < 8; c += 4) begin
+      u_score.e2e[14][c] = cfg.e2e_balance;
+      u_score.e2e[14][c + 1] = cfg.e2e_balance;
+      write_word(e2e_macro(14, c), e2e_word_address(14, c), e2e_swept);
+    end
+    wait_quiet(2000, "refunded requests of port 14");
+    u_traffic.auto_return = 1'b1;
+    u_traffic.return_all();
+    wait_quiet(2000, "repays of port 12");
+    for (int k = 0; k < 3; k++) begin
+      write_word(stage_macro(12, k), 12, stage_swept);
+    end
+    balances = '{32, 32, 32, 32};
+    u_score.set_port(12, balances, loans, owed);
   endtask
 
   // rst_n alone: mid-traffic at its minimum length, then a long one with a refused frame
@@ -1129,6 +1245,13 @@ module fcc_tb;
       fail("a request was accepted before the first sweep");
     end
 
+    // The pools keep their words through rst_n, and ring accesses reach them before the
+    // sweep. Port 63 of tile 0, which no traffic uses, gets a word of its own in each of
+    // the tile's six macros, read back after the long reset below.
+    for (int macro = 0; macro < 6; macro++) begin
+      write_word(macro, (macro < 2) ? 127 : 63, 64'h0123_4567_89AB_CDE0 + 64'(macro));
+    end
+
     // a long reset refuses frames for the block, and clears the counters
     @(posedge ring_clk);
     #2.1ns;
@@ -1145,6 +1268,9 @@ module fcc_tb;
     u_score.clear_counters();
     repeat (6) @(posedge ring_clk);
     check_counters();
+    for (int macro = 0; macro < 6; macro++) begin
+      expect_word(macro, (macro < 2) ? 127 : 63, 64'h0123_4567_89AB_CDE0 + 64'(macro), "pool word kept through rst_n");
+    end
 
     // new configuration, then a sweep that lets the waiting request in
     u_ring.refuse_ok = 1'b0;
