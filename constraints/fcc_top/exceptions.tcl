@@ -45,4 +45,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 if {$sdc_mode eq "flow"} {
     set_max_delay -ignore_clock_latency -from [get_ports {test_mode mbist_mode scan_en}] 3333
     set_false_path -hold -from [get_ports {test_mode mbist_mode scan_en}]
+
+    # With test_mode free, the reset pins also reach every reset flop through
+    # the synchronizers' test bypass, which only test mode uses, at the
+    # 100 MHz test clock. Those paths get the same three periods, and the
+    # synchronizers' first stages keep one. The bypass missed one period by
+    # 96 ps after repair on a scratch top's global route (run R23).
+    set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 3333
+    set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
+        -to [get_pins {u_core_reset.stage1_reg/D u_ring_reset.stage1_reg/D u_core_reset_ring.stage1_reg/D u_ring_reset_core.stage1_reg/D}] 1111
 }
