@@ -33,6 +33,11 @@ R17   fcc_tile   GDS, whole sign-off run      -0.125      -119.8    -0.008   0  
 R18   fcc_top    global route, stand-in views n/a         n/a       n/a      0         n/a       100,926 die   `R16 <r9_closure.rst>`_
 R19   fcc_top    route stage, stopped         -0.496      n/a       -0.013   0         n/a       100,926 die   `R16 <r9_closure.rst>`_
 R20   fcc_tile   whole sign-off, patches      -0.125      -119.8    -0.008   0         0         16,323 die    `R16 <r9_closure.rst>`_
+R21   fcc_tile   route stage, intake register -0.066      -5.6      -0.013   0         n/a       16,552 die    `R21 <r10_rebuild.rst>`_
+R22   fcc_alloc  whole sign-off run           +0.003      0.000     +0.000   0         0         5,330 die     `R21 <r10_rebuild.rst>`_
+R23   fcc_top    route stage, scratch views   -0.096      -4.9      -0.015   0         n/a       100,926 die   `R21 <r10_rebuild.rst>`_
+R24   fcc_tile   mutants (RTL)                n/a         n/a       n/a      n/a       n/a       n/a           `R21 <r10_rebuild.rst>`_
+R25   fcc_alloc  whole sign-off run, PASS     +0.003      0.000     +0.000   0         0         5,330 die     `R21 <r10_rebuild.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures after placement: `fcc_tile <fcc_tile_place.png>`_,
