@@ -1,4 +1,4 @@
-R21 to R25: the rebuild after the intake change
+R21 to R26: the rebuild after the intake change
 ===============================================
 
 Every level was built again from synthesis, which now keeps the RTL's state
@@ -106,4 +106,31 @@ New bench tests for the tile's survivors (verification plan, section "Tile
 draw") took the tile's own draw from 25 of 30 to 29 of 30, and from 17 of 20
 to 18 of 20 in control (``signoff run signoff/fcc_tile.toml --only
 lock,design,bench,mutants -j 3``). The three left are argued in the
-verification plan.
+verification plan. On the same bench the top's own draw (``signoff run
+signoff/fcc_top.toml --only lock,design,bench,coverage,mutants -j 3``)
+caught 30 of 30 and 19 of 20 in control, and coverage passed.
+
+R26: tile routed to GDS
+-----------------------
+
+The tile's detailed route ran from the resistance-aware first route with no
+repair in the route stage, on eight threads, and ended with no violations
+after 1 h 20 min. The ECO stage passes the database on unchanged. The
+flow's timing on the extracted layout (``reports/eco.txt``, excerpt in
+``runs/excerpts/r26_tile_route.txt``):
+
+======================== ============= =============
+tile                     R20 (sign-off) R26 (flow)
+======================== ============= =============
+setup WNS, slow (ns)     -0.125        -0.104
+setup TNS, slow (ns)     -119.8        -12.7
+hold WNS, fast (ns)      -0.008        -0.014
+router violations        0             0
+clock latency, slow (ps) 322           314
+======================== ============= =============
+
+The register between the intake and the table took the total negative
+slack down by a factor of ten, but the worst paths still run through the
+intake's slot lookup into its own lane buffers, on long wires. The tile's
+whole sign-off run on this build was not made before these records: its
+power sources must first come from the top's new floorplan.

@@ -16,41 +16,51 @@ The picture shows the top after placement: the four tiles at the corners
 (R0, MY, MX, R180), the allocator in the centre column, and the pass-through
 station regions in the two vertical channels.
 
-**Status.** The design is not signed off, and RTL freeze has not been
-declared. Both partitions are routed to GDS with whole sign-off runs: the
-allocator passes every check but its mutant draw, since raised from 22 to
-29 of 30 with new bench checks, and the record row (run R16), and the tile misses setup by 125 ps, its drop limit, slew limits
-and the RTL check, where Yosys recoded two state registers, and has one
-short (run R20). The top has a new pass-through bus and power grid (run
-R18); its route stage stopped after repair, when the incremental global
-route ended congested, so it has no routed database yet (run R19).
-Figures come from commit 9c8f45d and the runs named below (records in
-[runs/](runs/README.rst)); the bench, coverage and mutant figures from CI
-on commit `deff801`.
+**Status.** The design is not signed off. The allocator is: its whole
+sign-off run ends in SIGNOFF PASS (run R25). The tile is rebuilt with a
+register between its intake and its pending table and routed to GDS with
+no router violations; the flow's extracted timing reads setup -0.104 ns at
+SS and hold -0.014 ns at FF (run R26), and its whole sign-off run on this
+build has not been made. The top has no routed database yet: its new grid
+and placement were tried in a scratch run on the earlier partition views
+(run R23). Figures come from the runs named below (records in
+[runs/](runs/README.rst)), made on the commits from 5bc8a1b to dd5fa92,
+and the bench, coverage and mutant figures from the runs R24 and R25.
+
+**RTL freeze** is declared at commit 7333105. The last changes were the
+tile intake's winner register (the tile missed setup by 125 ps through the
+slot lookup, run R20), synthesis keeping the RTL's state encoding, and two
+unreachable arms that had been coverage exclusions. Later RTL changes need
+a reason from a report, a review or a failing test. The die outline that
+54% utilization gives is 449.28 um by 224.64 um (die_area_um2 = 100,926):
+the top's height is set by two tiles and the plain channel, and its width
+is twice its height. A scratch floorplan of the frozen tile at 0.54 is
+133.5 by 105.8 um, the same height as the 156.4 by 105.8 um tile that the
+flow builds at 0.46, so the die is the same (run R21).
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after routing and fill (run R20). The allocator's is
+The tile after routing and fill (run R26). The allocator's is
 [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 ## Targets and results
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.005 ns, hold +0.001 ns (sign-off); tile: setup -0.125 ns, hold -0.008 ns (sign-off); top not routed | runs R16, R20 |
-| sustained grants | at least 3,000 per 1,000 cycles | 3,430 | bench `+test=workload` |
-| request to grant | at most 10 cycles uncontended | 8, and 9 with a loan | bench `+test=latency` |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns (sign-off); tile: setup -0.104 ns, hold -0.014 ns (flow, extracted); top not routed | runs R25, R26 |
+| sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
+| request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
 | MBIST | March C- on 26 macros in at most 20,000 cycles | within 884 cycles (poll bound); 774 in the four-state run; 892 on the placed netlists | bench `+test=mbist`, `make xcheck`, `check-mbist-final` |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | run R14 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI on `deff801`, run R14 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 18 of 20; allocator passes | runs R24, R25 |
 | SLVT share | at most 35% of cells | 17.2% over the block (tile 18.6%, allocator 7.7%, top 9.4%), placed and trial databases | `check-slvt` |
 | outline | 2:1, 54% start in partitions, channels at most 12 um | tile 154.2 x 105.8 um at 0.46 (open), 0.478 after routing; allocator 58.8 x 90.7 um at 0.54; top 449.3 x 224.6 um, plain channel 10.8 um | runs R16, R17 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 43,944, 16,436 and about 10,350 after synthesis | runs R16, R17 |
 | scan | at most 48 chains of at most 600 flops | 46 chains, longest 577; shift passes on the routed allocator and a trial top | `check-scan-final` |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 0.77% (sign-off, R12); tile 1.75% VDD, 1.88% VSS (sign-off, R20); top 1.87% and 1.76% in the flow's own estimate | runs R12, R17, R18 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator passes on the new grid's feed points (sign-off, R25); tile 1.75% VDD, 1.88% VSS on an earlier top's feed points (R20); top 1.87% and 1.76% in the flow's estimate on the earlier grid (R18) | runs R18, R20, R25 |
 | flat timing, all modes, extracted | met | not run on final data | |
-| DRC, LVS, antennas | clean | allocator clean; tile DRC and LVS clean, one short in the router's database; top not routed | runs R16, R20 |
+| DRC, LVS, antennas | clean | allocator clean (R25); tile routed with no router violations (R26), not yet checked by sign-off; top not routed | runs R25, R26 |
 
 ## Building and testing
 
@@ -77,34 +87,28 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The top has no routed database, GDS or whole sign-off run. Its route
-  stage repaired on the global route's parasitics and stopped when the
-  incremental reroute of the repaired nets ended congested (GRT-0116, run
-  R19), although the first global route had no overflow.
-- The tile misses setup by 125 ps at SS (1,865 endpoints, from the intake's
-  head registers to the 512-slot table), which needs a pipeline stage in
-  the RTL; its drop reads 1.75% and 1.88% against 1%; 67 pins miss max slew
-  and 6 clock pins the clock slew at TT. It starts at 0.46 utilization
-  against the 54% of the requirements, because at 0.54 its global route
-  overflowed on every layer (run R10).
-- The tile's RTL check finds 291 registers whose next states differ from
-  the RTL, because Yosys recoded the pool stages' hold_kind and issue_kind
-  registers to one-hot. Synthesis now keeps the encoding (`-nofsm`), and no
-  level has been rebuilt with it.
-- The tile's first whole run (R17) failed its routing and DRC rules on
-  minimum area, corner spacing and V1 enclosure, because the ECO pass wrote
-  the database after extraction, which drops the router's patches. With the
-  order fixed the rerun (R20) passes DRC and LVS and keeps one short.
+- The top has no routed database, GDS or whole sign-off run. On the
+  earlier partition views a scratch top (run R23) placed once the placer
+  left routability mode aside, and its repair at global route ended at
+  -0.096 ns on reset paths through the synchronizers' test bypass, which
+  the flow SDC now bounds like the test controls.
+- The tile misses setup by 104 ps at SS in the flow's extracted timing
+  (TNS -12.7 ns, the intake's slot lookup into its lane buffers) and hold
+  by 14 ps at FF (run R26). Its route stage takes no repair: with the
+  resistance-aware global route the repair stopped on GRT-0183, and without
+  it the reroute after repair ended at -0.300 ns (run R21). Its whole
+  sign-off run on this build is not made, so its drop, slew, clock slew,
+  short and RTL-check rows still carry R20's figures.
+- The tile starts at 0.46 utilization against the 54% of the requirements,
+  because at 0.54 its global route overflowed on every layer (run R10).
 - A repair after detailed routing routes every wire again (the ECO stage);
-  only the allocator takes it, as the tile's routing took 1 h 40 min.
-- Mutants: the allocator's own draw catches 29 of 30 and 18 of 20 in
-  control on the bench of d002e18 (`signoff run signoff/fcc_alloc.toml --only
-  mutants`), and the tile's caught 25 of 30 against 26 (run R20). Two
-  mutants survive on the top's draw (run R14), which was not rerun.
+  only the allocator takes it, as the tile's routing took 1 h 20 min.
+- Mutants: the tile's draw catches 29 of 30 and 18 of 20, the top's 30 of
+  30 and 19 of 20 (run R24), and the allocator's passes (run R25). The
+  survivors are argued in the verification plan.
 - Flat timing, the partition budgets, and the scan and MBIST runs on the
   final netlists are written (`make checks`, each with a planted-fault test
   in `make checks-test`) but have no final top to run on.
-- Two coverage exclusions mark dead logic that is still in the RTL.
 - The bench takes 39 to 52 s of processor time against the 40 s that the
   sign-off command recommends.
 - `mbist_mode` reaches the MBIST clock gate and the controller's mode
