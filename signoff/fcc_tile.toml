@@ -98,10 +98,10 @@ stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
 # The top's M6 straps cross the tile's M5 straps and drop a via at each
-# crossing, so those points are its power sources. The four copies differ
-# only in where the rows fall, and u_tile0 has the fewest crossings.
+# crossing, so those points are its power sources. The rows stand at the
+# same places over all four copies (13 of them), and u_tile0's are taken.
 # Written by signoff/partition_sources.py from the top's layout and this
 # level's own.
 [power]
-sources.VDD = [["M5", 2.256, 8.888], ["M5", 2.256, 17.528], ["M5", 2.256, 26.168], ["M5", 2.256, 34.808], ["M5", 2.256, 43.448], ["M5", 2.256, 52.088], ["M5", 2.256, 60.728], ["M5", 2.256, 69.368], ["M5", 2.256, 78.008], ["M5", 2.256, 86.648], ["M5", 6.576, 8.888], ["M5", 6.576, 17.528], ["M5", 6.576, 26.168], ["M5", 6.576, 34.808], ["M5", 6.576, 43.448], ["M5", 6.576, 52.088], ["M5", 6.576, 60.728], ["M5", 6.576, 69.368], ["M5", 6.576, 78.008], ["M5", 6.576, 86.648], ["M5", 10.896, 8.888], ["M5", 10.896, 17.528], ["M5", 10.896, 26.168], ["M5", 10.896, 34.808], ["M5", 10.896, 43.448], ["M5", 10.896, 52.088], ["M5", 10.896, 60.728], ["M5", 10.896, 69.368], ["M5", 10.896, 78.008], ["M5", 10.896, 86.648], ["M5", 15.216, 8.888], ["M5", 15.216, 17.528], ["M5", 15.216, 26.168], ["M5", 15.216, 34.808], ["M5", 15.216, 43.448], ["M5", 15.216, 52.088], ["M5", 15.216, 60.728], ["M5", 15.216, 69.368], ["M5", 15.216, 78.008], ["M5", 15.216, 86.648], ["M5", 19.536, 8.888], ["M5", 19.536, 17.528], ["M5", 19.536, 26.168], ["M5", 19.536, 34.808], ["M5", 19.536, 43.448], ["M5", 19.536, 52.088], ["M5", 19.536, 60.728], ["M5", 19.536, 69.368], ["M5", 19.536, 78.008], ["M5", 19.536, 86.648], ["M5", 23.856, 8.888], ["M5", 23.856, 17.528], ["M5", 23.856, 26.168], ["M5", 23.856, 34.808], ["M5", 23.856, 43.448], ["M5", 23.856, 52.088], ["M5", 23.856, 60.728], ["M5", 23.856, 69.368], ["M5", 23.856, 78.008], ["M5", 23.856, 86.648], ["M5", 28.176, 8.888], ["M5", 28.176, 17.528], ["M5", 28.176, 26.168], ["M5", 28.176, 34.808], ["M5", 28.176, 43.448], ["M5", 28.176, 52.088], ["M5", 28.176, 60.728], ["M5", 28.176, 69.368], ["M5", 28.176, 78.008], ["M5", 28.176, 86.648], ["M5", 32.496, 8.888], ["M5", 32.496, 17.528], ["M5", 32.496, 26.168], ["M5", 32.496, 34.808], ["M5", 32.496, 43.448], ["M5", 32.496, 52.088], ["M5", 32.496, 60.728], ["M5", 32.496, 69.368], ["M5", 32.496, 78.008], ["M5", 32.496, 86.648], ["M5", 36.816, 8.888], ["M5", 36.816, 17.528], ["M5", 36.816, 26.168], ["M5", 36.816, 34.808], ["M5", 36.816, 43.448], ["M5", 36.816, 52.088], ["M5", 36.816, 60.728], ["M5", 36.816, 69.368], ["M5", 36.816, 78.008], ["M5", 36.816, 86.648], ["M5", 41.136, 8.888], ["M5", 41.136, 17.528], ["M5", 41.136, 26.168], ["M5", 41.136, 34.808], ["M5", 41.136, 43.448], ["M5", 41.136, 52.088], ["M5", 41.136, 60.728], ["M5", 41.136, 69.368], ["M5", 41.136, 78.008], ["M5", 41.136, 86.648], ["M5", 45.456, 8.888], ["M5", 45.456, 17.528], ["M5", 45.456, 26.168], ["M5", 45.456, 34.808], ["M5", 45.456, 43.448], ["M5", 45.456, 52.088], ["M5", 45.456, 60.728], ["M5", 45.456, 69.368], ["M5", 45.456, 78.008], ["M5", 45.456, 86.648], ["M5", 49.776, 8.888], ["M5", 49.776, 17.528], ["M5", 49.776, 26.168], ["M5", 49.776, 34.808], ["M5", 49.776, 43.448], ["M5", 49.776, 52.088], ["M5", 49.776, 60.728], ["M5", 49.776, 69.368], ["M5", 49.776, 78.008], ["M5", 49.776, 86.648], ["M5", 54.096, 8.888], ["M5", 54.096, 17.528], ["M5", 54.096, 26.168], ["M5", 54.096, 34.808], ["M5", 54.096, 43.448], ["M5", 54.096, 52.088], ["M5", 54.096, 60.728], ["M5", 54.096, 69.368], ["M5", 54.096, 78.008], ["M5", 54.096, 86.648], ["M5", 58.416, 8.888], ["M5", 58.416, 17.528], ["M5", 58.416, 26.168], ["M5", 58.416, 34.808], ["M5", 58.416, 43.448], ["M5", 58.416, 52.088], ["M5", 58.416, 60.728], ["M5", 58.416, 69.368], ["M5", 58.416, 78.008], ["M5", 58.416, 86.648], ["M5", 62.736, 8.888], ["M5", 62.736, 17.528], ["M5", 62.736, 26.168], ["M5", 62.736, 34.808], ["M5", 62.736, 43.448], ["M5", 62.736, 52.088], ["M5", 62.736, 60.728], ["M5", 62.736, 69.368], ["M5", 62.736, 78.008], ["M5", 62.736, 86.648], ["M5", 67.056, 8.888], ["M5", 67.056, 17.528], ["M5", 67.056, 26.168], ["M5", 67.056, 34.808], ["M5", 67.056, 43.448], ["M5", 67.056, 52.088], ["M5", 67.056, 60.728], ["M5", 67.056, 69.368], ["M5", 67.056, 78.008], ["M5", 67.056, 86.648], ["M5", 71.376, 8.888], ["M5", 71.376, 17.528], ["M5", 71.376, 26.168], ["M5", 71.376, 34.808], ["M5", 71.376, 43.448], ["M5", 71.376, 52.088], ["M5", 71.376, 60.728], ["M5", 71.376, 69.368], ["M5", 71.376, 78.008], ["M5", 71.376, 86.648], ["M5", 75.696, 8.888], ["M5", 75.696, 17.528], ["M5", 75.696, 26.168], ["M5", 75.696, 34.808], ["M5", 75.696, 43.448], ["M5", 75.696, 52.088], ["M5", 75.696, 60.728], ["M5", 75.696, 69.368], ["M5", 75.696, 78.008], ["M5", 75.696, 86.648], ["M5", 80.016, 8.888], ["M5", 80.016, 17.528], ["M5", 80.016, 26.168], ["M5", 80.016, 34.808], ["M5", 80.016, 43.448], ["M5", 80.016, 52.088], ["M5", 80.016, 60.728], ["M5", 80.016, 69.368], ["M5", 80.016, 78.008], ["M5", 80.016, 86.648], ["M5", 84.336, 8.888], ["M5", 84.336, 17.528], ["M5", 84.336, 26.168], ["M5", 84.336, 34.808], ["M5", 84.336, 43.448], ["M5", 84.336, 52.088], ["M5", 84.336, 60.728], ["M5", 84.336, 69.368], ["M5", 84.336, 78.008], ["M5", 84.336, 86.648], ["M5", 88.656, 8.888], ["M5", 88.656, 17.528], ["M5", 88.656, 26.168], ["M5", 88.656, 34.808], ["M5", 88.656, 43.448], ["M5", 88.656, 52.088], ["M5", 88.656, 60.728], ["M5", 88.656, 69.368], ["M5", 88.656, 78.008], ["M5", 88.656, 86.648], ["M5", 92.976, 8.888], ["M5", 92.976, 17.528], ["M5", 92.976, 26.168], ["M5", 92.976, 34.808], ["M5", 92.976, 43.448], ["M5", 92.976, 52.088], ["M5", 92.976, 60.728], ["M5", 92.976, 69.368], ["M5", 92.976, 78.008], ["M5", 92.976, 86.648], ["M5", 97.296, 8.888], ["M5", 97.296, 17.528], ["M5", 97.296, 26.168], ["M5", 97.296, 34.808], ["M5", 97.296, 43.448], ["M5", 97.296, 52.088], ["M5", 97.296, 60.728], ["M5", 97.296, 69.368], ["M5", 97.296, 78.008], ["M5", 97.296, 86.648], ["M5", 101.616, 8.888], ["M5", 101.616, 17.528], ["M5", 101.616, 26.168], ["M5", 101.616, 34.808], ["M5", 101.616, 43.448], ["M5", 101.616, 52.088], ["M5", 101.616, 60.728], ["M5", 101.616, 69.368], ["M5", 101.616, 78.008], ["M5", 101.616, 86.648], ["M5", 105.936, 8.888], ["M5", 105.936, 17.528], ["M5", 105.936, 26.168], ["M5", 105.936, 34.808], ["M5", 105.936, 43.448], ["M5", 105.936, 52.088], ["M5", 105.936, 60.728], ["M5", 105.936, 69.368], ["M5", 105.936, 78.008], ["M5", 105.936, 86.648], ["M5", 110.256, 8.888], ["M5", 110.256, 17.528], ["M5", 110.256, 26.168], ["M5", 110.256, 34.808], ["M5", 110.256, 43.448], ["M5", 110.256, 52.088], ["M5", 110.256, 60.728], ["M5", 110.256, 69.368], ["M5", 110.256, 78.008], ["M5", 110.256, 86.648], ["M5", 114.576, 8.888], ["M5", 114.576, 17.528], ["M5", 114.576, 26.168], ["M5", 114.576, 34.808], ["M5", 114.576, 43.448], ["M5", 114.576, 52.088], ["M5", 114.576, 60.728], ["M5", 114.576, 69.368], ["M5", 114.576, 78.008], ["M5", 114.576, 86.648], ["M5", 118.896, 8.888], ["M5", 118.896, 17.528], ["M5", 118.896, 26.168], ["M5", 118.896, 34.808], ["M5", 118.896, 43.448], ["M5", 118.896, 52.088], ["M5", 118.896, 60.728], ["M5", 118.896, 69.368], ["M5", 118.896, 78.008], ["M5", 118.896, 86.648], ["M5", 123.216, 8.888], ["M5", 123.216, 17.528], ["M5", 123.216, 26.168], ["M5", 123.216, 34.808], ["M5", 123.216, 43.448], ["M5", 123.216, 52.088], ["M5", 123.216, 60.728], ["M5", 123.216, 69.368], ["M5", 123.216, 78.008], ["M5", 123.216, 86.648], ["M5", 127.536, 8.888], ["M5", 127.536, 17.528], ["M5", 127.536, 26.168], ["M5", 127.536, 34.808], ["M5", 127.536, 43.448], ["M5", 127.536, 52.088], ["M5", 127.536, 60.728], ["M5", 127.536, 69.368], ["M5", 127.536, 78.008], ["M5", 127.536, 86.648], ["M5", 131.856, 8.888], ["M5", 131.856, 17.528], ["M5", 131.856, 26.168], ["M5", 131.856, 34.808], ["M5", 131.856, 43.448], ["M5", 131.856, 52.088], ["M5", 131.856, 60.728], ["M5", 131.856, 69.368], ["M5", 131.856, 78.008], ["M5", 131.856, 86.648], ["M5", 136.176, 8.888], ["M5", 136.176, 17.528], ["M5", 136.176, 26.168], ["M5", 136.176, 34.808], ["M5", 136.176, 43.448], ["M5", 136.176, 52.088], ["M5", 136.176, 60.728], ["M5", 136.176, 69.368], ["M5", 136.176, 78.008], ["M5", 136.176, 86.648]]
-sources.VSS = [["M5", 2.064, 8.504], ["M5", 2.064, 17.144], ["M5", 2.064, 25.784], ["M5", 2.064, 34.424], ["M5", 2.064, 43.064], ["M5", 2.064, 51.704], ["M5", 2.064, 60.344], ["M5", 2.064, 68.984], ["M5", 2.064, 77.624], ["M5", 2.064, 86.264], ["M5", 6.384, 8.504], ["M5", 6.384, 17.144], ["M5", 6.384, 25.784], ["M5", 6.384, 34.424], ["M5", 6.384, 43.064], ["M5", 6.384, 51.704], ["M5", 6.384, 60.344], ["M5", 6.384, 68.984], ["M5", 6.384, 77.624], ["M5", 6.384, 86.264], ["M5", 10.704, 8.504], ["M5", 10.704, 17.144], ["M5", 10.704, 25.784], ["M5", 10.704, 34.424], ["M5", 10.704, 43.064], ["M5", 10.704, 51.704], ["M5", 10.704, 60.344], ["M5", 10.704, 68.984], ["M5", 10.704, 77.624], ["M5", 10.704, 86.264], ["M5", 15.024, 8.504], ["M5", 15.024, 17.144], ["M5", 15.024, 25.784], ["M5", 15.024, 34.424], ["M5", 15.024, 43.064], ["M5", 15.024, 51.704], ["M5", 15.024, 60.344], ["M5", 15.024, 68.984], ["M5", 15.024, 77.624], ["M5", 15.024, 86.264], ["M5", 19.344, 8.504], ["M5", 19.344, 17.144], ["M5", 19.344, 25.784], ["M5", 19.344, 34.424], ["M5", 19.344, 43.064], ["M5", 19.344, 51.704], ["M5", 19.344, 60.344], ["M5", 19.344, 68.984], ["M5", 19.344, 77.624], ["M5", 19.344, 86.264], ["M5", 23.664, 8.504], ["M5", 23.664, 17.144], ["M5", 23.664, 25.784], ["M5", 23.664, 34.424], ["M5", 23.664, 43.064], ["M5", 23.664, 51.704], ["M5", 23.664, 60.344], ["M5", 23.664, 68.984], ["M5", 23.664, 77.624], ["M5", 23.664, 86.264], ["M5", 27.984, 8.504], ["M5", 27.984, 17.144], ["M5", 27.984, 25.784], ["M5", 27.984, 34.424], ["M5", 27.984, 43.064], ["M5", 27.984, 51.704], ["M5", 27.984, 60.344], ["M5", 27.984, 68.984], ["M5", 27.984, 77.624], ["M5", 27.984, 86.264], ["M5", 32.304, 8.504], ["M5", 32.304, 17.144], ["M5", 32.304, 25.784], ["M5", 32.304, 34.424], ["M5", 32.304, 43.064], ["M5", 32.304, 51.704], ["M5", 32.304, 60.344], ["M5", 32.304, 68.984], ["M5", 32.304, 77.624], ["M5", 32.304, 86.264], ["M5", 36.624, 8.504], ["M5", 36.624, 17.144], ["M5", 36.624, 25.784], ["M5", 36.624, 34.424], ["M5", 36.624, 43.064], ["M5", 36.624, 51.704], ["M5", 36.624, 60.344], ["M5", 36.624, 68.984], ["M5", 36.624, 77.624], ["M5", 36.624, 86.264], ["M5", 40.944, 8.504], ["M5", 40.944, 17.144], ["M5", 40.944, 25.784], ["M5", 40.944, 34.424], ["M5", 40.944, 43.064], ["M5", 40.944, 51.704], ["M5", 40.944, 60.344], ["M5", 40.944, 68.984], ["M5", 40.944, 77.624], ["M5", 40.944, 86.264], ["M5", 45.264, 8.504], ["M5", 45.264, 17.144], ["M5", 45.264, 25.784], ["M5", 45.264, 34.424], ["M5", 45.264, 43.064], ["M5", 45.264, 51.704], ["M5", 45.264, 60.344], ["M5", 45.264, 68.984], ["M5", 45.264, 77.624], ["M5", 45.264, 86.264], ["M5", 49.584, 8.504], ["M5", 49.584, 17.144], ["M5", 49.584, 25.784], ["M5", 49.584, 34.424], ["M5", 49.584, 43.064], ["M5", 49.584, 51.704], ["M5", 49.584, 60.344], ["M5", 49.584, 68.984], ["M5", 49.584, 77.624], ["M5", 49.584, 86.264], ["M5", 53.904, 8.504], ["M5", 53.904, 17.144], ["M5", 53.904, 25.784], ["M5", 53.904, 34.424], ["M5", 53.904, 43.064], ["M5", 53.904, 51.704], ["M5", 53.904, 60.344], ["M5", 53.904, 68.984], ["M5", 53.904, 77.624], ["M5", 53.904, 86.264], ["M5", 58.224, 8.504], ["M5", 58.224, 17.144], ["M5", 58.224, 25.784], ["M5", 58.224, 34.424], ["M5", 58.224, 43.064], ["M5", 58.224, 51.704], ["M5", 58.224, 60.344], ["M5", 58.224, 68.984], ["M5", 58.224, 77.624], ["M5", 58.224, 86.264], ["M5", 62.544, 8.504], ["M5", 62.544, 17.144], ["M5", 62.544, 25.784], ["M5", 62.544, 34.424], ["M5", 62.544, 43.064], ["M5", 62.544, 51.704], ["M5", 62.544, 60.344], ["M5", 62.544, 68.984], ["M5", 62.544, 77.624], ["M5", 62.544, 86.264], ["M5", 66.864, 8.504], ["M5", 66.864, 17.144], ["M5", 66.864, 25.784], ["M5", 66.864, 34.424], ["M5", 66.864, 43.064], ["M5", 66.864, 51.704], ["M5", 66.864, 60.344], ["M5", 66.864, 68.984], ["M5", 66.864, 77.624], ["M5", 66.864, 86.264], ["M5", 71.184, 8.504], ["M5", 71.184, 17.144], ["M5", 71.184, 25.784], ["M5", 71.184, 34.424], ["M5", 71.184, 43.064], ["M5", 71.184, 51.704], ["M5", 71.184, 60.344], ["M5", 71.184, 68.984], ["M5", 71.184, 77.624], ["M5", 71.184, 86.264], ["M5", 75.504, 8.504], ["M5", 75.504, 17.144], ["M5", 75.504, 25.784], ["M5", 75.504, 34.424], ["M5", 75.504, 43.064], ["M5", 75.504, 51.704], ["M5", 75.504, 60.344], ["M5", 75.504, 68.984], ["M5", 75.504, 77.624], ["M5", 75.504, 86.264], ["M5", 79.824, 8.504], ["M5", 79.824, 17.144], ["M5", 79.824, 25.784], ["M5", 79.824, 34.424], ["M5", 79.824, 43.064], ["M5", 79.824, 51.704], ["M5", 79.824, 60.344], ["M5", 79.824, 68.984], ["M5", 79.824, 77.624], ["M5", 79.824, 86.264], ["M5", 84.144, 8.504], ["M5", 84.144, 17.144], ["M5", 84.144, 25.784], ["M5", 84.144, 34.424], ["M5", 84.144, 43.064], ["M5", 84.144, 51.704], ["M5", 84.144, 60.344], ["M5", 84.144, 68.984], ["M5", 84.144, 77.624], ["M5", 84.144, 86.264], ["M5", 88.464, 8.504], ["M5", 88.464, 17.144], ["M5", 88.464, 25.784], ["M5", 88.464, 34.424], ["M5", 88.464, 43.064], ["M5", 88.464, 51.704], ["M5", 88.464, 60.344], ["M5", 88.464, 68.984], ["M5", 88.464, 77.624], ["M5", 88.464, 86.264], ["M5", 92.784, 8.504], ["M5", 92.784, 17.144], ["M5", 92.784, 25.784], ["M5", 92.784, 34.424], ["M5", 92.784, 43.064], ["M5", 92.784, 51.704], ["M5", 92.784, 60.344], ["M5", 92.784, 68.984], ["M5", 92.784, 77.624], ["M5", 92.784, 86.264], ["M5", 97.104, 8.504], ["M5", 97.104, 17.144], ["M5", 97.104, 25.784], ["M5", 97.104, 34.424], ["M5", 97.104, 43.064], ["M5", 97.104, 51.704], ["M5", 97.104, 60.344], ["M5", 97.104, 68.984], ["M5", 97.104, 77.624], ["M5", 97.104, 86.264], ["M5", 101.424, 8.504], ["M5", 101.424, 17.144], ["M5", 101.424, 25.784], ["M5", 101.424, 34.424], ["M5", 101.424, 43.064], ["M5", 101.424, 51.704], ["M5", 101.424, 60.344], ["M5", 101.424, 68.984], ["M5", 101.424, 77.624], ["M5", 101.424, 86.264], ["M5", 105.744, 8.504], ["M5", 105.744, 17.144], ["M5", 105.744, 25.784], ["M5", 105.744, 34.424], ["M5", 105.744, 43.064], ["M5", 105.744, 51.704], ["M5", 105.744, 60.344], ["M5", 105.744, 68.984], ["M5", 105.744, 77.624], ["M5", 105.744, 86.264], ["M5", 110.064, 8.504], ["M5", 110.064, 17.144], ["M5", 110.064, 25.784], ["M5", 110.064, 34.424], ["M5", 110.064, 43.064], ["M5", 110.064, 51.704], ["M5", 110.064, 60.344], ["M5", 110.064, 68.984], ["M5", 110.064, 77.624], ["M5", 110.064, 86.264], ["M5", 114.384, 8.504], ["M5", 114.384, 17.144], ["M5", 114.384, 25.784], ["M5", 114.384, 34.424], ["M5", 114.384, 43.064], ["M5", 114.384, 51.704], ["M5", 114.384, 60.344], ["M5", 114.384, 68.984], ["M5", 114.384, 77.624], ["M5", 114.384, 86.264], ["M5", 118.704, 8.504], ["M5", 118.704, 17.144], ["M5", 118.704, 25.784], ["M5", 118.704, 34.424], ["M5", 118.704, 43.064], ["M5", 118.704, 51.704], ["M5", 118.704, 60.344], ["M5", 118.704, 68.984], ["M5", 118.704, 77.624], ["M5", 118.704, 86.264], ["M5", 123.024, 8.504], ["M5", 123.024, 17.144], ["M5", 123.024, 25.784], ["M5", 123.024, 34.424], ["M5", 123.024, 43.064], ["M5", 123.024, 51.704], ["M5", 123.024, 60.344], ["M5", 123.024, 68.984], ["M5", 123.024, 77.624], ["M5", 123.024, 86.264], ["M5", 127.344, 8.504], ["M5", 127.344, 17.144], ["M5", 127.344, 25.784], ["M5", 127.344, 34.424], ["M5", 127.344, 43.064], ["M5", 127.344, 51.704], ["M5", 127.344, 60.344], ["M5", 127.344, 68.984], ["M5", 127.344, 77.624], ["M5", 127.344, 86.264], ["M5", 131.664, 8.504], ["M5", 131.664, 17.144], ["M5", 131.664, 25.784], ["M5", 131.664, 34.424], ["M5", 131.664, 43.064], ["M5", 131.664, 51.704], ["M5", 131.664, 60.344], ["M5", 131.664, 68.984], ["M5", 131.664, 77.624], ["M5", 131.664, 86.264], ["M5", 135.984, 8.504], ["M5", 135.984, 17.144], ["M5", 135.984, 25.784], ["M5", 135.984, 34.424], ["M5", 135.984, 43.064], ["M5", 135.984, 51.704], ["M5", 135.984, 60.344], ["M5", 135.984, 68.984], ["M5", 135.984, 77.624], ["M5", 135.984, 86.264], ["M5", 140.304, 8.504], ["M5", 140.304, 17.144], ["M5", 140.304, 25.784], ["M5", 140.304, 34.424], ["M5", 140.304, 43.064], ["M5", 140.304, 51.704], ["M5", 140.304, 60.344], ["M5", 140.304, 68.984], ["M5", 140.304, 77.624], ["M5", 140.304, 86.264]]
+sources.VDD = [["M5", 2.256, 1.272], ["M5", 2.256, 9.912], ["M5", 2.256, 18.552], ["M5", 2.256, 27.192], ["M5", 2.256, 35.832], ["M5", 2.256, 44.472], ["M5", 2.256, 53.112], ["M5", 2.256, 61.752], ["M5", 2.256, 70.392], ["M5", 2.256, 79.032], ["M5", 2.256, 87.672], ["M5", 2.256, 96.312], ["M5", 6.576, 1.272], ["M5", 6.576, 9.912], ["M5", 6.576, 18.552], ["M5", 6.576, 27.192], ["M5", 6.576, 35.832], ["M5", 6.576, 44.472], ["M5", 6.576, 53.112], ["M5", 6.576, 61.752], ["M5", 6.576, 70.392], ["M5", 6.576, 79.032], ["M5", 6.576, 87.672], ["M5", 6.576, 96.312], ["M5", 10.896, 1.272], ["M5", 10.896, 9.912], ["M5", 10.896, 18.552], ["M5", 10.896, 27.192], ["M5", 10.896, 35.832], ["M5", 10.896, 44.472], ["M5", 10.896, 53.112], ["M5", 10.896, 61.752], ["M5", 10.896, 70.392], ["M5", 10.896, 79.032], ["M5", 10.896, 87.672], ["M5", 10.896, 96.312], ["M5", 15.216, 1.272], ["M5", 15.216, 9.912], ["M5", 15.216, 18.552], ["M5", 15.216, 27.192], ["M5", 15.216, 35.832], ["M5", 15.216, 44.472], ["M5", 15.216, 53.112], ["M5", 15.216, 61.752], ["M5", 15.216, 70.392], ["M5", 15.216, 79.032], ["M5", 15.216, 87.672], ["M5", 15.216, 96.312], ["M5", 19.536, 1.272], ["M5", 19.536, 9.912], ["M5", 19.536, 18.552], ["M5", 19.536, 27.192], ["M5", 19.536, 35.832], ["M5", 19.536, 44.472], ["M5", 19.536, 53.112], ["M5", 19.536, 61.752], ["M5", 19.536, 70.392], ["M5", 19.536, 79.032], ["M5", 19.536, 87.672], ["M5", 19.536, 96.312], ["M5", 23.856, 1.272], ["M5", 23.856, 9.912], ["M5", 23.856, 18.552], ["M5", 23.856, 27.192], ["M5", 23.856, 35.832], ["M5", 23.856, 44.472], ["M5", 23.856, 53.112], ["M5", 23.856, 61.752], ["M5", 23.856, 70.392], ["M5", 23.856, 79.032], ["M5", 23.856, 87.672], ["M5", 23.856, 96.312], ["M5", 28.176, 1.272], ["M5", 28.176, 9.912], ["M5", 28.176, 18.552], ["M5", 28.176, 27.192], ["M5", 28.176, 35.832], ["M5", 28.176, 44.472], ["M5", 28.176, 53.112], ["M5", 28.176, 61.752], ["M5", 28.176, 70.392], ["M5", 28.176, 79.032], ["M5", 28.176, 87.672], ["M5", 28.176, 96.312], ["M5", 32.496, 1.272], ["M5", 32.496, 9.912], ["M5", 32.496, 18.552], ["M5", 32.496, 27.192], ["M5", 32.496, 35.832], ["M5", 32.496, 44.472], ["M5", 32.496, 53.112], ["M5", 32.496, 61.752], ["M5", 32.496, 70.392], ["M5", 32.496, 79.032], ["M5", 32.496, 87.672], ["M5", 32.496, 96.312], ["M5", 36.816, 1.272], ["M5", 36.816, 9.912], ["M5", 36.816, 18.552], ["M5", 36.816, 27.192], ["M5", 36.816, 35.832], ["M5", 36.816, 44.472], ["M5", 36.816, 53.112], ["M5", 36.816, 61.752], ["M5", 36.816, 70.392], ["M5", 36.816, 79.032], ["M5", 36.816, 87.672], ["M5", 36.816, 96.312], ["M5", 41.136, 1.272], ["M5", 41.136, 9.912], ["M5", 41.136, 18.552], ["M5", 41.136, 27.192], ["M5", 41.136, 35.832], ["M5", 41.136, 44.472], ["M5", 41.136, 53.112], ["M5", 41.136, 61.752], ["M5", 41.136, 70.392], ["M5", 41.136, 79.032], ["M5", 41.136, 87.672], ["M5", 41.136, 96.312], ["M5", 45.456, 1.272], ["M5", 45.456, 9.912], ["M5", 45.456, 18.552], ["M5", 45.456, 27.192], ["M5", 45.456, 35.832], ["M5", 45.456, 44.472], ["M5", 45.456, 53.112], ["M5", 45.456, 61.752], ["M5", 45.456, 70.392], ["M5", 45.456, 79.032], ["M5", 45.456, 87.672], ["M5", 45.456, 96.312], ["M5", 49.776, 1.272], ["M5", 49.776, 9.912], ["M5", 49.776, 18.552], ["M5", 49.776, 27.192], ["M5", 49.776, 35.832], ["M5", 49.776, 44.472], ["M5", 49.776, 53.112], ["M5", 49.776, 61.752], ["M5", 49.776, 70.392], ["M5", 49.776, 79.032], ["M5", 49.776, 87.672], ["M5", 49.776, 96.312], ["M5", 54.096, 1.272], ["M5", 54.096, 9.912], ["M5", 54.096, 18.552], ["M5", 54.096, 27.192], ["M5", 54.096, 35.832], ["M5", 54.096, 44.472], ["M5", 54.096, 53.112], ["M5", 54.096, 61.752], ["M5", 54.096, 70.392], ["M5", 54.096, 79.032], ["M5", 54.096, 87.672], ["M5", 54.096, 96.312], ["M5", 58.416, 1.272], ["M5", 58.416, 9.912], ["M5", 58.416, 18.552], ["M5", 58.416, 27.192], ["M5", 58.416, 35.832], ["M5", 58.416, 44.472], ["M5", 58.416, 53.112], ["M5", 58.416, 61.752], ["M5", 58.416, 70.392], ["M5", 58.416, 79.032], ["M5", 58.416, 87.672], ["M5", 58.416, 96.312], ["M5", 62.736, 1.272], ["M5", 62.736, 9.912], ["M5", 62.736, 18.552], ["M5", 62.736, 27.192], ["M5", 62.736, 35.832], ["M5", 62.736, 44.472], ["M5", 62.736, 53.112], ["M5", 62.736, 61.752], ["M5", 62.736, 70.392], ["M5", 62.736, 79.032], ["M5", 62.736, 87.672], ["M5", 62.736, 96.312], ["M5", 67.056, 1.272], ["M5", 67.056, 9.912], ["M5", 67.056, 18.552], ["M5", 67.056, 27.192], ["M5", 67.056, 35.832], ["M5", 67.056, 44.472], ["M5", 67.056, 53.112], ["M5", 67.056, 61.752], ["M5", 67.056, 70.392], ["M5", 67.056, 79.032], ["M5", 67.056, 87.672], ["M5", 67.056, 96.312], ["M5", 71.376, 1.272], ["M5", 71.376, 9.912], ["M5", 71.376, 18.552], ["M5", 71.376, 27.192], ["M5", 71.376, 35.832], ["M5", 71.376, 44.472], ["M5", 71.376, 53.112], ["M5", 71.376, 61.752], ["M5", 71.376, 70.392], ["M5", 71.376, 79.032], ["M5", 71.376, 87.672], ["M5", 71.376, 96.312], ["M5", 75.696, 1.272], ["M5", 75.696, 9.912], ["M5", 75.696, 18.552], ["M5", 75.696, 27.192], ["M5", 75.696, 35.832], ["M5", 75.696, 44.472], ["M5", 75.696, 53.112], ["M5", 75.696, 61.752], ["M5", 75.696, 70.392], ["M5", 75.696, 79.032], ["M5", 75.696, 87.672], ["M5", 75.696, 96.312], ["M5", 80.016, 1.272], ["M5", 80.016, 9.912], ["M5", 80.016, 18.552], ["M5", 80.016, 27.192], ["M5", 80.016, 35.832], ["M5", 80.016, 44.472], ["M5", 80.016, 53.112], ["M5", 80.016, 61.752], ["M5", 80.016, 70.392], ["M5", 80.016, 79.032], ["M5", 80.016, 87.672], ["M5", 80.016, 96.312], ["M5", 84.336, 1.272], ["M5", 84.336, 9.912], ["M5", 84.336, 18.552], ["M5", 84.336, 27.192], ["M5", 84.336, 35.832], ["M5", 84.336, 44.472], ["M5", 84.336, 53.112], ["M5", 84.336, 61.752], ["M5", 84.336, 70.392], ["M5", 84.336, 79.032], ["M5", 84.336, 87.672], ["M5", 84.336, 96.312], ["M5", 88.656, 1.272], ["M5", 88.656, 9.912], ["M5", 88.656, 18.552], ["M5", 88.656, 27.192], ["M5", 88.656, 35.832], ["M5", 88.656, 44.472], ["M5", 88.656, 53.112], ["M5", 88.656, 61.752], ["M5", 88.656, 70.392], ["M5", 88.656, 79.032], ["M5", 88.656, 87.672], ["M5", 88.656, 96.312], ["M5", 92.976, 1.272], ["M5", 92.976, 9.912], ["M5", 92.976, 18.552], ["M5", 92.976, 27.192], ["M5", 92.976, 35.832], ["M5", 92.976, 44.472], ["M5", 92.976, 53.112], ["M5", 92.976, 61.752], ["M5", 92.976, 70.392], ["M5", 92.976, 79.032], ["M5", 92.976, 87.672], ["M5", 92.976, 96.312], ["M5", 97.296, 1.272], ["M5", 97.296, 9.912], ["M5", 97.296, 18.552], ["M5", 97.296, 27.192], ["M5", 97.296, 35.832], ["M5", 97.296, 44.472], ["M5", 97.296, 53.112], ["M5", 97.296, 61.752], ["M5", 97.296, 70.392], ["M5", 97.296, 79.032], ["M5", 97.296, 87.672], ["M5", 97.296, 96.312], ["M5", 101.616, 1.272], ["M5", 101.616, 9.912], ["M5", 101.616, 18.552], ["M5", 101.616, 27.192], ["M5", 101.616, 35.832], ["M5", 101.616, 44.472], ["M5", 101.616, 53.112], ["M5", 101.616, 61.752], ["M5", 101.616, 70.392], ["M5", 101.616, 79.032], ["M5", 101.616, 87.672], ["M5", 101.616, 96.312], ["M5", 105.936, 1.272], ["M5", 105.936, 9.912], ["M5", 105.936, 18.552], ["M5", 105.936, 27.192], ["M5", 105.936, 35.832], ["M5", 105.936, 44.472], ["M5", 105.936, 53.112], ["M5", 105.936, 61.752], ["M5", 105.936, 70.392], ["M5", 105.936, 79.032], ["M5", 105.936, 87.672], ["M5", 105.936, 96.312], ["M5", 110.256, 1.272], ["M5", 110.256, 9.912], ["M5", 110.256, 18.552], ["M5", 110.256, 27.192], ["M5", 110.256, 35.832], ["M5", 110.256, 44.472], ["M5", 110.256, 53.112], ["M5", 110.256, 61.752], ["M5", 110.256, 70.392], ["M5", 110.256, 79.032], ["M5", 110.256, 87.672], ["M5", 110.256, 96.312], ["M5", 114.576, 1.272], ["M5", 114.576, 9.912], ["M5", 114.576, 18.552], ["M5", 114.576, 27.192], ["M5", 114.576, 35.832], ["M5", 114.576, 44.472], ["M5", 114.576, 53.112], ["M5", 114.576, 61.752], ["M5", 114.576, 70.392], ["M5", 114.576, 79.032], ["M5", 114.576, 87.672], ["M5", 114.576, 96.312], ["M5", 118.896, 1.272], ["M5", 118.896, 9.912], ["M5", 118.896, 18.552], ["M5", 118.896, 27.192], ["M5", 118.896, 35.832], ["M5", 118.896, 44.472], ["M5", 118.896, 53.112], ["M5", 118.896, 61.752], ["M5", 118.896, 70.392], ["M5", 118.896, 79.032], ["M5", 118.896, 87.672], ["M5", 118.896, 96.312], ["M5", 123.216, 1.272], ["M5", 123.216, 9.912], ["M5", 123.216, 18.552], ["M5", 123.216, 27.192], ["M5", 123.216, 35.832], ["M5", 123.216, 44.472], ["M5", 123.216, 53.112], ["M5", 123.216, 61.752], ["M5", 123.216, 70.392], ["M5", 123.216, 79.032], ["M5", 123.216, 87.672], ["M5", 123.216, 96.312], ["M5", 127.536, 1.272], ["M5", 127.536, 9.912], ["M5", 127.536, 18.552], ["M5", 127.536, 27.192], ["M5", 127.536, 35.832], ["M5", 127.536, 44.472], ["M5", 127.536, 53.112], ["M5", 127.536, 61.752], ["M5", 127.536, 70.392], ["M5", 127.536, 79.032], ["M5", 127.536, 87.672], ["M5", 127.536, 96.312], ["M5", 131.856, 1.272], ["M5", 131.856, 9.912], ["M5", 131.856, 18.552], ["M5", 131.856, 27.192], ["M5", 131.856, 35.832], ["M5", 131.856, 44.472], ["M5", 131.856, 53.112], ["M5", 131.856, 61.752], ["M5", 131.856, 70.392], ["M5", 131.856, 79.032], ["M5", 131.856, 87.672], ["M5", 131.856, 96.312], ["M5", 136.176, 1.272], ["M5", 136.176, 9.912], ["M5", 136.176, 18.552], ["M5", 136.176, 27.192], ["M5", 136.176, 35.832], ["M5", 136.176, 44.472], ["M5", 136.176, 53.112], ["M5", 136.176, 61.752], ["M5", 136.176, 70.392], ["M5", 136.176, 79.032], ["M5", 136.176, 87.672], ["M5", 136.176, 96.312], ["M5", 140.496, 1.272], ["M5", 140.496, 9.912], ["M5", 140.496, 18.552], ["M5", 140.496, 27.192], ["M5", 140.496, 35.832], ["M5", 140.496, 44.472], ["M5", 140.496, 53.112], ["M5", 140.496, 61.752], ["M5", 140.496, 70.392], ["M5", 140.496, 79.032], ["M5", 140.496, 87.672], ["M5", 140.496, 96.312], ["M5", 144.816, 1.272], ["M5", 144.816, 9.912], ["M5", 144.816, 18.552], ["M5", 144.816, 27.192], ["M5", 144.816, 35.832], ["M5", 144.816, 44.472], ["M5", 144.816, 53.112], ["M5", 144.816, 61.752], ["M5", 144.816, 70.392], ["M5", 144.816, 79.032], ["M5", 144.816, 87.672], ["M5", 144.816, 96.312], ["M5", 149.136, 1.272], ["M5", 149.136, 9.912], ["M5", 149.136, 18.552], ["M5", 149.136, 27.192], ["M5", 149.136, 35.832], ["M5", 149.136, 44.472], ["M5", 149.136, 53.112], ["M5", 149.136, 61.752], ["M5", 149.136, 70.392], ["M5", 149.136, 79.032], ["M5", 149.136, 87.672], ["M5", 149.136, 96.312], ["M5", 153.456, 1.272], ["M5", 153.456, 9.912], ["M5", 153.456, 18.552], ["M5", 153.456, 27.192], ["M5", 153.456, 35.832], ["M5", 153.456, 44.472], ["M5", 153.456, 53.112], ["M5", 153.456, 61.752], ["M5", 153.456, 70.392], ["M5", 153.456, 79.032], ["M5", 153.456, 87.672], ["M5", 153.456, 96.312]]
+sources.VSS = [["M5", 2.064, 9.528], ["M5", 2.064, 18.168], ["M5", 2.064, 26.808], ["M5", 2.064, 35.448], ["M5", 2.064, 44.088], ["M5", 2.064, 52.728], ["M5", 2.064, 61.368], ["M5", 2.064, 70.008], ["M5", 2.064, 78.648], ["M5", 2.064, 87.288], ["M5", 2.064, 95.928], ["M5", 2.064, 104.568], ["M5", 6.384, 9.528], ["M5", 6.384, 18.168], ["M5", 6.384, 26.808], ["M5", 6.384, 35.448], ["M5", 6.384, 44.088], ["M5", 6.384, 52.728], ["M5", 6.384, 61.368], ["M5", 6.384, 70.008], ["M5", 6.384, 78.648], ["M5", 6.384, 87.288], ["M5", 6.384, 95.928], ["M5", 6.384, 104.568], ["M5", 10.704, 9.528], ["M5", 10.704, 18.168], ["M5", 10.704, 26.808], ["M5", 10.704, 35.448], ["M5", 10.704, 44.088], ["M5", 10.704, 52.728], ["M5", 10.704, 61.368], ["M5", 10.704, 70.008], ["M5", 10.704, 78.648], ["M5", 10.704, 87.288], ["M5", 10.704, 95.928], ["M5", 10.704, 104.568], ["M5", 15.024, 9.528], ["M5", 15.024, 18.168], ["M5", 15.024, 26.808], ["M5", 15.024, 35.448], ["M5", 15.024, 44.088], ["M5", 15.024, 52.728], ["M5", 15.024, 61.368], ["M5", 15.024, 70.008], ["M5", 15.024, 78.648], ["M5", 15.024, 87.288], ["M5", 15.024, 95.928], ["M5", 15.024, 104.568], ["M5", 19.344, 9.528], ["M5", 19.344, 18.168], ["M5", 19.344, 26.808], ["M5", 19.344, 35.448], ["M5", 19.344, 44.088], ["M5", 19.344, 52.728], ["M5", 19.344, 61.368], ["M5", 19.344, 70.008], ["M5", 19.344, 78.648], ["M5", 19.344, 87.288], ["M5", 19.344, 95.928], ["M5", 19.344, 104.568], ["M5", 23.664, 9.528], ["M5", 23.664, 18.168], ["M5", 23.664, 26.808], ["M5", 23.664, 35.448], ["M5", 23.664, 44.088], ["M5", 23.664, 52.728], ["M5", 23.664, 61.368], ["M5", 23.664, 70.008], ["M5", 23.664, 78.648], ["M5", 23.664, 87.288], ["M5", 23.664, 95.928], ["M5", 23.664, 104.568], ["M5", 27.984, 9.528], ["M5", 27.984, 18.168], ["M5", 27.984, 26.808], ["M5", 27.984, 35.448], ["M5", 27.984, 44.088], ["M5", 27.984, 52.728], ["M5", 27.984, 61.368], ["M5", 27.984, 70.008], ["M5", 27.984, 78.648], ["M5", 27.984, 87.288], ["M5", 27.984, 95.928], ["M5", 27.984, 104.568], ["M5", 32.304, 9.528], ["M5", 32.304, 18.168], ["M5", 32.304, 26.808], ["M5", 32.304, 35.448], ["M5", 32.304, 44.088], ["M5", 32.304, 52.728], ["M5", 32.304, 61.368], ["M5", 32.304, 70.008], ["M5", 32.304, 78.648], ["M5", 32.304, 87.288], ["M5", 32.304, 95.928], ["M5", 32.304, 104.568], ["M5", 36.624, 9.528], ["M5", 36.624, 18.168], ["M5", 36.624, 26.808], ["M5", 36.624, 35.448], ["M5", 36.624, 44.088], ["M5", 36.624, 52.728], ["M5", 36.624, 61.368], ["M5", 36.624, 70.008], ["M5", 36.624, 78.648], ["M5", 36.624, 87.288], ["M5", 36.624, 95.928], ["M5", 36.624, 104.568], ["M5", 40.944, 9.528], ["M5", 40.944, 18.168], ["M5", 40.944, 26.808], ["M5", 40.944, 35.448], ["M5", 40.944, 44.088], ["M5", 40.944, 52.728], ["M5", 40.944, 61.368], ["M5", 40.944, 70.008], ["M5", 40.944, 78.648], ["M5", 40.944, 87.288], ["M5", 40.944, 95.928], ["M5", 40.944, 104.568], ["M5", 45.264, 9.528], ["M5", 45.264, 18.168], ["M5", 45.264, 26.808], ["M5", 45.264, 35.448], ["M5", 45.264, 44.088], ["M5", 45.264, 52.728], ["M5", 45.264, 61.368], ["M5", 45.264, 70.008], ["M5", 45.264, 78.648], ["M5", 45.264, 87.288], ["M5", 45.264, 95.928], ["M5", 45.264, 104.568], ["M5", 49.584, 9.528], ["M5", 49.584, 18.168], ["M5", 49.584, 26.808], ["M5", 49.584, 35.448], ["M5", 49.584, 44.088], ["M5", 49.584, 52.728], ["M5", 49.584, 61.368], ["M5", 49.584, 70.008], ["M5", 49.584, 78.648], ["M5", 49.584, 87.288], ["M5", 49.584, 95.928], ["M5", 49.584, 104.568], ["M5", 53.904, 9.528], ["M5", 53.904, 18.168], ["M5", 53.904, 26.808], ["M5", 53.904, 35.448], ["M5", 53.904, 44.088], ["M5", 53.904, 52.728], ["M5", 53.904, 61.368], ["M5", 53.904, 70.008], ["M5", 53.904, 78.648], ["M5", 53.904, 87.288], ["M5", 53.904, 95.928], ["M5", 53.904, 104.568], ["M5", 58.224, 9.528], ["M5", 58.224, 18.168], ["M5", 58.224, 26.808], ["M5", 58.224, 35.448], ["M5", 58.224, 44.088], ["M5", 58.224, 52.728], ["M5", 58.224, 61.368], ["M5", 58.224, 70.008], ["M5", 58.224, 78.648], ["M5", 58.224, 87.288], ["M5", 58.224, 95.928], ["M5", 58.224, 104.568], ["M5", 62.544, 9.528], ["M5", 62.544, 18.168], ["M5", 62.544, 26.808], ["M5", 62.544, 35.448], ["M5", 62.544, 44.088], ["M5", 62.544, 52.728], ["M5", 62.544, 61.368], ["M5", 62.544, 70.008], ["M5", 62.544, 78.648], ["M5", 62.544, 87.288], ["M5", 62.544, 95.928], ["M5", 62.544, 104.568], ["M5", 66.864, 9.528], ["M5", 66.864, 18.168], ["M5", 66.864, 26.808], ["M5", 66.864, 35.448], ["M5", 66.864, 44.088], ["M5", 66.864, 52.728], ["M5", 66.864, 61.368], ["M5", 66.864, 70.008], ["M5", 66.864, 78.648], ["M5", 66.864, 87.288], ["M5", 66.864, 95.928], ["M5", 66.864, 104.568], ["M5", 71.184, 9.528], ["M5", 71.184, 18.168], ["M5", 71.184, 26.808], ["M5", 71.184, 35.448], ["M5", 71.184, 44.088], ["M5", 71.184, 52.728], ["M5", 71.184, 61.368], ["M5", 71.184, 70.008], ["M5", 71.184, 78.648], ["M5", 71.184, 87.288], ["M5", 71.184, 95.928], ["M5", 71.184, 104.568], ["M5", 75.504, 9.528], ["M5", 75.504, 18.168], ["M5", 75.504, 26.808], ["M5", 75.504, 35.448], ["M5", 75.504, 44.088], ["M5", 75.504, 52.728], ["M5", 75.504, 61.368], ["M5", 75.504, 70.008], ["M5", 75.504, 78.648], ["M5", 75.504, 87.288], ["M5", 75.504, 95.928], ["M5", 75.504, 104.568], ["M5", 79.824, 9.528], ["M5", 79.824, 18.168], ["M5", 79.824, 26.808], ["M5", 79.824, 35.448], ["M5", 79.824, 44.088], ["M5", 79.824, 52.728], ["M5", 79.824, 61.368], ["M5", 79.824, 70.008], ["M5", 79.824, 78.648], ["M5", 79.824, 87.288], ["M5", 79.824, 95.928], ["M5", 79.824, 104.568], ["M5", 84.144, 9.528], ["M5", 84.144, 18.168], ["M5", 84.144, 26.808], ["M5", 84.144, 35.448], ["M5", 84.144, 44.088], ["M5", 84.144, 52.728], ["M5", 84.144, 61.368], ["M5", 84.144, 70.008], ["M5", 84.144, 78.648], ["M5", 84.144, 87.288], ["M5", 84.144, 95.928], ["M5", 84.144, 104.568], ["M5", 88.464, 9.528], ["M5", 88.464, 18.168], ["M5", 88.464, 26.808], ["M5", 88.464, 35.448], ["M5", 88.464, 44.088], ["M5", 88.464, 52.728], ["M5", 88.464, 61.368], ["M5", 88.464, 70.008], ["M5", 88.464, 78.648], ["M5", 88.464, 87.288], ["M5", 88.464, 95.928], ["M5", 88.464, 104.568], ["M5", 92.784, 9.528], ["M5", 92.784, 18.168], ["M5", 92.784, 26.808], ["M5", 92.784, 35.448], ["M5", 92.784, 44.088], ["M5", 92.784, 52.728], ["M5", 92.784, 61.368], ["M5", 92.784, 70.008], ["M5", 92.784, 78.648], ["M5", 92.784, 87.288], ["M5", 92.784, 95.928], ["M5", 92.784, 104.568], ["M5", 97.104, 9.528], ["M5", 97.104, 18.168], ["M5", 97.104, 26.808], ["M5", 97.104, 35.448], ["M5", 97.104, 44.088], ["M5", 97.104, 52.728], ["M5", 97.104, 61.368], ["M5", 97.104, 70.008], ["M5", 97.104, 78.648], ["M5", 97.104, 87.288], ["M5", 97.104, 95.928], ["M5", 97.104, 104.568], ["M5", 101.424, 9.528], ["M5", 101.424, 18.168], ["M5", 101.424, 26.808], ["M5", 101.424, 35.448], ["M5", 101.424, 44.088], ["M5", 101.424, 52.728], ["M5", 101.424, 61.368], ["M5", 101.424, 70.008], ["M5", 101.424, 78.648], ["M5", 101.424, 87.288], ["M5", 101.424, 95.928], ["M5", 101.424, 104.568], ["M5", 105.744, 9.528], ["M5", 105.744, 18.168], ["M5", 105.744, 26.808], ["M5", 105.744, 35.448], ["M5", 105.744, 44.088], ["M5", 105.744, 52.728], ["M5", 105.744, 61.368], ["M5", 105.744, 70.008], ["M5", 105.744, 78.648], ["M5", 105.744, 87.288], ["M5", 105.744, 95.928], ["M5", 105.744, 104.568], ["M5", 110.064, 9.528], ["M5", 110.064, 18.168], ["M5", 110.064, 26.808], ["M5", 110.064, 35.448], ["M5", 110.064, 44.088], ["M5", 110.064, 52.728], ["M5", 110.064, 61.368], ["M5", 110.064, 70.008], ["M5", 110.064, 78.648], ["M5", 110.064, 87.288], ["M5", 110.064, 95.928], ["M5", 110.064, 104.568], ["M5", 114.384, 9.528], ["M5", 114.384, 18.168], ["M5", 114.384, 26.808], ["M5", 114.384, 35.448], ["M5", 114.384, 44.088], ["M5", 114.384, 52.728], ["M5", 114.384, 61.368], ["M5", 114.384, 70.008], ["M5", 114.384, 78.648], ["M5", 114.384, 87.288], ["M5", 114.384, 95.928], ["M5", 114.384, 104.568], ["M5", 118.704, 9.528], ["M5", 118.704, 18.168], ["M5", 118.704, 26.808], ["M5", 118.704, 35.448], ["M5", 118.704, 44.088], ["M5", 118.704, 52.728], ["M5", 118.704, 61.368], ["M5", 118.704, 70.008], ["M5", 118.704, 78.648], ["M5", 118.704, 87.288], ["M5", 118.704, 95.928], ["M5", 118.704, 104.568], ["M5", 123.024, 9.528], ["M5", 123.024, 18.168], ["M5", 123.024, 26.808], ["M5", 123.024, 35.448], ["M5", 123.024, 44.088], ["M5", 123.024, 52.728], ["M5", 123.024, 61.368], ["M5", 123.024, 70.008], ["M5", 123.024, 78.648], ["M5", 123.024, 87.288], ["M5", 123.024, 95.928], ["M5", 123.024, 104.568], ["M5", 127.344, 9.528], ["M5", 127.344, 18.168], ["M5", 127.344, 26.808], ["M5", 127.344, 35.448], ["M5", 127.344, 44.088], ["M5", 127.344, 52.728], ["M5", 127.344, 61.368], ["M5", 127.344, 70.008], ["M5", 127.344, 78.648], ["M5", 127.344, 87.288], ["M5", 127.344, 95.928], ["M5", 127.344, 104.568], ["M5", 131.664, 9.528], ["M5", 131.664, 18.168], ["M5", 131.664, 26.808], ["M5", 131.664, 35.448], ["M5", 131.664, 44.088], ["M5", 131.664, 52.728], ["M5", 131.664, 61.368], ["M5", 131.664, 70.008], ["M5", 131.664, 78.648], ["M5", 131.664, 87.288], ["M5", 131.664, 95.928], ["M5", 131.664, 104.568], ["M5", 135.984, 9.528], ["M5", 135.984, 18.168], ["M5", 135.984, 26.808], ["M5", 135.984, 35.448], ["M5", 135.984, 44.088], ["M5", 135.984, 52.728], ["M5", 135.984, 61.368], ["M5", 135.984, 70.008], ["M5", 135.984, 78.648], ["M5", 135.984, 87.288], ["M5", 135.984, 95.928], ["M5", 135.984, 104.568], ["M5", 140.304, 9.528], ["M5", 140.304, 18.168], ["M5", 140.304, 26.808], ["M5", 140.304, 35.448], ["M5", 140.304, 44.088], ["M5", 140.304, 52.728], ["M5", 140.304, 61.368], ["M5", 140.304, 70.008], ["M5", 140.304, 78.648], ["M5", 140.304, 87.288], ["M5", 140.304, 95.928], ["M5", 140.304, 104.568], ["M5", 144.624, 9.528], ["M5", 144.624, 18.168], ["M5", 144.624, 26.808], ["M5", 144.624, 35.448], ["M5", 144.624, 44.088], ["M5", 144.624, 52.728], ["M5", 144.624, 61.368], ["M5", 144.624, 70.008], ["M5", 144.624, 78.648], ["M5", 144.624, 87.288], ["M5", 144.624, 95.928], ["M5", 144.624, 104.568], ["M5", 148.944, 9.528], ["M5", 148.944, 18.168], ["M5", 148.944, 26.808], ["M5", 148.944, 35.448], ["M5", 148.944, 44.088], ["M5", 148.944, 52.728], ["M5", 148.944, 61.368], ["M5", 148.944, 70.008], ["M5", 148.944, 78.648], ["M5", 148.944, 87.288], ["M5", 148.944, 95.928], ["M5", 148.944, 104.568], ["M5", 153.264, 9.528], ["M5", 153.264, 18.168], ["M5", 153.264, 26.808], ["M5", 153.264, 35.448], ["M5", 153.264, 44.088], ["M5", 153.264, 52.728], ["M5", 153.264, 61.368], ["M5", 153.264, 70.008], ["M5", 153.264, 78.648], ["M5", 153.264, 87.288], ["M5", 153.264, 95.928], ["M5", 153.264, 104.568]]
