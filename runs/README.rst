@@ -39,6 +39,7 @@ R23   fcc_top    route stage, scratch views   -0.096      -4.9      -0.015   0  
 R24   fcc_tile   mutants (RTL)                n/a         n/a       n/a      n/a       n/a       n/a           `R21 <r10_rebuild.rst>`_
 R25   fcc_alloc  whole sign-off run, PASS     +0.003      0.000     +0.000   0         0         5,330 die     `R21 <r10_rebuild.rst>`_
 R26   fcc_tile   GDS, flow's extracted timing -0.104      -12.7     -0.014   0         0         16,552 die    `R21 <r10_rebuild.rst>`_
+R27   fcc_tile   whole sign-off run           -0.104      -13.48    -0.004   0         0         16,552 die    `R21 <r10_rebuild.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures after placement: `fcc_tile <fcc_tile_place.png>`_,

@@ -1,4 +1,4 @@
-R21 to R26: the rebuild after the intake change
+R21 to R27: the rebuild after the intake change
 ===============================================
 
 Every level was built again from synthesis, which now keeps the RTL's state
@@ -131,6 +131,31 @@ clock latency, slow (ps) 322           314
 
 The register between the intake and the table took the total negative
 slack down by a factor of ten, but the worst paths still run through the
-intake's slot lookup into its own lane buffers, on long wires. The tile's
-whole sign-off run on this build was not made before these records: its
-power sources must first come from the top's new floorplan.
+intake's slot lookup into its own lane buffers, on long wires.
+
+R27: tile, whole sign-off run
+-----------------------------
+
+``signoff run signoff/fcc_tile.toml -j 4 --record`` on the R26 build, with
+the power sources taken from the top's new floorplan (commit 692abed): 21
+checks pass, DRC, LVS, equivalence, gatesim, crossings, coverage and
+mutants among them, and the short of R20 is gone.
+
+======================== ============= =============
+tile, sign-off           R20           R27
+======================== ============= =============
+setup WNS, SS (ns)       -0.125        -0.104
+setup endpoints missed   1,865         609
+outputs, SS (ns)         -0.050        -0.078
+hold WNS (ns)            -0.0075 (FF)  -0.0037 (TT)
+pins over slew, SS       67            173
+clock pins over slew, TT 6             2
+IR drop VDD / VSS        1.75 / 1.88%  1.19 / 1.28%
+registers unlike the RTL 291           263
+======================== ============= =============
+
+The drop fell with the 13 M6 rows but still misses 1% at the north-row
+stage macros. The slew misses grew, since the route stage made no repair.
+The RTL check no longer finds the one-hot state registers; it now names
+263 registers of ``u_msgs`` and others and leaves three macro data inputs
+undecided, and the cause has not been looked into.

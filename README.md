@@ -19,9 +19,10 @@ station regions in the two vertical channels.
 **Status.** The design is not signed off. The allocator is: its whole
 sign-off run ends in SIGNOFF PASS (run R25). The tile is rebuilt with a
 register between its intake and its pending table and routed to GDS with
-no router violations; the flow's extracted timing reads setup -0.104 ns at
-SS and hold -0.014 ns at FF (run R26), and its whole sign-off run on this
-build has not been made. The top has no routed database yet: its new grid
+no router violations (run R26). Its whole sign-off run (R27) passes 21
+checks, DRC and LVS among them, and misses setup by 104 ps at SS, its
+output budget, hold by 4 ps at TT, slew limits, its 1% drop (1.19% and
+1.28%) and the RTL check. The top has no routed database yet: its new grid
 and placement were tried in a scratch run on the earlier partition views
 (run R23). Figures come from the runs named below (records in
 [runs/](runs/README.rst)), made on the commits from 5bc8a1b to dd5fa92,
@@ -47,7 +48,7 @@ The tile after routing and fill (run R26). The allocator's is
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns (sign-off); tile: setup -0.104 ns, hold -0.014 ns (flow, extracted); top not routed | runs R25, R26 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns (sign-off); tile: setup -0.104 ns, outputs -0.078 ns, hold -0.004 ns (sign-off); top not routed | runs R25, R27 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -58,9 +59,9 @@ The tile after routing and fill (run R26). The allocator's is
 | outline | 2:1, 54% start in partitions, channels at most 12 um | tile 154.2 x 105.8 um at 0.46 (open), 0.478 after routing; allocator 58.8 x 90.7 um at 0.54; top 449.3 x 224.6 um, plain channel 10.8 um | runs R16, R17 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 43,944, 16,436 and about 10,350 after synthesis | runs R16, R17 |
 | scan | at most 48 chains of at most 600 flops | 46 chains, longest 577; shift passes on the routed allocator and a trial top | `check-scan-final` |
-| static IR drop | 3% (2% top, 1% each partition) | allocator passes on the new grid's feed points (sign-off, R25); tile 1.75% VDD, 1.88% VSS on an earlier top's feed points (R20); top 1.87% and 1.76% in the flow's estimate on the earlier grid (R18) | runs R18, R20, R25 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator passes on the new grid's feed points (sign-off, R25); tile 1.19% VDD, 1.28% VSS (sign-off, R27); top 1.87% and 1.76% in the flow's estimate on the earlier grid (R18) | runs R18, R25, R27 |
 | flat timing, all modes, extracted | met | not run on final data | |
-| DRC, LVS, antennas | clean | allocator clean (R25); tile routed with no router violations (R26), not yet checked by sign-off; top not routed | runs R25, R26 |
+| DRC, LVS, antennas | clean | allocator and tile clean (R25, R27); top not routed | runs R25, R27 |
 
 ## Building and testing
 
@@ -92,13 +93,15 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   left routability mode aside, and its repair at global route ended at
   -0.096 ns on reset paths through the synchronizers' test bypass, which
   the flow SDC now bounds like the test controls.
-- The tile misses setup by 104 ps at SS in the flow's extracted timing
-  (TNS -12.7 ns, the intake's slot lookup into its lane buffers) and hold
-  by 14 ps at FF (run R26). Its route stage takes no repair: with the
-  resistance-aware global route the repair stopped on GRT-0183, and without
-  it the reroute after repair ended at -0.300 ns (run R21). Its whole
-  sign-off run on this build is not made, so its drop, slew, clock slew,
-  short and RTL-check rows still carry R20's figures.
+- The tile misses setup by 104 ps at SS (609 endpoints), its output
+  budget by 78 ps (mnt_rdata), hold by 4 ps at TT, max slew on 173 pins
+  and clock slew on 2, and its drop reads 1.19% and 1.28% against 1% (run
+  R27). Its route stage takes no repair: with the resistance-aware global
+  route the repair stopped on GRT-0183, and without it the reroute after
+  repair ended at -0.300 ns (run R21).
+- The tile's RTL check finds 263 registers whose next states differ from
+  the RTL and leaves 3 macro inputs undecided (run R27); the cause is not
+  found yet.
 - The tile starts at 0.46 utilization against the 54% of the requirements,
   because at 0.54 its global route overflowed on every layer (run R10).
 - A repair after detailed routing routes every wire again (the ECO stage);
