@@ -40,9 +40,10 @@ R24   fcc_tile   mutants (RTL)                n/a         n/a       n/a      n/a
 R25   fcc_alloc  whole sign-off run, PASS     +0.003      0.000     +0.000   0         0         5,330 die     `R21 <r10_rebuild.rst>`_
 R26   fcc_tile   GDS, flow's extracted timing -0.104      -12.7     -0.014   0         0         16,552 die    `R21 <r10_rebuild.rst>`_
 R27   fcc_tile   whole sign-off run           -0.104      -13.48    -0.004   0         0         16,552 die    `R21 <r10_rebuild.rst>`_
+R28   fcc_top    GDS, flow's extracted timing +0.020      0.000     -0.026   0         0         100,926 die   `R21 <r10_rebuild.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures after placement: `fcc_tile <fcc_tile_place.png>`_,
 `fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_. The
 partitions after routing and fill: `fcc_alloc <fcc_alloc_final.png>`_ (R16)
-and `fcc_tile <fcc_tile_final.png>`_ (R26).
+and `fcc_tile <fcc_tile_final.png>`_ (R26), and the top `fcc_top <fcc_top_final.png>`_ (R28).

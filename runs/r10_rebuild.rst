@@ -1,4 +1,4 @@
-R21 to R27: the rebuild after the intake change
+R21 to R28: the rebuild after the intake change
 ===============================================
 
 Every level was built again from synthesis, which now keeps the RTL's state
@@ -159,3 +159,29 @@ stage macros. The slew misses grew, since the route stage made no repair.
 The RTL check no longer finds the one-hot state registers; it now names
 263 registers of ``u_msgs`` and others and leaves three macro data inputs
 undecided, and the cause has not been looked into.
+
+R28: top routed to GDS
+----------------------
+
+``make finish-fcc_top`` on the R26 tile and R25 allocator views (commit
+62dd84b): the placer without routability mode, 8 um station bands, M6
+rows across the partitions and the reset bypass bounded like the test
+controls. The repair at global route reached setup -0.002 ns and hold
+0.000 ns, the detailed route ended with no violations on eight threads,
+and the flow's extracted timing (``reports/route.txt``, excerpt in
+``runs/excerpts/r28_top_route.txt``) reads:
+
+======================== =============
+top, flow, extracted     R28
+======================== =============
+setup WNS, slow (ns)     +0.020
+hold WNS, slow (ns)      -0.026
+hold WNS, fast (ns)      -0.019
+clock latency, slow (ps) 530
+router violations        0
+======================== =============
+
+The worst hold paths run from the pass-through bus pins into the west
+station's flops (``pt_in[423]`` to ``pt_middle[423]_reg``, -0.019 ns). The
+top takes no ECO, so they stand. Its whole sign-off run, flat timing and
+the own checks on final data were not made in this pass.

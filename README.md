@@ -22,9 +22,9 @@ register between its intake and its pending table and routed to GDS with
 no router violations (run R26). Its whole sign-off run (R27) passes 21
 checks, DRC and LVS among them, and misses setup by 104 ps at SS, its
 output budget, hold by 4 ps at TT, slew limits, its 1% drop (1.19% and
-1.28%) and the RTL check. The top has no routed database yet: its new grid
-and placement were tried in a scratch run on the earlier partition views
-(run R23). Figures come from the runs named below (records in
+1.28%) and the RTL check. The top is routed to GDS with no router
+violations (run R28); the flow's extracted timing reads setup +0.020 ns
+and hold -0.026 ns, and its whole sign-off run has not been made. Figures come from the runs named below (records in
 [runs/](runs/README.rst)), made on the commits from 5bc8a1b to dd5fa92,
 and the bench, coverage and mutant figures from the runs R24 and R25.
 
@@ -48,7 +48,7 @@ The tile after routing and fill (run R26). The allocator's is
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns (sign-off); tile: setup -0.104 ns, outputs -0.078 ns, hold -0.004 ns (sign-off); top not routed | runs R25, R27 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns (sign-off); tile: setup -0.104 ns, outputs -0.078 ns, hold -0.004 ns (sign-off); top routed, not yet checked by sign-off (R28) | runs R25, R27, R28 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -61,7 +61,7 @@ The tile after routing and fill (run R26). The allocator's is
 | scan | at most 48 chains of at most 600 flops | 46 chains, longest 577; shift passes on the routed allocator and a trial top | `check-scan-final` |
 | static IR drop | 3% (2% top, 1% each partition) | allocator passes on the new grid's feed points (sign-off, R25); tile 1.19% VDD, 1.28% VSS (sign-off, R27); top 1.87% and 1.76% in the flow's estimate on the earlier grid (R18) | runs R18, R25, R27 |
 | flat timing, all modes, extracted | met | not run on final data | |
-| DRC, LVS, antennas | clean | allocator and tile clean (R25, R27); top not routed | runs R25, R27 |
+| DRC, LVS, antennas | clean | allocator and tile clean (R25, R27); top routed, not yet checked by sign-off (R28) | runs R25, R27, R28 |
 
 ## Building and testing
 
@@ -88,11 +88,9 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The top has no routed database, GDS or whole sign-off run. On the
-  earlier partition views a scratch top (run R23) placed once the placer
-  left routability mode aside, and its repair at global route ended at
-  -0.096 ns on reset paths through the synchronizers' test bypass, which
-  the flow SDC now bounds like the test controls.
+- The top is routed to GDS (run R28) but has no whole sign-off run. Its
+  flow timing misses hold by 26 ps (pass-through bus pins into the west
+  station), since the top takes no ECO.
 - The tile misses setup by 104 ps at SS (609 endpoints), its output
   budget by 78 ps (mnt_rdata), hold by 4 ps at TT, max slew on 173 pins
   and clock slew on 2, and its drop reads 1.19% and 1.28% against 1% (run
