@@ -82,6 +82,12 @@ boxes, as do the 26 macros at every level.
 * Every flop is named after the register bit that it holds (``splitnets``
   and ``rename -wire`` before flop mapping), which keeps the RTL's register
   names for equivalence and for scan.
+* Memories are collected with ``memory -nowiden``. Yosys otherwise merges
+  the writes of a shift array (the tile's message buffer, the return queues
+  and the ring master's delay line) into wide ports, and the flops of two
+  words then carry one word's name, so the sign-off command's RTL check
+  matched 263 of the tile's registers to the wrong RTL bits. The coarse
+  steps of ``synth`` are therefore run one by one in ``flow/synth.tcl``.
 
 Floorplan
 ~~~~~~~~~

@@ -42,7 +42,27 @@ if {$::env(BLACKBOXES) ne ""} {
 # recoded the pool stages' hold_kind and issue_kind to one-hot, and the
 # sign-off equivalence check, which matches registers by name, found 291
 # of the tile's registers different from the RTL.
-synth -top $top -flatten -nofsm -run :fine
+# Coarse steps as synth runs them, but with memory -nowiden. Without it
+# yosys merges the word writes of a shift array into wide ports and renames
+# the words (the tile's entry[1] then holds entries 2 and 3), so the
+# netlist's registers no longer carry their RTL names.
+synth -top $top -flatten -nofsm -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 synth -top $top -flatten -nofsm -noabc -run fine:check
 chformal -remove
 opt -purge
