@@ -119,12 +119,11 @@ LAYER_ADJUSTMENTS_fcc_tile := M2 0.20 M3 0.20 M4 0.20 M5 0.10
 LAYER_ADJUSTMENTS_fcc_alloc := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 LAYER_ADJUSTMENTS_fcc_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
-  REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" ROUTE_REPAIR=$(ROUTE_REPAIR_$(1)) \
+  REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" ROUTE_REPAIR=$(ROUTE_REPAIR_$(1)) ROUTE_REROUTE=$(ROUTE_REROUTE_$(1)) \
   ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) DRT_END_ITERATION=64
 
-# Setup that detailed routing may start on. The tile's first pass goes on
-# to GDS and sign-off from its first global route (-0.066 ns in run R21),
-# with no repair in the route stage (below), and its miss is then listed.
+# Setup that detailed routing may start on. The tile's is looser, so that
+# its first pass goes on to GDS and sign-off with its miss listed.
 ROUTE_WNS_LIMIT_NS_fcc_tile := -0.150
 ROUTE_WNS_LIMIT_NS_fcc_alloc := -0.050
 ROUTE_WNS_LIMIT_NS_fcc_top := -0.050
@@ -144,17 +143,21 @@ REPAIR_DESIGN_ARGS_fcc_tile := -slew_margin 20 -cap_margin 10
 REPAIR_DESIGN_ARGS_fcc_alloc := -slew_margin 20 -cap_margin 10
 REPAIR_DESIGN_ARGS_fcc_top := -slew_margin 20 -cap_margin 10
 
-# Extra options of the route stage's first global route. Without
+# Extra options of the route stage's global routes. Without
 # -resistance_aware the tile's first route read setup -0.236 ns at the slow
 # corner, against -0.066 ns with it (run R21). With it, the incremental
 # route inside the tile's repair_design stopped three times (GRT-0183, heap
-# underflow in the 3D maze), and without it the reroute after the repair
-# ended congested at -0.300 ns. The tile therefore takes no repair in the
-# route stage (ROUTE_REPAIR) and keeps the one from its clock-tree stage.
+# underflow in the 3D maze), so the tile repairs without the incremental
+# route and then routes every net again from scratch (ROUTE_REROUTE full).
+# On a scratch copy that took setup from -0.047 to -0.024 ns with no
+# overflow and no slew violation left (run R30).
 GR_ARGS_fcc_tile := -resistance_aware
-ROUTE_REPAIR_fcc_tile := 0
+ROUTE_REPAIR_fcc_tile := 1
 ROUTE_REPAIR_fcc_alloc := 1
 ROUTE_REPAIR_fcc_top := 1
+ROUTE_REROUTE_fcc_tile := full
+ROUTE_REROUTE_fcc_alloc := incremental
+ROUTE_REROUTE_fcc_top := incremental
 GR_ARGS_fcc_alloc :=
 GR_ARGS_fcc_top :=
 

@@ -53,28 +53,44 @@ write_stage_report $reports/route_global_timing.txt $start
 
 # Repair, and reroute what it changed, where the level asks for it
 # (ROUTE_REPAIR). The tile's incremental route stopped in repair_design
-# after a resistance-aware first route (GRT-0183), and without that option
-# its reroute after repair ended congested at -0.300 ns, so the tile keeps
-# its repair from the clock-tree stage and goes on from the first route.
+# after a resistance-aware first route (GRT-0183), so it repairs on the
+# first route's parasitics and then routes every net again
+# (ROUTE_REROUTE full), held to the same overflow limit.
 set incremental_congestion 0
 if {$::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
+  set incremental [expr {$::env(ROUTE_REROUTE) eq "incremental"}]
+  if {$incremental} {
+    global_route -start_incremental
+  }
   # Margins of the level for repair_design (REPAIR_DESIGN_ARGS)
   repair_design {*}$::env(REPAIR_DESIGN_ARGS)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
   detailed_placement
   check_placement
-  # The incremental route after repair may end with a few congested edges
-  # that the detailed router clears (the top's did, in 7 passes). It is
-  # allowed here; the congestion warning is counted into the stage report and
-  # the router's violations decide.
-  utl::teeFileBegin $reports/route_incremental.txt
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-  utl::teeFileEnd
-  set channel [open $reports/route_incremental.txt]
-  set incremental_congestion [regexp -all -line {GRT-0115} [read $channel]]
-  close $channel
+  if {$incremental} {
+    # The incremental route after repair may end with a few congested edges
+    # that the detailed router clears (the top's did, in 7 passes). It is
+    # allowed here; the congestion warning is counted into the stage report
+    # and the router's violations decide.
+    utl::teeFileBegin $reports/route_incremental.txt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+    utl::teeFileEnd
+    set channel [open $reports/route_incremental.txt]
+    set incremental_congestion [regexp -all -line {GRT-0115} [read $channel]]
+    close $channel
+  } else {
+    utl::teeFileBegin $reports/route_reroute.txt
+    global_route -allow_congestion {*}$gr_args -congestion_report_file $reports/route_congestion_repair.rpt -verbose
+    utl::teeFileEnd
+    set channel [open $reports/route_reroute.txt]
+    set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $channel]] end]
+    close $channel
+    if {$overflow eq "" || $overflow > $::env(GR_OVERFLOW_LIMIT)} {
+      write_db $out/route_failed.odb
+      error "global routing after repair left $overflow overflow, over the limit of $::env(GR_OVERFLOW_LIMIT)"
+    }
+  }
 }
 estimate_parasitics -global_routing
 write_paths $reports/route_global
