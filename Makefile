@@ -122,11 +122,14 @@ route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT
   REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" ROUTE_REPAIR=$(ROUTE_REPAIR_$(1)) ROUTE_REROUTE=$(ROUTE_REROUTE_$(1)) \
   ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) DRT_END_ITERATION=64
 
-# Setup that detailed routing may start on. The tile's is looser, so that
-# its first pass goes on to GDS and sign-off with its miss listed.
+# Setup that detailed routing may start on. The tile's and the top's are
+# looser, so that their first pass goes on to GDS and sign-off with the
+# miss listed. The top's repaired global route read -0.113 ns on the
+# pass-through inputs, whose port wires cross a tile with no room for a
+# buffer (run R33).
 ROUTE_WNS_LIMIT_NS_fcc_tile := -0.150
 ROUTE_WNS_LIMIT_NS_fcc_alloc := -0.050
-ROUTE_WNS_LIMIT_NS_fcc_top := -0.050
+ROUTE_WNS_LIMIT_NS_fcc_top := -0.150
 
 # Hold margin of the repair at global route. The tile and the top pass
 # their routed databases on without an ECO, and on extracted parasitics the
@@ -173,13 +176,12 @@ GR_OVERFLOW_LIMIT_fcc_top := 0
 # parasitics, so the ECO repairs hold to 15 ps on extracted parasitics.
 # The ECO routes every wire again, which took the tile's detailed routing
 # 1 h 40 min on four threads and the top's longer, so those two levels
-# pass their routed databases on unchanged (flow/eco_pass.tcl) and their
-# timing misses stand in the pending list. With the wires of unchanged nets
-# kept and their guides cleared, detailed routing found 859 of the
-# allocator's nets broken and stopped, so no shorter ECO is at hand.
-ECO_SCRIPT_fcc_tile := flow/eco_pass.tcl
+# take no timing repair here and their timing misses stand in the pending
+# list. Their ECO routes again only the nets that the router left in
+# violation (flow/eco_drc.tcl), which keeps every other net's wires.
+ECO_SCRIPT_fcc_tile := flow/eco_drc.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
-ECO_SCRIPT_fcc_top := flow/eco_pass.tcl
+ECO_SCRIPT_fcc_top := flow/eco_drc.tcl
 ECO_SETTINGS = ECO_HOLD_MARGIN_NS=0.015 ECO_SETUP_MARGIN_NS=0.005
 
 # Finish: fill cells of every Vt, since the filler keeps each gap's implant

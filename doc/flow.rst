@@ -306,43 +306,33 @@ the top. The stage stops with an error while more overflow is left than the
 level allows, which is none in the allocator and the top, so that detailed
 routing doesn't start on a congested guide.
 
-The tile is not routed yet. In its first layout, with the north row in
-back-to-back pairs, 25% held back on every layer left 346 overflow after
-50 rounds of rip-up, all at the mouth of the pocket west of E2E macro 1,
-while M5 carried a quarter of its tracks. The tile therefore holds back 20%
-on M2 to M4 and 10% on M5, which brought the overflow to 99, and a trial
-with the limit at 100 showed setup at -484 ps on the global route's
-parasitics (see the floorplan above). With the north row as single macros
-facing east, the routing stage's global route ends with no overflow after
-7 rounds, and M5 carries 18% of its tracks.
+The tile's routing took the most work. In its first layout, with the north
+row in back-to-back pairs, 25% held back on every layer left 346 overflow
+after 50 rounds of rip-up, all at the mouth of the pocket west of E2E macro
+1, while M5 carried a quarter of its tracks. The tile therefore holds back
+20% on M2 to M4 and 10% on M5, and with the north row as single macros
+facing east its global route ends with no overflow.
 
-Setup is the open item. On the global route's parasitics it reads -93 ps
-(TNS -71 ns) at the slow corner, against -14 ps after the tree. The repair
-brought it to -25 ps (TNS -0.14 ns) and closed hold with 48 buffers, but
-``global_route -end_incremental`` then rerouted the changed nets round the
-others, and setup fell back to -99 ps (TNS -18 ns), so the stage stopped
-ahead of detailed routing after 54 minutes. The worst paths had moved from
-the stage macros' write data to the broadcast from the request intake to
-the pending slots, whose buffered nets cross most of the tile. A fresh
-global route of the repaired database, in a session of its own, read
--68 ps (TNS -43 ns). With ``-resistance_aware``, which weighs each layer's
-resistance when it assigns the nets to layers, the same route read -22 ps
-(TNS -0.27 ns) and hold -3 ps at the fast corner, and it moved the placed
-database from -106 ps to -84 ps. A repair round on that route, with the
-flag kept in incremental mode, ended at -9 ps and hold met at both corners,
-and the incremental reroute left both there. The routing stage doesn't pass
-that flag yet.
+Its timing depends on how the nets are put on layers. A plain global route
+of the repaired tile read -68 ps, and the same route with
+``-resistance_aware``, which weighs each layer's resistance when it assigns
+the nets, read -22 ps. The tile's first global route therefore takes that
+option. The incremental route that ``repair_design`` drives can't run after
+it (GRT-0183, a heap underflow in the 3D maze), and a plain incremental
+route rerouted the repaired nets round the others and lost the repair. The
+tile therefore repairs on its first route's parasitics with the router idle,
+legalizes, and routes every net again with the same option. The other levels
+repair with the router in incremental mode.
 
 =============================== ======== ======== ===================
 tile routing stage, slow corner WNS (ps) TNS (ns) worst endpoint
 =============================== ======== ======== ===================
 after the tree                  -14      -0.01
-on the global route             -93      -71      stage macro 1 wmask
+plain global route              -93      -71      stage macro 1 wmask
 after repair                    -25      -0.14
 after the incremental reroute   -99      -18      pending slot plane
-fresh global route of that      -68      -43
-the same, resistance aware      -22      -0.27
-repaired and rerouted on that   -9       -0.01    maintenance read data
+resistance-aware route (R30)    -47      -5.5
+repaired, routed again (R30)    -24      -0.37    pick ``last_slot``
 =============================== ======== ======== ===================
 
 A trial on the placed database with ideal clocks behaved the same way:
@@ -362,19 +352,41 @@ single macros, after the tree   59.1%     52.1%    50.6%    17.8%    0
 =============================== ========= ======== ======== ======== ==========
 
 The placement rows are the stage's estimate with five rounds of rip-up,
-the others the routing stage's own with fifty. The design is then repaired on the global route's
-parasitics (slew and capacitance, setup, hold at both corners) with the
-router in incremental mode, and detailed routing starts only if the slow
-corner's setup slack is above -50 ps. ``detailed_route`` runs at most 64
+the others the routing stage's own with fifty. The repair on the global
+route's parasitics covers slew and capacitance, setup, and hold at both
+corners. Detailed routing starts only if the slow corner's setup slack is
+above -50 ps (-150 ps in the tile, so that its misses reach sign-off). ``detailed_route`` runs at most 64
 iterations on ``NUM_THREADS`` threads. ``check_antennas`` finds nothing on
 ASAP7, which has no antenna rules. ``route.odb`` is written before
 extraction, which drops the router's patches, and the kit's extraction
 rules give ``route.spef``.
 
 The insertion delay is not tuned again after global routing. The two
-parasitic estimates can't be mixed in one session (EST-0104), and a second
-global route in the same session left nets without routes (EST-0026). The
+parasitic estimates can't be mixed in one session (EST-0104), and a global
+route after the tuning, in the same session, left nets without routes
+(EST-0026). The
 routed latency is reported against the target in ``reports/route.txt``.
+
+ECO
+~~~
+
+The ECO stage works on the routed database. The allocator takes one timing
+repair round on extracted parasitics (``flow/eco.tcl``): hold to 15 ps at
+the fast corner and setup to 5 ps at the slow one, with the untouched cells
+locked during legalization. Its detailed route then lays every signal and
+clock wire again along the guides, since with only the changed nets' wires
+destroyed and new guides from the incremental global route the router laid
+new wires over the old ones (585,569 violations in its first pass). That
+takes minutes in the allocator but would take the tile and the top an hour
+or more, so they take no timing repair here.
+
+The tile and the top route again only the nets that the router left in
+violation (``flow/eco_drc.tcl``). Their wires are destroyed and
+``detailed_route`` runs on the database with every guide still in it, and
+it then keeps the other nets' wires as they are. On the tile's route of run
+R32 one M4 short against stage macro 2 was cleared this way in 12 minutes
+on four threads, and a comparison of the two databases found every other
+net's wires unchanged.
 
 Finish
 ~~~~~~

@@ -41,9 +41,14 @@ R25   fcc_alloc  whole sign-off run, PASS     +0.003      0.000     +0.000   0  
 R26   fcc_tile   GDS, flow's extracted timing -0.104      -12.7     -0.014   0         0         16,552 die    `R21 <r10_rebuild.rst>`_
 R27   fcc_tile   whole sign-off run           -0.104      -13.48    -0.004   0         0         16,552 die    `R21 <r10_rebuild.rst>`_
 R28   fcc_top    GDS, flow's extracted timing +0.020      0.000     -0.026   0         0         100,926 die   `R21 <r10_rebuild.rst>`_
+R29   fcc_tile   RTL check, floorplan netlist n/a         n/a       n/a      n/a       n/a       45,670 cells  `R29 <r11_final_pass.rst>`_
+R30   fcc_tile   global route after repair    -0.024      -0.37     -0.004   0         n/a       16,656 die    `R29 <r11_final_pass.rst>`_
+R31   fcc_alloc  whole sign-off run, PASS     +0.003      0.000     +0.000   0         0         5,330 die     `R29 <r11_final_pass.rst>`_
+R32   fcc_tile   GDS, flow's extracted timing -0.042      -2.72     -0.007   0         0         16,656 die    `R29 <r11_final_pass.rst>`_
+R34   fcc_tile   whole sign-off run           -0.042      -1.86     -0.007   0         0         16,656 die    `R29 <r11_final_pass.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures after placement: `fcc_tile <fcc_tile_place.png>`_,
 `fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_. The
 partitions after routing and fill: `fcc_alloc <fcc_alloc_final.png>`_ (R16)
-and `fcc_tile <fcc_tile_final.png>`_ (R26), and the top `fcc_top <fcc_top_final.png>`_ (R28).
+and `fcc_tile <fcc_tile_final.png>`_ (R32), and the top `fcc_top <fcc_top_final.png>`_ (R28).

@@ -62,3 +62,64 @@ R31: allocator, whole sign-off run
 allocator: SIGNOFF PASS, 27 checks, with every figure of R25 again (setup
 +0.0029 ns, hold +0.00003 ns, 15,025 cells, 21.07 mW), so the rebuild
 repeats on a new machine.
+
+R32: tile routed to GDS
+-----------------------
+
+``make views-fcc_tile`` from synthesis with unwidened memories (45,670
+cells, 4,729 flops on 8 chains of 591 and 592) and the repair at global
+route of R30. The floorplan grew to 154.2 by 108.0 um at the same 0.46
+start, one row step taller than the 156.4 by 105.8 um of R26, since the
+core area grew by 2%. The route stage's repair gave -0.024 ns as on the
+scratch copy, and detailed routing ended after 62 iterations and 59
+minutes on eight threads with one short left, an M4 wire of ``net13355``
+in the east edge of stage macro 2's obstruction. The ECO stage
+(``flow/eco_drc.tcl``) routed that net again in 11 minutes and left no
+violation. Excerpt in ``runs/excerpts/r32_tile_route.txt``:
+
+======================== ============= =============
+tile, flow, extracted    R26           R32
+======================== ============= =============
+setup WNS, slow (ns)     -0.104        -0.042
+setup TNS, slow (ns)     -12.7         -2.72
+hold WNS, fast (ns)      -0.014        -0.007
+router violations        0             1, then 0
+clock latency, slow (ps) 314           317
+======================== ============= =============
+
+R33: top on the new tile
+------------------------
+
+The tile's views changed with the ECO, so the top's build was restarted
+from global placement on the final views. Its floorplan grew to 457.92 by
+228.96 um with the taller tile (see the README's note on the die outline).
+
+R34: tile, whole sign-off run
+-----------------------------
+
+``signoff run signoff/fcc_tile.toml -j 4 --record`` on the R32 build, with
+the power sources of ``u_tile0`` from the top's new floorplan (923 feed
+points on 13 rows). 22 checks pass, among them DRC, LVS, equivalence, the
+RTL check, gate-level simulation, coverage and mutants. Excerpt in
+``runs/excerpts/r34_tile_signoff.txt``.
+
+======================== ============= =============
+tile, sign-off           R27           R34
+======================== ============= =============
+setup WNS, SS (ns)       -0.104        -0.042
+setup endpoints missed   609           146
+outputs, SS (ns)         -0.078        -0.022
+hold WNS (ns)            -0.0037 (TT)  -0.0071 (FF)
+pins over slew, SS       173           2
+clock pins over slew, TT 2             13
+IR drop VDD / VSS        1.19 / 1.28%  1.17 / 1.36%
+registers unlike the RTL 263           0
+======================== ============= =============
+
+The RTL check passed and failed only on its stale pending row, which is
+now gone. A new miss is ``scan_in[2]``, which meets its chain's head flop
+with no buffer: the ports are buffered at global placement, before the
+chains are stitched, and this build's chain head was close enough to its
+port that no repair buffer went in. The hold misses are at the fast corner
+on ``cfg`` into stage macro 3's write data and on scan inputs, since the
+tile takes no timing repair after routing.

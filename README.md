@@ -17,51 +17,56 @@ The picture shows the top after placement: the four tiles at the corners
 station regions in the two vertical channels.
 
 **Status.** The design is not signed off. The allocator is: its whole
-sign-off run ends in SIGNOFF PASS (run R25). The tile is rebuilt with a
-register between its intake and its pending table and routed to GDS with
-no router violations (run R26). Its whole sign-off run (R27) passes 21
-checks, DRC and LVS among them, and misses setup by 104 ps at SS, its
-output budget, hold by 4 ps at TT, slew limits, its 1% drop (1.19% and
-1.28%) and the RTL check. The top is routed to GDS with no router
-violations (run R28); the flow's extracted timing reads setup +0.020 ns
-and hold -0.026 ns, and its whole sign-off run has not been made. Figures come from the runs named below (records in
-[runs/](runs/README.rst)), made on the commits from 5bc8a1b to dd5fa92,
-and the bench, coverage and mutant figures from the runs R24 and R25.
+sign-off run ends in SIGNOFF PASS (run R31, the same figures as R25). The
+tile is rebuilt with register names that match the RTL and a repair at
+global route, and routed to GDS with no violation after one net was routed
+again in the ECO stage (run R32). Its whole sign-off run (R34) passes 22
+checks, DRC, LVS, the RTL check and mutants among them, and misses setup by
+42 ps at SS, its output budget by 22 ps, hold by 7 ps at FF, slew on 2
+pins, one unbuffered scan port, clock slew on 13 pins at TT and its 1% drop
+(1.17% and 1.36%). The top was routed to GDS on the earlier tile (run R28)
+and has no whole sign-off run. Figures come from the runs named below
+(records in [runs/](runs/README.rst)), made on the commits from 7592a92 to
+the one that records them, except where a run names another.
 
 **RTL freeze** is declared at commit 7333105. The last changes were the
 tile intake's winner register (the tile missed setup by 125 ps through the
 slot lookup, run R20), synthesis keeping the RTL's state encoding, and two
 unreachable arms that had been coverage exclusions. Later RTL changes need
-a reason from a report, a review or a failing test. The die outline that
-54% utilization gives is 449.28 um by 224.64 um (die_area_um2 = 100,926):
-the top's height is set by two tiles and the plain channel, and its width
-is twice its height. A scratch floorplan of the frozen tile at 0.54 is
-133.5 by 105.8 um, the same height as the 156.4 by 105.8 um tile that the
-flow builds at 0.46, so the die is the same (run R21).
+a reason from a report, a review or a failing test.
+
+**Die outline.** At the freeze the die was declared as 449.28 um by 224.64
+um (die_area_um2 = 100,926), two tile heights of 105.84 um and the plain
+channel, twice as wide as high. Synthesis with unwidened memories (R29)
+gave the tile 2% more cells, and the flow's floorplan, which sizes the tile
+from its cell area at 0.46, took it one row step taller to 108.0 um, so the
+top now comes out at 457.92 by 228.96 um (104,845 um2). Holding the tile at
+105.84 um and letting it grow in width would bring back the declared
+outline, and that is open.
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after routing and fill (run R26). The allocator's is
+The tile after routing and fill (run R32). The allocator's is
 [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 ## Targets and results
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns (sign-off); tile: setup -0.104 ns, outputs -0.078 ns, hold -0.004 ns (sign-off); top routed, not yet checked by sign-off (R28) | runs R25, R27, R28 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns (sign-off); tile: setup -0.042 ns, outputs -0.022 ns, hold -0.007 ns at FF (sign-off); top: routed on the earlier tile, not checked by sign-off (R28) | runs R31, R34, R28 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
 | MBIST | March C- on 26 macros in at most 20,000 cycles | within 884 cycles (poll bound); 774 in the four-state run; 892 on the placed netlists | bench `+test=mbist`, `make xcheck`, `check-mbist-final` |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | run R14 |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 18 of 20; allocator passes | runs R24, R25 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (R24); tile and allocator pass (R34, R31) | runs R24, R31, R34 |
 | SLVT share | at most 35% of cells | 17.2% over the block (tile 18.6%, allocator 7.7%, top 9.4%), placed and trial databases | `check-slvt` |
-| outline | 2:1, 54% start in partitions, channels at most 12 um | tile 154.2 x 105.8 um at 0.46 (open), 0.478 after routing; allocator 58.8 x 90.7 um at 0.54; top 449.3 x 224.6 um, plain channel 10.8 um | runs R16, R17 |
-| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 43,944, 16,436 and about 10,350 after synthesis | runs R16, R17 |
-| scan | at most 48 chains of at most 600 flops | 46 chains, longest 577; shift passes on the routed allocator and a trial top | `check-scan-final` |
-| static IR drop | 3% (2% top, 1% each partition) | allocator passes on the new grid's feed points (sign-off, R25); tile 1.19% VDD, 1.28% VSS (sign-off, R27); top 1.87% and 1.76% in the flow's estimate on the earlier grid (R18) | runs R18, R25, R27 |
+| outline | 2:1, 54% start in partitions, channels at most 12 um | tile 154.2 x 108.0 um at 0.46 (open), 0.472 after routing; allocator 58.8 x 90.7 um at 0.54; top 457.9 x 229.0 um in its floorplan on the new tile | runs R31, R32, R33 |
+| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 45,670, 16,436 and about 10,350 after synthesis | runs R31, R32 |
+| scan | at most 48 chains of at most 600 flops | 46 chains; the tile's 8 of 591 and 592 flops (R32); shift passes on the routed allocator and a trial top | `check-scan-final` |
+| static IR drop | 3% (2% top, 1% each partition) | allocator passes (sign-off, R31); tile 1.17% VDD, 1.36% VSS (sign-off, R34); top 1.87% and 1.76% in the flow's estimate on an earlier grid (R18) | runs R18, R31, R34 |
 | flat timing, all modes, extracted | met | not run on final data | |
-| DRC, LVS, antennas | clean | allocator and tile clean (R25, R27); top routed, not yet checked by sign-off (R28) | runs R25, R27, R28 |
+| DRC, LVS, antennas | clean | allocator and tile clean (R31, R34); top not yet checked by sign-off | runs R31, R34 |
 
 ## Building and testing
 
@@ -88,25 +93,25 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The top is routed to GDS (run R28) but has no whole sign-off run. Its
-  flow timing misses hold by 26 ps (pass-through bus pins into the west
-  station), since the top takes no ECO.
-- The tile misses setup by 104 ps at SS (609 endpoints), its output
-  budget by 78 ps (mnt_rdata), hold by 4 ps at TT, max slew on 173 pins
-  and clock slew on 2, and its drop reads 1.19% and 1.28% against 1% (run
-  R27). Its route stage takes no repair: with the resistance-aware global
-  route the repair stopped on GRT-0183, and without it the reroute after
-  repair ended at -0.300 ns (run R21).
-- The tile's RTL check finds 263 registers whose next states differ from
-  the RTL and leaves 3 macro inputs undecided (run R27); the cause is not
-  found yet.
+- The top has no routed database on the new tile and no whole sign-off
+  run. On the earlier tile its flow timing missed hold by 26 ps
+  (pass-through bus pins into the west station, run R28).
+- The tile misses setup by 42 ps at SS (146 endpoints, the pick's slot to
+  plane path), its output budget by 22 ps (mnt_rdata), hold by 7 ps at FF,
+  max slew on 2 pins and clock slew on 13, and its drop reads 1.17% and
+  1.36% against 1% at the north-row stage macros (run R34). `scan_in[2]`
+  meets its chain's head flop with no buffer, since the ports are buffered
+  before the chains are stitched.
+- The die outline is 457.92 by 228.96 um against the 449.28 by 224.64 um
+  declared at the freeze, since the tile grew one row step (see above).
 - The tile starts at 0.46 utilization against the 54% of the requirements,
   because at 0.54 its global route overflowed on every layer (run R10).
-- A repair after detailed routing routes every wire again (the ECO stage);
-  only the allocator takes it, as the tile's routing took 1 h 20 min.
-- Mutants: the tile's draw catches 29 of 30 and 18 of 20, the top's 30 of
-  30 and 19 of 20 (run R24), and the allocator's passes (run R25). The
-  survivors are argued in the verification plan.
+- A timing repair after detailed routing routes every wire again, so only
+  the allocator takes it. The tile and the top route again only the nets
+  that the router left in violation.
+- Mutants: the top's draw catches 30 of 30 and 19 of 20 (run R24), and the
+  tile's and the allocator's pass (runs R34, R31). The top's survivor is
+  argued in the verification plan.
 - Flat timing, the partition budgets, and the scan and MBIST runs on the
   final netlists are written (`make checks`, each with a planted-fault test
   in `make checks-test`) but have no final top to run on.
