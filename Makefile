@@ -221,6 +221,15 @@ PDN_fcc_tile := flow/pdn_block.tcl
 PDN_fcc_alloc := flow/pdn_block.tcl
 PDN_fcc_top := flow/pdn_top.tcl
 
+# The tile widens the 15 M5 straps that cross its macros to 0.408 um, with
+# a via onto each M4 bar every 0.12 um across them. The sign-off ir check
+# on a copy of the routed tile read 1.17% (VDD) and 1.36% (VSS) at the
+# north-row macros, and 0.67% and 0.63% with its grid redrawn this way
+# (run R35). No tile has been built with it yet.
+PDN_SETTINGS_fcc_tile := MACRO_STRAP_WIDTH=0.408
+PDN_SETTINGS_fcc_alloc :=
+PDN_SETTINGS_fcc_top :=
+
 # The top is floorplanned against the partitions' abstracts and timed
 # against their Liberty views.
 VIEWS_fcc_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
@@ -251,10 +260,10 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum | $$(LIB_SLOW)
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $$(VIEWS_$(1)) FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/synth.v $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
 	  flow/platform.tcl flow/settings.tcl flow/report.tcl flow/floorplan.py flow/plan_$(1).py flow/fplib.py $$(PDN_$(1)) flow/scan_swap.py \
-	  $$(VIEWS_$(1)),$$(call floorplan_settings,$(1)))
+	  $$(VIEWS_$(1)),$$(strip $$(call floorplan_settings,$(1)) $$(PDN_SETTINGS_$(1))))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum | $$(LIB_SLOW) $$(LIB_FAST)
-	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) PDN=$$(PDN_$(1)) $$(call floorplan_settings,$(1)) \
+	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) PDN=$$(PDN_$(1)) $$(PDN_SETTINGS_$(1)) $$(call floorplan_settings,$(1)) \
 	  openroad -python -exit -threads $$(call threads,$(1)) flow/floorplan.py > $(BUILD)/$(1)/logs/floorplan.log
 
 $(BUILD)/$(1)/global.sum: $(BUILD)/$(1)/floorplan.odb FORCE

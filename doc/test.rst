@@ -64,23 +64,21 @@ inverted when L is odd.
 ==================================== ========== ============ ======= =======
 chains                               level      clock        flops   inverts
 ==================================== ========== ============ ======= =======
-8t, 8t+1, 8t+2, 8t+4, 8t+5, 8t+6     u_tile t   clk          576     no
-8t+3, 8t+7                           u_tile t   clk          577     yes
-33                                   u_alloc    clk          388     no
-32, 34, 35, 36, 37                   u_alloc    clk          387     yes
-39, 41                               top        clk          288     no
-38, 40, 42, 43                       top        clk          287     yes
-44                                   top        clk          289     yes
+8t to 8t+5, 8t+7                     u_tile t   clk          591     yes
+8t+6                                 u_tile t   clk          592     no
+32 to 37                             u_alloc    clk          389     yes
+38, 39, 42, 43                       top        clk          288     no
+40, 41, 44                           top        clk          287     yes
 45                                   top        ring_clk     312     no
 ==================================== ========== ============ ======= =======
 
-These lengths come from stitching the tile and the allocator on their global
-placements and the top on its floorplan database, whose cells were not yet
-placed, so that run ordered the top's chains by name. They hold 23,088 flops
-in all, with 4,610 in each tile, 2,323 in the allocator and 2,325 in the top,
-of which 312 are on ``ring_clk``. Every chain is within the limit of 600, and the
-longest has 577 flops. The lengths change with the netlist, and the final
-figures are those of the stitcher's report on the final databases.
+These lengths come from the stitcher's reports on the builds of runs R31
+(allocator), R32 (tile) and R33 (top), each stitched on its global
+placement. They hold 23,575 flops in all, with 4,729 in each tile, 2,334 in
+the allocator and 2,325 in the top, of which 312 are on ``ring_clk``. Every
+chain is within the limit of 600, and the longest has 592 flops. The
+lengths change with the netlist, and the figures that count are those of
+the stitcher's report on the final databases.
 
 Scan shift
 ----------
@@ -94,9 +92,9 @@ Scan shift
    to the end of the test. The flow times ``test_mode``, ``mbist_mode`` and
    ``scan_en`` from their pins to three core periods (3,333 ps), and
    sign-off holds them constant in each mode.
-4. Set ``scan_en`` to 1 and shift 577 cycles, the longest chain, on all 46
+4. Set ``scan_en`` to 1 and shift 592 cycles, the longest chain, on all 46
    chains at once. Shorter chains get their pattern's leading bits padded.
-   One load takes 5.77 us.
+   One load takes 5.92 us.
 5. For each pattern, set ``scan_en`` to 0 for the capture cycles, then shift
    the next pattern in while the captured one comes out on ``scan_out``.
 

@@ -20,3 +20,73 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# Wider straps across the macros. A macro draws its current through the
+# one or two strap pairs that cross it, and the 0.12 um strap between two
+# of the top's feed rows sets most of its static drop. A level can widen
+# those straps (MACRO_STRAP_WIDTH, from the M5 width table and at most the
+# deck's 0.48 um), with a via onto each M4 bar every 0.12 um across the new
+# metal. M5 takes rectangles only, so a strap widens over its whole length.
+# The VDD strap grows east and the VSS strap west, so each pair keeps its
+# gap and the top's feed points stay on their straps. The added metal is
+# not part of the supply pins.
+if {[info exists ::env(MACRO_STRAP_WIDTH)]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set width [expr {round($::env(MACRO_STRAP_WIDTH) * $units)}]
+  set via_pitch [expr {round(0.12 * $units)}]
+  set bar_end [expr {round(0.2 * $units)}]
+  set straps [dict create]
+  set vias {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach strap [$wire getWires] {
+          if {[$strap isVia] || [$strap getTechLayer] ne $m5
+              || [$strap xMin] < [$box xMin] || [$strap xMax] > [$box xMax]} {
+            continue
+          }
+          if {$net eq "VDD"} {
+            set x0 [$strap xMin]
+            set x1 [expr {$x0 + $width}]
+            set step $via_pitch
+          } else {
+            set x1 [$strap xMax]
+            set x0 [expr {$x1 - $width}]
+            set step [expr {-$via_pitch}]
+          }
+          dict set straps [list $wire $x0 [$strap yMin] $x1 [$strap yMax]] 1
+
+          # copies of each bar's via across the new metal
+          foreach via [$wire getWires] {
+            if {![$via isVia]} {
+              continue
+            }
+            set master [$via getBlockVia]
+            lassign [$via getViaXY] x y
+            if {$master eq "NULL" || [$master getTopLayer] ne $m5 || $x < [$strap xMin] || $x > [$strap xMax]
+                || $y < [$box yMin] || $y > [$box yMax]} {
+              continue
+            }
+            for {set shift $step} {abs($shift) <= $width - [$strap getDX]} {incr shift $step} {
+              if {$x + $shift > [$box xMin] + $bar_end && $x + $shift < [$box xMax] - $bar_end} {
+                lappend vias [list $wire $master [expr {$x + $shift}] $y]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach strap [dict keys $straps] {
+    odb::dbSBox_create {*}[linsert $strap 1 $m5] STRIPE
+  }
+  foreach via $vias {
+    odb::dbSBox_create {*}$via STRIPE
+  }
+}

@@ -45,10 +45,12 @@ R29   fcc_tile   RTL check, floorplan netlist n/a         n/a       n/a      n/a
 R30   fcc_tile   global route after repair    -0.024      -0.37     -0.004   0         n/a       16,656 die    `R29 <r11_final_pass.rst>`_
 R31   fcc_alloc  whole sign-off run, PASS     +0.003      0.000     +0.000   0         0         5,330 die     `R29 <r11_final_pass.rst>`_
 R32   fcc_tile   GDS, flow's extracted timing -0.042      -2.72     -0.007   0         0         16,656 die    `R29 <r11_final_pass.rst>`_
+R33   fcc_top    GDS, flow's extracted timing +0.026      0.000     -0.011   0         0         104,845 die   `R29 <r11_final_pass.rst>`_
 R34   fcc_tile   whole sign-off run           -0.042      -1.86     -0.007   0         0         16,656 die    `R29 <r11_final_pass.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
-Layout pictures after placement: `fcc_tile <fcc_tile_place.png>`_,
-`fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_. The
-partitions after routing and fill: `fcc_alloc <fcc_alloc_final.png>`_ (R16)
-and `fcc_tile <fcc_tile_final.png>`_ (R32), and the top `fcc_top <fcc_top_final.png>`_ (R28).
+Layout pictures of the builds of runs R31 (allocator), R32 (tile) and R33
+(top), after placement: `fcc_tile <fcc_tile_place.png>`_,
+`fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_, and
+after routing and fill: `fcc_tile <fcc_tile_final.png>`_,
+`fcc_alloc <fcc_alloc_final.png>`_ and `fcc_top <fcc_top_final.png>`_.

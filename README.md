@@ -10,11 +10,12 @@ ledger sees that the lender is repaid first. It is built in ASAP7 at 900 MHz as
 a top level (`fcc_top`) with four copies of the pool tile (`fcc_tile`), one
 allocator (`fcc_alloc`) and 26 register-file macros, with MBIST and scan.
 
-![fcc_top after placement](runs/fcc_top_place.png)
+![fcc_top after routing](runs/fcc_top_final.png)
 
-The picture shows the top after placement: the four tiles at the corners
-(R0, MY, MX, R180), the allocator in the centre column, and the pass-through
-station regions in the two vertical channels.
+The picture shows the top after routing and fill (run R33): the four tiles
+at the corners (R0, MY, MX, R180), the allocator in the centre column, and
+the pass-through stations in the two vertical channels. The picture after
+placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
 **Status.** The design is not signed off. The allocator is: its whole
 sign-off run ends in SIGNOFF PASS (run R31, the same figures as R25). The
