@@ -195,3 +195,57 @@ spacing markers, all against signal wires that were routed before the
 straps grew, so only a rebuild can show that the router keeps clear of
 them. The allocator's grid does not change. No tile has been built with
 the option yet.
+
+R36: top, whole sign-off run, flat timing and own checks
+--------------------------------------------------------
+
+``signoff run signoff/fcc_top.toml -j 8 --record`` on the R33 build, with
+the bump array's power sources from that build's route stage. It was the
+top's first whole run, and 20 of its checks failed only on the pending
+rows written before there was a routed top ("nothing fails under the
+pending row"). Those rows are gone. Excerpt in ``runs/excerpts/r36_top_signoff.txt``. What fails on the layout:
+
+======================== ===============================================
+top, sign-off            R36
+======================== ===============================================
+setup, func and mbist    met at every corner
+setup, shift, SS (ns)    -0.242 (rst_n through the reset bypass, 422 endpoints)
+hold WNS (ns)            -0.0053 (SS), -0.0027 (TT), -0.0071 (FF)
+pins over slew, SS       408, worst 850 ps (pass-through input buffers)
+ports with no buffer     185 (gnt_data and others)
+IR drop VDD / VSS        within 2% / 2.008%
+======================== ===============================================
+
+The shift miss comes from the constraints. With ``test_mode`` at 1 the
+reset pins drive the reset nets directly, and the shift mode times
+``rst_n`` as an input at the core period, while the test sequence holds it
+high through the shift. The slew misses are the pass-through inputs, whose
+port wires cross a tile to the station's buffers. The top buffers no ports,
+which the sign-off command asks for on every port.
+
+Our own checks on the same data (``make check-flat-timing CHECK_JOBS=4``,
+``check-budgets``, ``check-scan-final``, ``check-mbist-final`` and
+``check-layout-final``):
+
+===================== ======== ==================================================
+check                 result   figures
+===================== ======== ==================================================
+flat timing           fail     setup -138.8 ps func, -94.9 ps mbist, -397.5 ps
+                               shift (slow); hold -18.4 ps slow, -7.1 ps fast
+budgets               fail     31 findings, tile mnt_wdata up to 758 ps against 400
+scan shift            pass     46 chains (compile 18 s, shift 191 s)
+MBIST                 pass     26 macros within 892 cycles
+layout                fail     only the tile's starting utilization (0.46)
+===================== ======== ==================================================
+
+The worst flat setup path runs from the top's ``cfg[42]_reg`` through a
+BUFx3 driving 66 fF into tile 1's stage macro 0 write data, 435 ps on one
+wire. Six of the flat timing's 17 findings are the timer's warning that
+``clk`` and ``ring_clk`` share no common period, which the script counts
+as a failure since it does not expect it. The cfg path is the budgets
+check's finding as well: the top's drive into the
+tiles' configuration and maintenance inputs is longer than the 400 ps
+budget. The layout check needed two fixes before it could judge the top:
+it now follows a scan port through repair buffers into a partition, and
+a cell that only touches a macro's keep-out no longer counts as inside it.
+Its planted-fault test still fails on all four faults.

@@ -92,7 +92,10 @@ def box_um(box):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # Boxes are in microns from database units, so edges that touch can
+    # differ in the last bit. They count as clear.
+    eps = 1e-6
+    return a[0] < b[2] - eps and b[0] < a[2] - eps and a[1] < b[3] - eps and b[1] < a[3] - eps
 
 
 def is_flop(master):
@@ -316,8 +319,23 @@ scan_ins = sorted((term for term in block.getBTerms() if re.fullmatch(r"scan_in(
 
 
 def into_block(term):
-    net = term.getNet()
-    return net is not None and any(iterm.getInst().getMaster().isBlock() for iterm in net.getITerms())
+    """Whether the port feeds a partition, through the buffers that repair may put on it."""
+    nets = [term.getNet()]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster()
+            if master.isBlock():
+                return True
+            if is_repeater(master):
+                nets += [out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal()]
+    return False
 
 
 own_chains = [term for term in scan_ins if not into_block(term)]

@@ -25,8 +25,15 @@ again in the ECO stage (run R32). Its whole sign-off run (R34) passes 22
 checks, DRC, LVS, the RTL check and mutants among them, and misses setup by
 42 ps at SS, its output budget by 22 ps, hold by 7 ps at FF, slew on 2
 pins, one unbuffered scan port, clock slew on 13 pins at TT and its 1% drop
-(1.17% and 1.36%). The top was routed to GDS on the earlier tile (run R28)
-and has no whole sign-off run. Figures come from the runs named below
+(1.17% and 1.36%). The top is rebuilt on the new tile and routed to GDS
+with no violation (run R33). Its first whole sign-off run (R36) passes
+DRC, LVS, equivalence, the RTL check, gate-level simulation, coverage and
+mutants, and misses hold by 7 ps, shift-mode setup by 242 ps on the reset
+pin, slew on 408 pins, port buffers on 185 ports and its VSS drop by a
+hair (2.008% against 2%). Flat timing across both levels misses setup by
+139 ps in func (the top's configuration wires into the tiles) and the
+partition budgets have 31 findings, while the scan shift and the MBIST run
+pass on the final netlists (R36). Figures come from the runs named below
 (records in [runs/](runs/README.rst)), made on the commits from 7592a92 to
 the one that records them, except where a run names another.
 
@@ -54,20 +61,20 @@ The tile after routing and fill (run R32). The allocator's is
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns (sign-off); tile: setup -0.042 ns, outputs -0.022 ns, hold -0.007 ns at FF (sign-off); top: routed on the earlier tile, not checked by sign-off (R28) | runs R31, R34, R28 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.003 ns, hold +0.000 ns; tile: setup -0.042 ns, outputs -0.022 ns, hold -0.007 ns at FF; top: func setup met, shift setup -0.242 ns, hold -0.007 ns (all sign-off) | runs R31, R34, R36 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
-| MBIST | March C- on 26 macros in at most 20,000 cycles | within 884 cycles (poll bound); 774 in the four-state run; 892 on the placed netlists | bench `+test=mbist`, `make xcheck`, `check-mbist-final` |
+| MBIST | March C- on 26 macros in at most 20,000 cycles | within 892 cycles on the final netlists; 885 in the bench | `check-mbist-final`, run R36 |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | run R14 |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20 (R24); tile and allocator pass (R34, R31) | runs R24, R31, R34 |
+| mutants | 26 of 30, 14 of 20 in control | every level's draw passes | runs R31, R34, R36 |
 | SLVT share | at most 35% of cells | 17.2% over the block (tile 18.6%, allocator 7.7%, top 9.4%), placed and trial databases | `check-slvt` |
 | outline | 2:1, 54% start in partitions, channels at most 12 um | tile 154.2 x 108.0 um at 0.46 (open), 0.472 after routing; allocator 58.8 x 90.7 um at 0.54; top 457.9 x 229.0 um in its floorplan on the new tile | runs R31, R32, R33 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 45,670, 16,436 and about 10,350 after synthesis | runs R31, R32 |
-| scan | at most 48 chains of at most 600 flops | 46 chains; the tile's 8 of 591 and 592 flops (R32); shift passes on the routed allocator and a trial top | `check-scan-final` |
-| static IR drop | 3% (2% top, 1% each partition) | allocator passes (sign-off, R31); tile 1.17% VDD, 1.36% VSS (sign-off, R34); top 1.87% and 1.76% in the flow's estimate on an earlier grid (R18) | runs R18, R31, R34 |
-| flat timing, all modes, extracted | met | not run on final data | |
-| DRC, LVS, antennas | clean | allocator and tile clean (R31, R34); top not yet checked by sign-off | runs R31, R34 |
+| scan | at most 48 chains of at most 600 flops | 46 chains, longest 592; shift passes through every chain on the final netlists | `check-scan-final`, run R36 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R31); tile 1.17% VDD, 1.36% VSS (R34); top VDD within 2%, VSS 2.008% (R36) | runs R31, R34, R36 |
+| flat timing, all modes, extracted | met | setup -138.8 ps func, -94.9 ps mbist, -397.5 ps shift at the slow corner; hold -18.4 ps slow, -7.1 ps fast | `check-flat-timing`, run R36 |
+| DRC, LVS, antennas | clean | clean at every level (sign-off) | runs R31, R34, R36 |
 
 ## Building and testing
 
@@ -94,9 +101,18 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The top has no routed database on the new tile and no whole sign-off
-  run. On the earlier tile its flow timing missed hold by 26 ps
-  (pass-through bus pins into the west station, run R28).
+- The top (run R36) misses hold by 5 ps at SS and 7 ps at FF (the
+  pass-through and ring inputs), shift-mode setup by 242 ps (the reset pin
+  through the test-mode bypass, timed at the core period although the test
+  sequence holds it high), slew on 408 pins (the pass-through inputs'
+  buffers at the end of wires across a tile), a buffer on 185 ports, and
+  its VSS drop by 0.008%. Its global router detours some pass-through bits
+  round the M6 strap pairs (run R33), which detailed routing happened to
+  straighten.
+- Flat timing misses setup by 139 ps in func, from the top's
+  configuration and maintenance wires into the tiles, and the budgets
+  check has 31 findings (run R36). The flat timing also counts the timer's
+  warning that the two clocks share no period as a failure.
 - The tile misses setup by 42 ps at SS (146 endpoints, the pick's slot to
   plane path), its output budget by 22 ps (mnt_rdata), hold by 7 ps at FF,
   max slew on 2 pins and clock slew on 13, and its drop reads 1.17% and
@@ -110,12 +126,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 - A timing repair after detailed routing routes every wire again, so only
   the allocator takes it. The tile and the top route again only the nets
   that the router left in violation.
-- Mutants: the top's draw catches 30 of 30 and 19 of 20 (run R24), and the
-  tile's and the allocator's pass (runs R34, R31). The top's survivor is
-  argued in the verification plan.
-- Flat timing, the partition budgets, and the scan and MBIST runs on the
-  final netlists are written (`make checks`, each with a planted-fault test
-  in `make checks-test`) but have no final top to run on.
+- The tile's grid change for its drop (run R35) is in the flow and not yet
+  built.
 - The bench takes 39 to 52 s of processor time against the 40 s that the
   sign-off command recommends.
 - `mbist_mode` reaches the MBIST clock gate and the controller's mode
