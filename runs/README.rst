@@ -48,6 +48,7 @@ R32   fcc_tile   GDS, flow's extracted timing -0.042      -2.72     -0.007   0  
 R33   fcc_top    GDS, flow's extracted timing +0.026      0.000     -0.011   0         0         104,845 die   `R29 <r11_final_pass.rst>`_
 R34   fcc_tile   whole sign-off run           -0.042      -1.86     -0.007   0         0         16,656 die    `R29 <r11_final_pass.rst>`_
 R36   fcc_top    whole sign-off, own checks   -0.242      -54.08    -0.007   0         0         104,845 die   `R29 <r11_final_pass.rst>`_
+R37   fcc_top    whole sign-off run, OPEN     -0.242      -54.08    -0.007   0         0         104,845 die   `R29 <r11_final_pass.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures of the builds of runs R31 (allocator), R32 (tile) and R33

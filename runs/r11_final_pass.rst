@@ -249,3 +249,16 @@ budget. The layout check needed two fixes before it could judge the top:
 it now follows a scan port through repair buffers into a partition, and
 a cell that only touches a macro's keep-out no longer counts as inside it.
 Its planted-fault test still fails on all four faults.
+
+R37: top, whole sign-off run again
+----------------------------------
+
+``signoff run signoff/fcc_top.toml -j 6`` on the same build with the
+pending rows of R36: SIGNOFF OPEN, 26 checks pass and everything that
+fails is listed (ir, slack, electrical and levels). The record check
+passes against the row that R36 wrote.
+
+.. code-block:: text
+
+   SIGNOFF OPEN fcc_top (not signed off): 26 passed; open: ir, slack,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults

@@ -26,7 +26,8 @@ checks, DRC, LVS, the RTL check and mutants among them, and misses setup by
 42 ps at SS, its output budget by 22 ps, hold by 7 ps at FF, slew on 2
 pins, one unbuffered scan port, clock slew on 13 pins at TT and its 1% drop
 (1.17% and 1.36%). The top is rebuilt on the new tile and routed to GDS
-with no violation (run R33). Its first whole sign-off run (R36) passes
+with no violation (run R33). Its whole sign-off run ends in SIGNOFF OPEN, every miss listed (R37), and
+passes
 DRC, LVS, equivalence, the RTL check, gate-level simulation, coverage and
 mutants, and misses hold by 7 ps, shift-mode setup by 242 ps on the reset
 pin, slew on 408 pins, port buffers on 185 ports and its VSS drop by a
@@ -83,8 +84,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs
 the mutants, coverage, the tile's flow through global placement, `signoff run --early`
 at each level, the floorplan check and its planted-fault test, the reference
 model's tests, the four-state reset check with its planted fault, and the
-SLVT count's planted-fault test. It runs three steps at a time and took 22
-minutes in a fresh clone.
+SLVT count's planted-fault test. It runs three steps at a time and took 12
+minutes in a fresh clone of 28259e7.
 
 `make final` builds every level to GDS and its views (partitions first),
 `make signoff` rebuilds everything from an empty build folder and runs the
