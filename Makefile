@@ -84,12 +84,17 @@ PLACE_DENSITY_fcc_tile := 0.70
 PLACE_DENSITY_fcc_alloc := 0.62
 PLACE_DENSITY_fcc_top := 0.62
 
-# Placer modes beyond timing-driven. At the top the routability iterations
-# reverted to their snapshot each time, since its hot spots lie at fixed
-# pins, and in two scratch runs the placer diverged (GPL-0307, GPL-0305).
+# Placer modes beyond timing-driven, and cell padding in sites. At the top
+# the routability iterations reverted to their snapshot each time, since
+# its hot spots lie at fixed pins, and in two scratch runs the placer
+# diverged (GPL-0307, GPL-0305). The tile places without padding: with one
+# site on each side its padded cells took 85% of the free rows, so the
+# routability passes found no room to spread the crowded middle and packed
+# the rest to a target density of 0.97 instead (R38), and its detailed
+# routing did not converge.
 GPL_ARGS_fcc_tile := -routability_driven
-GPL_ARGS_fcc_alloc := -routability_driven
-GPL_ARGS_fcc_top :=
+GPL_ARGS_fcc_alloc := -routability_driven -pad_left 1 -pad_right 1
+GPL_ARGS_fcc_top := -pad_left 1 -pad_right 1
 place_settings = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) SETUP_MARGIN_NS=0.01 SLVT_LIMIT=0.35
 MACRO_HOLD_DEPTH_fcc_tile := 1
 MACRO_HOLD_DEPTH_fcc_alloc := 0
@@ -130,13 +135,16 @@ ROUTE_WNS_LIMIT_NS_fcc_tile := -0.150
 ROUTE_WNS_LIMIT_NS_fcc_alloc := -0.050
 ROUTE_WNS_LIMIT_NS_fcc_top := -0.150
 
-# Hold margin of the repair at global route. The tile and the top pass
-# their routed databases on without an ECO, and on extracted parasitics the
-# tile missed hold by 7.5 ps (10 scan inputs, run R20) and the top by 11 ps
-# (scratch route, R19) from a margin of 10 ps.
-ROUTE_HOLD_MARGIN_NS_fcc_tile := 0.025
+# Hold margin of the repair at global route. Until R45 the flow passed its
+# margins in ns to repair_timing, which reads them in ps, so every stage
+# repaired to zero. The tile and the top pass their routed databases on
+# without a hold ECO. At 25 ps the tile's tree stage had 5,205 endpoints to
+# mend at the fast corner, against 1,338 at 10 ps (R38 tree, placement
+# parasitics), and each buffer lands in its most crowded region, so the
+# tile takes 10 ps and the top, with a third of the flops, 15 ps.
+ROUTE_HOLD_MARGIN_NS_fcc_tile := 0.010
 ROUTE_HOLD_MARGIN_NS_fcc_alloc := 0.010
-ROUTE_HOLD_MARGIN_NS_fcc_top := 0.025
+ROUTE_HOLD_MARGIN_NS_fcc_top := 0.015
 
 # Margins of the electrical repair at global route. Extraction read slews
 # up to 427 ps on the tile's repaired nets against the 320 ps limit (run
@@ -206,6 +214,7 @@ help:
 	@echo "make signoff clean rebuild of every level, sign-off runs and own checks"
 	@echo "make ci      the checks run on every landing"
 	@echo "make model   protocol model checks"
+	@echo "make handoff hand-off views of the final build and its sign-off runs, into build/handoff"
 
 # unpacked Liberty
 $(LIB_DIR)/%.lib:
@@ -389,7 +398,7 @@ model:
 # "CI PASS step" when it gets through; .ci/run counts them.
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level)) mutants-fcc_top coverage-fcc_top flow-fcc_tile \
   $(foreach level,$(LEVELS),early-$(level)) floorplan-check floorplan-check-test \
-  model-test xcheck xcheck-test slvt-test flat-timing-log-test
+  model-test xcheck xcheck-test slvt-test flat-timing-log-test test-doc
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 ci-steps:
 	@echo $(CI_STEPS)
@@ -423,6 +432,10 @@ ci-slvt-test: check-test-slvt
 # The flat timing script's reading of the timer's messages, on planted logs
 ci-flat-timing-log-test: check-test-flat-timing-log
 	@echo "CI PASS flat-timing-log-test"
+
+# The product-test tables against the file that the simulations read
+ci-test-doc: check-test-doc
+	@echo "CI PASS test-doc"
 
 ci-xcheck-test:
 	python3 tests/xcheck/xcheck_test.py
@@ -461,3 +474,4 @@ ci-floorplan-check: $(BUILD)/fcc_tile/global.odb
 	@echo "CI PASS floorplan-check"
 
 include checks.mk
+include handoff.mk

@@ -119,13 +119,15 @@ write_paths $reports/cts_before_repair
 write_stage_report $reports/cts_before_repair.txt $start
 
 # repair at both corners, with margin for flat timing across the levels
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+# The margins are set in ns and repair_timing reads them in the
+# constraints' unit (ps).
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_NS) * 1000.0}] -repair_tns 100
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_NS) * 1000.0}] -setup_margin 0
 detailed_placement
 check_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_NS) * 1000.0}] -repair_tns 100
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_NS) * 1000.0}] -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

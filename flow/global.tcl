@@ -128,9 +128,8 @@ dict for {macro cells} $members {
 puts "held at macro pins: [llength $held] cells"
 
 # Timing-driven mode weights the nets of the pool read-modify-write loop.
-# The partitions add routability-driven mode (GPL_ARGS), which spreads the
-# cells where the strips between the macros would crowd.
-global_placement -timing_driven {*}$::env(GPL_ARGS) -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# The level adds its own modes and cell padding (GPL_ARGS).
+global_placement -timing_driven {*}$::env(GPL_ARGS) -density $::env(PLACE_DENSITY)
 foreach cell $held {
   $cell setPlacementStatus PLACED
 }

@@ -13,15 +13,17 @@ set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 estimate_parasitics -placement
 
 # electrical repair, then setup repair against the slow corner
+# The margins are set in ns and repair_timing reads them in the
+# constraints' unit (ps).
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_NS) * 1000.0}] -repair_tns 100
 
 # Legalizing moves cells off their repaired spots, so setup is repaired a
 # second time on the legal placement and the new cells legalized after.
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_NS) * 1000.0}] -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -64,15 +64,11 @@ def place_macros(block, core):
         fplib.place_macro(block, inst, x, top - height, "MY", HALO)
         x = fplib.round_down(x + width + STRIP, fplib.SITE_WIDTH)
 
-    # The corner over the west column is closed on the east by E2E macro
-    # 1, so every net of a cell placed there crosses that wall on M2 to M4.
-    # The global placer leaves it to the wires. The blockage is soft, so
-    # that repair and legalization can still put buffers there.
-    corner = e2e0.getBBox()
-    margin = fplib.dbu(block, HALO)
-    blockage = odb.dbBlockage_create(block, fplib.dbu(block, x0), corner.yMax() + margin,
-                                     e2e1.getBBox().xMin() - margin, fplib.dbu(block, y1))
-    blockage.setSoft()
+    # The corner over the west column stays open to cells. Held back by a
+    # soft blockage in R38, it left the global placer 9,312 um2 of rows for
+    # 7,026 um2 of padded cells, and the routability passes then packed the
+    # rest to a target density of 0.97. Its nets reach the tile through the
+    # west strip below it and through the north channel.
 
     # Routing channel over the north row: the rows there are cut from the
     # middle of the first strip to the east end of the row of macros, so no

@@ -62,10 +62,12 @@ if {$::env(ROUTE_REPAIR)} {
   if {$incremental} {
     global_route -start_incremental
   }
+  # The margins are set in ns and repair_timing reads them in the
+  # constraints' unit (ps).
   # Margins of the level for repair_design (REPAIR_DESIGN_ARGS)
   repair_design {*}$::env(REPAIR_DESIGN_ARGS)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin 0
+  repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_NS) * 1000.0}] -repair_tns 100
+  repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_NS) * 1000.0}] -setup_margin 0
   detailed_placement
   check_placement
   if {$incremental} {
@@ -103,7 +105,9 @@ if {$setup_wns < $::env(ROUTE_WNS_LIMIT_NS)} {
   error [format "setup WNS %.3f ns after global route is below %.3f ns" $setup_wns $::env(ROUTE_WNS_LIMIT_NS)]
 }
 
-detailed_route -output_drc $reports/route_drc.rpt \
+# The router also writes its violations every fourth pass
+# (route_drc.rpt-N.rpt), so that a run that does not converge shows where.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 4 \
   -droute_end_iter $::env(DRT_END_ITERATION) -save_guide_updates -verbose 1
 
 # ASAP7 has no antenna rules and no diode cell, so this finds nothing to

@@ -55,6 +55,8 @@ R39   fcc_alloc  whole sign-off run, FAIL     +0.005      0.000     -0.000   0  
 R41   fcc_alloc  whole sign-off run, FAIL     -0.005      -0.005    +0.000   0         0         5,330 die     `R38 <r12_outline.rst>`_
 R43   fcc_alloc  whole sign-off run, FAIL     +0.016      0.000     +0.005   0         0         5,330 die     `R38 <r12_outline.rst>`_
 R44   fcc_alloc  whole sign-off run, PASS     +0.016      0.000     +0.005   0         0         5,330 die     `R38 <r12_outline.rst>`_
+R45   fcc_alloc  ECO, repair margins in ps    +0.018      0.000     +0.006   0         0         5,330 die     `R45 <r13_routing.rst>`_
+R47   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0         0         5,330 die     `R45 <r13_routing.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures of the builds of runs R43 (allocator), R32 (tile) and R33

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""March C- on all 26 macros in a gate-level simulation of the final netlists.
+"""The product-test MBIST sequence, March C- on all 26 macros, in a gate-level simulation of the final netlists.
 
 Usage: scripts/mbist_sim.py [--top DESIGN] [--tile DESIGN] [--alloc DESIGN] [--models DIR] [--out DIR]
+                            [--source TOML]
 
 Each DESIGN is a netlist (.v) or a database (.odb, written to Verilog here);
-by default build/LEVEL/final.v. The testbench is tests/mbist_final/mbist_final_tb.sv.
+by default build/LEVEL/final.v. The testbench is tests/mbist_final/mbist_final_tb.sv,
+and its steps, clocks and the macros' fail bits come from the product-test
+source (tb/product_test.toml).
 """
 
 import argparse
@@ -14,6 +17,8 @@ import shutil
 import subprocess
 import sys
 import time
+
+import test_tables
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "asap7", "verilog", "stdcell")
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -25,6 +30,8 @@ BENCH = "tests/mbist_final/mbist_final_tb.sv"
 PACKAGE = "rtl/fcc_pkg.sv"
 CYCLE_LIMIT = 20000
 MACRO_COUNT = 26
+TOP_INPUTS = ("test_mode", "scan_en", "mbist_mode", "rst_n", "ring_rst_n", "req_valid", "gnt_ready", "ret_valid",
+              "pt_in", "ring_in", "scan_in")
 TIMEOUT_S = 4 * 3600
 
 # Register outputs change 10 ps after the edge. Clock buffers have no delay
@@ -40,10 +47,50 @@ def fail(message):
 
 
 def macro_name(number):
-    if number >= 24:
-        return f"u_alloc ledger {number - 24}"
-    tile, index = divmod(number, 6)
-    return f"u_tile{tile} " + ("E2E %d" % index if index < 2 else "stage plane %d" % (index - 2))
+    macro = next(macro for macro in product["mbist"]["macros"] if macro["number"] == number)
+    return f"{macro['instance']}, {macro['memory']}"
+
+
+def quoted(text):
+    return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
+def steps_code():
+    """The sequence's steps as SystemVerilog statements of the testbench's initial block."""
+    lines = []
+    before = {}
+    for step, state in test_tables.walk(product, product["mbist"]["steps"]):
+        name = step["name"]
+        lines += [f"    // {name}", f"    $display(\"STEP %s at %0d clk cycles\", {quoted(name)}, cycles);"]
+        levels = {pin: value for pin, value in state.items() if pin in TOP_INPUTS}
+        changed = {pin: value for pin, value in levels.items() if before.get(pin) != value}
+        if changed:
+            lines.append("    @(negedge clk);")
+            lines += [f"    {pin} = '{value};" for pin, value in sorted(changed.items())]
+        before = levels
+        lines.append("    step_start = cycles;")
+        if "wait_ns" in step:
+            lines.append(f"    #({step['wait_ns']:g});")
+        if "wait_ring_cycles" in step:
+            lines.append(f"    repeat ({step['wait_ring_cycles']}) @(negedge ring_clk);")
+        frame = test_tables.frame_of(step)
+        if "poll" in step:
+            poll = step["poll"]
+            lines.append(f"    poll({quoted(name)}, 16'h{test_tables.header_of(step):04X}, 16'h{poll['address']:04X}, "
+                         f"{poll['bit']}, {poll['limit_cycles']});")
+        elif frame is not None:
+            address, words = frame
+            lines += [f"    sent[{index}] = 16'h{word:04X};" for index, word in enumerate(words)]
+            lines += [f"    frame(16'h{test_tables.header_of(step):04X}, 16'h{address:04X}, {len(words)});",
+                      f"    taken({quoted(name)});"]
+            if "read" in step:
+                shown = " ".join(["%h"] * len(words))
+                values = ", ".join(f"answer[{index + 2}]" for index in range(len(words)))
+                lines.append(f"    $display(\"READ %s: {shown}\", {quoted(name)}, {values});")
+        if "outputs" in step:
+            lines.append("    @(negedge clk);")
+            lines += [f"    $display(\"OUTPUTS %s: {pin} %b\", {quoted(name)}, {pin});" for pin in step["outputs"]]
+    return "\n".join(lines) + "\n"
 
 
 def netlist(design, name):
@@ -104,10 +151,20 @@ parser.add_argument("--alloc", default="build/fcc_alloc/final.v")
 parser.add_argument("--models", default="rtl/models")
 parser.add_argument("--out", default="build/checks/mbist_final")
 parser.add_argument("--timeout", type=int, default=TIMEOUT_S)
+parser.add_argument("--source", default=test_tables.SOURCE)
 args = parser.parse_args()
 out = os.path.abspath(args.out)
 os.makedirs(out, exist_ok=True)
 started = time.time()
+try:
+    product = test_tables.load(args.source)
+    clock_half = test_tables.period_ns(product, "mbist", "clk") / 2
+    ring_half = test_tables.period_ns(product, "mbist", "ring_clk") / 2
+    steps = steps_code()
+except (OSError, test_tables.SourceError, StopIteration) as error:
+    fail(f"product-test source: {error!r}")
+if sorted(macro["number"] for macro in product["mbist"]["macros"]) != list(range(MACRO_COUNT)):
+    fail(f"{args.source} does not list the {MACRO_COUNT} macros")
 
 for tool in ("iverilog", "vvp"):
     if shutil.which(tool) is None:
@@ -168,9 +225,17 @@ wrapper_file = os.path.join(out, "delayed_outputs.v")
 with open(wrapper_file, "w") as text:
     text.write("`timescale 1ns/1ps\n" + "\n".join(wrappers))
 
+# the sequence, written from the product-test source
+with open(os.path.join(out, "mbist_clocks.svh"), "w") as text:
+    text.write(f"localparam real CLK_HALF_NS = {clock_half:.6g};\n"
+               f"localparam real RING_HALF_NS = {ring_half:.6g};\n"
+               f"localparam int FRAME_GAP = {product['mbist']['frame_gap_ring_cycles']};\n")
+with open(os.path.join(out, "mbist_steps.svh"), "w") as text:
+    text.write(steps)
+
 # compile and run
 image = os.path.join(out, "mbist.vvp")
-command = ["iverilog", "-g2012", "-o", image, "-s", "mbist_final_tb", PACKAGE, BENCH, wrapper_file] + files \
+command = ["iverilog", "-g2012", "-I", out, "-o", image, "-s", "mbist_final_tb", PACKAGE, BENCH, wrapper_file] + files \
     + [os.path.join(KIT, model) for model in CELL_MODELS]
 try:
     build = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -193,37 +258,64 @@ finished = time.time()
 print(run.stdout.strip())
 print(f"compile {compiled - started:.0f} s, simulation {finished - compiled:.0f} s")
 
-# verdict
+# verdict, step by step
 text = run.stdout
-status = re.search(r"^STATUS (\S+) after (\d+) clk cycles$", text, re.M)
-words = re.search(r"^MBIST_FAIL_LO (\S+) MBIST_FAIL_HI (\S+)$", text, re.M)
-identity = re.search(r"^ID (\S+)$", text, re.M)
 end = re.search(r"^BENCH END (\d+) failures$", text, re.M)
-if run.returncode != 0 or not (status and words and identity and end):
+if run.returncode != 0 or end is None:
     fail(f"the simulation did not finish: {text[-500:]}{run.stderr[-500:]}")
-failures = []
-if identity.group(1).lower() != "fcc0":
-    failures.append(f"the ring read ID as {identity.group(1)}")
-if not re.fullmatch(r"[0-9a-f]{4}", status.group(1)) or not int(status.group(1), 16) & 2:
-    failures.append(f"MBIST not done after {status.group(2)} cycles (STATUS {status.group(1)})")
-elif int(status.group(2)) > CYCLE_LIMIT:
-    failures.append(f"MBIST took {status.group(2)} cycles, over {CYCLE_LIMIT}")
-low, high = words.group(1).lower(), words.group(2).lower()
-if not re.fullmatch(r"[0-9a-f]{4}", low) or not re.fullmatch(r"[0-9a-f]{4}", high):
-    failures.append(f"unknown fail bits: MBIST_FAIL_LO {low} MBIST_FAIL_HI {high}")
-else:
-    bits = int(low, 16) | (int(high, 16) << 16)
-    failing = [number for number in range(32) if bits >> number & 1]
-    for number in failing:
-        failures.append(f"macro {number} ({macro_name(number)}) failed" if number < MACRO_COUNT
-                        else f"fail bit {number} set, beyond the 26 macros")
-if int(end.group(1)):
+failures = [line[len("BENCH FAIL "):] for line in text.splitlines() if line.startswith("BENCH FAIL ")]
+if int(end.group(1)) != len(failures):
     failures.append(f"the testbench counted {end.group(1)} failures")
-with open(os.path.join(out, "mbist.txt"), "w") as summary:
-    summary.write(f"status {status.group(1)}\nmbist_cycles {status.group(2)}\nfail_lo {low}\nfail_hi {high}\n"
-                  f"simulation_s {finished - compiled:.0f}\n")
+registers = {register["address"]: register for register in product["mbist"]["fail_registers"]}
+summary = {}
+for step in product["mbist"]["steps"]:
+    name = step["name"]
+    if not re.search(rf"^STEP {re.escape(name)} at \d+ clk cycles$", text, re.M):
+        failures.append(f"step {name} did not run")
+        continue
+    if "poll" in step:
+        found = re.search(rf"^POLL {re.escape(name)}: (\S+) after (\d+) clk cycles$", text, re.M)
+        if found is None:
+            failures.append(f"step {name} gave no STATUS")
+        elif step.get("mode") == "mbist" and "mbist_cycles" not in summary:
+            summary["status"], summary["mbist_cycles"] = found.group(1), found.group(2)
+            if int(found.group(2)) > CYCLE_LIMIT:
+                failures.append(f"MBIST took {found.group(2)} cycles, over {CYCLE_LIMIT}")
+    if "read" in step:
+        found = re.search(rf"^READ {re.escape(name)}: (.*)$", text, re.M)
+        words = found.group(1).split() if found else []
+        if len(words) != step["read"]["words"]:
+            failures.append(f"step {name} read {words or 'nothing'}")
+            continue
+        for index, word in enumerate(words):
+            address = step["read"]["address"] + index
+            register = registers.get(address)
+            if register is None:
+                wanted = step.get("expect", [])
+                if wanted and word.lower() != f"{wanted[index]:04x}":
+                    failures.append(f"step {name} read {word} at 0x{address:02X}, expected {wanted[index]:04X}")
+                continue
+            summary[register["name"].lower().replace("mbist_", "")] = word.lower()
+            if not re.fullmatch(r"[0-9a-fA-F]{4}", word):
+                failures.append(f"unknown fail bits: {register['name']} {word}")
+                continue
+            bits = int(word, 16)
+            for bit in range(16):
+                if bits >> bit & 1:
+                    number = register["first"] + bit
+                    failures.append(f"macro {number} ({macro_name(number)}) failed" if bit < register["count"]
+                                    else f"fail bit {bit} of {register['name']} set, beyond its macros")
+    for pin, level in step.get("outputs", {}).items():
+        found = re.search(rf"^OUTPUTS {re.escape(name)}: {pin} (\S+)$", text, re.M)
+        if found is None or set(found.group(1)) != {str(level)}:
+            failures.append(f"step {name}: {pin} is {found.group(1) if found else 'not shown'}, not all {level}")
+if "mbist_cycles" not in summary:
+    failures.append("no poll in mbist mode gave the MBIST cycle count")
+with open(os.path.join(out, "mbist.txt"), "w") as record:
+    record.write("".join(f"{key} {value}\n" for key, value in summary.items()))
+    record.write(f"simulation_s {finished - compiled:.0f}\n")
 for line in failures:
     print(f"FAIL {line}")
-print(f"MBIST FINAL PASS: 26 macros, done within {status.group(2)} cycles" if not failures
+print(f"MBIST FINAL PASS: {MACRO_COUNT} macros, done within {summary['mbist_cycles']} cycles" if not failures
       else f"MBIST FINAL FAIL: {len(failures)} findings")
 sys.exit(0 if not failures else 1)

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Shift a pseudo-random pattern through every scan chain of a stitched netlist.
+"""Drive the product-test scan sequence through every scan chain of a stitched netlist.
 
 Usage: scripts/scan_shift_sim.py LEVEL DESIGN [--partition DESIGN]... [--out DIR] [--timeout S]
-                                 [--constraints DIR]
+                                 [--constraints DIR] [--source TOML]
 
 DESIGN is a stitched database (.odb, written to Verilog here) or its netlist
 (.v), such as the flow's build/LEVEL/final.v or the sign-off run's
 layout/final.v. Expected chain lengths come from reports/scan_chains.txt
-beside it, or else from build/LEVEL/reports/scan_chains.txt. The test
-controls and resets are held at the values that the level's shift.sdc
-gives them by case analysis.
+beside it, or else from build/LEVEL/reports/scan_chains.txt, and must equal
+the product-test source's (tb/product_test.toml). The steps and the pins'
+levels come from that source, and the levels that the shift holds must be
+those that the level's shift.sdc gives by case analysis.
 """
 
 import argparse
@@ -20,6 +21,8 @@ import subprocess
 import sys
 import time
 
+import test_tables
+
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "asap7", "verilog", "stdcell")
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
@@ -28,9 +31,10 @@ MACRO_MODELS = ["rtl/models/fakeregfile_128x64.sv", "rtl/models/fakeregfile_64x6
 
 # top-level number of each partition chain, as in the interface specification
 PARTITION_CHAINS = {"fcc_tile": [("u_tile%d" % t, 8 * t) for t in range(4)], "fcc_alloc": [("u_alloc", 32)]}
-PERIOD_NS = 10.0
-EXTRA_CYCLES = 64
 TIMEOUT_S = 3 * 3600
+
+# The length measured from the chain test needs this many bits compared.
+MEASURE_BITS = 64
 
 # Pins that the shift holds. Each one that the level has must be held by
 # case analysis in its shift.sdc, so that the bench and the timing agree.
@@ -139,6 +143,55 @@ def ports(verilog, module):
     return declared
 
 
+def source_lengths(level, report, chains):
+    """Fail unless a level's report gives the chain lengths that the product-test source documents."""
+    entry = product["scan"]["chains"].get(level)
+    if entry is None:
+        fail(f"{args.source} documents no chains of {level}")
+    numbers = sorted(chains)
+    lengths = [chains[number][1] for number in numbers]
+    if lengths != entry["lengths"] or (level == "fcc_top" and numbers[0] != entry["first"]):
+        fail(f"{report} gives {level} chains {numbers[0]} on of {lengths} flops, and {args.source} "
+             f"{entry['first']} on of {entry['lengths']} (run {entry['run']}): refresh the source with "
+             f"scripts/test_tables.py --report {level}=FILE --run {level}=RUN")
+
+
+def analyse(length, ins, outs, shifting):
+    """(measured length, bits compared, mismatches, first mismatching cycle) of one chain."""
+    inverted = length % 2
+    flip = str.maketrans("01", "10")
+    wanted = [value.translate(flip) if inverted else value for value in ins]
+
+    # Compare where the bit has passed the whole chain on shift edges alone,
+    # that is since the last capture or mode change.
+    compared, mismatches, first, run = 0, 0, -1, 0
+    for cycle in range(len(outs)):
+        if run >= length:
+            compared += 1
+            if outs[cycle] != wanted[cycle - length]:
+                mismatches += 1
+                first = cycle if first < 0 else first
+        run = run + 1 if cycle < len(shifting) and shifting[cycle] else 0
+
+    # The length is the one delay at which the first run of shift edges
+    # (the chain test and the load) comes out whole.
+    start = shifting.index(True) if True in shifting else len(shifting)
+    end = start
+    while end < len(shifting) and shifting[end]:
+        end += 1
+    went_in = "".join(ins[start:end])
+    came_out = "".join(outs[start:end + 1])
+    measured = -1
+    for delay in range(1, end - start - MEASURE_BITS + 1):
+        pattern = went_in[:end - start + 1 - delay]
+        if delay % 2:
+            pattern = pattern.translate(flip)
+        if came_out[delay:] == pattern:
+            measured = delay
+            break
+    return measured, compared, mismatches, first
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("level")
 parser.add_argument("design")
@@ -146,6 +199,7 @@ parser.add_argument("--partition", action="append", default=[])
 parser.add_argument("--out")
 parser.add_argument("--timeout", type=int, default=TIMEOUT_S)
 parser.add_argument("--constraints", default="constraints")
+parser.add_argument("--source", default=test_tables.SOURCE)
 args = parser.parse_args()
 out = os.path.abspath(args.out or os.path.join("build", args.level, "scan_sim"))
 os.makedirs(out, exist_ok=True)
@@ -155,12 +209,18 @@ for tool in ("iverilog", "vvp"):
 for model in CELL_MODELS:
     if not os.path.exists(os.path.join(KIT, model)):
         fail(f"no cell model {os.path.join(KIT, model)}")
+try:
+    product = test_tables.load(args.source)
+    period = test_tables.period_ns(product, "shift")
+except (OSError, test_tables.SourceError) as error:
+    fail(f"product-test source: {error}")
 sdc, cases = shift_case_analysis(args.level)
 started = time.time()
 
 # netlists and expected chains, by top-level number where the level is the top
 top_file, top_verilog = netlist(args.design, out)
 report, own = chain_report(args.design, args.level)
+source_lengths(args.level, report, own)
 expected = dict(own)
 files = [top_file]
 for design in args.partition:
@@ -168,7 +228,8 @@ for design in args.partition:
     module = next((name for name in PARTITION_CHAINS if re.search(rf"^module {name}\b", part_verilog, re.M)), None)
     if module is None:
         fail(f"{design} holds no partition")
-    _, chains = chain_report(design, module)
+    part_report, chains = chain_report(design, module)
+    source_lengths(module, part_report, chains)
     for instance, offset in PARTITION_CHAINS[module]:
         if not re.search(rf"\b{module}\s+\\?{instance}\b", top_verilog):
             fail(f"no instance {instance} of {module} in {args.design}")
@@ -177,22 +238,58 @@ for design in args.partition:
     files.append(part_file)
 
 declared = ports(top_verilog, args.level)
-scan_width = next((int(width[1:].split(":")[0]) + 1 if width else 1
-                   for direction, width, name in declared if name == "scan_out"), None)
+widths = {name: int(width[1:].split(":")[0]) + 1 if width else 1 for direction, width, name in declared}
+scan_width = widths.get("scan_out")
 if scan_width is None:
     fail("no scan_out port")
 unreached = [bit for bit in range(scan_width) if bit not in expected]
 
-# pins held through the shift, as the shift constraints hold them
+# The shift holds the source's levels, which must be the shift constraints' own.
 inputs = {name for direction, width, name in declared if direction == "input"}
+shift_levels = test_tables.mode_levels(product, "shift")
 unheld = [name for name in HELD_PINS if name in inputs and name not in cases]
 if unheld:
     fail(f"{' '.join(unheld)} not held by case analysis in {sdc}")
 strange = sorted(name for name in cases if name not in inputs)
 if strange:
     fail(f"{sdc} holds {' '.join(strange)}, which is no input of {args.level}")
-held = {name: f"1'b{value}" for name, value in cases.items()}
+differ = sorted(name for name, value in cases.items() if shift_levels.get(name) != int(value))
+if differ:
+    fail(f"{sdc} and {args.source} hold {' '.join(differ)} at different levels in shift")
 print(f"held through the shift ({sdc}): {' '.join(f'{name}={value}' for name, value in sorted(cases.items()))}")
+
+# Steps as cycles: the inputs of each cycle, and whether its edge shifts.
+longest = max(length for _, length in expected.values())
+program = []
+shifting = []
+for step, state in test_tables.walk(product, product["scan"]["steps"]):
+    levels = {name: value for name, value in state.items() if name in inputs and name not in ("clk", "ring_clk")}
+    cycles = test_tables.cycles_of(step, longest)
+    program.append((step["name"], levels, cycles, step.get("wait_ns")))
+    if cycles:
+        shifting += [levels.get("test_mode") == 1 and levels.get("scan_en") == 1] * cycles
+if not any(shifting):
+    fail(f"the scan steps of {args.source} never shift")
+
+# scan_in: an LFSR bit for each chain in every shift cycle, else 0
+chains = sorted(expected)
+registers = {bit: (0x12345678 ^ (index * 0x9E3779B9)) & 0xFFFFFFFF for index, bit in enumerate(chains)}
+stimulus = []
+sent = {bit: [] for bit in chains}
+for shift in shifting:
+    word = ["0"] * scan_width
+    for bit in chains:
+        lfsr = registers[bit]
+        lfsr = ((lfsr << 1) & 0xFFFFFFFF) | ((lfsr >> 31 ^ lfsr >> 21 ^ lfsr >> 1 ^ lfsr) & 1)
+        registers[bit] = lfsr
+        value = str(lfsr & 1) if shift else "0"
+        sent[bit].append(value)
+        word[scan_width - 1 - bit] = value
+    stimulus.append("".join(word))
+stimulus_file = os.path.join(out, "scan_in.mem")
+with open(stimulus_file, "w") as text:
+    text.write("\n".join(stimulus) + "\n")
+samples_file = os.path.join(out, "scan_out.txt")
 
 # testbench
 bench = ["`timescale 1ns/1ps"]
@@ -209,64 +306,38 @@ for direction, width, name in declared:
         connections.append(f".{name}(clk)")
         continue
     if direction == "input":
-        value = held.get(name, "'0")
-        bench.append(f"  reg {width} {name} = {value};")
+        bench.append(f"  reg {width} {name} = '0;")
     else:
         bench.append(f"  wire {width} {name};")
     connections.append(f".{name}({name})")
-chains = sorted(expected)
-cycles = max(length for _, length in expected.values()) + EXTRA_CYCLES
 bench += [f"  {args.level} dut ({', '.join(connections)});",
-          f"  localparam integer CHAINS = {len(chains)};",
-          f"  localparam integer CYCLES = {cycles};",
-          "  integer bit_of [0:CHAINS-1];",
-          "  integer length [0:CHAINS-1];",
-          "  integer leading [0:CHAINS-1];",
-          "  integer errors [0:CHAINS-1];",
-          "  integer first_error [0:CHAINS-1];",
-          "  reg [31:0] lfsr [0:CHAINS-1];",
-          "  reg history [0:CHAINS-1][0:CYCLES-1];",
-          "  reg seen [0:CHAINS-1];",
-          "  reg value;",
-          "  reg wanted;",
-          "  integer c;",
+          f"  reg [{scan_width - 1}:0] stimulus [0:{len(stimulus) - 1}];",
+          "  integer cycle = 0;",
           "  integer k;",
-          "  integer failed;",
-          "  initial begin"]
-for index, bit in enumerate(chains):
-    bench.append(f"    bit_of[{index}] = {bit}; length[{index}] = {expected[bit][1]};")
-bench += ["    for (c = 0; c < CHAINS; c = c + 1) begin",
-          "      lfsr[c] = 32'h1234_5678 ^ (c * 32'h9e37_79b9);",
-          "      leading[c] = 0; errors[c] = 0; first_error[c] = -1; seen[c] = 1'b0;",
-          "    end",
-          "    for (k = 0; k < CYCLES; k = k + 1) begin",
-          "      for (c = 0; c < CHAINS; c = c + 1) begin",
-          "        value = scan_out[bit_of[c]];",
-          "        if (!seen[c] && (value === 1'bx || value === 1'bz)) begin",
-          "          leading[c] = leading[c] + 1;",
-          "        end else begin",
-          "          seen[c] = 1'b1;",
-          "          wanted = (k >= length[c]) ? history[c][k - length[c]] ^ length[c][0] : 1'bx;",
-          "          if (value !== wanted) begin",
-          "            if (errors[c] == 0) first_error[c] = k;",
-          "            errors[c] = errors[c] + 1;",
-          "          end",
-          "        end",
-          "        lfsr[c] = {lfsr[c][30:0], lfsr[c][31] ^ lfsr[c][21] ^ lfsr[c][1] ^ lfsr[c][0]};",
-          "        history[c][k] = lfsr[c][0];",
-          "        scan_in[bit_of[c]] = lfsr[c][0];",
-          "      end",
-          f"      #{PERIOD_NS / 2} clk = 1'b1;",
-          f"      #{PERIOD_NS / 2} clk = 1'b0;",
-          "    end",
-          "    failed = 0;",
-          "    for (c = 0; c < CHAINS; c = c + 1) begin",
-          "      if (leading[c] != length[c] || errors[c] != 0) failed = failed + 1;",
-          "      $display(\"chain %0d expected %0d measured %0d inverted %0d mismatches %0d first %0d %s\",",
-          "               bit_of[c], length[c], leading[c], length[c] % 2, errors[c], first_error[c],",
-          "               (leading[c] == length[c] && errors[c] == 0) ? \"pass\" : \"FAIL\");",
-          "    end",
-          "    $display(\"chains %0d failed %0d cycles %0d\", CHAINS, failed, CYCLES);",
+          "  integer samples;",
+          "",
+          "  // one clock cycle: sample scan_out, apply this cycle's scan_in, then the edges",
+          "  task automatic tick;",
+          "    $fwrite(samples, \"%b\\n\", scan_out);",
+          "    scan_in = stimulus[cycle];",
+          f"    #{period / 2:g} clk = 1'b1;",
+          f"    #{period / 2:g} clk = 1'b0;",
+          "    cycle = cycle + 1;",
+          "  endtask",
+          "",
+          "  initial begin",
+          f"    $readmemb(\"{stimulus_file}\", stimulus);",
+          f"    samples = $fopen(\"{samples_file}\", \"w\");"]
+for name, levels, cycles, wait in program:
+    bench.append(f"    $display(\"step {name} at cycle %0d\", cycle);")
+    bench += [f"    {pin} = '{value};" for pin, value in sorted(levels.items())]
+    if cycles:
+        bench.append(f"    for (k = 0; k < {cycles}; k = k + 1) tick;")
+    else:
+        bench.append(f"    #{wait:g};")
+bench += ["    $fwrite(samples, \"%b\\n\", scan_out);",
+          "    $fclose(samples);",
+          "    $display(\"cycles %0d\", cycle);",
           "    $finish;",
           "  end",
           "endmodule"]
@@ -289,28 +360,45 @@ with open(os.path.join(out, "compile.log"), "w") as log:
 if build.returncode != 0 or not os.path.exists(image):
     fail(f"iverilog: {problems[:5]}")
 compiled = time.time()
+if os.path.exists(samples_file):
+    os.remove(samples_file)
 try:
     run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=args.timeout)
 except subprocess.TimeoutExpired:
     fail(f"the shift ran past {args.timeout} s")
 with open(os.path.join(out, "shift.log"), "w") as log:
     log.write(run.stdout + run.stderr)
-lines = [line for line in run.stdout.splitlines() if line.startswith("chain ")]
-summary = [line for line in run.stdout.splitlines() if line.startswith("chains ")]
 finished = time.time()
+summary = re.search(r"^cycles (\d+)$", run.stdout, re.M)
+if run.returncode != 0 or summary is None or int(summary.group(1)) != len(shifting) \
+        or not os.path.exists(samples_file):
+    fail(f"simulation did not finish: {run.stdout[-1000:]}{run.stderr[-1000:]}")
+with open(samples_file) as text:
+    samples = [line.strip() for line in text if line.strip()]
+if len(samples) != len(shifting) + 1 or any(len(line) != scan_width for line in samples):
+    fail(f"{samples_file} holds {len(samples)} samples, not {len(shifting) + 1} of {scan_width} bits")
+
+# verdict per chain
+lines = []
+for bit in chains:
+    length = expected[bit][1]
+    outs = [line[scan_width - 1 - bit].lower() for line in samples]
+    measured, compared, mismatches, first = analyse(length, sent[bit], outs, shifting)
+    verdict = "pass" if measured == length and compared and not mismatches else "FAIL"
+    lines.append(f"chain {bit} expected {length} measured {measured} inverted {length % 2} compared {compared} "
+                 f"mismatches {mismatches} first {first} {verdict}")
 
 failed = [line for line in lines if not line.endswith(" pass")]
 with open(os.path.join(out, "scan_shift.txt"), "w") as text:
-    text.write(f"level {args.level}\nreport {report}\n")
+    text.write(f"level {args.level}\nreport {report}\nsource {args.source}\n")
     text.write(f"held {' '.join(f'{name}={value}' for name, value in sorted(cases.items()))} ({sdc})\n")
+    text.write("".join(f"steps {name} {cycles if cycles else f'{wait:g} ns'}\n" for name, _, cycles, wait in program))
     text.write("".join(f"{line}\n" for line in lines))
     text.write(f"not_simulated {' '.join(str(bit) for bit in unreached) or 'none'}\n")
-    text.write(f"compile_s {compiled - started:.1f}\nshift_s {finished - compiled:.1f}\n")
+    text.write(f"cycles {len(shifting)}\ncompile_s {compiled - started:.1f}\nshift_s {finished - compiled:.1f}\n")
 print("\n".join(lines))
-print(f"compile {compiled - started:.1f} s, shift {finished - compiled:.1f} s, "
+print(f"compile {compiled - started:.1f} s, sequence {finished - compiled:.1f} s ({len(shifting)} cycles), "
       f"{len(lines)} chains, not simulated: {' '.join(str(bit) for bit in unreached) or 'none'}")
-if run.returncode != 0 or len(summary) != 1 or len(lines) != len(expected):
-    fail(f"simulation did not finish: {run.stdout[-1000:]}{run.stderr[-1000:]}")
 if failed:
     fail(f"{len(failed)} of {len(lines)} chains, first: {failed[0]}")
 if unreached:

@@ -3,17 +3,10 @@
 module mbist_final_tb;
   import fcc_pkg::*;
 
-  localparam real CLK_HALF_NS = 0.5555;
-  localparam real RING_HALF_NS = 4.0;
-  localparam real RING_PHASE_NS = 1.3;
-  localparam real RESET_NS = 32.0;
-  localparam int CYCLE_LIMIT = 20000;
+  // Clock periods, written with the steps by scripts/mbist_sim.py
+  `include "mbist_clocks.svh"
 
-  // ring registers
-  localparam logic [15:0] ADDR_ID = 16'h0000;
-  localparam logic [15:0] ADDR_STATUS = 16'h0002;
-  localparam logic [15:0] ADDR_MBIST_FAIL_LO = 16'h0020;
-  localparam logic [15:0] HEADER_READ = 16'h8000;
+  localparam real RING_PHASE_NS = 1.3;
 
   logic                    clk = 1'b0;
   logic                    ring_clk = 1'b0;
@@ -46,26 +39,28 @@ module mbist_final_tb;
     forever #(RING_HALF_NS) ring_clk = ~ring_clk;
   end
 
-  // core cycles since mbist_mode rose
-  int mbist_cycles = -1;
+  // core cycles, counted from the start of each step
+  int cycles = 0;
+  int step_start = 0;
   always @(posedge clk) begin
-    if (mbist_cycles >= 0) begin
-      mbist_cycles <= mbist_cycles + 1;
-    end
+    cycles <= cycles + 1;
   end
 
-  // One read frame, one word an edge, and its words as they come back
+  // One frame, one word an edge, after the gap that the sequence keeps
+  // between headers, and its words as they come back
+  logic [RING_W-1:0] sent [4];
   logic [RING_W-1:0] answer [6];
   int failures = 0;
 
-  task automatic read_frame(input logic [RING_W-1:0] address, input int words);
+  task automatic frame(input logic [RING_W-1:0] header, input logic [RING_W-1:0] address, input int words);
+    repeat (FRAME_GAP) @(negedge ring_clk);
     @(negedge ring_clk);
-    ring_in = HEADER_READ | RING_W'((words - 1) << 10);
+    ring_in = header;
     @(negedge ring_clk);
     ring_in = address;
     for (int i = 0; i < words; i++) begin
       @(negedge ring_clk);
-      ring_in = '0;
+      ring_in = sent[i];
     end
     @(negedge ring_clk);
     ring_in = '0;
@@ -81,45 +76,39 @@ module mbist_final_tb;
       @(negedge ring_clk);
       answer[i] = ring_out;
     end
+  endtask
+
+  // A frame that must be taken: done set, not_ready clear
+  task automatic taken(input string name);
     if (answer[0][13:12] !== 2'b10) begin
-      $display("frame to %h came back as %h", address, answer[0]);
+      $display("BENCH FAIL %s: frame came back as %h", name, answer[0]);
+      failures++;
+    end
+  endtask
+
+  // Read again until the bit is 1 or the limit has passed, sending
+  // refused frames again
+  task automatic poll(input string name, input logic [RING_W-1:0] header, input logic [RING_W-1:0] address,
+                      input int bit_index, input int limit);
+    answer[2] = '0;
+    answer[0] = '0;
+    while (!(answer[0][13:12] === 2'b10 && answer[2][bit_index] === 1'b1) && cycles - step_start < limit) begin
+      sent[0] = '0;
+      frame(header, address, 1);
+      if (answer[0][13] !== 1'b1) begin
+        $display("BENCH FAIL %s: frame came back as %h", name, answer[0]);
+        failures++;
+      end
+    end
+    $display("POLL %s: %h after %0d clk cycles", name, answer[2], cycles - step_start);
+    if (answer[0][13:12] !== 2'b10 || answer[2][bit_index] !== 1'b1) begin
+      $display("BENCH FAIL %s: bit %0d not 1 within %0d clk cycles", name, bit_index, limit);
       failures++;
     end
   endtask
 
   initial begin
-    #(RESET_NS);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    repeat (10) @(negedge ring_clk);
-
-    // The ring must answer before the run means anything.
-    read_frame(ADDR_ID, 1);
-    $display("ID %h", answer[2]);
-    if (answer[2] !== 16'hFCC0) begin
-      failures++;
-    end
-
-    // March C- on all 26 macros, polled over the ring
-    @(negedge clk);
-    mbist_mode = 1'b1;
-    mbist_cycles = 0;
-    answer[2] = '0;
-    while (answer[2][1] !== 1'b1 && mbist_cycles < CYCLE_LIMIT) begin
-      repeat (16) @(negedge ring_clk);
-      read_frame(ADDR_STATUS, 1);
-    end
-    $display("STATUS %h after %0d clk cycles", answer[2], mbist_cycles);
-    if (answer[2][1] !== 1'b1) begin
-      failures++;
-    end
-
-    repeat (16) @(negedge ring_clk);
-    read_frame(ADDR_MBIST_FAIL_LO, 2);
-    $display("MBIST_FAIL_LO %h MBIST_FAIL_HI %h", answer[2], answer[3]);
-    $display("mbist_cycles %0d", mbist_cycles);
-    @(negedge clk);
-    mbist_mode = 1'b0;
+    `include "mbist_steps.svh"
     $display("BENCH END %0d failures", failures);
     $finish;
   end

@@ -31,8 +31,9 @@ not converge (185 violations after 16 passes, 518 after 17, 140 minutes)
 and was stopped, so the tile and the top have no routed database on the new
 outline. Their last whole runs are on the earlier outline (tile R34, top
 R36 and R37) and their misses stand in `signoff/pending`. The allocator was
-rebuilt with the new clock tree and ECO, and its whole run ends in SIGNOFF
-PASS (R44: setup +0.016 ns, hold +0.005 ns at FF). Figures come from the runs named below (records in
+rebuilt with the new clock tree and ECO, and again once the flow's repair
+margins were read in the right unit (R45). Its whole run ends in SIGNOFF
+PASS (R47: setup +0.018 ns, hold +0.006 ns at FF). Figures come from the runs named below (records in
 [runs/](runs/README.rst)), made on the commits from 28ca27a to the one that
 records them, except where a run names another.
 
@@ -56,20 +57,20 @@ The tile after routing and fill on the earlier outline (run R32). The allocator'
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.016 ns, hold +0.005 ns (R44); tile: setup -0.042 ns, outputs -0.022 ns, hold -0.007 ns at FF (R34, earlier outline); top: hold -0.007 ns, shift setup -0.242 ns (R36, earlier outline) | runs R44, R34, R36 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R47); tile: setup -0.042 ns, outputs -0.022 ns, hold -0.007 ns at FF (R34, earlier outline); top: hold -0.007 ns, shift setup -0.242 ns (R36, earlier outline) | runs R47, R34, R36 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
 | MBIST | March C- on 26 macros in at most 20,000 cycles | within 892 cycles on the final netlists of the earlier outline (R36); 885 in the bench, and within 963 when started at eleven clock phases (`+test=mbist_clock`) | `check-mbist-final`, run R36; bench |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | run R14 |
-| mutants | 26 of 30, 14 of 20 in control | every level's draw passes | runs R44, R34, R36 |
+| mutants | 26 of 30, 14 of 20 in control | every level's draw passes | runs R47, R34, R36 |
 | SLVT share | at most 35% of cells | 17.2% over the block (tile 18.6%, allocator 7.7%, top 9.4%), placed and trial databases | `check-slvt` |
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 143.9 x 95.0 um at 0.539; allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um, in a trial floorplan (not built) | runs R38, R31, R38 trial |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 45,664, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R32, R31, R38 trial |
 | scan | at most 48 chains of at most 600 flops | 46 chains, longest 592; shift passes through every chain on the final netlists | `check-scan-final`, run R36 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R44); tile 1.17% VDD, 1.36% VSS (R34); top VDD within 2%, VSS 2.008% (R36) | runs R44, R34, R36 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R47); tile 1.17% VDD, 1.36% VSS (R34); top VDD within 2%, VSS 2.008% (R36) | runs R47, R34, R36 |
 | flat timing, all modes, extracted | met | setup -138.8 ps func, -94.9 ps mbist, -397.5 ps shift at the slow corner; hold -18.4 ps slow, -7.1 ps fast | `check-flat-timing`, run R36 |
-| DRC, LVS, antennas | clean | clean at every level (sign-off) | runs R44, R34, R36 |
+| DRC, LVS, antennas | clean | clean at every level (sign-off) | runs R47, R34, R36 |
 
 ## Building and testing
 
