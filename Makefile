@@ -186,16 +186,19 @@ GR_OVERFLOW_LIMIT_fcc_top := 0
 # 20 ps, since routing every net again took 10 ps from a ledger macro's
 # read-modify-write path, which missed by 5 ps in sign-off (R41).
 # The ECO routes every wire again, which took the tile's detailed routing
-# 1 h 40 min on four threads and the top's longer, so those two levels
-# repair setup by Vt swaps alone, which leave every wire in place, and
-# route again only the nets that the router left in violation
-# (flow/eco_drc.tcl), which keeps every other net's wires. They repair no
-# hold.
-ECO_SCRIPT_fcc_tile := flow/eco_drc.tcl
+# 1 h 40 min on four threads (R32). The top repairs setup by Vt swaps
+# alone, which leave every wire in place, and routes again only the nets
+# that the router left in violation (flow/eco_drc.tcl). The tile did so
+# too until R46, whose routed database read -111 ps of setup and 261 slew
+# and capacitance misses (up to 584 ps) on long buffered nets, against
+# -16 ps and none at global route; the Vt-swap repair then stopped on a
+# signal 11. The tile therefore takes the full ECO with electrical repair
+# first (ECO_REPAIR_DESIGN).
+ECO_SCRIPT_fcc_tile := flow/eco.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
 ECO_SCRIPT_fcc_top := flow/eco_drc.tcl
-ECO_SETTINGS_fcc_tile := ECO_HOLD_MARGIN_NS=0.015 ECO_SETUP_MARGIN_NS=0.005
-ECO_SETTINGS_fcc_alloc := ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
+ECO_SETTINGS_fcc_tile := ECO_REPAIR_DESIGN=1 ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
+ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_top := ECO_HOLD_MARGIN_NS=0.015 ECO_SETUP_MARGIN_NS=0.005
 
 # Finish: fill cells of every Vt, since the filler keeps each gap's implant

@@ -246,11 +246,14 @@ Placement
 * Global placement is timing driven, so that the pool read-modify-write
   loop through each macro is kept short, and routability driven, so that
   the strips between the macros do not crowd. The target density is 0.62
-  in the allocator and the top, 0.08 over their starting utilization. The
-  tile takes 0.70, because its core also holds the north channel, the
-  macros' keep-outs and the corner blockage. With the placer's padding of
-  one site on each side of a cell, its cells need about 0.7 of the area
-  that is left. The placer treats the macros' keep-outs as soft, so the
+  in the allocator and the top, 0.08 over their starting utilization, with
+  one site of padding on each side of a cell. The tile takes 0.70, because
+  its core also holds the north channel and the macros' keep-outs, and no
+  padding. Padded, its cells took 85% of the free rows after the
+  timing-driven resizing, so the routability passes had no room to spread
+  the crowded middle of the tile, packed the rest to a density of 0.97, and
+  detailed routing stalled there (runs R38 and R46). The placer treats the
+  macros' keep-outs as soft, so the
   stage ends with a legal placement, and every database from there on
   passes ``check_placement`` and the floorplan check.
 * The placer costs a wire across a macro like one beside it, and on the
@@ -263,7 +266,10 @@ Placement
   placement came out 0.5 ns short.
 * ``repair_design`` fixes slew, capacitance and fanout, and
   ``repair_timing`` repairs setup at the slow corner with a margin of
-  10 ps and all violating endpoints in scope.
+  10 ps and all violating endpoints in scope. The Makefile gives margins
+  in ns, and each stage scales them to ps, the constraints' unit, in which
+  ``repair_timing`` reads them. Before R45 they went in unscaled, so the
+  place, tree and route stages of the earlier runs repaired to no margin.
 * Legalizing moves cells off the spots that the repair chose (on the tile
   it cost 18 ps), so setup is repaired a second time on the legal placement
   and the new cells are legalized after it.

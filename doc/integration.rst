@@ -214,25 +214,33 @@ Sign-off put the block's power at 256.8 mW on the old outline of 457.92 x
 Hand-off views
 --------------
 
-Every view is built by ``make`` from a clean checkout with the installed
-tools, and none is committed. ``make final`` builds the tile and the
-allocator to their GDS, LEF abstracts and Liberty models, and the top to
-its GDS. The top was last built on the old outline (R33) and signed off
-there (R36, R37), and its GDS and netlist are to be built again on the R38
-outline.
+Every view is built from a clean checkout with the installed tools, and
+none is committed. ``make final`` builds the three levels to GDS, and the
+partitions' LEF abstracts and Liberty models. After the sign-off runs,
+``make handoff`` gathers the views of every level into ``build/handoff``,
+writes the top's own abstract and Liberty models, lists every file in
+``MANIFEST.tsv`` (level, kind, corner or mode, size, SHA-256) and fails
+when a file is missing or empty, or when the views come from different
+builds. ``make check-test-handoff`` shows the check failing on a copy with
+one file removed and another emptied.
 
-================= =================================================== =====================
-view              contents                                            state
-================= =================================================== =====================
-GDS               the routed block, macros as black boxes             old outline (R33)
-LEF               abstract of fcc_top                                 not yet built
-Liberty           timing model of fcc_top at the slow and fast        not yet built
-                  corners
-netlist           final Verilog netlist with the scan chains          old outline (R33)
-SPEF              extracted parasitics at each corner                 old outline (R36)
-SDC               constraints of fcc_top by mode (func, shift, mbist) written
-================= =================================================== =====================
+======== ======================================================== ===================
+view     contents                                                 levels
+======== ======================================================== ===================
+GDS      routed layout with fill; the top's holds the partitions' every level
+         GDS, and the register files stay black boxes
+LEF      abstract                                                 every level
+Liberty  timing model at the slow, typical and fast corners, each every level
+         written in a session of its own from constraints with no
+         driving cell
+netlist  final Verilog netlist with the scan chains               every level
+SPEF     the parasitics that sign-off extracts, one per corner    every level
+SDC      constraints of each mode (func, shift, mbist) with the   every level
+         files that they source, and each mode resolved on the
+         final database into one file that sources nothing
+======== ======================================================== ===================
 
-The SDCs are sources of the project and need no build. The macro views (LEF
-and Liberty of fakeregfile_128x64 and fakeregfile_64x64) come from the ASAP7
+The resolved SDCs stand in for the sign-off command's helper that the
+constraints source to find the mean clock arrival. The macro views (LEF and
+Liberty of fakeregfile_128x64 and fakeregfile_64x64) come from the ASAP7
 platform.

@@ -236,12 +236,12 @@ strip. Each north-row macro has a 16 um strip of its own
 in front of its pins. Every strip opens toward the tile's centre, and each
 pool pipeline sits within about 15 um of its macro's pins. M2 to M4 are
 blocked over the macros, so a 6.48 um channel along the north edge is kept
-free of cells for the wires that cross the north row. The corner above the
-west column is closed on the east by E2E macro 1, and a soft placement
-blockage keeps the global placer out of it while repair and legalization can
-still put buffers there. The placer's congestion estimate showed 1,935
-overflows with a 4.32 um channel and no blockage, and 883 with both changes
-(R38 trials). The route stage's own global route reached 0 overflow even
+free of cells for the wires that cross the north row. The placer's
+congestion estimate showed 1,935 overflows with a 4.32 um channel, and 883
+with the 6.48 um channel and a soft blockage over the corner above the west
+column (R38 trials). That blockage took 654 um2 of rows from a placer that
+was already short of them, and detailed routing stalled in the crowded
+middle of the tile (R38), so the corner is open to cells again (R46). The route stage's own global route reached 0 overflow even
 with 4.32 um (R38 trial), and it has 0 in the R38 build. Macros are placed
 in R0 or MY only, because their pins are M4 shapes on a vertical edge.
 

@@ -270,8 +270,8 @@ west column share one, so every pool pipeline can sit at its macro's pins.
 The strips open south to the tile's centre. The north row stands under a
 6.48 um channel along the north edge, kept free of cells, for the wires
 that go round the north-row macros, since M2 to M4 are blocked over every
-macro. The corner above the west column, closed on the east by E2E macro
-1, has a soft placement blockage. The pins run north to south along the
+macro. The corner above the west column is open to cells, which reach the
+tile through the west strip below it and the north channel. The pins run north to south along the
 east edge on M4 in the order of the data flow, with the clock at the
 middle.
 

@@ -25,7 +25,9 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set gr_args $::env(GR_ARGS)
+# The incremental routes take no extra options: with -resistance_aware the
+# tile's incremental route stopped in repair (GRT-0183).
+set gr_args {}
 
 proc extract {out name} {
   define_process_corner -ext_model_index 0 X
@@ -51,6 +53,15 @@ proc snapshot {block} {
 set before [snapshot $block]
 
 global_route -start_incremental {*}$gr_args
+
+# Electrical repair first where the level asks for it (ECO_REPAIR_DESIGN).
+# On the tile's R46 route, long nets of the placement's buffer trees
+# extracted up to 584 ps of slew where the global route's estimate had met
+# the 320 ps limit.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+}
+
 # The constraints are in ps, and repair_timing takes its margins in the
 # constraints' unit, so the margins in ns are scaled here.
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN_NS) * 1000.0}]

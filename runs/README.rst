@@ -56,11 +56,13 @@ R41   fcc_alloc  whole sign-off run, FAIL     -0.005      -0.005    +0.000   0  
 R43   fcc_alloc  whole sign-off run, FAIL     +0.016      0.000     +0.005   0         0         5,330 die     `R38 <r12_outline.rst>`_
 R44   fcc_alloc  whole sign-off run, PASS     +0.016      0.000     +0.005   0         0         5,330 die     `R38 <r12_outline.rst>`_
 R45   fcc_alloc  ECO, repair margins in ps    +0.018      0.000     +0.006   0         0         5,330 die     `R45 <r13_routing.rst>`_
+R46   fcc_tile   placement, corner open       +0.010      0.000     +0.002   0         n/a       13,672 die    `R45 <r13_routing.rst>`_
+R46   fcc_tile   route, extracted             -0.111      -25.115   +0.006   0         1         13,672 die    `R45 <r13_routing.rst>`_
 R47   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0         0         5,330 die     `R45 <r13_routing.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
-Layout pictures of the builds of runs R43 (allocator), R32 (tile) and R33
-(top), after placement: `fcc_tile <fcc_tile_place.png>`_,
+Layout pictures of the builds of runs R43 (allocator), R46 (tile placement),
+R32 (tile after routing) and R33 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
 `fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_, and
 after routing and fill: `fcc_tile <fcc_tile_final.png>`_,
 `fcc_alloc <fcc_alloc_final.png>`_ and `fcc_top <fcc_top_final.png>`_.

@@ -82,6 +82,70 @@ tile's pins, stays at 75 to 86%. The real hold margin adds about 2,000
 buffers (49,624 routed nets against 47,568), and the repaired setup is
 31 ps worse than R38's, with the tree's skew 10 ps wider.
 
+Tile detailed routing (R46)
+---------------------------
+
+Detailed routing on eight threads converged this time. It ended with one
+violation (an M4 short against E2E macro 1's edge) after the full 64
+passes, in 86 minutes, of which the first four passes took 51.
+
+=========== ====== ====== ====== ===== ===== ===== ===== ===== ===== ==== ===
+pass        0      1      2      3     4     5     6     7     8     12   63
+=========== ====== ====== ====== ===== ===== ===== ===== ===== ===== ==== ===
+R38         38,574 17,809 17,760 5,604 3,100 2,051 1,541 1,290 1,060 312  --
+R46         34,007 12,079 12,002 2,768 1,334 649   441   298   200   16   1
+=========== ====== ====== ====== ===== ===== ===== ===== ===== ===== ==== ===
+
+The violations left after the fifth pass sat west of the middle band
+(x 27 to 38 um, y 37 to 48 um) and under stage macros 1 to 3.
+
+The routed database's extracted timing fell well short of the global
+route's estimate:
+
+.. code-block:: text
+
+   setup_wns_ns slow -0.111    setup_tns_ns slow -25.115    (global route: -0.016, -0.107)
+   hold_wns_ns fast 0.006
+   739 endpoints below 0 at SS: u_lend.can_lend 119, u_lend.low 117, slot_valid 94,
+   u_slots.in_flight 88, u_intake.second/head 88 (worst -110.5 ps), mnt_rdata 28 (-109.5 ps)
+   261 slew and capacitance misses, worst 584 ps against 320 ps at input58/A
+
+The slew misses sit on a few long nets of the placement's buffer trees:
+``net11748`` (BUFx10, 74 loads over 32 x 35 um), ``net12524`` (BUFx10, 48
+loads), ``net13542`` (BUFx6f, 36 loads over 52 x 56 um, 120 ps of wire
+delay into the intake path above), and a BUFx2 driving five loads along
+107 um. The route stage's repair had met the limit on the global route's
+estimate with 20% to spare. The tile's ECO, which repaired setup by Vt
+swaps alone so as to keep every wire, stopped on a signal 11 inside
+``repair_timing -sequence vt_swap``. The tile now takes the allocator's
+full ECO (repair, then every wire laid again along the guides) with
+electrical repair ahead of the timing repair (R48).
+
+Tile ECO (R48)
+--------------
+
+The full ECO on the R46 route read the extracted database at -103.8 ps
+(1,185 endpoints). Electrical repair inserted 126 buffers on 158 nets and
+resized 15 cells, hold repair at the fast corner added 92 buffers and 159
+more at register-file pins, and setup repair took the slow corner to
+-28.8 ps (TNS -0.81 ns), 987 of its 1,512 resizes being Vt swaps. The worst
+endpoint left is the ``res_data[11]`` output against its budget. The
+incremental global route that gives the 1,596 changed cells' 3,986 nets
+their guides then ran single-threaded in the maze router for more than 30
+minutes at the route stage's layer adjustments (20% held back). A second
+copy of the stage with 5% held back was started in a scratch folder beside
+it. Neither had finished detailed routing when this record was written.
+
+Top route stage on the new outline (trial)
+------------------------------------------
+
+The R38 trial's top database (R38 tile abstract, earlier partition timing
+views) was taken through the current route stage in a scratch folder on
+four threads, to see whether the top routes on the new outline. Global
+routing used 20% of the tracks with no overflow, and detailed routing
+ended with no violation after 31 minutes. Setup read +7 ps at SS and hold
+-25 ps at FF on the stale partition views, which the real build replaces.
+
 Allocator (R45, R47)
 --------------------
 

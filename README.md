@@ -17,25 +17,28 @@ at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
-**Status.** The design is not signed off. This round (runs R38 to R43,
+**Status.** The design is not signed off. The last round (runs R38 to R44,
 [record](runs/r12_outline.rst)) moved both partitions to the 54% start and
-the die to the outline goal: the tile is now 143.856 by 95.04 um at 0.539
-(R38 floorplan), and the top's floorplan on it is 406.08 by 203.04 um
-(82,450 um2 against at most 84,200, trial floorplan on the R38 tile). The
-top's configuration and indirect-access wires into the tiles now leave a
-copy register at each tile, `mbist_mode` passes a synchronizer, the shift
-constraints hold the reset pins as the test sequence does, and every top
-port has a buffer. The tile's route stage on the new outline reached
-global routing with no overflow and setup met, but detailed routing did
-not converge (185 violations after 16 passes, 518 after 17, 140 minutes)
-and was stopped, so the tile and the top have no routed database on the new
-outline. Their last whole runs are on the earlier outline (tile R34, top
-R36 and R37) and their misses stand in `signoff/pending`. The allocator was
-rebuilt with the new clock tree and ECO, and again once the flow's repair
-margins were read in the right unit (R45). Its whole run ends in SIGNOFF
-PASS (R47: setup +0.018 ns, hold +0.006 ns at FF). Figures come from the runs named below (records in
-[runs/](runs/README.rst)), made on the commits from 28ca27a to the one that
-records them, except where a run names another.
+the die to the outline goal: the tile is 143.856 by 95.04 um at 0.539, and
+the top's floorplan on it is 406.08 by 203.04 um (82,450 um2 against at most
+84,200, trial floorplan on the R38 tile). This round (runs R45 to R48,
+[record](runs/r13_routing.rst)) found why the tile's detailed routing had
+stalled: short of free rows, the global placer had packed the middle of the
+tile to a target density of 0.97. With the corner over the west column
+open to cells and no placement padding, the tile's detailed routing
+converged to one violation in 86 minutes (R46). Its routed database reads
+-111 ps of setup and 261 slew misses at extraction, against -16 ps and none
+at global route, and its ECO (R48) was still routing when this commit was
+made, so the tile has no final database on the new outline and the top has
+not been built on it. A trial route stage of the top on the new outline
+routed with no violation in 31 minutes. The flow's repair margins are now
+read in ps at every stage (they had meant almost nothing before R45), and
+the allocator, rebuilt with them, signs off again: SIGNOFF PASS (R47:
+setup +0.018 ns, hold +0.006 ns at FF). The tile's and the top's last whole
+runs are on the earlier outline (tile R34, top R36 and R37), and their
+misses stand in `signoff/pending`. Figures come from the runs named below
+(records in [runs/](runs/README.rst)), made on the commits from 28ca27a to
+the one that records them, except where a run names another.
 
 **RTL freeze** is declared at commit 7333105. The last changes were the
 tile intake's winner register (the tile missed setup by 125 ps through the
@@ -80,8 +83,9 @@ the mutants, coverage, the tile's flow through global placement, `signoff run --
 at each level, the floorplan check and its planted-fault test, the reference
 model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
-planted logs. It runs three steps at a time and passed 16 of 16 steps in a
-fresh clone of 9b35395.
+planted logs, and the product-test tables against their source. It runs
+three steps at a time and passed 17 of 17 steps in a fresh clone of
+d790140.
 
 `make final` builds every level to GDS and its views (partitions first),
 `make signoff` rebuilds everything from an empty build folder and runs the
@@ -98,8 +102,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The tile's detailed routing on the new outline at 0.54 does not converge
-  (R38), so neither the tile nor the top has been built on it. Their
+- The tile's detailed routing on the new outline converges (R46), but its
+  routed database misses setup by 111 ps and slew on 261 pins at
+  extraction, and its ECO had not finished at this commit, so neither the
+  tile nor the top has a final database on the new outline. Their
   misses on the earlier outline (tile R34: setup 42 ps, outputs 22 ps, hold
   7 ps, slew, clock slew at TT, drop 1.17% and 1.36%; top R36: hold 7 ps,
   shift setup, slew on the pass-through inputs, unbuffered ports, VSS drop
@@ -108,10 +114,9 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   the R36 data with this commit's constraints, shift setup passes, the
   budget findings fall from 31 to 7, and func setup still misses by 139 ps
   on the cfg wires that the new copy registers replace.
-- The place, clock-tree and route stages pass their repair margins in ns
-  to `repair_timing`, which reads them in ps, so those repairs work to no
-  margin. The ECO stages scale theirs; the other stages change when the
-  partitions are built again.
+- Hand-off views (`make handoff`) and the product-test tables from one
+  source are in place, but they have not run on release data, and release
+  1.0 has not been made.
 - A legal return burst longer than ten cycles into one tile and one E2E macro
   drops returns (design review finding S1). The integration notes bound the
   adapter's burst.
