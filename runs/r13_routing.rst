@@ -134,7 +134,25 @@ incremental global route that gives the 1,596 changed cells' 3,986 nets
 their guides then ran single-threaded in the maze router for more than 30
 minutes at the route stage's layer adjustments (20% held back). A second
 copy of the stage with 5% held back was started in a scratch folder beside
-it. Neither had finished detailed routing when this record was written.
+it. Neither had finished its global route after an hour, and the second
+was stopped.
+
+A third copy (trial, scratch folder) left out the incremental route: after
+the same repair it destroyed every wire and ran a plain full global route
+(3 minutes, no overflow), and detailed routing converged to one violation
+(an M4 short at stage macro 2) in 61 passes and about an hour. Its
+extracted timing is far worse than the route stage's, above all in the
+clock tree, whose wires the plain route laid without the route stage's
+``-resistance_aware`` option:
+
+.. code-block:: text
+
+   latency_ns clk slow mean 0.361 min 0.336 max 0.449 skew 0.113   (R46 route: 0.325, skew 0.045)
+   setup_wns_ns slow -0.272   setup_tns_ns slow -72.741
+   hold_wns_ns fast -0.070    hold_tns_ns fast -3.197
+
+So the tile's ECO must keep the clock's wires, or route again with the
+route stage's options. Neither has been tried yet.
 
 Top route stage on the new outline (trial)
 ------------------------------------------
