@@ -134,8 +134,9 @@ incremental global route that gives the 1,596 changed cells' 3,986 nets
 their guides then ran single-threaded in the maze router for more than 30
 minutes at the route stage's layer adjustments (20% held back). A second
 copy of the stage with 5% held back was started in a scratch folder beside
-it. Neither had finished its global route after an hour, and the second
-was stopped.
+it. The build's ECO stopped after 2 h 20 min with GRT-0232 (routing
+congestion too high) in that incremental route, and the scratch copy,
+still in it after an hour, was stopped.
 
 A third copy (trial, scratch folder) left out the incremental route: after
 the same repair it destroyed every wire and ran a plain full global route

@@ -28,8 +28,8 @@ tile to a target density of 0.97. With the corner over the west column
 open to cells and no placement padding, the tile's detailed routing
 converged to one violation in 86 minutes (R46). Its routed database reads
 -111 ps of setup and 261 slew misses at extraction, against -16 ps and none
-at global route, and its ECO (R48) was still routing when this commit was
-made, so the tile has no final database on the new outline and the top has
+at global route, and its ECO (R48) stopped in the incremental global route
+of the repaired nets (GRT-0232), so the tile has no final database on the new outline and the top has
 not been built on it. A trial route stage of the top on the new outline
 routed with no violation in 31 minutes. The flow's repair margins are now
 read in ps at every stage (they had meant almost nothing before R45), and
@@ -104,7 +104,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 - The tile's detailed routing on the new outline converges (R46), but its
   routed database misses setup by 111 ps and slew on 261 pins at
-  extraction, and its ECO had not finished at this commit, so neither the
+  extraction, and its ECO stopped in global routing (R48), so neither the
   tile nor the top has a final database on the new outline. Their
   misses on the earlier outline (tile R34: setup 42 ps, outputs 22 ps, hold
   7 ps, slew, clock slew at TT, drop 1.17% and 1.36%; top R36: hold 7 ps,
