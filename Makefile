@@ -141,10 +141,15 @@ ROUTE_WNS_LIMIT_NS_fcc_top := -0.150
 # without a hold ECO. At 25 ps the tile's tree stage had 5,205 endpoints to
 # mend at the fast corner, against 1,338 at 10 ps (R38 tree, placement
 # parasitics), and each buffer lands in its most crowded region, so the
-# tile takes 10 ps and the top, with a third of the flops, 15 ps.
+# tile takes 10 ps. The top's first route on the new outline met hold
+# with 15 ps on the global route's estimate (+3 ps after repair) and read
+# -20 ps at FF once extracted, on the pass-through inputs into stations
+# whose leaf clock buffers drive long wires; its ECO swaps Vt only, which
+# took that to -10.8 ps (R50). The top, whose cell rows are mostly
+# empty, therefore repairs hold to 40 ps here.
 ROUTE_HOLD_MARGIN_NS_fcc_tile := 0.010
 ROUTE_HOLD_MARGIN_NS_fcc_alloc := 0.010
-ROUTE_HOLD_MARGIN_NS_fcc_top := 0.015
+ROUTE_HOLD_MARGIN_NS_fcc_top := 0.040
 
 # Margins of the electrical repair at global route. Extraction read slews
 # up to 427 ps on the tile's repaired nets against the 320 ps limit (run
@@ -197,9 +202,22 @@ GR_OVERFLOW_LIMIT_fcc_top := 0
 ECO_SCRIPT_fcc_tile := flow/eco.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
 ECO_SCRIPT_fcc_top := flow/eco_drc.tcl
-ECO_SETTINGS_fcc_tile := ECO_REPAIR_DESIGN=1 ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
+# Scripts that an ECO script sources
+ECO_SOURCES_fcc_top := flow/eco_vt.tcl
+ECO_SETTINGS_fcc_tile := ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_top := ECO_HOLD_MARGIN_NS=0.015 ECO_SETUP_MARGIN_NS=0.005
+
+# Finish: the last repair by Vt swaps on the routed wires (flow/eco_vt.tcl),
+# where a level sets its setup margin, in ns, with the hold kept at every
+# swapped cell. The tile's repaired ECO still read -28.8 ps on its output
+# budget before routing (R48), and a Vt swap moves no wire. The top swaps
+# in its own ECO (flow/eco_drc.tcl), and the allocator passes without.
+VT_ECO_SETUP_MARGIN_NS_fcc_tile := 0.010
+VT_ECO_SETUP_MARGIN_NS_fcc_alloc :=
+VT_ECO_SETUP_MARGIN_NS_fcc_top :=
+VT_ECO_HOLD_GUARD_NS := 0.010
+vt_eco_settings = VT_ECO_SETUP_MARGIN_NS="$(VT_ECO_SETUP_MARGIN_NS_$(1))" VT_ECO_HOLD_GUARD_NS=$(VT_ECO_HOLD_GUARD_NS)
 
 # Finish: fill cells of every Vt, since the filler keeps each gap's implant
 # (DPL-0050 with LVT alone), and the macros that have no layout
@@ -334,7 +352,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/route.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
-	  flow/platform.tcl flow/settings.tcl $$(ECO_SCRIPT_$(1)) flow/stage_report.tcl,$$(call route_settings,$(1)) \
+	  flow/platform.tcl flow/settings.tcl $$(ECO_SCRIPT_$(1)) $$(ECO_SOURCES_$(1)) flow/stage_report.tcl,$$(call route_settings,$(1)) \
 	  $$(ECO_SETTINGS_$(1)) $$(TOP_LAYER_$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
@@ -342,11 +360,12 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	  TOP_LAYER=$$(TOP_LAYER_$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
 
 $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $$(GDS_$(1)) FORCE
-	$$(call record_inputs,$(BUILD)/$(1)/eco.odb $$(GDS_$(1)) $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
-	  flow/platform.tcl flow/settings.tcl flow/finish.tcl flow/stage_report.tcl flow/gds.py flow/layout_picture.py,$$(FILL_CELLS) $$(GDS_ALLOW_EMPTY))
+	$$(call record_inputs,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $$(GDS_$(1)) $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
+	  flow/platform.tcl flow/settings.tcl flow/finish.tcl flow/eco_vt.tcl flow/stage_report.tcl flow/gds.py flow/layout_picture.py,$$(FILL_CELLS) $$(GDS_ALLOW_EMPTY) \
+	  $$(call vt_eco_settings,$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.sum
-	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) FILL_CELLS="$$(FILL_CELLS)" \
+	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) FILL_CELLS="$$(FILL_CELLS)" $$(call vt_eco_settings,$(1)) \
 	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/finish.tcl > $(BUILD)/$(1)/logs/finish.log
 	$$(ENV_$(1)) LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def GDS=$$@ GDS_FILES="$$(CELL_GDS) $$(GDS_$(1))" \
 	  GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)' klayout -b -r flow/gds.py > $(BUILD)/$(1)/logs/gds.log

@@ -11,6 +11,14 @@
 # the old ones. So every signal and clock wire is destroyed and detailed
 # routing lays them all again along the guides. When the repair changes
 # nothing, the routed database passes on unchanged.
+#
+# A level whose route stage routes every net again after its repair
+# (ROUTE_REROUTE full) does the same here: the repair works on the extracted
+# parasitics alone, and the new guides come from a full global route with
+# the route stage's options (GR_ARGS), held to its overflow limit. On the
+# tile's R46 route, the incremental route took 2 h 20 min single-threaded
+# and stopped with GRT-0232 (R48), and a plain full route without
+# -resistance_aware laid the clock tree with 113 ps of skew (trial).
 set start [clock seconds]
 set out $::env(OUT_DIR)
 set reports $out/reports
@@ -27,6 +35,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 # The incremental routes take no extra options: with -resistance_aware the
 # tile's incremental route stopped in repair (GRT-0183).
+set full_reroute [expr {$::env(ROUTE_REROUTE) eq "full"}]
 set gr_args {}
 
 proc extract {out name} {
@@ -52,14 +61,24 @@ proc snapshot {block} {
 }
 set before [snapshot $block]
 
-global_route -start_incremental {*}$gr_args
+if {!$full_reroute} {
+  global_route -start_incremental {*}$gr_args
+}
 
 # Electrical repair first where the level asks for it (ECO_REPAIR_DESIGN).
 # On the tile's R46 route, long nets of the placement's buffer trees
 # extracted up to 584 ps of slew where the global route's estimate had met
 # the 320 ps limit.
+# Its margins are the level's ECO_REPAIR_DESIGN_ARGS, or the route stage's.
+# A fresh global route of the same R46 netlist read 89 slew misses (up to
+# 840 ps) where the route stage's second route had read none, so the
+# guides of a full reroute move slews by more than the route stage's 20%.
 if {$::env(ECO_REPAIR_DESIGN)} {
-  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+  if {[info exists ::env(ECO_REPAIR_DESIGN_ARGS)] && $::env(ECO_REPAIR_DESIGN_ARGS) ne ""} {
+    repair_design {*}$::env(ECO_REPAIR_DESIGN_ARGS)
+  } else {
+    repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+  }
 }
 
 # The constraints are in ps, and repair_timing takes its margins in the
@@ -158,7 +177,23 @@ if {[llength $changed] > 0 || $removed > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental {*}$gr_args -congestion_report_file $reports/eco_congestion.rpt
+  if {$full_reroute} {
+    utl::teeFileBegin $reports/eco_global.txt
+    global_route -allow_congestion {*}$::env(GR_ARGS) -congestion_report_file $reports/eco_congestion.rpt -verbose
+    utl::teeFileEnd
+    set channel [open $reports/eco_global.txt]
+    set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $channel]] end]
+    close $channel
+    if {$overflow eq "" || $overflow > $::env(GR_OVERFLOW_LIMIT)} {
+      write_db $out/eco_failed.odb
+      error "global routing in the ECO left $overflow overflow, over the limit of $::env(GR_OVERFLOW_LIMIT)"
+    }
+    # The guides' estimate, to set beside the extraction below
+    estimate_parasitics -global_routing
+    write_stage_report $reports/eco_global_timing.txt $start
+  } else {
+    global_route -end_incremental {*}$gr_args -congestion_report_file $reports/eco_congestion.rpt
+  }
   detailed_route -output_drc $reports/eco_drc.rpt \
     -droute_end_iter $::env(DRT_END_ITERATION) -save_guide_updates -verbose 1
   if {[file exists $reports/eco_drc.rpt]} {
@@ -166,7 +201,7 @@ if {[llength $changed] > 0 || $removed > 0} {
     set violations [regexp -all -line {^violation type:} [read $channel]]
     close $channel
   }
-} else {
+} elseif {!$full_reroute} {
   global_route -end_incremental {*}$gr_args
 }
 

@@ -1,4 +1,4 @@
-# ECO stage of the tile and the top: setup repair by Vt swaps alone, then
+# ECO stage of the top: setup and hold repair by Vt swaps alone, then
 # the nets that the router left in violation are routed again, and the
 # database passes on with the stage's timing reports on extracted
 # parasitics.
@@ -19,44 +19,23 @@ source flow/stage_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Setup repair by threshold voltage alone. A faster flavor of a cell has
-# the same outline and pins, so the routed wires stay as they are and no
-# net needs routing again. Flops keep their Vt (flow/settings.tcl).
-# The route stage's parasitics are read rather than extracted here, since
-# extraction drops the router's patches from the database that this stage
-# writes.
-set swapped 0
-set reverted 0
+# Setup and hold repair by threshold voltage alone (flow/eco_vt.tcl). A
+# cell of another Vt has the same outline and pins, so the routed wires
+# stay as they are and no net needs routing again. Flops keep their Vt
+# (flow/settings.tcl). repair_timing -sequence vt_swap did this until it
+# stopped on a signal 11, on the tile's R46 route and then on the top's
+# first route on the new outline. The route stage's parasitics are read
+# rather than extracted here, since extraction drops the router's patches
+# from the database that this stage writes.
 foreach corner [sta::scenes] {
   read_spef -corner $corner $out/route.spef
 }
 write_paths $reports/eco_before
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-# repair_timing takes its margin in the constraints' unit (ps).
-repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN_NS) * 1000.0}] -sequence vt_swap -repair_tns 100
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    error "eco: repair added $name, which would need routing"
-  }
-  set before [dict get $masters $name]
-  set after [[$inst getMaster] getName]
-  if {$before eq $after} {
-    continue
-  }
-  if {[regsub {_ASAP7_75t_(L|R|SL)$} $before {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $after {}]} {
-    incr swapped
-  } else {
-    # The repair also sizes up a cell now and then, which would move its
-    # pins off the wires, so that change is taken back.
-    $inst swapMaster [[ord::get_db] findMaster $before]
-    incr reverted
-  }
-}
-puts "eco: $swapped cells changed Vt, $reverted resized cells taken back"
+source flow/eco_vt.tcl
+set vt_figures [vt_eco::repair [expr {$::env(ECO_SETUP_MARGIN_NS) * 1000.0}] \
+                  [expr {$::env(ECO_HOLD_MARGIN_NS) * 1000.0}] 6]
+set swapped [expr {[dict get $vt_figures vt_setup_swaps] + [dict get $vt_figures vt_hold_swaps]}]
+puts "eco: $swapped cells changed Vt"
 
 # Nets named in the router's violations
 set block [ord::get_db_block]
@@ -104,5 +83,5 @@ foreach corner [sta::scenes] {
 }
 
 write_paths $reports/eco
-write_stage_report $reports/eco.txt $start [list vt_swapped_cells $swapped resized_taken_back $reverted rerouted_nets [llength $names] \
+write_stage_report $reports/eco.txt $start [list {*}$vt_figures rerouted_nets [llength $names] \
   drc_violations $violations]

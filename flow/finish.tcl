@@ -11,6 +11,20 @@ source flow/report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# The last setup and hold repair, by Vt swaps on the routed wires, where
+# the level asks for it (VT_ECO_SETUP_MARGIN_NS, with VT_ECO_HOLD_GUARD_NS
+# of hold kept at every swapped cell). It times on the ECO stage's
+# extraction, whose wires are these.
+set vt_figures {}
+if {$::env(VT_ECO_SETUP_MARGIN_NS) ne ""} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $out/eco.spef
+  }
+  source flow/eco_vt.tcl
+  set vt_figures [vt_eco::repair [expr {$::env(VT_ECO_SETUP_MARGIN_NS) * 1000.0}] \
+                    [expr {$::env(VT_ECO_HOLD_GUARD_NS) * 1000.0}] 6]
+}
+
 # Filler only: the kit's decap cells carry M1 shapes that can break spacing
 # to wires routed before them.
 filler_placement $::env(FILL_CELLS)
@@ -45,6 +59,6 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [$master getWidth] * [$master getHeight] / $units / $units}]
   }
 }
-write_stage_report $reports/final.txt $start [list \
+write_stage_report $reports/final.txt $start [list {*}$vt_figures \
   die_um [format "%.3f x %.3f" [expr {[$die dx] / $units}] [expr {[$die dy] / $units}]] \
   utilization [format %.3f [expr {$used * $units * $units / ([$core dx] * [$core dy])}]]]

@@ -109,6 +109,6 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 # M8 to M9 via stacks under each 16 um pad. Written by
 # flow/hooks/fcc_top_bumps.tcl (reports/power_sources.toml of the route stage).
 [power]
-sources.VDD = [["M9", 17.364, 17.580], ["M9", 17.364, 22.980], ["M9", 17.364, 28.380], ["M9", 22.764, 17.580], ["M9", 22.764, 22.980], ["M9", 22.764, 28.380], ["M9", 28.164, 17.580], ["M9", 28.164, 22.980], ["M9", 28.164, 28.380], ["M9", 17.364, 109.380], ["M9", 17.364, 114.780], ["M9", 17.364, 120.180], ["M9", 22.764, 109.380], ["M9", 22.764, 114.780], ["M9", 22.764, 120.180], ["M9", 28.164, 109.380], ["M9", 28.164, 114.780], ["M9", 28.164, 120.180], ["M9", 17.364, 201.180], ["M9", 17.364, 206.580], ["M9", 17.364, 211.980], ["M9", 22.764, 201.180], ["M9", 22.764, 206.580], ["M9", 22.764, 211.980], ["M9", 28.164, 201.180], ["M9", 28.164, 206.580], ["M9", 28.164, 211.980], ["M9", 65.964, 60.780], ["M9", 65.964, 66.180], ["M9", 65.964, 71.580], ["M9", 71.364, 60.780], ["M9", 71.364, 66.180], ["M9", 71.364, 71.580], ["M9", 65.964, 152.580], ["M9", 65.964, 157.980], ["M9", 65.964, 163.380], ["M9", 71.364, 152.580], ["M9", 71.364, 157.980], ["M9", 71.364, 163.380], ["M9", 109.164, 17.580], ["M9", 109.164, 22.980], ["M9", 109.164, 28.380], ["M9", 114.564, 17.580], ["M9", 114.564, 22.980], ["M9", 114.564, 28.380], ["M9", 119.964, 17.580], ["M9", 119.964, 22.980], ["M9", 119.964, 28.380], ["M9", 109.164, 109.380], ["M9", 109.164, 114.780], ["M9", 109.164, 120.180], ["M9", 114.564, 109.380], ["M9", 114.564, 114.780], ["M9", 114.564, 120.180], ["M9", 119.964, 109.380], ["M9", 119.964, 114.780], ["M9", 119.964, 120.180], ["M9", 109.164, 201.180], ["M9", 109.164, 206.580], ["M9", 109.164, 211.980], ["M9", 114.564, 201.180], ["M9", 114.564, 206.580], ["M9", 114.564, 211.980], ["M9", 119.964, 201.180], ["M9", 119.964, 206.580], ["M9", 119.964, 211.980], ["M9", 152.364, 60.780], ["M9", 152.364, 66.180], ["M9", 152.364, 71.580], ["M9", 157.764, 60.780], ["M9", 157.764, 66.180], ["M9", 157.764, 71.580], ["M9", 163.164, 60.780], ["M9", 163.164, 66.180], ["M9", 163.164, 71.580], ["M9", 152.364, 152.580], ["M9", 152.364, 157.980], ["M9", 152.364, 163.380], ["M9", 157.764, 152.580], ["M9", 157.764, 157.980], ["M9", 157.764, 163.380], ["M9", 163.164, 152.580], ["M9", 163.164, 157.980], ["M9", 163.164, 163.380], ["M9", 200.964, 17.580], ["M9", 200.964, 22.980], ["M9", 200.964, 28.380], ["M9", 206.364, 17.580], ["M9", 206.364, 22.980], ["M9", 206.364, 28.380], ["M9", 211.764, 17.580], ["M9", 211.764, 22.980], ["M9", 211.764, 28.380], ["M9", 200.964, 109.380], ["M9", 200.964, 114.780], ["M9", 200.964, 120.180], ["M9", 206.364, 109.380], ["M9", 206.364, 114.780], ["M9", 206.364, 120.180], ["M9", 211.764, 109.380], ["M9", 211.764, 114.780], ["M9", 211.764, 120.180], ["M9", 200.964, 201.180], ["M9", 200.964, 206.580], ["M9", 200.964, 211.980], ["M9", 206.364, 201.180], ["M9", 206.364, 206.580], ["M9", 206.364, 211.980], ["M9", 211.764, 201.180], ["M9", 211.764, 206.580], ["M9", 211.764, 211.980], ["M9", 244.164, 60.780], ["M9", 244.164, 66.180], ["M9", 244.164, 71.580], ["M9", 249.564, 60.780], ["M9", 249.564, 66.180], ["M9", 249.564, 71.580], ["M9", 254.964, 60.780], ["M9", 254.964, 66.180], ["M9", 254.964, 71.580], ["M9", 244.164, 152.580], ["M9", 244.164, 157.980], ["M9", 244.164, 163.380], ["M9", 249.564, 152.580], ["M9", 249.564, 157.980], ["M9", 249.564, 163.380], ["M9", 254.964, 152.580], ["M9", 254.964, 157.980], ["M9", 254.964, 163.380], ["M9", 292.764, 17.580], ["M9", 292.764, 22.980], ["M9", 292.764, 28.380], ["M9", 298.164, 17.580], ["M9", 298.164, 22.980], ["M9", 298.164, 28.380], ["M9", 303.564, 17.580], ["M9", 303.564, 22.980], ["M9", 303.564, 28.380], ["M9", 292.764, 109.380], ["M9", 292.764, 114.780], ["M9", 292.764, 120.180], ["M9", 298.164, 109.380], ["M9", 298.164, 114.780], ["M9", 298.164, 120.180], ["M9", 303.564, 109.380], ["M9", 303.564, 114.780], ["M9", 303.564, 120.180], ["M9", 292.764, 201.180], ["M9", 292.764, 206.580], ["M9", 292.764, 211.980], ["M9", 298.164, 201.180], ["M9", 298.164, 206.580], ["M9", 298.164, 211.980], ["M9", 303.564, 201.180], ["M9", 303.564, 206.580], ["M9", 303.564, 211.980], ["M9", 335.964, 60.780], ["M9", 335.964, 66.180], ["M9", 335.964, 71.580], ["M9", 341.364, 60.780], ["M9", 341.364, 66.180], ["M9", 341.364, 71.580], ["M9", 346.764, 60.780], ["M9", 346.764, 66.180], ["M9", 346.764, 71.580], ["M9", 335.964, 152.580], ["M9", 335.964, 157.980], ["M9", 335.964, 163.380], ["M9", 341.364, 152.580], ["M9", 341.364, 157.980], ["M9", 341.364, 163.380], ["M9", 346.764, 152.580], ["M9", 346.764, 157.980], ["M9", 346.764, 163.380], ["M9", 384.564, 17.580], ["M9", 384.564, 22.980], ["M9", 384.564, 28.380], ["M9", 389.964, 17.580], ["M9", 389.964, 22.980], ["M9", 389.964, 28.380], ["M9", 395.364, 17.580], ["M9", 395.364, 22.980], ["M9", 395.364, 28.380], ["M9", 384.564, 109.380], ["M9", 384.564, 114.780], ["M9", 384.564, 120.180], ["M9", 389.964, 109.380], ["M9", 389.964, 114.780], ["M9", 389.964, 120.180], ["M9", 395.364, 109.380], ["M9", 395.364, 114.780], ["M9", 395.364, 120.180], ["M9", 384.564, 201.180], ["M9", 384.564, 206.580], ["M9", 384.564, 211.980], ["M9", 389.964, 201.180], ["M9", 389.964, 206.580], ["M9", 389.964, 211.980], ["M9", 395.364, 201.180], ["M9", 395.364, 206.580], ["M9", 395.364, 211.980], ["M9", 427.764, 60.780], ["M9", 427.764, 66.180], ["M9", 427.764, 71.580], ["M9", 433.164, 60.780], ["M9", 433.164, 66.180], ["M9", 433.164, 71.580], ["M9", 438.564, 60.780], ["M9", 438.564, 66.180], ["M9", 438.564, 71.580], ["M9", 427.764, 152.580], ["M9", 427.764, 157.980], ["M9", 427.764, 163.380], ["M9", 433.164, 152.580], ["M9", 433.164, 157.980], ["M9", 433.164, 163.380], ["M9", 438.564, 152.580], ["M9", 438.564, 157.980], ["M9", 438.564, 163.380]]
-sources.VSS = [["M9", 20.064, 63.480], ["M9", 20.064, 68.880], ["M9", 20.064, 74.280], ["M9", 25.464, 63.480], ["M9", 25.464, 68.880], ["M9", 25.464, 74.280], ["M9", 30.864, 63.480], ["M9", 30.864, 68.880], ["M9", 30.864, 74.280], ["M9", 20.064, 155.280], ["M9", 20.064, 160.680], ["M9", 20.064, 166.080], ["M9", 25.464, 155.280], ["M9", 25.464, 160.680], ["M9", 25.464, 166.080], ["M9", 30.864, 155.280], ["M9", 30.864, 160.680], ["M9", 30.864, 166.080], ["M9", 63.264, 20.280], ["M9", 63.264, 25.680], ["M9", 68.664, 20.280], ["M9", 68.664, 25.680], ["M9", 74.064, 20.280], ["M9", 74.064, 25.680], ["M9", 63.264, 106.680], ["M9", 63.264, 112.080], ["M9", 63.264, 117.480], ["M9", 68.664, 106.680], ["M9", 68.664, 112.080], ["M9", 68.664, 117.480], ["M9", 74.064, 106.680], ["M9", 74.064, 112.080], ["M9", 74.064, 117.480], ["M9", 63.264, 198.480], ["M9", 63.264, 203.880], ["M9", 63.264, 209.280], ["M9", 68.664, 198.480], ["M9", 68.664, 203.880], ["M9", 68.664, 209.280], ["M9", 74.064, 198.480], ["M9", 74.064, 203.880], ["M9", 74.064, 209.280], ["M9", 111.864, 63.480], ["M9", 111.864, 68.880], ["M9", 111.864, 74.280], ["M9", 117.264, 63.480], ["M9", 117.264, 68.880], ["M9", 117.264, 74.280], ["M9", 111.864, 155.280], ["M9", 111.864, 160.680], ["M9", 111.864, 166.080], ["M9", 117.264, 155.280], ["M9", 117.264, 160.680], ["M9", 117.264, 166.080], ["M9", 155.064, 20.280], ["M9", 155.064, 25.680], ["M9", 160.464, 20.280], ["M9", 160.464, 25.680], ["M9", 165.864, 20.280], ["M9", 165.864, 25.680], ["M9", 155.064, 106.680], ["M9", 155.064, 112.080], ["M9", 155.064, 117.480], ["M9", 160.464, 106.680], ["M9", 160.464, 112.080], ["M9", 160.464, 117.480], ["M9", 165.864, 106.680], ["M9", 165.864, 112.080], ["M9", 165.864, 117.480], ["M9", 155.064, 198.480], ["M9", 155.064, 203.880], ["M9", 155.064, 209.280], ["M9", 160.464, 198.480], ["M9", 160.464, 203.880], ["M9", 160.464, 209.280], ["M9", 165.864, 198.480], ["M9", 165.864, 203.880], ["M9", 165.864, 209.280], ["M9", 198.264, 63.480], ["M9", 198.264, 68.880], ["M9", 198.264, 74.280], ["M9", 203.664, 63.480], ["M9", 203.664, 68.880], ["M9", 203.664, 74.280], ["M9", 209.064, 63.480], ["M9", 209.064, 68.880], ["M9", 209.064, 74.280], ["M9", 198.264, 155.280], ["M9", 198.264, 160.680], ["M9", 198.264, 166.080], ["M9", 203.664, 155.280], ["M9", 203.664, 160.680], ["M9", 203.664, 166.080], ["M9", 209.064, 155.280], ["M9", 209.064, 160.680], ["M9", 209.064, 166.080], ["M9", 246.864, 20.280], ["M9", 246.864, 25.680], ["M9", 252.264, 20.280], ["M9", 252.264, 25.680], ["M9", 257.664, 20.280], ["M9", 257.664, 25.680], ["M9", 246.864, 106.680], ["M9", 246.864, 112.080], ["M9", 246.864, 117.480], ["M9", 252.264, 106.680], ["M9", 252.264, 112.080], ["M9", 252.264, 117.480], ["M9", 257.664, 106.680], ["M9", 257.664, 112.080], ["M9", 257.664, 117.480], ["M9", 246.864, 198.480], ["M9", 246.864, 203.880], ["M9", 246.864, 209.280], ["M9", 252.264, 198.480], ["M9", 252.264, 203.880], ["M9", 252.264, 209.280], ["M9", 257.664, 198.480], ["M9", 257.664, 203.880], ["M9", 257.664, 209.280], ["M9", 290.064, 63.480], ["M9", 290.064, 68.880], ["M9", 290.064, 74.280], ["M9", 295.464, 63.480], ["M9", 295.464, 68.880], ["M9", 295.464, 74.280], ["M9", 300.864, 63.480], ["M9", 300.864, 68.880], ["M9", 300.864, 74.280], ["M9", 290.064, 155.280], ["M9", 290.064, 160.680], ["M9", 290.064, 166.080], ["M9", 295.464, 155.280], ["M9", 295.464, 160.680], ["M9", 295.464, 166.080], ["M9", 300.864, 155.280], ["M9", 300.864, 160.680], ["M9", 300.864, 166.080], ["M9", 338.664, 20.280], ["M9", 338.664, 25.680], ["M9", 344.064, 20.280], ["M9", 344.064, 25.680], ["M9", 349.464, 20.280], ["M9", 349.464, 25.680], ["M9", 338.664, 106.680], ["M9", 338.664, 112.080], ["M9", 338.664, 117.480], ["M9", 344.064, 106.680], ["M9", 344.064, 112.080], ["M9", 344.064, 117.480], ["M9", 349.464, 106.680], ["M9", 349.464, 112.080], ["M9", 349.464, 117.480], ["M9", 338.664, 198.480], ["M9", 338.664, 203.880], ["M9", 338.664, 209.280], ["M9", 344.064, 198.480], ["M9", 344.064, 203.880], ["M9", 344.064, 209.280], ["M9", 349.464, 198.480], ["M9", 349.464, 203.880], ["M9", 349.464, 209.280], ["M9", 381.864, 63.480], ["M9", 381.864, 68.880], ["M9", 381.864, 74.280], ["M9", 387.264, 63.480], ["M9", 387.264, 68.880], ["M9", 387.264, 74.280], ["M9", 392.664, 63.480], ["M9", 392.664, 68.880], ["M9", 392.664, 74.280], ["M9", 381.864, 155.280], ["M9", 381.864, 160.680], ["M9", 381.864, 166.080], ["M9", 387.264, 155.280], ["M9", 387.264, 160.680], ["M9", 387.264, 166.080], ["M9", 392.664, 155.280], ["M9", 392.664, 160.680], ["M9", 392.664, 166.080], ["M9", 430.464, 20.280], ["M9", 430.464, 25.680], ["M9", 435.864, 20.280], ["M9", 435.864, 25.680], ["M9", 441.264, 20.280], ["M9", 441.264, 25.680], ["M9", 430.464, 106.680], ["M9", 430.464, 112.080], ["M9", 430.464, 117.480], ["M9", 435.864, 106.680], ["M9", 435.864, 112.080], ["M9", 435.864, 117.480], ["M9", 441.264, 106.680], ["M9", 441.264, 112.080], ["M9", 441.264, 117.480], ["M9", 430.464, 198.480], ["M9", 430.464, 203.880], ["M9", 430.464, 209.280], ["M9", 435.864, 198.480], ["M9", 435.864, 203.880], ["M9", 435.864, 209.280], ["M9", 441.264, 198.480], ["M9", 441.264, 203.880], ["M9", 441.264, 209.280]]
+sources.VDD = [["M9", 17.364, 17.580], ["M9", 17.364, 22.980], ["M9", 22.764, 17.580], ["M9", 22.764, 22.980], ["M9", 28.164, 17.580], ["M9", 28.164, 22.980], ["M9", 17.364, 103.980], ["M9", 17.364, 109.380], ["M9", 17.364, 98.580], ["M9", 22.764, 103.980], ["M9", 22.764, 109.380], ["M9", 22.764, 98.580], ["M9", 28.164, 103.980], ["M9", 28.164, 109.380], ["M9", 28.164, 98.580], ["M9", 17.364, 179.580], ["M9", 17.364, 184.980], ["M9", 17.364, 190.380], ["M9", 22.764, 179.580], ["M9", 22.764, 184.980], ["M9", 22.764, 190.380], ["M9", 28.164, 179.580], ["M9", 28.164, 184.980], ["M9", 28.164, 190.380], ["M9", 55.164, 55.380], ["M9", 55.164, 60.780], ["M9", 55.164, 66.180], ["M9", 60.564, 55.380], ["M9", 60.564, 60.780], ["M9", 60.564, 66.180], ["M9", 65.964, 55.380], ["M9", 65.964, 60.780], ["M9", 65.964, 66.180], ["M9", 55.164, 136.380], ["M9", 55.164, 141.780], ["M9", 55.164, 147.180], ["M9", 60.564, 136.380], ["M9", 60.564, 141.780], ["M9", 60.564, 147.180], ["M9", 65.964, 136.380], ["M9", 65.964, 141.780], ["M9", 65.964, 147.180], ["M9", 103.764, 17.580], ["M9", 103.764, 22.980], ["M9", 109.164, 17.580], ["M9", 109.164, 22.980], ["M9", 98.364, 17.580], ["M9", 98.364, 22.980], ["M9", 103.764, 103.980], ["M9", 103.764, 109.380], ["M9", 103.764, 98.580], ["M9", 109.164, 103.980], ["M9", 109.164, 109.380], ["M9", 109.164, 98.580], ["M9", 98.364, 103.980], ["M9", 98.364, 109.380], ["M9", 98.364, 98.580], ["M9", 103.764, 179.580], ["M9", 103.764, 184.980], ["M9", 103.764, 190.380], ["M9", 109.164, 179.580], ["M9", 109.164, 184.980], ["M9", 109.164, 190.380], ["M9", 98.364, 179.580], ["M9", 98.364, 184.980], ["M9", 98.364, 190.380], ["M9", 136.164, 55.380], ["M9", 136.164, 60.780], ["M9", 136.164, 66.180], ["M9", 141.564, 55.380], ["M9", 141.564, 60.780], ["M9", 141.564, 66.180], ["M9", 146.964, 55.380], ["M9", 146.964, 60.780], ["M9", 146.964, 66.180], ["M9", 136.164, 136.380], ["M9", 136.164, 141.780], ["M9", 136.164, 147.180], ["M9", 141.564, 136.380], ["M9", 141.564, 141.780], ["M9", 141.564, 147.180], ["M9", 146.964, 136.380], ["M9", 146.964, 141.780], ["M9", 146.964, 147.180], ["M9", 179.364, 17.580], ["M9", 179.364, 22.980], ["M9", 184.764, 17.580], ["M9", 184.764, 22.980], ["M9", 190.164, 17.580], ["M9", 190.164, 22.980], ["M9", 179.364, 103.980], ["M9", 179.364, 109.380], ["M9", 179.364, 98.580], ["M9", 184.764, 103.980], ["M9", 184.764, 109.380], ["M9", 184.764, 98.580], ["M9", 190.164, 103.980], ["M9", 190.164, 109.380], ["M9", 190.164, 98.580], ["M9", 179.364, 179.580], ["M9", 179.364, 184.980], ["M9", 179.364, 190.380], ["M9", 184.764, 179.580], ["M9", 184.764, 184.980], ["M9", 184.764, 190.380], ["M9", 190.164, 179.580], ["M9", 190.164, 184.980], ["M9", 190.164, 190.380], ["M9", 217.164, 55.380], ["M9", 217.164, 60.780], ["M9", 217.164, 66.180], ["M9", 222.564, 55.380], ["M9", 222.564, 60.780], ["M9", 222.564, 66.180], ["M9", 227.964, 55.380], ["M9", 227.964, 60.780], ["M9", 227.964, 66.180], ["M9", 217.164, 136.380], ["M9", 217.164, 141.780], ["M9", 217.164, 147.180], ["M9", 222.564, 136.380], ["M9", 222.564, 141.780], ["M9", 222.564, 147.180], ["M9", 227.964, 136.380], ["M9", 227.964, 141.780], ["M9", 227.964, 147.180], ["M9", 260.364, 17.580], ["M9", 260.364, 22.980], ["M9", 265.764, 17.580], ["M9", 265.764, 22.980], ["M9", 271.164, 17.580], ["M9", 271.164, 22.980], ["M9", 260.364, 103.980], ["M9", 260.364, 109.380], ["M9", 260.364, 98.580], ["M9", 265.764, 103.980], ["M9", 265.764, 109.380], ["M9", 265.764, 98.580], ["M9", 271.164, 103.980], ["M9", 271.164, 109.380], ["M9", 271.164, 98.580], ["M9", 260.364, 179.580], ["M9", 260.364, 184.980], ["M9", 260.364, 190.380], ["M9", 265.764, 179.580], ["M9", 265.764, 184.980], ["M9", 265.764, 190.380], ["M9", 271.164, 179.580], ["M9", 271.164, 184.980], ["M9", 271.164, 190.380], ["M9", 298.164, 55.380], ["M9", 298.164, 60.780], ["M9", 298.164, 66.180], ["M9", 303.564, 55.380], ["M9", 303.564, 60.780], ["M9", 303.564, 66.180], ["M9", 308.964, 55.380], ["M9", 308.964, 60.780], ["M9", 308.964, 66.180], ["M9", 298.164, 136.380], ["M9", 298.164, 141.780], ["M9", 298.164, 147.180], ["M9", 303.564, 136.380], ["M9", 303.564, 141.780], ["M9", 303.564, 147.180], ["M9", 308.964, 136.380], ["M9", 308.964, 141.780], ["M9", 308.964, 147.180], ["M9", 341.364, 17.580], ["M9", 341.364, 22.980], ["M9", 346.764, 17.580], ["M9", 346.764, 22.980], ["M9", 352.164, 17.580], ["M9", 352.164, 22.980], ["M9", 341.364, 103.980], ["M9", 341.364, 109.380], ["M9", 341.364, 98.580], ["M9", 346.764, 103.980], ["M9", 346.764, 109.380], ["M9", 346.764, 98.580], ["M9", 352.164, 103.980], ["M9", 352.164, 109.380], ["M9", 352.164, 98.580], ["M9", 341.364, 179.580], ["M9", 341.364, 184.980], ["M9", 341.364, 190.380], ["M9", 346.764, 179.580], ["M9", 346.764, 184.980], ["M9", 346.764, 190.380], ["M9", 352.164, 179.580], ["M9", 352.164, 184.980], ["M9", 352.164, 190.380], ["M9", 379.164, 55.380], ["M9", 379.164, 60.780], ["M9", 379.164, 66.180], ["M9", 384.564, 55.380], ["M9", 384.564, 60.780], ["M9", 384.564, 66.180], ["M9", 389.964, 55.380], ["M9", 389.964, 60.780], ["M9", 389.964, 66.180], ["M9", 379.164, 136.380], ["M9", 379.164, 141.780], ["M9", 379.164, 147.180], ["M9", 384.564, 136.380], ["M9", 384.564, 141.780], ["M9", 384.564, 147.180], ["M9", 389.964, 136.380], ["M9", 389.964, 141.780], ["M9", 389.964, 147.180]]
+sources.VSS = [["M9", 14.664, 58.080], ["M9", 14.664, 63.480], ["M9", 14.664, 68.880], ["M9", 20.064, 58.080], ["M9", 20.064, 63.480], ["M9", 20.064, 68.880], ["M9", 25.464, 58.080], ["M9", 25.464, 63.480], ["M9", 25.464, 68.880], ["M9", 14.664, 139.080], ["M9", 14.664, 144.480], ["M9", 14.664, 149.880], ["M9", 20.064, 139.080], ["M9", 20.064, 144.480], ["M9", 20.064, 149.880], ["M9", 25.464, 139.080], ["M9", 25.464, 144.480], ["M9", 25.464, 149.880], ["M9", 57.864, 14.880], ["M9", 57.864, 20.280], ["M9", 57.864, 25.680], ["M9", 63.264, 14.880], ["M9", 63.264, 20.280], ["M9", 63.264, 25.680], ["M9", 68.664, 14.880], ["M9", 68.664, 20.280], ["M9", 68.664, 25.680], ["M9", 57.864, 101.280], ["M9", 57.864, 106.680], ["M9", 57.864, 95.880], ["M9", 63.264, 101.280], ["M9", 63.264, 106.680], ["M9", 63.264, 95.880], ["M9", 68.664, 101.280], ["M9", 68.664, 106.680], ["M9", 68.664, 95.880], ["M9", 57.864, 176.880], ["M9", 57.864, 182.280], ["M9", 57.864, 187.680], ["M9", 63.264, 176.880], ["M9", 63.264, 182.280], ["M9", 63.264, 187.680], ["M9", 68.664, 176.880], ["M9", 68.664, 182.280], ["M9", 68.664, 187.680], ["M9", 101.064, 58.080], ["M9", 101.064, 63.480], ["M9", 101.064, 68.880], ["M9", 106.464, 58.080], ["M9", 106.464, 63.480], ["M9", 106.464, 68.880], ["M9", 95.664, 58.080], ["M9", 95.664, 63.480], ["M9", 95.664, 68.880], ["M9", 101.064, 139.080], ["M9", 101.064, 144.480], ["M9", 101.064, 149.880], ["M9", 106.464, 139.080], ["M9", 106.464, 144.480], ["M9", 106.464, 149.880], ["M9", 95.664, 139.080], ["M9", 95.664, 144.480], ["M9", 95.664, 149.880], ["M9", 138.864, 14.880], ["M9", 138.864, 20.280], ["M9", 138.864, 25.680], ["M9", 144.264, 14.880], ["M9", 144.264, 20.280], ["M9", 144.264, 25.680], ["M9", 149.664, 14.880], ["M9", 149.664, 20.280], ["M9", 149.664, 25.680], ["M9", 138.864, 101.280], ["M9", 138.864, 106.680], ["M9", 138.864, 95.880], ["M9", 144.264, 101.280], ["M9", 144.264, 106.680], ["M9", 144.264, 95.880], ["M9", 149.664, 101.280], ["M9", 149.664, 106.680], ["M9", 149.664, 95.880], ["M9", 138.864, 176.880], ["M9", 138.864, 182.280], ["M9", 138.864, 187.680], ["M9", 144.264, 176.880], ["M9", 144.264, 182.280], ["M9", 144.264, 187.680], ["M9", 149.664, 176.880], ["M9", 149.664, 182.280], ["M9", 149.664, 187.680], ["M9", 176.664, 58.080], ["M9", 176.664, 63.480], ["M9", 176.664, 68.880], ["M9", 182.064, 58.080], ["M9", 182.064, 63.480], ["M9", 182.064, 68.880], ["M9", 187.464, 58.080], ["M9", 187.464, 63.480], ["M9", 187.464, 68.880], ["M9", 176.664, 139.080], ["M9", 176.664, 144.480], ["M9", 176.664, 149.880], ["M9", 182.064, 139.080], ["M9", 182.064, 144.480], ["M9", 182.064, 149.880], ["M9", 187.464, 139.080], ["M9", 187.464, 144.480], ["M9", 187.464, 149.880], ["M9", 219.864, 14.880], ["M9", 219.864, 20.280], ["M9", 219.864, 25.680], ["M9", 225.264, 14.880], ["M9", 225.264, 20.280], ["M9", 225.264, 25.680], ["M9", 230.664, 14.880], ["M9", 230.664, 20.280], ["M9", 230.664, 25.680], ["M9", 219.864, 101.280], ["M9", 219.864, 106.680], ["M9", 219.864, 95.880], ["M9", 225.264, 101.280], ["M9", 225.264, 106.680], ["M9", 225.264, 95.880], ["M9", 230.664, 101.280], ["M9", 230.664, 106.680], ["M9", 230.664, 95.880], ["M9", 219.864, 176.880], ["M9", 219.864, 182.280], ["M9", 219.864, 187.680], ["M9", 225.264, 176.880], ["M9", 225.264, 182.280], ["M9", 225.264, 187.680], ["M9", 230.664, 176.880], ["M9", 230.664, 182.280], ["M9", 230.664, 187.680], ["M9", 257.664, 58.080], ["M9", 257.664, 63.480], ["M9", 257.664, 68.880], ["M9", 263.064, 58.080], ["M9", 263.064, 63.480], ["M9", 263.064, 68.880], ["M9", 268.464, 58.080], ["M9", 268.464, 63.480], ["M9", 268.464, 68.880], ["M9", 257.664, 139.080], ["M9", 257.664, 144.480], ["M9", 257.664, 149.880], ["M9", 263.064, 139.080], ["M9", 263.064, 144.480], ["M9", 263.064, 149.880], ["M9", 268.464, 139.080], ["M9", 268.464, 144.480], ["M9", 268.464, 149.880], ["M9", 300.864, 14.880], ["M9", 300.864, 20.280], ["M9", 300.864, 25.680], ["M9", 306.264, 14.880], ["M9", 306.264, 20.280], ["M9", 306.264, 25.680], ["M9", 311.664, 14.880], ["M9", 311.664, 20.280], ["M9", 311.664, 25.680], ["M9", 300.864, 101.280], ["M9", 300.864, 106.680], ["M9", 300.864, 95.880], ["M9", 306.264, 101.280], ["M9", 306.264, 106.680], ["M9", 306.264, 95.880], ["M9", 311.664, 101.280], ["M9", 311.664, 106.680], ["M9", 311.664, 95.880], ["M9", 300.864, 176.880], ["M9", 300.864, 182.280], ["M9", 300.864, 187.680], ["M9", 306.264, 176.880], ["M9", 306.264, 182.280], ["M9", 306.264, 187.680], ["M9", 311.664, 176.880], ["M9", 311.664, 182.280], ["M9", 311.664, 187.680], ["M9", 338.664, 58.080], ["M9", 338.664, 63.480], ["M9", 338.664, 68.880], ["M9", 344.064, 58.080], ["M9", 344.064, 63.480], ["M9", 344.064, 68.880], ["M9", 349.464, 58.080], ["M9", 349.464, 63.480], ["M9", 349.464, 68.880], ["M9", 338.664, 139.080], ["M9", 338.664, 144.480], ["M9", 338.664, 149.880], ["M9", 344.064, 139.080], ["M9", 344.064, 144.480], ["M9", 344.064, 149.880], ["M9", 349.464, 139.080], ["M9", 349.464, 144.480], ["M9", 349.464, 149.880], ["M9", 381.864, 14.880], ["M9", 381.864, 20.280], ["M9", 381.864, 25.680], ["M9", 387.264, 14.880], ["M9", 387.264, 20.280], ["M9", 387.264, 25.680], ["M9", 392.664, 14.880], ["M9", 392.664, 20.280], ["M9", 392.664, 25.680], ["M9", 381.864, 101.280], ["M9", 381.864, 106.680], ["M9", 381.864, 95.880], ["M9", 387.264, 101.280], ["M9", 387.264, 106.680], ["M9", 387.264, 95.880], ["M9", 392.664, 101.280], ["M9", 392.664, 106.680], ["M9", 392.664, 95.880], ["M9", 381.864, 176.880], ["M9", 381.864, 182.280], ["M9", 381.864, 187.680], ["M9", 387.264, 176.880], ["M9", 387.264, 182.280], ["M9", 387.264, 187.680], ["M9", 392.664, 176.880], ["M9", 392.664, 182.280], ["M9", 392.664, 187.680]]
 
