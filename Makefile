@@ -118,10 +118,17 @@ LATENCY_TARGET_PS_fcc_top := 0
 # setup slack below which detailed routing does not start, its iterations.
 # The tile holds back less than the other levels, most of all on M5, which
 # carries under a quarter of its tracks there, so that wires round the
-# north-row macros can take it.
+# north-row macros can take it. The top holds back nothing on M6 and M7:
+# left unset, the global router took 28% and 32% of them, and over the
+# partitions, whose M2 to M5 it may not use, it then counted three M6
+# tracks in each 0.57 um cell. The pass-through bus, which crosses the
+# tiles on M6, overflowed there, and the congestion passes sent 495 of
+# the 1,440 nets wider than 100 um round through the plain channel and the
+# edge strips on M2 to M5, up to 250 um of M2 with 900 ps of slew (R50).
+# With M6 and M7 at 0, 320 went round (probe on the R50 tree database).
 LAYER_ADJUSTMENTS_fcc_tile := M2 0.20 M3 0.20 M4 0.20 M5 0.10
 LAYER_ADJUSTMENTS_fcc_alloc := M2 0.25 M3 0.25 M4 0.25 M5 0.25
-LAYER_ADJUSTMENTS_fcc_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25
+LAYER_ADJUSTMENTS_fcc_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0
 route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
   REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" ROUTE_REPAIR=$(ROUTE_REPAIR_$(1)) ROUTE_REROUTE=$(ROUTE_REROUTE_$(1)) \
   ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) DRT_END_ITERATION=64

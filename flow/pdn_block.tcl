@@ -25,8 +25,11 @@ pdngen
 # one or two strap pairs that cross it, and the 0.12 um strap between two
 # of the top's feed rows sets most of its static drop. A level can widen
 # those straps (MACRO_STRAP_WIDTH, from the M5 width table and at most the
-# deck's 0.48 um), with a via onto each M4 bar every 0.12 um across the new
-# metal. M5 takes rectangles only, so a strap widens over its whole length.
+# deck's 0.48 um), with a via onto each M4 bar every 0.144 um across the new
+# metal. The via's M4 cover is 0.104 um wide and only 0.024 um tall, so its
+# copies stand apart on M4 by the deck's 0.040 um (M4.S.2): at 0.12 um the
+# 0.016 um gaps between them gave 1,864 markers in the top's sign-off run on
+# tiles built that way (R50). M5 takes rectangles only, so a strap widens over its whole length.
 # The VDD strap grows east and the VSS strap west, so each pair keeps its
 # gap and the top's feed points stay on their straps. The added metal is
 # not part of the supply pins.
@@ -35,7 +38,7 @@ if {[info exists ::env(MACRO_STRAP_WIDTH)]} {
   set units [$block getDbUnitsPerMicron]
   set m5 [[ord::get_db_tech] findLayer M5]
   set width [expr {round($::env(MACRO_STRAP_WIDTH) * $units)}]
-  set via_pitch [expr {round(0.12 * $units)}]
+  set via_pitch [expr {round(0.144 * $units)}]
   set bar_end [expr {round(0.2 * $units)}]
   set straps [dict create]
   set vias {}
