@@ -109,7 +109,13 @@ BUFFER_PORTS_fcc_top := 1
 # Clock tree: LVT buffers, and one insertion delay for both partitions
 # (slow corner, port to register clock pins), which the top's tree is
 # balanced against. The top has no target of its own.
-CTS_SETTINGS = CLOCK_BUFFER=BUFx12_ASAP7_75t_L SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=0.010
+cts_settings = CLOCK_BUFFER=BUFx12_ASAP7_75t_L SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(or $(CTS_HOLD_MARGIN_NS_$(1)),0.010)
+# The top repairs hold to 40 ps once its tree is built, on placement
+# parasitics: its routed hold read -20 ps at FF where the global route's
+# estimate had met 15 ps (R50), and a 40 ps margin at the route stage
+# stopped there, since each hold buffer that it put in routed the design's
+# dirty nets again (R52, stopped after 45 minutes on 3,924 endpoints).
+CTS_HOLD_MARGIN_NS_fcc_top := 0.040
 LATENCY_TARGET_PS_fcc_tile := 300
 LATENCY_TARGET_PS_fcc_alloc := 300
 LATENCY_TARGET_PS_fcc_top := 0
@@ -152,11 +158,13 @@ ROUTE_WNS_LIMIT_NS_fcc_top := -0.150
 # with 15 ps on the global route's estimate (+3 ps after repair) and read
 # -20 ps at FF once extracted, on the pass-through inputs into stations
 # whose leaf clock buffers drive long wires; its ECO swaps Vt only, which
-# took that to -10.8 ps (R50). The top, whose cell rows are mostly
-# empty, therefore repairs hold to 40 ps here.
+# took that to -10.8 ps (R50). At 40 ps here, each hold buffer routed the
+# dirty nets again and the stage had not ended after 45 minutes (R52), so
+# the top repairs hold to 40 ps after its clock tree instead
+# (CTS_HOLD_MARGIN_NS) and keeps 15 ps here.
 ROUTE_HOLD_MARGIN_NS_fcc_tile := 0.010
 ROUTE_HOLD_MARGIN_NS_fcc_alloc := 0.010
-ROUTE_HOLD_MARGIN_NS_fcc_top := 0.040
+ROUTE_HOLD_MARGIN_NS_fcc_top := 0.015
 
 # Margins of the electrical repair at global route. Extraction read slews
 # up to 427 ps on the tile's repaired nets against the 320 ps limit (run
@@ -341,10 +349,10 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/place.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
 	  flow/platform.tcl flow/settings.tcl flow/cts.tcl flow/latency.tcl flow/stage_report.tcl \
-	  $$(wildcard flow/hooks/$(1)_pre_cts.tcl flow/hooks/$(1)_post_cts.tcl),$$(CTS_SETTINGS) $$(LATENCY_TARGET_PS_$(1)) $$(TOP_LAYER_$(1)))
+	  $$(wildcard flow/hooks/$(1)_pre_cts.tcl flow/hooks/$(1)_post_cts.tcl),$$(call cts_settings,$(1)) $$(LATENCY_TARGET_PS_$(1)) $$(TOP_LAYER_$(1)))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
-	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(CTS_SETTINGS) \
+	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call cts_settings,$(1)) \
 	  LATENCY_TARGET_PS=$$(LATENCY_TARGET_PS_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
 	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/cts.tcl > $(BUILD)/$(1)/logs/cts.log
 
