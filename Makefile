@@ -110,12 +110,14 @@ BUFFER_PORTS_fcc_top := 1
 # (slow corner, port to register clock pins), which the top's tree is
 # balanced against. The top has no target of its own.
 cts_settings = CLOCK_BUFFER=BUFx12_ASAP7_75t_L SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(or $(CTS_HOLD_MARGIN_NS_$(1)),0.010)
-# The top repairs hold to 40 ps once its tree is built, on placement
+# The top repairs hold to 20 ps once its tree is built, on placement
 # parasitics: its routed hold read -20 ps at FF where the global route's
 # estimate had met 15 ps (R50), and a 40 ps margin at the route stage
 # stopped there, since each hold buffer that it put in routed the design's
-# dirty nets again (R52, stopped after 45 minutes on 3,924 endpoints).
-CTS_HOLD_MARGIN_NS_fcc_top := 0.040
+# dirty nets again (R52, stopped after 45 minutes on 3,924 endpoints). At
+# 40 ps here the repair reached its buffer limit (RSZ-0060, 4,012 buffers,
+# worst hold +23.5 ps against the margin).
+CTS_HOLD_MARGIN_NS_fcc_top := 0.020
 LATENCY_TARGET_PS_fcc_tile := 300
 LATENCY_TARGET_PS_fcc_alloc := 300
 LATENCY_TARGET_PS_fcc_top := 0
@@ -160,7 +162,7 @@ ROUTE_WNS_LIMIT_NS_fcc_top := -0.150
 # whose leaf clock buffers drive long wires; its ECO swaps Vt only, which
 # took that to -10.8 ps (R50). At 40 ps here, each hold buffer routed the
 # dirty nets again and the stage had not ended after 45 minutes (R52), so
-# the top repairs hold to 40 ps after its clock tree instead
+# the top repairs hold to 20 ps after its clock tree instead
 # (CTS_HOLD_MARGIN_NS) and keeps 15 ps here.
 ROUTE_HOLD_MARGIN_NS_fcc_tile := 0.010
 ROUTE_HOLD_MARGIN_NS_fcc_alloc := 0.010

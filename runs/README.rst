@@ -59,6 +59,13 @@ R45   fcc_alloc  ECO, repair margins in ps    +0.018      0.000     +0.006   0  
 R46   fcc_tile   placement, corner open       +0.010      0.000     +0.002   0         n/a       13,672 die    `R45 <r13_routing.rst>`_
 R46   fcc_tile   route, extracted             -0.111      -25.115   +0.006   0         1         13,672 die    `R45 <r13_routing.rst>`_
 R47   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0         0         5,330 die     `R45 <r13_routing.rst>`_
+R48   fcc_tile   ECO, stopped in global route -0.029 est  n/a       n/a      n/a       n/a       13,672 die    `R45 <r13_routing.rst>`_
+R49   fcc_tile   ECO, full reroute, extracted -0.128      -12.496   -0.000   0         0         13,672 die    `R49 <r14_eco.rst>`_
+R49   fcc_tile   finish, Vt repair            -0.046      -0.578    -0.000   0         0         13,672 die    `R49 <r14_eco.rst>`_
+R50   fcc_top    whole run on R46 tile, FAIL  -0.005      -0.005    -0.002   0         1,864     82,450 die    `R49 <r14_eco.rst>`_
+R51   fcc_alloc  ECO and finish again         +0.018      0.000     +0.006   0         0         5,330 die     `R49 <r14_eco.rst>`_
+R53   fcc_tile   whole sign-off run, FAIL     -0.046      -0.455    -0.000   0         0         13,672 die    `R49 <r14_eco.rst>`_
+R55   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0         0         5,330 die     `R49 <r14_eco.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures of the builds of runs R43 (allocator), R46 (tile placement),

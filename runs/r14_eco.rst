@@ -137,9 +137,18 @@ the router was not found; with M6 alone over the tiles, the bus needs its
 bits spread so that no 0.57 um cell carries more than the router's count,
 or feedthrough repeaters in the tiles.
 
-DRC. The markers lie in the tiles' area and on the tile's M4, whose macro
-supply bars carry the new strap vias (``MACRO_STRAP_WIDTH``) for the first
-time in a build; see the tile's sign-off below.
+DRC. All 1,864 markers lie inside the tiles, over their register-file
+macros, in pairs of vertical M4 edges 16 nm apart on a 0.12 um step in x.
+They are the M4 covers of the vias that the tile's grid copies across its
+widened macro straps every 0.12 um (``MACRO_STRAP_WIDTH``, built for the
+first time with R46's floorplan): the cover of ``VIA45_1_2_58_58`` is
+0.104 um wide and 0.024 um tall, so neighbouring copies stand 0.016 um
+apart against the deck's 0.040 um. In the tile's own runs the register
+files, black boxes, are taken as their LEF pins, whose M4 bars cover those
+gaps; the top's run judged the tiles' GDS without them. The tile's own DRC
+passed on two draws of windows (R53 and R56, ``--seed 2``). The copies now
+stand 0.144 um apart (``flow/pdn_block.tcl``), 0.040 um between covers;
+no tile has been built with that yet.
 
 Allocator (R51)
 ---------------
@@ -148,3 +157,50 @@ The changes to ``flow/eco.tcl`` and ``flow/finish.tcl`` made the allocator's
 ECO and finish run again. Its figures came out as in R47 (setup +0.018 ns,
 hold +0.006 ns at FF, 94 hand buffers at register-file pins) and its
 abstract's hash did not change.
+
+Tile sign-off (R53, R56)
+------------------------
+
+The R49 tile's whole run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fcc_tile (not signed off): 22 passed; failed: routing, ir, clocks, record; open: slack, electrical
+     routing, ir, clocks: nothing fails under their pending rows (removed); IR drop 0.67%,
+                          clock skew 0.044 ns, clock slew 21 ps
+     slack: setup -46.3 ps (19 endpoints, TNS -0.455 ns, u_slots.cancelled to the pick's last_slot),
+            outputs -16.5 ps (res_data[11], 8 ports), hold -0.4 ps at FF (one scan input)
+     electrical: 66 pins over the slew limit at SS, worst 520 ps
+     record: the figures of runs/signoff.csv were R34's (now R53's, scripts/record_figures.py)
+
+The widened macro straps bring the drop from 1.17% and 1.36% (R34) to 0.67%.
+``signoff run --only drc --seed 2`` on the same data (R56) drew other
+windows and passed as well.
+
+Allocator sign-off (R55)
+------------------------
+
+``SIGNOFF PASS fcc_alloc`` with the figures of R47 (setup +0.018 ns, hold
++0.006 ns at FF).
+
+Top on the final tile (R52, R54)
+--------------------------------
+
+The top was built again from its floorplan on the R49 tile's views, with
+M6 and M7 unadjusted in global routing and the hold repair moved: a 40 ps
+hold margin at the route stage had not ended after 45 minutes (each hold
+buffer routed the dirty nets again, 3,924 endpoints; stopped), and 40 ps
+after the clock tree reached the repair's buffer limit (RSZ-0060 after
+4,012 buffers, worst +23.5 ps on placement parasitics). At 20 ps after the
+clock tree it put in 3,006 buffers, and the route stage's 15 ps repair 16
+more.
+
+.. code-block:: text
+
+   route stage: global route no overflow, estimate after repair setup +0.033 ns, hold +0.009 ns at FF
+                detailed route 5,099 ... 20 / 20 / 0 violations, 1,960 s
+                extracted: setup +0.043 ns, hold -0.007 ns at FF, clk skew 0.056 ns, ring_clk 0.051 ns
+   ECO:         36 cells one Vt slower: hold -0.001 ns at FF, setup +0.043 ns
+   sign-off R54: slack: setup met in every mode; hold -2.9 ps at FF on 17 pass-through inputs
+                 electrical: 212 pins over the slew limit at SS, worst 526 ps (R50: 542, worst 903 ps)
+                 ir: nothing fails under the pending row (removed)

@@ -17,28 +17,23 @@ at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
-**Status.** The design is not signed off. The last round (runs R38 to R44,
-[record](runs/r12_outline.rst)) moved both partitions to the 54% start and
-the die to the outline goal: the tile is 143.856 by 95.04 um at 0.539, and
-the top's floorplan on it is 406.08 by 203.04 um (82,450 um2 against at most
-84,200, trial floorplan on the R38 tile). This round (runs R45 to R48,
-[record](runs/r13_routing.rst)) found why the tile's detailed routing had
-stalled: short of free rows, the global placer had packed the middle of the
-tile to a target density of 0.97. With the corner over the west column
-open to cells and no placement padding, the tile's detailed routing
-converged to one violation in 86 minutes (R46). Its routed database reads
--111 ps of setup and 261 slew misses at extraction, against -16 ps and none
-at global route, and its ECO (R48) stopped in the incremental global route
-of the repaired nets (GRT-0232), so the tile has no final database on the new outline and the top has
-not been built on it. A trial route stage of the top on the new outline
-routed with no violation in 31 minutes. The flow's repair margins are now
-read in ps at every stage (they had meant almost nothing before R45), and
-the allocator, rebuilt with them, signs off again: SIGNOFF PASS (R47:
-setup +0.018 ns, hold +0.006 ns at FF). The tile's and the top's last whole
-runs are on the earlier outline (tile R34, top R36 and R37), and their
-misses stand in `signoff/pending`. Figures come from the runs named below
-(records in [runs/](runs/README.rst)), made on the commits from 28ca27a to
-the one that records them, except where a run names another.
+**Status.** The design is not signed off. The allocator passes (R55:
+SIGNOFF PASS, setup +0.018 ns, hold +0.006 ns at FF). The tile on the new
+outline (143.856 by 95.04 um at 0.539) now has a final database: its ECO
+routes every net again with the route stage's options and converged to no
+violation, and a Vt repair of the flow's own took its extracted setup from
+-128 to -46 ps (R49). Its sign-off run (R53) passes routing, clocks and IR
+drop (0.67%, with the widened macro straps) and leaves setup -46 ps on 19
+endpoints, outputs -16 ps, hold -0.4 ps on one scan input and 66 slew pins.
+The top was built on the new outline, 406.08 by 203.04 um (82,450 um2
+against at most 84,200), first on the R46 tile's views (R50) and then on
+the final tile's (R52, sign-off run R54; see below). R50 traced the top's
+slew misses to the pass-through bus: the global router counts three M6
+tracks a cell over the partitions and sends a third of the long nets round
+through the channels on M2 to M5. The round's record is
+[runs/r14_eco.rst](runs/r14_eco.rst). Figures come from the runs named
+below (records in [runs/](runs/README.rst)), made on the commits from
+28ca27a to the one that records them, except where a run names another.
 
 **RTL freeze** is declared at commit 7333105. The last changes were the
 tile intake's winner register (the tile missed setup by 125 ps through the
@@ -53,27 +48,27 @@ the trial floorplan meets the goal; the derivation is in the plan.
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after routing and fill on the earlier outline (run R32). The allocator's (R43 build) is
+The tile after routing and fill on the new outline (run R49). The allocator's (R43 build) is
 [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 ## Targets and results
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R47); tile: setup -0.042 ns, outputs -0.022 ns, hold -0.007 ns at FF (R34, earlier outline); top: hold -0.007 ns, shift setup -0.242 ns (R36, earlier outline) | runs R47, R34, R36 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R55); tile: setup -0.046 ns, outputs -0.016 ns, hold -0.0004 ns at FF (R53); top: setup met in every mode, hold -0.003 ns at FF on 17 pass-through inputs (R54) | runs R55, R53, R54 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
-| MBIST | March C- on 26 macros in at most 20,000 cycles | within 892 cycles on the final netlists of the earlier outline (R36); 885 in the bench, and within 963 when started at eleven clock phases (`+test=mbist_clock`) | `check-mbist-final`, run R36; bench |
+| MBIST | March C- on 26 macros in at most 20,000 cycles | within 892 cycles on the final netlists (R57); 885 in the bench, and within 963 when started at eleven clock phases (`+test=mbist_clock`) | `check-mbist-final`, run R57; bench |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | run R14 |
 | mutants | 26 of 30, 14 of 20 in control | every level's draw passes | runs R47, R34, R36 |
-| SLVT share | at most 35% of cells | 17.2% over the block (tile 18.6%, allocator 7.7%, top 9.4%), placed and trial databases | `check-slvt` |
-| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 143.9 x 95.0 um at 0.539; allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um, in a trial floorplan (not built) | runs R38, R31, R38 trial |
-| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 45,664, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R32, R31, R38 trial |
-| scan | at most 48 chains of at most 600 flops | 46 chains, longest 592; shift passes through every chain on the final netlists | `check-scan-final`, run R36 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R47); tile 1.17% VDD, 1.36% VSS (R34); top VDD within 2%, VSS 2.008% (R36) | runs R47, R34, R36 |
-| flat timing, all modes, extracted | met | setup -138.8 ps func, -94.9 ps mbist, -397.5 ps shift at the slow corner; hold -18.4 ps slow, -7.1 ps fast | `check-flat-timing`, run R36 |
-| DRC, LVS, antennas | clean | clean at every level (sign-off) | runs R47, R34, R36 |
+| SLVT share | at most 35% of cells | 11.7% over the block (tile 12.3%, allocator 7.6%), final netlists | `check-slvt`, run R57 |
+| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 143.9 x 95.0 um at 0.539; allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um; the layout check passes at every level | runs R49, R45, R52; `check-layout-final`, run R57 |
+| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 45,664, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R53, R55, R54 |
+| scan | at most 48 chains of at most 600 flops | 46 chains, longest 592; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R57 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R55); tile 0.67% (R53); top within 2% on both nets (R50; R54 below) | runs R55, R53, R50 |
+| flat timing, all modes, extracted | met | not yet run on the new outline (see below) | |
+| DRC, LVS, antennas | clean | allocator and tile clean (R55, R53, and R56 on other windows); top on the R46 tile: 1,864 M4.S.2 markers in the tiles' macro strap vias, LVS clean (R50) | runs R55, R53, R56, R50 |
 
 ## Building and testing
 
@@ -85,7 +80,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
-d790140.
+a945156.
 
 `make final` builds every level to GDS and its views (partitions first),
 `make signoff` rebuilds everything from an empty build folder and runs the
@@ -102,20 +97,19 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- The tile's detailed routing on the new outline converges (R46), but its
-  routed database misses setup by 111 ps and slew on 261 pins at
-  extraction, and its ECO stopped in global routing (R48), so neither the
-  tile nor the top has a final database on the new outline. Their
-  misses on the earlier outline (tile R34: setup 42 ps, outputs 22 ps, hold
-  7 ps, slew, clock slew at TT, drop 1.17% and 1.36%; top R36: hold 7 ps,
-  shift setup, slew on the pass-through inputs, unbuffered ports, VSS drop
-  2.008%) have fixes in this commit that no build has checked yet.
-- Flat timing and the budgets check have not run on the new outline. On
-  the R36 data with this commit's constraints, shift setup passes, the
-  budget findings fall from 31 to 7, and func setup still misses by 139 ps
-  on the cfg wires that the new copy registers replace.
-- Hand-off views (`make handoff`) and the product-test tables from one
-  source are in place, but they have not run on release data, and release
+- Tile (R53): setup -46 ps on 19 endpoints, outputs -16 ps on 8 ports,
+  hold -0.4 ps on one scan input, 66 slew pins. Its ECO repairs on
+  extracted parasitics, where the nets that it makes have no wires, and the
+  reroute then read -128 ps against -41 ps estimated; a second repair round
+  after the reroute has not been tried.
+- Top (R54): hold -2.9 ps at FF on 17 pass-through inputs, and 212 slew
+  pins on the pass-through bus, which the global router partly sends round
+  through the channels on M2 to M5 (cause in the R49 record). The top's
+  DRC on tiles with the macro strap vias 0.12 um apart read M4.S.2 markers
+  (R50); the vias are now 0.144 um apart, and no tile has been built with
+  that yet, so the tile's database predates the flow at this commit.
+- Flat timing and the budgets check have not yet run on the new outline.
+- Hand-off views (`make handoff`) have not run on these builds, and release
   1.0 has not been made.
 - A legal return burst longer than ten cycles into one tile and one E2E macro
   drops returns (design review finding S1). The integration notes bound the
