@@ -66,10 +66,12 @@ R50   fcc_top    whole run on R46 tile, FAIL  -0.005      -0.005    -0.002   0  
 R51   fcc_alloc  ECO and finish again         +0.018      0.000     +0.006   0         0         5,330 die     `R49 <r14_eco.rst>`_
 R53   fcc_tile   whole sign-off run, FAIL     -0.046      -0.455    -0.000   0         0         13,672 die    `R49 <r14_eco.rst>`_
 R55   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0         0         5,330 die     `R49 <r14_eco.rst>`_
+R52   fcc_top    ECO, extracted               +0.043      0.000     -0.001   0         0         82,450 die    `R49 <r14_eco.rst>`_
+R54   fcc_top    whole sign-off run, FAIL     +0.047      0.000     -0.003   0         2,064     82,450 die    `R49 <r14_eco.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures of the builds of runs R43 (allocator), R46 (tile placement),
-R32 (tile after routing) and R33 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
+R49 (tile after routing) and R52 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
 `fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_, and
 after routing and fill: `fcc_tile <fcc_tile_final.png>`_,
 `fcc_alloc <fcc_alloc_final.png>`_ and `fcc_top <fcc_top_final.png>`_.

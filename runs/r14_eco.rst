@@ -204,3 +204,28 @@ more.
    sign-off R54: slack: setup met in every mode; hold -2.9 ps at FF on 17 pass-through inputs
                  electrical: 212 pins over the slew limit at SS, worst 526 ps (R50: 542, worst 903 ps)
                  ir: nothing fails under the pending row (removed)
+                 drc: 2,064 M4.S.2 markers, the tiles' strap vias as in R50
+                 levels: the tile's own run fails (R53)
+   SIGNOFF FAIL fcc_top (not signed off): 23 passed; failed: ir, drc, goals, record; open: slack, electrical, levels
+   (ir and goals: nothing fails under their pending rows, now removed; record: runs/signoff.csv held R36's figures)
+
+With M6 and M7 unadjusted the bus's slew pins fell from 542 to 212 and the
+worst from 903 to 526 ps. 210 of them are at port and placement buffers;
+two are elsewhere (``g_tile_feed[3].mnt_wdata_q[10]_reg`` and one gate).
+
+Own checks on the final netlists (R57)
+--------------------------------------
+
+.. code-block:: text
+
+   check-slvt          PASS  11.7% SLVT over the block (tile 12.3%, allocator 7.6%)
+   check-layout-final  PASS  every level (tile at 0.584 of its core after repair, from 0.54)
+   check-scan-final    PASS  46 chains, 1,849 cycles, no mismatch
+   check-mbist-final   PASS  26 macros, done within 892 cycles
+   check-flat-timing   FAIL  setup -46.3 ps func and mbist (slow); hold -6.1 ps func slow (pt_in[530]),
+                             -0.9 ps fast (cfg[73] to ack_rdata[42]), -4.7 / -0.9 ps shift and mbist; shift setup met
+   check-budgets       FAIL  6 findings: u_alloc gnt_data[90] 597.0 ps against 590 and scan_out[2] 548.2 against 530
+                             (mbist, slow); u_tile0 evt_overflow[2] -4.0 ps and u_tile1 evt_ret_drop[2] -10.4 ps
+                             against a minimum of 0 (fast, func and shift)
+
+Not run this round: ``make handoff`` on these builds, and release 1.0.

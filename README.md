@@ -12,7 +12,7 @@ allocator (`fcc_alloc`) and 26 register-file macros, with MBIST and scan.
 
 ![fcc_top after routing](runs/fcc_top_final.png)
 
-The picture shows the top after routing and fill (run R33): the four tiles
+The picture shows the top after routing and fill (run R52): the four tiles
 at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
@@ -27,7 +27,13 @@ drop (0.67%, with the widened macro straps) and leaves setup -46 ps on 19
 endpoints, outputs -16 ps, hold -0.4 ps on one scan input and 66 slew pins.
 The top was built on the new outline, 406.08 by 203.04 um (82,450 um2
 against at most 84,200), first on the R46 tile's views (R50) and then on
-the final tile's (R52, sign-off run R54; see below). R50 traced the top's
+the final tile's (R52). Its sign-off run (R54) meets setup in every mode,
+IR drop, LVS and the die goal, and leaves hold -2.9 ps at FF on 17
+pass-through inputs, 212 slew pins on the bus, and 2,064 M4.S.2 markers in
+the tiles' macro strap vias, whose spacing the flow now corrects (no tile
+built with it yet). The project's own checks on the final netlists pass:
+scan shift through all 46 chains, MBIST, the layout check at every level
+and the SLVT count (R57); flat timing and the budgets check do not. R50 traced the top's
 slew misses to the pass-through bus: the global router counts three M6
 tracks a cell over the partitions and sends a third of the long nets round
 through the channels on M2 to M5. The round's record is
@@ -67,7 +73,7 @@ The tile after routing and fill on the new outline (run R49). The allocator's (R
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 45,664, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R53, R55, R54 |
 | scan | at most 48 chains of at most 600 flops | 46 chains, longest 592; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R57 |
 | static IR drop | 3% (2% top, 1% each partition) | allocator passes (R55); tile 0.67% (R53); top within 2% on both nets (R50; R54 below) | runs R55, R53, R50 |
-| flat timing, all modes, extracted | met | not yet run on the new outline (see below) | |
+| flat timing, all modes, extracted | met | setup -46.3 ps func and mbist (the tile's own paths), shift met; hold -6.1 ps slow, -0.9 ps fast; 6 budget findings | `check-flat-timing`, `check-budgets`, run R57 |
 | DRC, LVS, antennas | clean | allocator and tile clean (R55, R53, and R56 on other windows); top on the R46 tile: 1,864 M4.S.2 markers in the tiles' macro strap vias, LVS clean (R50) | runs R55, R53, R56, R50 |
 
 ## Building and testing
@@ -108,7 +114,9 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   DRC on tiles with the macro strap vias 0.12 um apart read M4.S.2 markers
   (R50); the vias are now 0.144 um apart, and no tile has been built with
   that yet, so the tile's database predates the flow at this commit.
-- Flat timing and the budgets check have not yet run on the new outline.
+- Flat timing on the final data (R57) misses by the tile's own -46 ps and
+  by up to 6 ps of hold, and the budgets check has 6 findings (allocator
+  grant and scan outputs in mbist, hold at two tiles' event outputs).
 - Hand-off views (`make handoff`) have not run on these builds, and release
   1.0 has not been made.
 - A legal return burst longer than ten cycles into one tile and one E2E macro
