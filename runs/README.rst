@@ -66,8 +66,11 @@ R50   fcc_top    whole run on R46 tile, FAIL  -0.005      -0.005    -0.002   0  
 R51   fcc_alloc  ECO and finish again         +0.018      0.000     +0.006   0         0         5,330 die     `R49 <r14_eco.rst>`_
 R53   fcc_tile   whole sign-off run, FAIL     -0.046      -0.455    -0.000   0         0         13,672 die    `R49 <r14_eco.rst>`_
 R55   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0         0         5,330 die     `R49 <r14_eco.rst>`_
+R56   fcc_tile   DRC on other windows, PASS   n/a         n/a       n/a      n/a       0         13,672 die    `R49 <r14_eco.rst>`_
 R52   fcc_top    ECO, extracted               +0.043      0.000     -0.001   0         0         82,450 die    `R49 <r14_eco.rst>`_
 R54   fcc_top    whole sign-off run, FAIL     +0.047      0.000     -0.003   0         2,064     82,450 die    `R49 <r14_eco.rst>`_
+R57   all        own checks, final netlists   -0.046 flat n/a       -0.006   n/a       n/a       see record    `R49 <r14_eco.rst>`_
+R58   all        hand-off views               n/a         n/a       n/a      n/a       n/a       52 files      `R49 <r14_eco.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures of the builds of runs R43 (allocator), R46 (tile placement),

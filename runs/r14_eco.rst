@@ -1,5 +1,5 @@
-R49 to R53: the tile's ECO with a full reroute, Vt repair of the flow's own, the top on the new outline
-=====================================================================================================
+R49 to R58: the tile's ECO with a full reroute, Vt repair of the flow's own, the top on the new outline
+=======================================================================================================
 
 This round took the tile's R46 route to a final database through an ECO
 that routes every net again with the route stage's options, replaced the
@@ -228,4 +228,12 @@ Own checks on the final netlists (R57)
                              (mbist, slow); u_tile0 evt_overflow[2] -4.0 ps and u_tile1 evt_ret_drop[2] -10.4 ps
                              against a minimum of 0 (fast, func and shift)
 
-Not run this round: ``make handoff`` on these builds, and release 1.0.
+Hand-off views (R58)
+--------------------
+
+``make handoff`` on the R49, R45 and R52 databases and the R53, R55 and R54
+sign-off runs wrote 52 files in 7 minutes; the manifest check
+(``HANDOFF PASS``) and the consistency step (``HANDOFF CONSISTENT``) pass,
+and ``make check-test-handoff`` saw the check fail on a removed Liberty
+view and on an emptied LEF. Release 1.0 was not made, since closure left
+misses.

@@ -40,6 +40,11 @@ through the channels on M2 to M5. The round's record is
 [runs/r14_eco.rst](runs/r14_eco.rst). Figures come from the runs named
 below (records in [runs/](runs/README.rst)), made on the commits from
 28ca27a to the one that records them, except where a run names another.
+This round's builds match the flow at these commits: the tile (R49) and
+the allocator (R51) at 593cc7f, whose tile grid script has changed since
+(4cbad19, strap via spacing), and the top (R52) at 347390e; their sign-off
+runs, own checks and hand-off views (R53 to R58) are recorded up to
+the commit that carries this paragraph.
 
 **RTL freeze** is declared at commit 7333105. The last changes were the
 tile intake's winner register (the tile missed setup by 125 ps through the
@@ -86,7 +91,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
-a945156.
+da3ceeb.
 
 `make final` builds every level to GDS and its views (partitions first),
 `make signoff` rebuilds everything from an empty build folder and runs the
@@ -117,7 +122,9 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 - Flat timing on the final data (R57) misses by the tile's own -46 ps and
   by up to 6 ps of hold, and the budgets check has 6 findings (allocator
   grant and scan outputs in mbist, hold at two tiles' event outputs).
-- Hand-off views (`make handoff`) have not run on these builds, and release
+- Hand-off views (`make handoff`) build from these databases: 52 files,
+  the manifest check and the consistency step pass, and the check fails on
+  a removed and an emptied view (R58). Since closure left misses, release
   1.0 has not been made.
 - A legal return burst longer than ten cycles into one tile and one E2E macro
   drops returns (design review finding S1). The integration notes bound the
