@@ -42,14 +42,35 @@ foreach term [[ord::get_db_block] getBTerms] {
 }
 puts "pass-through bus: $held nets held from repair"
 
+# Bus over the partitions
+# The global router halves a layer over a block's obstructions on the layer
+# below when the layer's default via is wide against its pitch. VIA67's
+# pad is 0.054 um on M6's 0.064 um pitch, so M6 kept 4 of its 9 tracks a
+# cell over the tiles and the allocator (R52), where no via can land on it
+# from below. Every other default via is named for the router (OR_DEFAULT),
+# which takes M6 out of that rule and leaves the other layers as they were.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+foreach via [$tech getVias] {
+  if {[$via isDefault] && [$via getBottomLayer] ne "NULL" && [[$via getBottomLayer] getName] ne "M6"} {
+    odb::dbStringProperty_create $via OR_DEFAULT [$via getName]
+  }
+}
+
+# The router's pattern pass prices a row by its usage and its blocked
+# tracks together. Rows over a tile, where M2 and M4 are blocked, always
+# cost more than channel rows, and a bus bit within 20 cells (11 um) of a
+# row with free M2 or M4 was bent into it and laid there on M2 or M4.
+
 # The strips between the tiles and the die's edges carry no rows. Global
 # routing took them as a way round for bus bits on M2 to M4 (265 um against
 # 175, 680 ps of slew), so the lower layers there are closed, together
 # with the tile's own edge cells of the global-route grid (0.57 um), where
-# those layers are blocked anyway.
-set block [ord::get_db_block]
-set units [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
+# those layers are blocked anyway. The router keeps the first and last
+# cells of a region at their capacity, so the row at the die's edge stayed
+# open, and the strip proper is also blocked on those layers.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fcc_tile"} {
     continue
@@ -60,21 +81,54 @@ foreach inst [$block getInsts] {
   set x1 [expr {[$box xMax] / $units}]
   set y1 [expr {[$box yMax] / $units}]
   set strips {}
+  set blocks {}
   if {[$box xMin] - [$die xMin] < 3 * $units} {
     lappend strips [list 0 $y0 [expr {$x0 + 1.2}] $y1]
+    lappend blocks [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
   }
   if {[$die xMax] - [$box xMax] < 3 * $units} {
     lappend strips [list [expr {$x1 - 1.2}] $y0 [expr {[$die xMax] / $units}] $y1]
+    lappend blocks [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
   }
   if {[$box yMin] - [$die yMin] < 3 * $units} {
     lappend strips [list $x0 0 $x1 [expr {$y0 + 1.2}]]
+    lappend blocks [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
   }
   if {[$die yMax] - [$box yMax] < 3 * $units} {
     lappend strips [list $x0 [expr {$y1 - 1.2}] $x1 [expr {[$die yMax] / $units}]]
+    lappend blocks [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
   }
   foreach strip $strips {
     foreach layer {M2 M3 M4 M5} {
       set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
+    }
+  }
+  foreach rect $blocks {
+    foreach layer {M2 M3 M4 M5} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rect
+    }
+  }
+}
+
+# The plain channel between a column's two tiles keeps M2 and M4 for the
+# detailed router, but the global router gets none of their tracks, so its
+# rows cost what the tiles' rows cost. The region reaches 1.2 um into both
+# tiles, so that its first and last cells lie where the tiles block those
+# layers.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fcc_tile"} {
+    lappend tiles [$inst getBBox]
+  }
+}
+foreach south $tiles {
+  foreach north $tiles {
+    if {[$north xMin] == [$south xMin] && [$north yMin] > [$south yMax]} {
+      set region [list [expr {[$south xMin] / $units}] [expr {[$south yMax] / $units - 1.2}] \
+        [expr {[$south xMax] / $units}] [expr {[$north yMin] / $units + 1.2}]]
+      foreach layer {M2 M4} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+      }
     }
   }
 }
