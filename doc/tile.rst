@@ -81,6 +81,12 @@ pointer's group below the pointer. The winner's plane is selected beside its
 index. To keep the 512 in-flight bits and the credit counters off the end of
 this path, both are updated from the pick register one cycle later, and until
 then the pick register masks its own slot and counts its credit as taken.
+The mask and the credit use the pick register without its cancel, so a
+cancelled pick holds its slot and its plane's last credit off for one more
+cycle. The cancel then reaches only the in-flight and credit updates. In the
+R53 sign-off run the worst setup path (-46 ps at the slow corner) started
+at the cancel register and spent 300 ps fanning the mask out before the
+search began.
 
 Each plane has four grant-slot credits, set at reset and at a sweep. A pick
 takes one, ``slot_pop`` returns one, and so does a completion with

@@ -5,8 +5,10 @@
 # Setup: the combinational cells on each path below the margin at the slow
 # corner go one Vt faster (RVT to LVT, LVT to SLVT), as long as every pin
 # of the cell keeps the hold guard at the fast corner. Hold: the cells on
-# each path below zero at the fast corner go one Vt slower, as long as
-# every pin keeps twice the setup margin at the slow corner. Flops keep
+# each path below the hold guard at the fast corner go one Vt slower, as
+# long as every pin keeps twice the setup margin at the slow corner. The
+# guard is the target too, since sign-off's extraction read the top's
+# pass-through inputs 2 ps worse than the flow's (R54). Flops keep
 # their Vt (flow/settings.tcl). Each round times the design again, and the
 # rounds stop when no path is left or no cell can change.
 #
@@ -115,7 +117,7 @@ proc vt_eco::repair {setup_margin_ps hold_guard_ps rounds} {
     }
     incr setup_swaps $changed
     set held 0
-    dict for {name found} [vt_eco::path_cells min 0 2000] {
+    dict for {name found} [vt_eco::path_cells min $hold_guard_ps 2000] {
       lassign $found cell inst
       set master [vt_eco::next_master [[$cell getMaster] getName] slower]
       if {$master eq "" || [vt_eco::cell_slack $inst slack_max] < 2 * $setup_margin_ps} {

@@ -14,7 +14,8 @@ read_sdc $::env(SDC)
 # The last setup and hold repair, by Vt swaps on the routed wires, where
 # the level asks for it (VT_ECO_SETUP_MARGIN_NS, with VT_ECO_HOLD_GUARD_NS
 # of hold kept at every swapped cell). It times on the ECO stage's
-# extraction, whose wires are these.
+# extraction, whose wires are these. The tile's R49 finish still gained
+# 1 to 8 ps a round at its sixth round, so it runs up to ten.
 set vt_figures {}
 if {$::env(VT_ECO_SETUP_MARGIN_NS) ne ""} {
   foreach corner [sta::scenes] {
@@ -22,7 +23,7 @@ if {$::env(VT_ECO_SETUP_MARGIN_NS) ne ""} {
   }
   source flow/eco_vt.tcl
   set vt_figures [vt_eco::repair [expr {$::env(VT_ECO_SETUP_MARGIN_NS) * 1000.0}] \
-                    [expr {$::env(VT_ECO_HOLD_GUARD_NS) * 1000.0}] 6]
+                    [expr {$::env(VT_ECO_HOLD_GUARD_NS) * 1000.0}] 10]
 }
 
 # Filler only: the kit's decap cells carry M1 shapes that can break spacing

@@ -6,7 +6,9 @@
 // credit of a pick are updated from the pick register one cycle later, and
 // the pick register masks them until then, which keeps the wide updates off
 // the end of the pick path. For the same reason a lend claim cancels the
-// pick made beside it instead of holding it off.
+// pick made beside it instead of holding it off. The masks use the pick
+// register without its cancel, so a cancelled slot and its plane's credit
+// are held off for one extra cycle and the cancel stays off the pick path.
 module fcc_tile_slots
   import fcc_pkg::*;
 (
@@ -53,6 +55,7 @@ module fcc_tile_slots
   logic [511:0]      done_hit;
   logic [511:0]      done_clear;
   logic [511:0]      picked;
+  logic [511:0]      pick_mask;
   logic              taken;
   logic              cancelled;
 
@@ -75,14 +78,15 @@ module fcc_tile_slots
   assign done_hit = decode(done_slot) & {512{done_valid}};
   assign done_clear = done_hit & {512{done_granted}};
   assign picked = decode(pick_slot) & {512{pick_valid}};
+  assign pick_mask = decode(pick_slot) & {512{taken}};
 
   // eligibility
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      plane_open[p] = (two_credits[p] || (one_credit[p] && !(pick_valid && (pick_plane == 2'(p))))) && !stage_busy[p];
+      plane_open[p] = (two_credits[p] || (one_credit[p] && !(taken && (pick_plane == 2'(p))))) && !stage_busy[p];
     end
     for (int s = 0; s < 512; s++) begin
-      eligible[s] = slot_valid[s] & !in_flight[s] & !picked[s] & plane_open[plane[2*s +: 2]] & !e2e_busy[(s / 4) % 2];
+      eligible[s] = slot_valid[s] & !in_flight[s] & !pick_mask[s] & plane_open[plane[2*s +: 2]] & !e2e_busy[(s / 4) % 2];
     end
   end
 
