@@ -208,31 +208,32 @@ GR_OVERFLOW_LIMIT_fcc_top := 0
 # 20 ps, since routing every net again took 10 ps from a ledger macro's
 # read-modify-write path, which missed by 5 ps in sign-off (R41).
 # The ECO routes every wire again, which took the tile's detailed routing
-# 1 h 40 min on four threads (R32). The top repairs setup by Vt swaps
-# alone, which leave every wire in place, and routes again only the nets
-# that the router left in violation (flow/eco_drc.tcl). The tile did so
-# too until R46, whose routed database read -111 ps of setup and 261 slew
-# and capacitance misses (up to 584 ps) on long buffered nets, against
-# -16 ps and none at global route; the Vt-swap repair then stopped on a
-# signal 11. The tile therefore takes the full ECO with electrical repair
-# first (ECO_REPAIR_DESIGN).
+# 1 h 40 min on four threads (R32). The tile's R46 routed database read
+# -111 ps of setup and 261 slew and capacitance misses (up to 584 ps) on
+# long buffered nets, against -16 ps and none at global route, so the tile
+# takes the full ECO with electrical repair first (ECO_REPAIR_DESIGN). The
+# top does the same with its incremental route: its routed database kept
+# 52 slew misses where the estimate had met the limit with 20% to spare
+# (extraction read up to 45% more slew on 145 um nets). With a 10% slew
+# margin the ECO left 8 misses (R64, up to 337 ps, all on 145 um nets that
+# its reroute laid slower than the extraction it had repaired on), so it
+# keeps 25%.
 ECO_SCRIPT_fcc_tile := flow/eco.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
-ECO_SCRIPT_fcc_top := flow/eco_drc.tcl
-# Scripts that an ECO script sources
-ECO_SOURCES_fcc_top := flow/eco_vt.tcl
+ECO_SCRIPT_fcc_top := flow/eco.tcl
 ECO_SETTINGS_fcc_tile := ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
-ECO_SETTINGS_fcc_top := ECO_HOLD_MARGIN_NS=0.015 ECO_SETUP_MARGIN_NS=0.005
+ECO_SETTINGS_fcc_top := ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
 
 # Finish: the last repair by Vt swaps on the routed wires (flow/eco_vt.tcl),
 # where a level sets its setup margin, in ns, with the hold kept at every
 # swapped cell. The tile's repaired ECO still read -28.8 ps on its output
-# budget before routing (R48), and a Vt swap moves no wire. The top swaps
-# in its own ECO (flow/eco_drc.tcl), and the allocator passes without.
+# budget before routing (R48), and a Vt swap moves no wire. The top's
+# pass-through nets are held from the ECO's buffering, so their hold is
+# kept by Vt swaps here. The allocator passes without.
 VT_ECO_SETUP_MARGIN_NS_fcc_tile := 0.010
 VT_ECO_SETUP_MARGIN_NS_fcc_alloc :=
-VT_ECO_SETUP_MARGIN_NS_fcc_top :=
+VT_ECO_SETUP_MARGIN_NS_fcc_top := 0.005
 VT_ECO_HOLD_GUARD_NS := 0.010
 vt_eco_settings = VT_ECO_SETUP_MARGIN_NS="$(VT_ECO_SETUP_MARGIN_NS_$(1))" VT_ECO_HOLD_GUARD_NS=$(VT_ECO_HOLD_GUARD_NS)
 

@@ -408,6 +408,17 @@ A trial on the placed database with ideal clocks behaved the same way:
 -110 ps before repair, -17 ps after it and after legalization, and -120 ps
 once the router had ended its incremental mode.
 
+The estimate misses the routed timing. On the R49 route database a fresh
+global route read -23 ps where the extraction read -111 ps, and the nets of
+the worst paths carried 24 to 32% more capacitance once routed, at about the
+same resistance (R59). The tile's pre-route hook raises the M2 to M5
+capacitance of the estimate by 25%. On the rebuilt tile (R60) the repaired
+second route then read -4 ps and the extraction -188 ps, on the reset tree
+from ``rst_n`` and on the maintenance macro select, whose placement buffers
+drive 18 to 39 loads over 30 to 57 um and saw 73 to 132 ps of wire delay.
+The correction does not close the gap, and the remaining cause lies in how
+the detailed router lays these nets.
+
 =============================== ========= ======== ======== ======== ==========
 tile global route               M2        M3       M4       M5       overflow
 =============================== ========= ======== ======== ======== ==========
@@ -442,23 +453,34 @@ routed latency is reported against the target in ``reports/route.txt``.
 ECO
 ~~~
 
-The ECO stage works on the routed database. The allocator takes one timing
-repair round on extracted parasitics (``flow/eco.tcl``): hold to 15 ps at
-the fast corner and setup to 5 ps at the slow one, with the untouched cells
-locked during legalization. Its detailed route then lays every signal and
-clock wire again along the guides, since with only the changed nets' wires
-destroyed and new guides from the incremental global route the router laid
-new wires over the old ones (585,569 violations in its first pass). That
-takes minutes in the allocator but would take the tile and the top an hour
-or more, so they take no timing repair here.
+The ECO stage works on the routed database (``flow/eco.tcl``). It extracts
+the routed wires, repairs on those parasitics and routes again what it
+changed. Electrical repair comes first where the level asks for it
+(``ECO_REPAIR_DESIGN``), then hold at the fast corner, buffers in front of
+register-file pins that are still short of their hold margin, and setup at
+the slow corner. The cells that the repair leaves alone are locked during
+legalization. Detailed routing then lays every signal and clock wire again
+along the guides, since with only the changed nets' wires destroyed the
+router laid new wires over the old ones (585,569 violations in the
+allocator's first pass).
 
-The tile and the top route again only the nets that the router left in
-violation (``flow/eco_drc.tcl``). Their wires are destroyed and
-``detailed_route`` runs on the database with every guide still in it, and
-it then keeps the other nets' wires as they are. On the tile's route of run
-R32 one M4 short against stage macro 2 was cleared this way in 12 minutes
-on four threads, and a comparison of the two databases found every other
-net's wires unchanged.
+================= ============ ========= ========= ========== ===================
+level             electrical   hold      setup     guides     then at finish
+================= ============ ========= ========= ========== ===================
+allocator         no           5 ps      20 ps     incremental none
+tile              30% slew     10 ps     20 ps     full route Vt swaps, 10 ps
+top               10% slew     15 ps     5 ps      incremental Vt swaps, 5 ps
+================= ============ ========= ========= ========== ===================
+
+The tile's incremental route stopped with GRT-0232 after 2 h 20 min (R48),
+so its ECO routes every net again with the route stage's options. Its
+extraction after that route reads worse than the repair left it (-41 ps
+estimated, -128 ps extracted in R49), and the finish stage's Vt swaps,
+which move no wire, take back what they can (to -46 ps in R49). The top's
+routed database kept slew misses where the estimate had met the limit with
+20% to spare, since extraction read up to 45% more slew on its 145 um nets
+(R61). Its pass-through nets are held from buffering, so their hold is kept
+by Vt swaps at finish.
 
 Finish
 ~~~~~~

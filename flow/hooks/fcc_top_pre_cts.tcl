@@ -70,6 +70,8 @@ proc fcc_align_bus {} {
   set block [ord::get_db_block]
   set moved 0
   set bits 0
+  set resized 0
+  set entry_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   foreach term [$block getBTerms] {
     if {![regexp {^pt_in\[(\d+)\]$} [$term getName] -> bit]} {
       continue
@@ -83,11 +85,18 @@ proc fcc_align_bus {} {
     }
     set cells [lrange $path 0 end-1]
 
-    # the port buffers in the edge strips, beside their pins
+    # The port buffers in the edge strips, beside their pins. An input's
+    # buffer drives 161 um of M6 over the tile, and from the buffer_ports
+    # BUFx2 that line read up to 374 ps of slew at its station (R61), so
+    # it gets a BUFx4f.
     set core [$block getCoreArea]
     set entry [lindex $cells 0]
     set exit [lindex $cells end]
     if {![[$entry getMaster] isSequential]} {
+      if {[[$entry getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+        $entry swapMaster $entry_master
+        incr resized
+      }
       $entry setLocation [$core xMin] $y
       set cells [lrange $cells 1 end]
       incr moved
@@ -119,7 +128,7 @@ proc fcc_align_bus {} {
   if {$bits == 0} {
     error "no pass-through bus bits found"
   }
-  puts "pass-through bus: $moved cells of $bits bits moved to their pins' rows"
+  puts "pass-through bus: $moved cells of $bits bits moved to their pins' rows, $resized port buffers resized"
 }
 fcc_align_bus
 detailed_placement
