@@ -71,10 +71,19 @@ R52   fcc_top    ECO, extracted               +0.043      0.000     -0.001   0  
 R54   fcc_top    whole sign-off run, FAIL     +0.047      0.000     -0.003   0         2,064     82,450 die    `R49 <r14_eco.rst>`_
 R57   all        own checks, final netlists   -0.046 flat n/a       -0.006   n/a       n/a       see record    `R49 <r14_eco.rst>`_
 R58   all        hand-off views               n/a         n/a       n/a      n/a       n/a       52 files      `R49 <r14_eco.rst>`_
+R59   fcc_tile   estimate against extraction  -0.023 est  -0.188    n/a      0         n/a       13,672 die    `R59 <r15_bus.rst>`_
+R61   fcc_top    route and ECO, bus hook      +0.036      0.000     +0.014   0         0         82,450 die    `R59 <r15_bus.rst>`_
+R60   fcc_tile   route, extracted             -0.188      -58.975   -0.006   0         0         13,385 die    `R59 <r15_bus.rst>`_
+R60   fcc_tile   finish, Vt repair            -0.123      -2.250    -0.010   0         2         13,385 die    `R59 <r15_bus.rst>`_
+R63   fcc_alloc  finish again, identical      +0.018      0.000     +0.006   0         0         5,330 die     `R59 <r15_bus.rst>`_
+R64   fcc_top    ECO, 10% slew margin         +0.034      0.000     +0.014   0         0         82,450 die    `R59 <r15_bus.rst>`_
+R65   fcc_top    ECO, 25% slew margin         +0.035      0.000     +0.007   0         0         82,450 die    `R59 <r15_bus.rst>`_
+R66   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0         0         5,330 die     `R59 <r15_bus.rst>`_
+R68   fcc_tile   whole sign-off run, FAIL     -0.123      -1.964    -0.010   0         0         13,385 die    `R59 <r15_bus.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
-Layout pictures of the builds of runs R43 (allocator), R46 (tile placement),
-R49 (tile after routing) and R52 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
+Layout pictures of the builds of runs R43 (allocator), R60 (tile placement),
+R60 (tile after routing) and R52 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
 `fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_, and
 after routing and fill: `fcc_tile <fcc_tile_final.png>`_,
 `fcc_alloc <fcc_alloc_final.png>`_ and `fcc_top <fcc_top_final.png>`_.

@@ -17,33 +17,30 @@ at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
-**Status.** The design is not signed off. The allocator passes (R55:
-SIGNOFF PASS, setup +0.018 ns, hold +0.006 ns at FF). The tile on the new
-outline (143.856 by 95.04 um at 0.539) now has a final database: its ECO
-routes every net again with the route stage's options and converged to no
-violation, and a Vt repair of the flow's own took its extracted setup from
--128 to -46 ps (R49). Its sign-off run (R53) passes routing, clocks and IR
-drop (0.67%, with the widened macro straps) and leaves setup -46 ps on 19
-endpoints, outputs -16 ps, hold -0.4 ps on one scan input and 66 slew pins.
-The top was built on the new outline, 406.08 by 203.04 um (82,450 um2
-against at most 84,200), first on the R46 tile's views (R50) and then on
-the final tile's (R52). Its sign-off run (R54) meets setup in every mode,
-IR drop, LVS and the die goal, and leaves hold -2.9 ps at FF on 17
-pass-through inputs, 212 slew pins on the bus, and 2,064 M4.S.2 markers in
-the tiles' macro strap vias, whose spacing the flow now corrects (no tile
-built with it yet). The project's own checks on the final netlists pass:
-scan shift through all 46 chains, MBIST, the layout check at every level
-and the SLVT count (R57); flat timing and the budgets check do not. R50 traced the top's
-slew misses to the pass-through bus: the global router counts three M6
-tracks a cell over the partitions and sends a third of the long nets round
-through the channels on M2 to M5. The round's record is
+**Status.** The design is not signed off. The allocator passes (R66:
+SIGNOFF PASS, setup +0.018 ns, hold +0.006 ns at FF). The tile was rebuilt
+from synthesis (R60) with the strap vias 0.144 um apart, a pick mask that
+leaves out the cancel (the worst path of R53 started there) and a 25%
+wire-capacitance correction in its route stage's estimate; the smaller
+netlist gave a 140.832 by 95.04 um tile. The correction did not close the
+gap to extraction: the route read -188 ps extracted against -4 ps
+estimated, on the synchronous reset's buffer tree, and after the ECO and
+the finish stage's Vt swaps the tile's sign-off run (R68) leaves setup
+-123 ps, outputs -89 ps, hold -10 ps at FF, 204 slew pins and two M4
+shorts at a stage macro; its DRC, LVS, clocks and equivalence pass. The
+top's pass-through bus now runs on M6 over the tiles: the global router
+had halved M6 over every block (VIA67's pad against M6's pitch) and bent
+bits into the channels, and the pre-route hook corrects both (R61). With
+the top's ECO now repairing on its routed extraction and the bus's input
+buffers at BUFx4f, the top's slew misses went from 212 (R54) to 1 and its
+hold from -2.9 ps to +7 ps at FF in the flow's own extraction (R65, on the
+R52 floorplan and the R49 tile's views). The top is being built again on
+the R60 tile (R67); its whole sign-off run is not yet made on it. The
+round's record is [runs/r15_bus.rst](runs/r15_bus.rst), the previous one
 [runs/r14_eco.rst](runs/r14_eco.rst). Figures come from the runs named
 below (records in [runs/](runs/README.rst)), made on the commits from
 28ca27a to the one that records them, except where a run names another.
-This round's builds match the flow at these commits: the tile (R49) and
-the allocator (R51) at 593cc7f, whose tile grid script has changed since
-(4cbad19, strap via spacing), and the top (R52) at 347390e; their sign-off
-runs, own checks and hand-off views (R53 to R58) are recorded up to
+The tile (R60) and the allocator (R63, identical to R45) match the flow at
 the commit that carries this paragraph.
 
 **RTL freeze** is declared at commit 7333105. The last changes were the
@@ -59,14 +56,14 @@ the trial floorplan meets the goal; the derivation is in the plan.
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after routing and fill on the new outline (run R49). The allocator's (R43 build) is
+The tile after routing and fill (run R60). The allocator's (R43 build) is
 [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 ## Targets and results
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R55); tile: setup -0.046 ns, outputs -0.016 ns, hold -0.0004 ns at FF (R53); top: setup met in every mode, hold -0.003 ns at FF on 17 pass-through inputs (R54) | runs R55, R53, R54 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R66); tile: setup -0.123 ns, outputs -0.089 ns, hold -0.010 ns at FF (R68; -0.046 ns in R53); top: setup met in every mode, hold -0.003 ns at FF on 17 pass-through inputs (R54 on the R49 tile), +0.035 ns and +0.007 ns in the flow's extraction (R65) | runs R66, R68, R54, R65 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -74,12 +71,12 @@ The tile after routing and fill on the new outline (run R49). The allocator's (R
 | coverage | 90% of lines and branches | 99.8% and 99.8% | run R14 |
 | mutants | 26 of 30, 14 of 20 in control | every level's draw passes | runs R47, R34, R36 |
 | SLVT share | at most 35% of cells | 11.7% over the block (tile 12.3%, allocator 7.6%), final netlists | `check-slvt`, run R57 |
-| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 143.9 x 95.0 um at 0.539; allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um; the layout check passes at every level | runs R49, R45, R52; `check-layout-final`, run R57 |
-| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 45,664, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R53, R55, R54 |
+| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 140.8 x 95.0 um at 0.54 (R60; 143.9 um in R49); allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um; the layout check passed at every level on the R49 tile (R57) | runs R60, R45, R67; `check-layout-final`, run R57 |
+| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 44,580, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R68, R66, R54 |
 | scan | at most 48 chains of at most 600 flops | 46 chains, longest 592; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R57 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R55); tile 0.67% (R53); top within 2% on both nets (R50; R54 below) | runs R55, R53, R50 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R66); tile 0.67% on the R49 tile (R53), R60 tile in R69; top within 2% on both nets (R50; R54 below) | runs R66, R53, R69, R50 |
 | flat timing, all modes, extracted | met | setup -46.3 ps func and mbist (the tile's own paths), shift met; hold -6.1 ps slow, -0.9 ps fast; 6 budget findings | `check-flat-timing`, `check-budgets`, run R57 |
-| DRC, LVS, antennas | clean | allocator and tile clean (R55, R53, and R56 on other windows); top on the R46 tile: 1,864 M4.S.2 markers in the tiles' macro strap vias, LVS clean (R50) | runs R55, R53, R56, R50 |
+| DRC, LVS, antennas | clean | allocator clean (R66); tile DRC and LVS clean, 2 M4 shorts at a stage macro in the routing check (R68); top on the R46 tile: 1,864 M4.S.2 markers in the tiles' macro strap vias, LVS clean (R50) | runs R66, R68, R50 |
 
 ## Building and testing
 
@@ -91,7 +88,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
-da3ceeb.
+75777c3.
 
 `make final` builds every level to GDS and its views (partitions first),
 `make signoff` rebuilds everything from an empty build folder and runs the
