@@ -80,10 +80,10 @@ R64   fcc_top    ECO, 10% slew margin         +0.034      0.000     +0.014   0  
 R65   fcc_top    ECO, 25% slew margin         +0.035      0.000     +0.007   0         0         82,450 die    `R59 <r15_bus.rst>`_
 R66   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0         0         5,330 die     `R59 <r15_bus.rst>`_
 R68   fcc_tile   whole sign-off run, FAIL     -0.123      -1.964    -0.010   0         0         13,385 die    `R59 <r15_bus.rst>`_
+R67   fcc_top    finish, on the R60 tile      +0.044      0.000     +0.012   0         0         82,450 die    `R59 <r15_bus.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
-Layout pictures of the builds of runs R43 (allocator), R60 (tile placement),
-R60 (tile after routing) and R52 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
+Layout pictures of the builds of runs R43 (allocator), R60 (tile) and R67 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
 `fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_, and
 after routing and fill: `fcc_tile <fcc_tile_final.png>`_,
 `fcc_alloc <fcc_alloc_final.png>`_ and `fcc_top <fcc_top_final.png>`_.

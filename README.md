@@ -12,7 +12,7 @@ allocator (`fcc_alloc`) and 26 register-file macros, with MBIST and scan.
 
 ![fcc_top after routing](runs/fcc_top_final.png)
 
-The picture shows the top after routing and fill (run R52): the four tiles
+The picture shows the top after routing and fill (run R67): the four tiles
 at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
@@ -34,8 +34,10 @@ bits into the channels, and the pre-route hook corrects both (R61). With
 the top's ECO now repairing on its routed extraction and the bus's input
 buffers at BUFx4f, the top's slew misses went from 212 (R54) to 1 and its
 hold from -2.9 ps to +7 ps at FF in the flow's own extraction (R65, on the
-R52 floorplan and the R49 tile's views). The top is being built again on
-the R60 tile (R67); its whole sign-off run is not yet made on it. The
+R52 floorplan and the R49 tile's views). Built again on the R60 tile
+(R67), the top routed with no violation and reads setup +44 ps and hold
++12 ps at FF in the flow's extraction; its whole sign-off run (R70) is
+recorded below once it ends. The
 round's record is [runs/r15_bus.rst](runs/r15_bus.rst), the previous one
 [runs/r14_eco.rst](runs/r14_eco.rst). Figures come from the runs named
 below (records in [runs/](runs/README.rst)), made on the commits from
