@@ -41,16 +41,16 @@ fcc_top,bench_mbist_cycles,885
 fcc_top,bench_pt_latency_cycles,2
 fcc_top,bench_workload_end_ns,3365
 fcc_top,bench_workload_start_ns,808
-fcc_top,cell_area_um2,2324.96
+fcc_top,cell_area_um2,2398.03
 fcc_top,core_area_um2,81226.23
 fcc_top,die_area_um2,82450.48
 fcc_top,excepted_endpoints,6199
 fcc_top,exceptions,21
-fcc_top,hold_slack_ns,-0.003093
+fcc_top,hold_slack_ns,0.013882
 fcc_top,max_delays_ns,3.33
 fcc_top,period_ns,1.111
-fcc_top,power_mw,256.72
-fcc_top,setup_slack_ns,0.04711
+fcc_top,power_mw,256.18
+fcc_top,setup_slack_ns,0.043923
 fcc_top,synth_cells,9858
-fcc_top,timed_endpoints,25170
-fcc_top,wire_length_um,535356.92
+fcc_top,timed_endpoints,25169
+fcc_top,wire_length_um,518042.93

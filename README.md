@@ -35,9 +35,10 @@ the top's ECO now repairing on its routed extraction and the bus's input
 buffers at BUFx4f, the top's slew misses went from 212 (R54) to 1 and its
 hold from -2.9 ps to +7 ps at FF in the flow's own extraction (R65, on the
 R52 floorplan and the R49 tile's views). Built again on the R60 tile
-(R67), the top routed with no violation and reads setup +44 ps and hold
-+12 ps at FF in the flow's extraction; its whole sign-off run (R70) is
-recorded below once it ends. The
+(R67), the top's sign-off run (R70) passes every check but ``levels``,
+which waits for the tile: setup +43.9 ps, hold +13.9 ps, no slew or
+capacitance miss, and DRC clean, since the tiles' strap vias now clear
+M4.S.2. The
 round's record is [runs/r15_bus.rst](runs/r15_bus.rst), the previous one
 [runs/r14_eco.rst](runs/r14_eco.rst). Figures come from the runs named
 below (records in [runs/](runs/README.rst)), made on the commits from
@@ -65,7 +66,7 @@ The tile after routing and fill (run R60). The allocator's (R43 build) is
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R66); tile: setup -0.123 ns, outputs -0.089 ns, hold -0.010 ns at FF (R68; -0.046 ns in R53); top: setup met in every mode, hold -0.003 ns at FF on 17 pass-through inputs (R54 on the R49 tile), +0.035 ns and +0.007 ns in the flow's extraction (R65) | runs R66, R68, R54, R65 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R66); tile: setup -0.123 ns, outputs -0.089 ns, hold -0.010 ns at FF (R68; -0.046 ns in R53); top: setup +0.044 ns, hold +0.014 ns, every mode (R70) | runs R66, R68, R70 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -76,9 +77,9 @@ The tile after routing and fill (run R60). The allocator's (R43 build) is
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 140.8 x 95.0 um at 0.54 (R60; 143.9 um in R49); allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um; the layout check passed at every level on the R49 tile (R57) | runs R60, R45, R67; `check-layout-final`, run R57 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 44,580, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R68, R66, R54 |
 | scan | at most 48 chains of at most 600 flops | 46 chains, longest 592; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R57 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R66); tile 0.67% on the R49 tile (R53), R60 tile in R69; top within 2% on both nets (R50; R54 below) | runs R66, R53, R69, R50 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R66); tile 0.66% and 0.98% (R69); top passes (R70) | runs R66, R69, R70 |
 | flat timing, all modes, extracted | met | setup -46.3 ps func and mbist (the tile's own paths), shift met; hold -6.1 ps slow, -0.9 ps fast; 6 budget findings | `check-flat-timing`, `check-budgets`, run R57 |
-| DRC, LVS, antennas | clean | allocator clean (R66); tile DRC and LVS clean, 2 M4 shorts at a stage macro in the routing check (R68); top on the R46 tile: 1,864 M4.S.2 markers in the tiles' macro strap vias, LVS clean (R50) | runs R66, R68, R50 |
+| DRC, LVS, antennas | clean | allocator clean (R66); tile DRC and LVS clean, 2 M4 shorts at a stage macro in the routing check (R68); top DRC, LVS and routing clean (R70) | runs R66, R68, R70 |
 
 ## Building and testing
 
@@ -107,17 +108,14 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Tile (R53): setup -46 ps on 19 endpoints, outputs -16 ps on 8 ports,
-  hold -0.4 ps on one scan input, 66 slew pins. Its ECO repairs on
-  extracted parasitics, where the nets that it makes have no wires, and the
-  reroute then read -128 ps against -41 ps estimated; a second repair round
-  after the reroute has not been tried.
-- Top (R54): hold -2.9 ps at FF on 17 pass-through inputs, and 212 slew
-  pins on the pass-through bus, which the global router partly sends round
-  through the channels on M2 to M5 (cause in the R49 record). The top's
-  DRC on tiles with the macro strap vias 0.12 um apart read M4.S.2 markers
-  (R50); the vias are now 0.144 um apart, and no tile has been built with
-  that yet, so the tile's database predates the flow at this commit.
+- Tile (R68): setup -123 ps on 22 endpoints, outputs -89 ps on 12 ports,
+  hold -10 ps on 6 scan-chain hops, 204 slew pins and two M4 shorts at
+  stage macro 2. Its route stage's estimate reads far lighter than the
+  extraction on the placement's high-fanout buffer trees (the reset tree
+  from ``rst_n`` above all), and the ECO's full reroute undoes part of its
+  repair. R49 had reached -46 ps before this round's RTL, grid and
+  estimate changes. A register stage for the tile's reset is the next step.
+- Top (R70): every check passes but ``levels``, which follows the tile.
 - Flat timing on the final data (R57) misses by the tile's own -46 ps and
   by up to 6 ps of hold, and the budgets check has 6 findings (allocator
   grant and scan outputs in mbist, hold at two tiles' event outputs).
