@@ -83,14 +83,13 @@ chains           level    clock    flops inverts
 8t to 8t+5, 8t+7 u_tile t clk      591   yes
 8t+6             u_tile t clk      592   no
 32 to 37         u_alloc  clk      389   yes
-38, 39, 43       top      clk      378   no
-40, 41, 44       top      clk      377   yes
-42               top      clk      379   yes
+38, 39, 41 to 43 top      clk      378   no
+40, 44           top      clk      377   yes
 45               top      ring_clk 312   no
 ================ ======== ======== ===== =======
 
-The lengths are those of the stitcher's reports of runs R49 (tile), R45
-(allocator) and R52 (top). The 46 chains hold 24,206 flops, with 4,729 in each
+The lengths are those of the stitcher's reports of runs R60 (tile), R45
+(allocator) and R67 (top). The 46 chains hold 24,206 flops, with 4,729 in each
 tile, 2,334 in the allocator and 2,956 in the top, of which 312 are on
 ``ring_clk``. The longest chain has 592 flops.
 

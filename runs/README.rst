@@ -82,6 +82,7 @@ R66   fcc_alloc  whole sign-off run, PASS     +0.018      0.000     +0.006   0  
 R68   fcc_tile   whole sign-off run, FAIL     -0.123      -1.964    -0.010   0         0         13,385 die    `R59 <r15_bus.rst>`_
 R67   fcc_top    finish, on the R60 tile      +0.044      0.000     +0.012   0         0         82,450 die    `R59 <r15_bus.rst>`_
 R70   fcc_top    whole sign-off run, FAIL     +0.044      0.000     +0.014   0         0         82,450 die    `R59 <r15_bus.rst>`_
+R71   all        own checks, final netlists   -0.123 flat n/a       -0.010   n/a       n/a       see record    `R59 <r15_bus.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures of the builds of runs R43 (allocator), R60 (tile) and R67 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,

@@ -194,6 +194,38 @@ Its whole sign-off run (R70):
 So every check of the top passes except ``levels``, which waits for the
 tile.
 
+Own checks on the final netlists (R71)
+--------------------------------------
+
+``make checks`` on the R68, R66 and R70 sign-off data:
+
+.. code-block:: text
+
+   mode/corner   setup WNS   hold WNS (ps)
+   func/slow     -122.6      +4.8
+   func/fast     +292.9      -10.4
+   shift/slow    +610.5      +4.1
+   shift/fast    +882.9      -10.4
+   mbist/slow    -122.6      +4.1
+   mbist/fast    +292.9      -10.4
+   FLAT TIMING FAIL: 5 findings (the tile's own setup and scan-hop hold, as in R68)
+   BUDGETS FAIL: 10 findings (hold at u_alloc mnt_ack -8.5 ps, u_tile2 evt_overflow[4]
+                 -12.7 ps, u_tile0 -2.8 ps; setup at u_tile1 in_ready[1] -1.2 ps,
+                 u_tile3 sweep_busy -0.8 ps; each in func and shift)
+   SLVT PASS: 13.4% over the block (tile 14.4%, allocator 7.6%, top 8.1%)
+
+The scan shift check first stopped because ``tb/product_test.toml`` held
+the R52 top's chain lengths; the tables were written again from the R60
+tile's and the R67 top's reports (``scripts/test_tables.py``) and the check
+run again.
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 46 chains (1,849 cycles, 0 mismatches)
+   MBIST FINAL PASS: 26 macros, done within 892 cycles
+   layout check: FLOORPLAN PASS at all three levels (tile 140.83 x 95.04 um
+                 at 0.54, plain channels 10.78 um)
+
 Not done
 --------
 

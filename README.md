@@ -70,15 +70,15 @@ The tile after routing and fill (run R60). The allocator's (R43 build) is
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
-| MBIST | March C- on 26 macros in at most 20,000 cycles | within 892 cycles on the final netlists (R57); 885 in the bench, and within 963 when started at eleven clock phases (`+test=mbist_clock`) | `check-mbist-final`, run R57; bench |
+| MBIST | March C- on 26 macros in at most 20,000 cycles | within 892 cycles on the final netlists (R71); 885 in the bench, and within 963 when started at eleven clock phases (`+test=mbist_clock`) | `check-mbist-final`, run R71; bench |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | run R14 |
 | mutants | 26 of 30, 14 of 20 in control | every level's draw passes | runs R47, R34, R36 |
-| SLVT share | at most 35% of cells | 11.7% over the block (tile 12.3%, allocator 7.6%), final netlists | `check-slvt`, run R57 |
-| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 140.8 x 95.0 um at 0.54 (R60; 143.9 um in R49); allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um; the layout check passed at every level on the R49 tile (R57) | runs R60, R45, R67; `check-layout-final`, run R57 |
+| SLVT share | at most 35% of cells | 13.4% over the block (tile 14.4%, allocator 7.6%, top 8.1%), final netlists | `check-slvt`, run R71 |
+| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 140.8 x 95.0 um at 0.54 (R60; 143.9 um in R49); allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um; the layout check passes at every level (R71) | runs R60, R45, R67; `check-layout-final`, run R71 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 44,580, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R68, R66, R54 |
-| scan | at most 48 chains of at most 600 flops | 46 chains, longest 592; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R57 |
+| scan | at most 48 chains of at most 600 flops | 46 chains; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R71 |
 | static IR drop | 3% (2% top, 1% each partition) | allocator passes (R66); tile 0.66% and 0.98% (R69); top passes (R70) | runs R66, R69, R70 |
-| flat timing, all modes, extracted | met | setup -46.3 ps func and mbist (the tile's own paths), shift met; hold -6.1 ps slow, -0.9 ps fast; 6 budget findings | `check-flat-timing`, `check-budgets`, run R57 |
+| flat timing, all modes, extracted | met | setup -122.6 ps func and mbist (the tile's own paths), shift met; hold -10.4 ps fast (the tile's own scan hop), met slow; 10 budget findings | `check-flat-timing`, `check-budgets`, run R71 |
 | DRC, LVS, antennas | clean | allocator clean (R66); tile DRC and LVS clean, 2 M4 shorts at a stage macro in the routing check (R68); top DRC, LVS and routing clean (R70) | runs R66, R68, R70 |
 
 ## Building and testing
@@ -116,13 +116,15 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   repair. R49 had reached -46 ps before this round's RTL, grid and
   estimate changes. A register stage for the tile's reset is the next step.
 - Top (R70): every check passes but ``levels``, which follows the tile.
-- Flat timing on the final data (R57) misses by the tile's own -46 ps and
-  by up to 6 ps of hold, and the budgets check has 6 findings (allocator
-  grant and scan outputs in mbist, hold at two tiles' event outputs).
-- Hand-off views (`make handoff`) build from these databases: 52 files,
-  the manifest check and the consistency step pass, and the check fails on
-  a removed and an emptied view (R58). Since closure left misses, release
-  1.0 has not been made.
+- Flat timing on the final data (R71) misses by the tile's own -123 ps of
+  setup and -10 ps of hold, and the budgets check has 10 findings (hold at
+  the allocator's ``mnt_ack`` and two tiles' ``evt_overflow[4]``, about 1 ps
+  of setup at two tile outputs).
+- Hand-off views (`make handoff`) were last written from the R49 tile and
+  the R52 top (R58: 52 files, the manifest check and the consistency step
+  pass, the check fails on a removed and an emptied view); they have not
+  been written again from this round's builds. Since closure left misses,
+  release 1.0 has not been made.
 - A legal return burst longer than ten cycles into one tile and one E2E macro
   drops returns (design review finding S1). The integration notes bound the
   adapter's burst.
