@@ -75,7 +75,7 @@ The tile after routing and fill (run R60). The allocator's (R43 build) is
 | mutants | 26 of 30, 14 of 20 in control | every level's draw passes | runs R47, R34, R36 |
 | SLVT share | at most 35% of cells | 13.4% over the block (tile 14.4%, allocator 7.6%, top 8.1%), final netlists | `check-slvt`, run R71 |
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 140.8 x 95.0 um at 0.54 (R60; 143.9 um in R49); allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um; the layout check passes at every level (R71) | runs R60, R45, R67; `check-layout-final`, run R71 |
-| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 44,580, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R68, R66, R54 |
+| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 44,580, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R68, R66, R70 |
 | scan | at most 48 chains of at most 600 flops | 46 chains; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R71 |
 | static IR drop | 3% (2% top, 1% each partition) | allocator passes (R66); tile 0.66% and 0.98% (R69); top passes (R70) | runs R66, R69, R70 |
 | flat timing, all modes, extracted | met | setup -122.6 ps func and mbist (the tile's own paths), shift met; hold -10.4 ps fast (the tile's own scan hop), met slow; 10 budget findings | `check-flat-timing`, `check-budgets`, run R71 |
@@ -91,7 +91,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
-75777c3.
+69cede2.
 
 `make final` builds every level to GDS and its views (partitions first),
 `make signoff` rebuilds everything from an empty build folder and runs the
