@@ -7,9 +7,10 @@ SHELL := /bin/bash
 
 # Threads of every OpenROAD stage, fixed for each level, since the
 # results repeat exactly only at one count. The top's detailed routing
-# took 27 minutes an iteration on four.
+# took 27 minutes an iteration on four. The tile's route and ECO took
+# 95 and 130 minutes on eight (R60), so it takes twelve.
 NUM_THREADS ?= 4
-NUM_THREADS_fcc_tile ?= 8
+NUM_THREADS_fcc_tile ?= 12
 NUM_THREADS_fcc_top ?= 8
 threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
 BUILD := build
@@ -96,6 +97,20 @@ GPL_ARGS_fcc_tile := -routability_driven
 GPL_ARGS_fcc_alloc := -routability_driven -pad_left 1 -pad_right 1
 GPL_ARGS_fcc_top := -pad_left 1 -pad_right 1
 place_settings = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) SETUP_MARGIN_NS=0.01 SLVT_LIMIT=0.35
+
+# Fanout limit of the placement's electrical repair. The tile's routed
+# setup misses ran through buffer trees that this repair had built: the
+# reset tree's nets of fanout 18, 19 and 39 took 73, 90 and 132 ps of wire
+# delay at the route stage, and the pick's select net of fanout 53 took
+# 143 ps, with 426 ps of slew at its far loads (R60, R68). The global
+# route's estimate read such nets light (R59), so the tile splits every
+# net above 16 loads. A wire limit of 50 um as well put 2,796 buffers on
+# 1,686 nets and took the placement's setup from -170 to -278 ps before
+# repair (trial), and the repair warned that under 151 um a limit adds
+# delay, so the wire length is left to the slew limit.
+MAX_FANOUT_fcc_tile := 16
+MAX_WIRE_LENGTH_UM_fcc_tile :=
+repair_limits = MAX_FANOUT=$(MAX_FANOUT_$(1)) MAX_WIRE_LENGTH_UM=$(MAX_WIRE_LENGTH_UM_$(1))
 MACRO_HOLD_DEPTH_fcc_tile := 1
 MACRO_HOLD_DEPTH_fcc_alloc := 0
 MACRO_HOLD_DEPTH_fcc_top := 0
@@ -182,7 +197,10 @@ REPAIR_DESIGN_ARGS_fcc_top := -slew_margin 20 -cap_margin 10
 # underflow in the 3D maze), so the tile repairs without the incremental
 # route and then routes every net again from scratch (ROUTE_REROUTE full).
 # On a scratch copy that took setup from -0.047 to -0.024 ns with no
-# overflow and no slew violation left (run R30).
+# overflow and no slew violation left (run R30). The same stop came back
+# in setup repair on the fanout-limited placement (R72), so the tile now
+# repairs on a plain first route and passes the option to the reroute
+# alone, whose guides detailed routing follows.
 GR_ARGS_fcc_tile := -resistance_aware
 ROUTE_REPAIR_fcc_tile := 1
 ROUTE_REPAIR_fcc_alloc := 1
@@ -221,7 +239,10 @@ GR_OVERFLOW_LIMIT_fcc_top := 0
 ECO_SCRIPT_fcc_tile := flow/eco.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
 ECO_SCRIPT_fcc_top := flow/eco.tcl
-ECO_SETTINGS_fcc_tile := ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
+# The tile's ECO stops detailed routing at 40 passes: in R60 its reroute
+# had 3 violations left at the 35th and 2 after the 64th, one to two
+# minutes a pass, and the R72 route stage held 2 from the 35th on.
+ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=40 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_top := ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
 
@@ -340,10 +361,10 @@ $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.sum
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/scan.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/scan.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
 	  flow/platform.tcl flow/settings.tcl flow/place.tcl flow/report.tcl flow/timing.tcl flow/picture.py \
-	  $$(dir $$(SDC_$(1)))func.sdc,$$(call place_settings,$(1)) $$(TOP_LAYER_$(1)))
+	  $$(dir $$(SDC_$(1)))func.sdc,$$(call place_settings,$(1)) $$(call repair_limits,$(1)) $$(TOP_LAYER_$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
-	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call place_settings,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
+	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call place_settings,$(1)) $$(call repair_limits,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
 	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/place.tcl > $(BUILD)/$(1)/logs/place.log
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) FUNC_SDC=$$(dir $$(SDC_$(1)))func.sdc \
 	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/timing.tcl > $(BUILD)/$(1)/logs/timing.log
@@ -410,26 +431,34 @@ place:
 	$(MAKE) place-fcc_alloc
 	$(MAKE) place-fcc_top
 
+# The partitions are built side by side, the tile on its own threads and
+# the allocator on NUM_THREADS.
 final:
-	$(MAKE) views-fcc_tile
-	$(MAKE) views-fcc_alloc
+	$(MAKE) -j2 views-fcc_tile views-fcc_alloc
 	$(MAKE) finish-fcc_top
 
 # Sign-off: every level from an empty build folder to GDS, then the
-# sign-off command on each, partitions first, since the top's check of its
-# levels reads their runs. A failing level doesn't stop the others, so the
-# whole list of misses comes out of one run; the target fails at the end.
+# sign-off command on each and the own checks. The partitions' sign-off
+# runs go on while the top is built, and the top's comes last, since its
+# check of its levels reads theirs. A failing level doesn't stop the
+# others, so the whole list of misses comes out of one run; the target
+# fails at the end.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF_JOBS_fcc_top ?= 10
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+.PHONY: $(addprefix signoff-level-,$(LEVELS))
 signoff:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff/fcc_tile signoff/fcc_alloc signoff/fcc_top)
-	$(MAKE) final
-	failed=""; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
-	    || failed="$$failed $$level"; \
-	done; \
-	$(MAKE) checks || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff/fcc_tile signoff/fcc_alloc signoff/fcc_top) $(SIGNOFF_FAILED)
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) -j2 views-fcc_tile views-fcc_alloc
+	$(MAKE) -j3 signoff-level-fcc_tile signoff-level-fcc_alloc finish-fcc_top
+	$(MAKE) signoff-level-fcc_top
+	$(MAKE) checks || echo checks >> $(SIGNOFF_FAILED)
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+$(addprefix signoff-level-,$(LEVELS)): signoff-level-%:
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out $(BUILD)/signoff/$* \
+	  || echo $* >> $(SIGNOFF_FAILED)
 
 model:
 	$(MAKE) -C model model

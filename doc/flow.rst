@@ -21,13 +21,14 @@ Single stages are ``make synth-<level>``, ``floorplan-<level>``,
 ``global-<level>``, ``scan-<level>``, ``place-<level>``, ``cts-<level>``,
 ``route-<level>``, ``finish-<level>`` and ``views-<level>``, with
 ``<level>`` one of ``fcc_tile``, ``fcc_alloc`` and ``fcc_top``. ``make
-final`` builds the partitions to their GDS and views, then the top to its
-GDS, and
+final`` builds the partitions to their GDS and views side by side, then the
+top to its GDS, and
 ``make signoff`` does the same from an empty build folder and then runs the
 sign-off command and our own checks (see below). ``make ci`` runs the
 checks of every landing, and ``make model`` the protocol models. Every tool
-runs with ``NUM_THREADS`` threads (4 unless set on the command line), so
-that a run repeats exactly. From a clean build folder, ``make place`` takes
+runs with a fixed number of threads, so that a run repeats exactly: twelve
+for the tile, eight for the top and ``NUM_THREADS`` (4 unless set on the
+command line) for the allocator. From a clean build folder, ``make place`` takes
 about 35 minutes on 4 threads: 18 for the tile, 5 for the allocator and 9
 for the top. The tile's share of ``make ci``, through global placement, is
 about 13 minutes.
@@ -264,7 +265,11 @@ Placement
   Holding the pools' registers as well cost 55 ps of setup and tripled the
   overflow, and the allocator holds nothing, since held there its
   placement came out 0.5 ns short.
-* ``repair_design`` fixes slew, capacitance and fanout, and
+* ``repair_design`` fixes slew, capacitance and fanout. The tile limits
+  every net to 16 loads (``MAX_FANOUT``), since its routed misses ran
+  through placement buffers that drove 18 to 53 loads over long, slow
+  wires (R60, R68). A 50 um wire limit instead added 2,796 buffers and
+  took setup before repair from -170 to -278 ps (R72 trial). Then
   ``repair_timing`` repairs setup at the slow corner with a margin of
   10 ps and all violating endpoints in scope. The Makefile gives margins
   in ns, and each stage scales them to ps, the constraints' unit, in which
@@ -390,7 +395,11 @@ option. The incremental route that ``repair_design`` drives can't run after
 it (GRT-0183, a heap underflow in the 3D maze), and a plain incremental
 route rerouted the repaired nets round the others and lost the repair. The
 tile therefore repairs on its first route's parasitics with the router idle,
-legalizes, and routes every net again with the same option. The other levels
+legalizes, and routes every net again with the same option. On the
+fanout-limited placement of R72 the setup repair's own routes of the nets
+that it changed stopped with the same GRT-0183, so the tile's first route is
+now plain (-128 ps before repair in R72) and only the reroute, whose guides
+the detailed router follows, is resistance-aware. The other levels
 repair with the router in incremental mode.
 
 =============================== ======== ======== ===================
@@ -563,11 +572,13 @@ Sign-off run
 ------------
 
 ``make signoff`` removes every level's build folder and its sign-off
-output, builds the tile and the allocator to their views and the top to
-its GDS (``make final``), runs ``signoff run signoff/<level>.toml`` on each level,
-partitions first, since the top's check of its levels reads their runs
-under ``build/signoff``, and ends with ``make checks``, our own scripts. A
-failing level does not stop the others, so one run lists every miss. The
+output and builds the tile and the allocator to their views side by side.
+It then runs ``signoff run signoff/<level>.toml`` on both partitions while
+the top is built to its GDS, runs it on the top last, since the top's check
+of its levels reads the partitions' runs under ``build/signoff``, and ends
+with ``make checks``, our own scripts. A failing level does not stop the
+others, so one run lists every miss, and ``build/signoff/failed`` names the
+levels and checks that failed. The
 sign-off configurations read ``build/<level>/final.odb`` and
 ``final.gds``.
 

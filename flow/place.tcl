@@ -12,10 +12,18 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 estimate_parasitics -placement
 
-# electrical repair, then setup repair against the slow corner
-# The margins are set in ns and repair_timing reads them in the
-# constraints' unit (ps).
-repair_design
+# Electrical repair, with the level's fanout and wire limits
+set repair_args {}
+if {$::env(MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
+if {$::env(MAX_WIRE_LENGTH_UM) ne ""} {
+  lappend repair_args -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
+}
+repair_design {*}$repair_args
+
+# Setup repair against the slow corner. The margins are set in ns and
+# repair_timing reads them in the constraints' unit (ps).
 repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_NS) * 1000.0}] -repair_tns 100
 
 # Legalizing moves cells off their repaired spots, so setup is repaired a

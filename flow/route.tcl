@@ -15,11 +15,20 @@ read_sdc $::env(SDC)
 # The clock stays on M4 and up, as the tree's wire model assumed.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Extra global-route options of the level (GR_ARGS), passed to the first
-# global route only. With -resistance_aware in the incremental route that
-# repair_design drives, the tile's stage stopped twice (GRT-0183, heap
-# underflow in the 3D maze).
+# Extra global-route options of the level (GR_ARGS). A level that routes
+# every net again after its repair (ROUTE_REROUTE full) passes them to that
+# route only, whose guides detailed routing follows, and repairs on a plain
+# first route. The repair's routes of changed nets keep the first route's
+# options, and with -resistance_aware they stopped the tile's stage in
+# repair_design (R46) and, on its fanout-limited placement, in setup
+# repair (GRT-0183, heap underflow in the 3D maze, R72). On that
+# placement the plain route read -162 ps of setup against -100 ps with
+# the option, and setup repair on it ran through to +10 ps (trial).
 set gr_args $::env(GR_ARGS)
+set first_args $gr_args
+if {$::env(ROUTE_REROUTE) eq "full"} {
+  set first_args {}
+}
 
 # Layer adjustments, as pairs of layer and share of tracks held back
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -34,7 +43,7 @@ if {[file exists flow/hooks/${level}_pre_route.tcl]} {
 # level allows (GR_OVERFLOW_LIMIT, 0 unless a level states why), so that
 # detailed routing never starts on a congested guide.
 utl::teeFileBegin $reports/route_global.txt
-global_route -allow_congestion {*}$gr_args -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -allow_congestion {*}$first_args -congestion_report_file $reports/route_congestion.rpt -verbose
 utl::teeFileEnd
 set channel [open $reports/route_global.txt]
 set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $channel]] end]
@@ -66,6 +75,7 @@ if {$::env(ROUTE_REPAIR)} {
   # constraints' unit (ps).
   # Margins of the level for repair_design (REPAIR_DESIGN_ARGS)
   repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+
   repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_NS) * 1000.0}] -repair_tns 100
   repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_NS) * 1000.0}] -setup_margin 0
   detailed_placement

@@ -43,8 +43,11 @@ round's record is [runs/r15_bus.rst](runs/r15_bus.rst), the previous one
 [runs/r14_eco.rst](runs/r14_eco.rst). Figures come from the runs named
 below (records in [runs/](runs/README.rst)), made on the commits from
 28ca27a to the one that records them, except where a run names another.
-The tile (R60) and the allocator (R63, identical to R45) match the flow at
-the commit that carries this paragraph.
+The allocator (R63, identical to R45) matches the flow at the commit that
+carries this paragraph. The tile's figures come from the R60 build; its
+flow has since gained a fanout limit in the placement's electrical repair
+and a plain first global route at its route stage (record
+[runs/r16_fanout.rst](runs/r16_fanout.rst), run R72).
 
 **RTL freeze** is declared at commit 7333105. The last changes were the
 tile intake's winner register (the tile missed setup by 125 ps through the
@@ -93,7 +96,8 @@ planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
 69cede2.
 
-`make final` builds every level to GDS and its views (partitions first),
+`make final` builds every level to GDS and its views (the partitions side by
+side, then the top),
 `make signoff` rebuilds everything from an empty build folder and runs the
 sign-off command on each level and then the project's own checks, `make
 model` runs the Murphi protocol models, and `make help` lists the stages. A
