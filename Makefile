@@ -154,7 +154,16 @@ LAYER_ADJUSTMENTS_fcc_alloc := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 LAYER_ADJUSTMENTS_fcc_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0
 route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
   REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" ROUTE_REPAIR=$(ROUTE_REPAIR_$(1)) ROUTE_REROUTE=$(ROUTE_REROUTE_$(1)) \
-  ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) DRT_END_ITERATION=64
+  ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) \
+  DRT_END_ITERATION=$(or $(DRT_END_ITERATION_$(1)),64)
+
+# Detailed-routing passes of the route stage. The tile's ECO routes every
+# wire again, so its route stage's wires serve only the extraction that the
+# ECO repairs on, and the tile stops after 30 passes. In R72 the route
+# stage had 9 violations left after 30 passes (70 minutes) and 2 from the
+# 35th on, while single passes from the 43rd took 14 to over 40 minutes;
+# the run was stopped in its 52nd.
+DRT_END_ITERATION_fcc_tile := 30
 
 # Setup that detailed routing may start on. The tile's and the top's are
 # looser, so that their first pass goes on to GDS and sign-off with the
@@ -240,8 +249,8 @@ ECO_SCRIPT_fcc_tile := flow/eco.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
 ECO_SCRIPT_fcc_top := flow/eco.tcl
 # The tile's ECO stops detailed routing at 40 passes: in R60 its reroute
-# had 3 violations left at the 35th and 2 after the 64th, one to two
-# minutes a pass, and the R72 route stage held 2 from the 35th on.
+# had 3 violations left at the 35th and 2 after the 64th, and the R72
+# route stage held 2 from the 35th on (above).
 ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=40 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_top := ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005

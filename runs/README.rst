@@ -83,6 +83,9 @@ R68   fcc_tile   whole sign-off run, FAIL     -0.123      -1.964    -0.010   0  
 R67   fcc_top    finish, on the R60 tile      +0.044      0.000     +0.012   0         0         82,450 die    `R59 <r15_bus.rst>`_
 R70   fcc_top    whole sign-off run, FAIL     +0.044      0.000     +0.014   0         0         82,450 die    `R59 <r15_bus.rst>`_
 R71   all        own checks, final netlists   -0.123 flat n/a       -0.010   n/a       n/a       see record    `R59 <r15_bus.rst>`_
+R72   fcc_tile   placement, fanout limit 16   +0.010      0.000     n/a      0         n/a       13,385 die    `R72 <r16_fanout.rst>`_
+R72   fcc_tile   route, extracted (flow)      -0.165      -35.366   -0.009   0         9         13,385 die    `R72 <r16_fanout.rst>`_
+R72   fcc_tile   route, extracted (func)      -0.127      -13.781   +0.013   n/a       9         13,385 die    `R72 <r16_fanout.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures of the builds of runs R43 (allocator), R60 (tile) and R67 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,

@@ -67,3 +67,68 @@ now makes its first route plain and passes ``-resistance_aware`` to the
 reroute alone, whose guides detailed routing follows. In R72 the plain
 first route read -128 ps, the repair reached +10 ps, and the reroute ended
 with no overflow.
+
+The detailed router's tail
+--------------------------
+
+The first R72 route stage ran its detailed router to the flow's 64 passes.
+It came down to 9 violations after 30 passes (70 minutes on twelve
+threads, with about four busy) and to 2 by the 35th, both M3 spacing
+between a signal wire and a VSS via stack of the grid, which it never
+cleared. Most later passes took seconds, but every few passes the router
+widened its search: passes 43 and 46 took 14 minutes each, and pass 51
+had run 42 minutes when the stage was stopped. R60's ECO had the same
+tail, with 2 to 4 violations from its 35th pass to its 64th.
+
+The tile's ECO routes every wire again, so its route stage's wires serve
+only the extraction that the ECO repairs on. The route stage now stops
+after 30 passes (``DRT_END_ITERATION_fcc_tile``) and the ECO after 40. The
+route stage was run again from the same clock-tree database with that
+limit.
+
+The route stage on the fanout-limited placement (R72)
+-----------------------------------------------------
+
+.. code-block:: text
+
+                                             R60              R72
+   first global route, before repair         -111 ps (RA)     -128 ps (plain)
+   after repair, on that route                +10 ps           +10 ps
+   reroute, overflow                          0                0
+   detailed route                             0 violations     9 violations (30 passes)
+   extracted, flow constraints, SS setup      -188.4 ps        -165.3 ps
+   extracted, TNS                             -59.0 ns         -35.4 ns
+   extracted, hold at FF                      -6 ps            -9 ps
+   clock skew at SS                           38 ps            46 ps
+
+The reset tree no longer heads the list. The ten worst paths of R72's
+extraction start at ``mbist_mode``, which the flow's constraints time as
+an input a third of a period late, since one set of constraints serves
+every mode in the flow. The test control reaches the MBIST multiplexers of
+every macro's write data through an INVx4 whose 54 fF net takes 172 ps of
+wire, a BUFx2 from the fanout repair with 16 loads and 108 ps of wire, and
+an AND2x2 with 32 loads:
+
+.. code-block:: text
+
+   mbist_mode (in)            input delay 367 ps after the reference register's clock
+   _57963_   INVx4    5 loads  54 fF  wire 172 ps  slew 518 ps at the next buffer
+   fanout13559 BUFx2 16 loads  42 fF  wire 108 ps  slew 359 ps
+   _58835_   AND2x2  32 loads  19 fF               155 ps
+   u_e2e1.u_macro/wdata_in[58]                      slack -165.3 ps
+
+The sign-off modes hold ``mbist_mode`` constant (at 0 in func, 1 in mbist),
+so this path is timed only by the flow.
+
+A timing run with the functional constraints on the same database and
+extraction (scratch) reads -127.3 ps at SS (TNS -13.8 ns) and +13.2 ps of
+hold at FF, on the pick's plane register, whose loop now passes eight
+buffers of the placement's repair, four of them from the fanout limit. In
+R60 the reset paths, which the functional constraints time as well, read
+-188 ps at the same stage.
+
+The ECO (with 40 routing passes), the finish stage and the tile's sign-off
+run on this build had not ended when this record was written, and the top
+has not been built or signed off on it. The ECO repairs against the flow's
+constraints, so it will spend part of its effort on the ``mbist_mode``
+paths that no sign-off mode times.

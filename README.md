@@ -39,8 +39,8 @@ R52 floorplan and the R49 tile's views). Built again on the R60 tile
 which waits for the tile: setup +43.9 ps, hold +13.9 ps, no slew or
 capacitance miss, and DRC clean, since the tiles' strap vias now clear
 M4.S.2. The
-round's record is [runs/r15_bus.rst](runs/r15_bus.rst), the previous one
-[runs/r14_eco.rst](runs/r14_eco.rst). Figures come from the runs named
+round's records are [runs/r15_bus.rst](runs/r15_bus.rst) and, for the
+tile's rebuild now under way (R72), [runs/r16_fanout.rst](runs/r16_fanout.rst). Figures come from the runs named
 below (records in [runs/](runs/README.rst)), made on the commits from
 28ca27a to the one that records them, except where a run names another.
 The allocator (R63, identical to R45) matches the flow at the commit that
@@ -118,7 +118,11 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   extraction on the placement's high-fanout buffer trees (the reset tree
   from ``rst_n`` above all), and the ECO's full reroute undoes part of its
   repair. R49 had reached -46 ps before this round's RTL, grid and
-  estimate changes. A register stage for the tile's reset is the next step.
+  estimate changes. The tile is being built again (R72) with a fanout
+  limit of 16 in the placement's repair: its route stage's extraction reads
+  -165 ps against R60's -188 ps (TNS -35 ns against -59 ns), now led by
+  the MBIST mode pin, which only the flow's own constraints time. Its ECO,
+  finish and sign-off run had not ended when this was written.
 - Top (R70): every check passes but ``levels``, which follows the tile.
 - Flat timing on the final data (R71) misses by the tile's own -123 ps of
   setup and -10 ps of hold, and the budgets check has 10 findings (hold at
