@@ -20,12 +20,6 @@ read_slang {*}$slang_args {*}$::env(RTL)
 setattr -unset init
 hierarchy -check -top $top
 
-# Registers that the RTL copies for their loads keep every copy, since the
-# merging of equal registers would fold them back into one: the pending
-# table's per-group copies of its pick register, and the register itself.
-# The front end names each register's cell after its hierarchical name.
-setattr -set keep 1 {c:$driver$u_slots.group_*} {c:$driver$u_slots.pick_plane} {c:$driver$u_slots.taken}
-
 # The front end hangs the parent's loop variables on black-box instances as
 # parameters, which the netlist readers downstream reject. Strip them.
 if {$::env(BLACKBOXES) ne ""} {
@@ -77,9 +71,6 @@ opt -purge
 # the RTL's register names for equivalence and scan.
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
-if {$top eq "fcc_tile"} {
-  select -assert-count 24 {c:u_slots.group_*_reg}
-}
 
 # flops from the first Vt only
 set dont_use {}

@@ -9,11 +9,6 @@
 // pick made beside it instead of holding it off. The masks use the pick
 // register without its cancel, so a cancelled slot and its plane's credit
 // are held off for one extra cycle and the cancel stays off the pick path.
-// Each group of 64 slots reads its own copy of the pick register's taken bit
-// and plane. One register driving all 512 slots put a tree of eight buffers
-// between the pick register and the pick logic, and the loop missed the
-// period by 127 ps at the route stage (run R72). The copies are kept apart
-// in synthesis by their names (group_taken, group_plane).
 module fcc_tile_slots
   import fcc_pkg::*;
 (
@@ -50,6 +45,7 @@ module fcc_tile_slots
   logic [2:0]        credit_next [PLANES];
   logic [PLANES-1:0] one_credit;
   logic [PLANES-1:0] two_credits;
+  logic [PLANES-1:0] plane_open;
   logic [511:0]      eligible;
   logic              found;
   logic [8:0]        found_slot;
@@ -60,12 +56,8 @@ module fcc_tile_slots
   logic [511:0]      done_clear;
   logic [511:0]      picked;
   logic [511:0]      pick_mask;
-  logic [511:0]      picked_any;
   logic              taken;
   logic              cancelled;
-  logic [7:0][0:0]   group_taken;
-  logic [7:0][1:0]   group_plane;
-  logic [PLANES-1:0] group_open [8];
 
   // slot decoder, predecoded in three octets
   function automatic logic [511:0] decode(input logic [8:0] slot);
@@ -85,27 +77,16 @@ module fcc_tile_slots
   assign enter_hit = decode(enter_slot) & {512{enter}};
   assign done_hit = decode(done_slot) & {512{done_valid}};
   assign done_clear = done_hit & {512{done_granted}};
-  assign picked_any = decode(pick_slot);
-  assign picked = picked_any & {512{pick_valid}};
-  always_comb begin
-    for (int s = 0; s < 512; s++) begin
-      pick_mask[s] = picked_any[s] & group_taken[s / 64];
-    end
-  end
+  assign picked = decode(pick_slot) & {512{pick_valid}};
+  assign pick_mask = decode(pick_slot) & {512{taken}};
 
   // eligibility
   always_comb begin
-    // a plane is open with two credits, or with one that the pick register
-    // does not hold, and with its stage free
-    for (int g = 0; g < 8; g++) begin
-      for (int p = 0; p < PLANES; p++) begin
-        group_open[g][p] = (two_credits[p] || (one_credit[p] && !(group_taken[g] && (group_plane[g] == 2'(p)))))
-                         && !stage_busy[p];
-      end
+    for (int p = 0; p < PLANES; p++) begin
+      plane_open[p] = (two_credits[p] || (one_credit[p] && !(taken && (pick_plane == 2'(p))))) && !stage_busy[p];
     end
     for (int s = 0; s < 512; s++) begin
-      eligible[s] = slot_valid[s] & !in_flight[s] & !pick_mask[s] & group_open[s / 64][plane[2*s +: 2]]
-                  & !e2e_busy[(s / 4) % 2];
+      eligible[s] = slot_valid[s] & !in_flight[s] & !pick_mask[s] & plane_open[plane[2*s +: 2]] & !e2e_busy[(s / 4) % 2];
     end
   end
 
@@ -170,15 +151,9 @@ module fcc_tile_slots
     if (!rst_n || clear) begin
       taken <= 1'b0;
       cancelled <= 1'b0;
-      for (int g = 0; g < 8; g++) begin
-        group_taken[g] <= 1'b0;
-      end
     end else begin
       taken <= take;
       cancelled <= cancel;
-      for (int g = 0; g < 8; g++) begin
-        group_taken[g] <= take;
-      end
     end
   end
 
@@ -187,9 +162,6 @@ module fcc_tile_slots
   always_ff @(posedge clk) begin
     pick_slot <= found_slot;
     pick_plane <= found_plane;
-    for (int g = 0; g < 8; g++) begin
-      group_plane[g] <= found_plane;
-    end
   end
 
 endmodule
