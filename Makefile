@@ -96,7 +96,18 @@ PLACE_DENSITY_fcc_top := 0.62
 GPL_ARGS_fcc_tile := -routability_driven
 GPL_ARGS_fcc_alloc := -routability_driven -pad_left 1 -pad_right 1
 GPL_ARGS_fcc_top := -pad_left 1 -pad_right 1
-place_settings = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) SETUP_MARGIN_NS=0.01 SLVT_LIMIT=0.35
+place_settings = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) SETUP_MARGIN_NS=0.01 SLVT_LIMIT=0.35 WIRE_RC_SCALE="$(WIRE_RC_SCALE_$(1))"
+
+# Signal wire of the placement estimate, as factors on the kit's resistance
+# and capacitance. On the tile's R72 route database the estimate read
+# -11 ps of setup in functional mode where the extraction read -145 ps
+# (TNS -0.1 ns against -23 ns). Over 1,200 sampled nets the extraction
+# carried 1.3 to 1.5 times the estimate's capacitance on nets over 20 um
+# and 1.5 to 1.7 times its resistance. With factors of 1.30 and 1.35 the
+# estimate reads -137 ps (TNS -28 ns) on the same database (scratch timing
+# runs on R72; 1.25 and 1.35 read -129 ps, 1.45 and 1.30 read -147 ps). The
+# placement and clock tree stages repair on this estimate.
+WIRE_RC_SCALE_fcc_tile := 1.30 1.35
 
 # Fanout limit of the placement's electrical repair. The tile's routed
 # setup misses ran through buffer trees that this repair had built: the
@@ -124,7 +135,7 @@ BUFFER_PORTS_fcc_top := 1
 # Clock tree: LVT buffers, and one insertion delay for both partitions
 # (slow corner, port to register clock pins), which the top's tree is
 # balanced against. The top has no target of its own.
-cts_settings = CLOCK_BUFFER=BUFx12_ASAP7_75t_L SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(or $(CTS_HOLD_MARGIN_NS_$(1)),0.010)
+cts_settings = CLOCK_BUFFER=BUFx12_ASAP7_75t_L SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(or $(CTS_HOLD_MARGIN_NS_$(1)),0.010) WIRE_RC_SCALE="$(WIRE_RC_SCALE_$(1))"
 # The top repairs hold to 20 ps once its tree is built, on placement
 # parasitics: its routed hold read -20 ps at FF where the global route's
 # estimate had met 15 ps (R50), and a 40 ps margin at the route stage
@@ -369,19 +380,19 @@ $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.sum
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/scan.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/scan.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
-	  flow/platform.tcl flow/settings.tcl flow/place.tcl flow/report.tcl flow/timing.tcl flow/picture.py \
+	  flow/platform.tcl flow/settings.tcl flow/wire_rc.tcl flow/place.tcl flow/report.tcl flow/timing.tcl flow/picture.py \
 	  $$(dir $$(SDC_$(1)))func.sdc,$$(call place_settings,$(1)) $$(call repair_limits,$(1)) $$(TOP_LAYER_$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call place_settings,$(1)) $$(call repair_limits,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
 	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/place.tcl > $(BUILD)/$(1)/logs/place.log
-	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) FUNC_SDC=$$(dir $$(SDC_$(1)))func.sdc \
+	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) FUNC_SDC=$$(dir $$(SDC_$(1)))func.sdc WIRE_RC_SCALE="$$(WIRE_RC_SCALE_$(1))" \
 	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/timing.tcl > $(BUILD)/$(1)/logs/timing.log
 	$$(ENV_$(1)) DEF=$(BUILD)/$(1)/place.def PICTURE=$(BUILD)/$(1)/place.png klayout -b -r flow/picture.py > $(BUILD)/$(1)/logs/picture.log
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/place.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
-	  flow/platform.tcl flow/settings.tcl flow/cts.tcl flow/latency.tcl flow/stage_report.tcl \
+	  flow/platform.tcl flow/settings.tcl flow/wire_rc.tcl flow/cts.tcl flow/latency.tcl flow/stage_report.tcl \
 	  $$(wildcard flow/hooks/$(1)_pre_cts.tcl flow/hooks/$(1)_post_cts.tcl),$$(call cts_settings,$(1)) $$(LATENCY_TARGET_PS_$(1)) $$(TOP_LAYER_$(1)))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum

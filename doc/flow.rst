@@ -280,6 +280,18 @@ Placement
   and the new cells are legalized after it.
 * Repair may resize the flops but not change their Vt, so they stay LVT as
   synthesis mapped them.
+* The placement and clock tree stages repair on a Steiner estimate of each
+  net with the kit's average signal wire, which a level may scale to its
+  own routed extraction (``WIRE_RC_SCALE``: factors on resistance and
+  capacitance, ``flow/wire_rc.tcl``). On the tile's R72 route database the
+  kit's wire read -11 ps of setup in functional mode where the extraction
+  read -145 ps (TNS -0.1 ns against -23 ns). Over 1,193 sampled nets the
+  extraction carried 1.3 to 1.5 times the estimate's capacitance on nets
+  over 20 um, and 1.5 to 1.7 times its resistance counted over the whole
+  net, vias included. The tile therefore takes factors of 1.30 and 1.35,
+  with which the same database reads -137 ps (TNS -28 ns); factors of 1.25
+  and 1.35 read -129 ps and 1.45 and 1.30 read -147 ps (scratch timing
+  runs on R72). The allocator and the top keep the kit's wire.
 * A global route with five rounds of rip-up is run after the database is
   written, for a congestion estimate only.
 

@@ -7,6 +7,7 @@ set level $::env(LEVEL)
 source flow/platform.tcl
 read_db $out/place.odb
 source flow/settings.tcl
+source flow/wire_rc.tcl
 source flow/stage_report.tcl
 source flow/latency.tcl
 read_sdc $::env(SDC)

@@ -6,6 +6,7 @@ set reports $out/reports
 source flow/platform.tcl
 read_db $out/scan.odb
 source flow/settings.tcl
+source flow/wire_rc.tcl
 source flow/report.tcl
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)

@@ -5,6 +5,7 @@ set reports $out/reports
 source flow/platform.tcl
 read_db $out/place.odb
 source flow/settings.tcl
+source flow/wire_rc.tcl
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
