@@ -503,6 +503,14 @@ routed database kept slew misses where the estimate had met the limit with
 (R61). Its pass-through nets are held from buffering, so their hold is kept
 by Vt swaps at finish.
 
+The repair here has the extraction for the nets that exist, but no
+estimate for the nets that it changes or makes (EST-0027). It therefore
+cannot build a buffer tree (1,001 RSZ-0075 warnings in the tile's ECO, R73
+and R75) and counts no wire on a net it creates, so it resizes, swaps pins
+and clones. In R73 its full reroute ran 40 passes in about three hours and
+left 9 violations. Scratch trials on R75 are in the run record of R73 to
+R76.
+
 Finish
 ~~~~~~
 

@@ -17,37 +17,30 @@ at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
-**Status.** The design is not signed off. The allocator passes (R66:
-SIGNOFF PASS, setup +0.018 ns, hold +0.006 ns at FF). The tile was rebuilt
-from synthesis (R60) with the strap vias 0.144 um apart, a pick mask that
-leaves out the cancel (the worst path of R53 started there) and a 25%
-wire-capacitance correction in its route stage's estimate; the smaller
-netlist gave a 140.832 by 95.04 um tile. The correction did not close the
-gap to extraction: the route read -188 ps extracted against -4 ps
-estimated, on the synchronous reset's buffer tree, and after the ECO and
-the finish stage's Vt swaps the tile's sign-off run (R68) leaves setup
--123 ps, outputs -89 ps, hold -10 ps at FF, 204 slew pins and two M4
-shorts at a stage macro; its DRC, LVS, clocks and equivalence pass. The
-top's pass-through bus now runs on M6 over the tiles: the global router
-had halved M6 over every block (VIA67's pad against M6's pitch) and bent
-bits into the channels, and the pre-route hook corrects both (R61). With
-the top's ECO now repairing on its routed extraction and the bus's input
-buffers at BUFx4f, the top's slew misses went from 212 (R54) to 1 and its
-hold from -2.9 ps to +7 ps at FF in the flow's own extraction (R65, on the
-R52 floorplan and the R49 tile's views). Built again on the R60 tile
-(R67), the top's sign-off run (R70) passes every check but ``levels``,
-which waits for the tile: setup +43.9 ps, hold +13.9 ps, no slew or
-capacitance miss, and DRC clean, since the tiles' strap vias now clear
-M4.S.2. The
-round's records are [runs/r15_bus.rst](runs/r15_bus.rst) and, for the
-tile's rebuild now under way (R72), [runs/r16_fanout.rst](runs/r16_fanout.rst). Figures come from the runs named
+**Status.** The design is not signed off. The allocator passes: rebuilt
+with the flow at 91c0a20, its sign-off run (R76) gives SIGNOFF PASS with
+the same figures as R66 (setup +0.018 ns, hold +0.006 ns at FF). The
+tile's last whole sign-off run is R73, on the R72 build (a fanout limit of
+16 in the placement's repair) with the flow at 5f72547: setup -68 ps on
+21 endpoints (the pick loop) and -100 ps at the ``res_data`` outputs, hold
+-3 ps at FF on two scan hops, 62 slew pins, and 9 routing violations left
+by the ECO's detailed route, 3 of them shorts, so its DRC and LVS fail as
+well; its equivalence, clocks, crossings, IR and gate-level runs pass. The
+top's sign-off run (R70, built as R67 on the R60 tile) passes every check
+but ``levels``, which follows the tile: setup +43.9 ps, hold +13.9 ps, DRC
+clean. This round (record [runs/r17_wire_model.rst](runs/r17_wire_model.rst))
+found that the placement estimate read the tile's routed wires about
+130 ps too kindly (-11 ps against -145 ps extracted on R72), and the tile
+now repairs at placement and clock tree on a signal wire fitted to the
+extraction (R75). That moved the route stage's functional extraction
+only from -145 to -123 ps: the misses left are long single-load wires to
+the maintenance read data and the result outputs, and the ECO's
+rebuffering, which runs on the extraction with no estimate for the nets
+it makes, fails on every net (RSZ-0075). Figures come from the runs named
 below (records in [runs/](runs/README.rst)), made on the commits from
 28ca27a to the one that records them, except where a run names another.
-The allocator (R63, identical to R45) matches the flow at the commit that
-carries this paragraph. The tile's figures come from the R60 build; its
-flow has since gained a fanout limit in the placement's electrical repair
-and a plain first global route at its route stage (record
-[runs/r16_fanout.rst](runs/r16_fanout.rst), run R72).
+The top and the own checks (R70, R71) rest on the R60 tile and have not
+been run again on a later one.
 
 **RTL freeze** is declared at commit 7333105. The last changes were the
 tile intake's winner register (the tile missed setup by 125 ps through the
@@ -62,14 +55,16 @@ the trial floorplan meets the goal; the derivation is in the plan.
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after routing and fill (run R60). The allocator's (R43 build) is
-[runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
+The tile after routing and fill (run R73, with the flow at 5f72547); after
+placement with the fitted wire model (R75) it is
+[runs/fcc_tile_place.png](runs/fcc_tile_place.png). The allocator's (R43
+build) is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 ## Targets and results
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R66); tile: setup -0.123 ns, outputs -0.089 ns, hold -0.010 ns at FF (R68; -0.046 ns in R53); top: setup +0.044 ns, hold +0.014 ns, every mode (R70) | runs R66, R68, R70 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R66, R76); tile: setup -0.068 ns, outputs -0.100 ns, hold -0.003 ns at FF (R73; -0.046 ns in R53); top: setup +0.044 ns, hold +0.014 ns, every mode (R70) | runs R66, R76, R73, R70 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -82,7 +77,7 @@ The tile after routing and fill (run R60). The allocator's (R43 build) is
 | scan | at most 48 chains of at most 600 flops | 46 chains; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R71 |
 | static IR drop | 3% (2% top, 1% each partition) | allocator passes (R66); tile 0.66% and 0.98% (R69); top passes (R70) | runs R66, R69, R70 |
 | flat timing, all modes, extracted | met | setup -122.6 ps func and mbist (the tile's own paths), shift met; hold -10.4 ps fast (the tile's own scan hop), met slow; 10 budget findings | `check-flat-timing`, `check-budgets`, run R71 |
-| DRC, LVS, antennas | clean | allocator clean (R66); tile DRC and LVS clean, 2 M4 shorts at a stage macro in the routing check (R68); top DRC, LVS and routing clean (R70) | runs R66, R68, R70 |
+| DRC, LVS, antennas | clean | allocator clean (R66, R76); tile: 9 routing violations after the ECO's detailed route, 3 of them shorts, so DRC and LVS fail too (R73; R68 had 2 shorts and passed DRC and LVS); top DRC, LVS and routing clean (R70) | runs R66, R76, R73, R70 |
 
 ## Building and testing
 
@@ -112,20 +107,16 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Tile (R68): setup -123 ps on 22 endpoints, outputs -89 ps on 12 ports,
-  hold -10 ps on 6 scan-chain hops, 204 slew pins and two M4 shorts at
-  stage macro 2. Its route stage's estimate reads far lighter than the
-  extraction on the placement's high-fanout buffer trees (the reset tree
-  from ``rst_n`` above all), and the ECO's full reroute undoes part of its
-  repair. R49 had reached -46 ps before this round's RTL, grid and
-  estimate changes. The tile is being built again (R72) with a fanout
-  limit of 16 in the placement's repair: its route stage's extraction reads
-  -165 ps against R60's -188 ps (TNS -35 ns against -59 ns), now led by
-  the MBIST mode pin, which only the flow's own constraints time. Its ECO,
-  finish and sign-off run had not ended when this was written.
+- Tile (R73, flow at 5f72547): setup -68 ps on 21 endpoints of the pick
+  loop, -100 ps at the ``res_data`` outputs (11 ports), hold -3 ps at FF on
+  two scan hops, 62 slew pins (worst 510 ps) and 9 routing violations, 3 of
+  them shorts, which fail DRC and LVS. The ECO routes every wire again and
+  needed 40 passes and 3 hours for that. At this commit the tile repairs on
+  a fitted wire model; its build (R75) reached the route stage at -123 ps
+  in functional mode, and its ECO had not ended when this was written.
 - Top (R70): every check passes but ``levels``, which follows the tile.
-- Flat timing on the final data (R71) misses by the tile's own -123 ps of
-  setup and -10 ps of hold, and the budgets check has 10 findings (hold at
+- Flat timing on the final data of R68 and R70 (R71) misses by the tile's
+  own -123 ps of setup and -10 ps of hold, and the budgets check has 10 findings (hold at
   the allocator's ``mnt_ack`` and two tiles' ``evt_overflow[4]``, about 1 ps
   of setup at two tile outputs).
 - Hand-off views (`make handoff`) were last written from the R49 tile and
