@@ -191,12 +191,42 @@ Two scratch trials on R75's route database:
   changed carry the global route's estimate, which reads light, so this
   figure is the repair's own view and not an extraction.
 
+The ECO with a global route under the extraction (R77)
+------------------------------------------------------
+
+The ECO of a level that routes every net again now destroys the wires
+first, routes globally, and reads the extraction over that route's
+estimate before it repairs; a second global route with the route stage's
+options then gives the guides. R77 runs it on R75's route database. Its
+first global route was resistance-aware at first, and the electrical
+repair stopped at once on ``GRT-0183`` (a heap underflow on a net that it
+had changed), as the route stage's repair did in R72; with a plain first
+route it runs:
+
+.. code-block:: text
+
+                                      R75 ECO (old)      R77 ECO
+   electrical repair, buffers         248 on 280 nets    398 on 277 nets
+   hold buffers, then at macro pins   228, 213           131, 156
+   setup repair, start                -120.4 ps          -114.7 ps
+   setup repair, end                  -112.6 ps          -89.7 ps after 1,800 moves
+   buffers placed by setup repair     0 (RSZ-0075)       88
+   RSZ-0075 warnings                  1,001              0
+
+Both figures are the repair's own view (extraction for the nets it left
+alone), not an extraction of the result. R77 runs the script of this
+commit as it stood before its header comment was corrected; the code is
+the same, but its stage hash differs, so a build at this commit runs the
+ECO again. R77's repair was still running,
+and its detailed route had not started, when this was written.
+
 What stays open
 ---------------
 
-* R75's ECO (the flow at this commit) was still in its detailed route when
-  this record was written; its finish, views and sign-off run have not been
-  made, and the top has not been built on a tile of this round.
+* R75's ECO (with the flow at 59eeb52) and R77's (the ECO above) were
+  still running when this record was written; their finish, views and
+  sign-off runs have not been made, and the top has not been built on a
+  tile of this round.
 * The tile's remaining misses are long single-load wires: the maintenance
   read data (``mnt_rdata``), the ``res_data`` outputs and the pick loop. They
   need repeaters, which the ECO cannot place while its repair has no

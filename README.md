@@ -35,8 +35,10 @@ now repairs at placement and clock tree on a signal wire fitted to the
 extraction (R75). That moved the route stage's functional extraction
 only from -145 to -123 ps: the misses left are long single-load wires to
 the maintenance read data and the result outputs, and the ECO's
-rebuffering, which runs on the extraction with no estimate for the nets
-it makes, fails on every net (RSZ-0075). Figures come from the runs named
+rebuffering, which ran on the extraction with no estimate for the nets it
+makes, failed on every net (RSZ-0075). The tile's ECO now routes globally
+first and repairs with that route's estimate under the extraction; its
+first run (R77, on R75's route) had not ended at landing. Figures come from the runs named
 below (records in [runs/](runs/README.rst)), made on the commits from
 28ca27a to the one that records them, except where a run names another.
 The top and the own checks (R70, R71) rest on the R60 tile and have not
