@@ -503,20 +503,15 @@ routed database kept slew misses where the estimate had met the limit with
 (R61). Its pass-through nets are held from buffering, so their hold is kept
 by Vt swaps at finish.
 
-With the extraction alone, the repair had no estimate for the nets that
-it changes or makes (EST-0027). It could not build a buffer tree (1,001
-RSZ-0075 warnings in the tile's ECO, R73 and R75) and counted no wire on a
-net it created, so it only resized, swapped pins and cloned. In R73 its
-full reroute ran 40 passes in about three hours and left 9 violations.
-The tile therefore destroys every wire first, routes globally (a plain
-route, since the repair stopped on GRT-0183 after a resistance-aware one),
-and reads the extraction over that route's estimate: the nets that the
-repair leaves alone keep their extracted parasitics, and the nets that it
-changes take the estimate. After the repair a second global route with
-the route stage's options gives the guides. On R75's route this repair
-had reached -89.7 ps in its own view after 1,800 moves, with 88 buffers
-placed, where the old one ended at -112.6 ps with none (R77, still running
-when this was written).
+The repair here has the extraction for the nets that exist, but no
+estimate for the nets that it changes or makes (EST-0027). It therefore
+cannot build a buffer tree (1,001 RSZ-0075 warnings in the tile's ECO, R73
+and R75) and counts no wire on a net it creates, so it resizes, swaps pins
+and clones. In R73 its full reroute ran 40 passes in about three hours and
+left 9 violations. A version that routes globally before the repair, so
+that the repair has that route's estimate under the extraction, stopped
+on a signal 11 in the global router during the repair's last Vt swaps
+(R77); the run record of R73 to R77 has the trials.
 
 Finish
 ~~~~~~

@@ -13,16 +13,12 @@
 # nothing, the routed database passes on unchanged.
 #
 # A level whose route stage routes every net again after its repair
-# (ROUTE_REROUTE full) routes globally before the repair instead: a plain
-# full global route, held to the overflow limit, whose estimate the repair
-# uses for the nets that it changes, under the extraction of the others
-# (see below). After the repair a second full global route, with the route
-# stage's options (GR_ARGS), gives the guides, and every wire is laid again
-# by detailed routing, whether the repair changed anything or not. On the
-# tile's R46 route, an incremental route of the whole routed database took
-# 2 h 20 min single-threaded and stopped with GRT-0232 (R48), and a plain
-# full route without -resistance_aware laid the clock tree with 113 ps of
-# skew (trial).
+# (ROUTE_REROUTE full) does the same here: the repair works on the extracted
+# parasitics alone, and the new guides come from a full global route with
+# the route stage's options (GR_ARGS), held to its overflow limit. On the
+# tile's R46 route, the incremental route took 2 h 20 min single-threaded
+# and stopped with GRT-0232 (R48), and a plain full route without
+# -resistance_aware laid the clock tree with 113 ps of skew (trial).
 set start [clock seconds]
 set out $::env(OUT_DIR)
 set reports $out/reports
@@ -65,48 +61,7 @@ proc snapshot {block} {
 }
 set before [snapshot $block]
 
-# A level that routes every net again (ROUTE_REROUTE full) routes globally
-# before the repair too, so that the repair has an estimate for the nets
-# that it changes or makes. Without one (EST-0027) every rebuffer failed
-# (1,001 RSZ-0075 warnings in the tile's ECO, R73 and R75) and a new net
-# counted no wire. The global router leaves out nets that still have
-# wires (RSZ-0074 in a scratch trial on R75), so every signal and clock
-# wire goes first. The extraction is then read over the global route's
-# estimate: the nets that the repair leaves alone keep their extracted
-# parasitics, and a net that it changes takes the estimate. This first
-# route is plain, as the route stage's is: the repair routes the nets that
-# it changes with the first route's options, and after a resistance-aware
-# route it stopped on GRT-0183 (R77, as in the route stage of R72). The
-# full route after the repair, with the route stage's options, gives the
-# guides.
-proc destroy_wires {block} {
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-proc check_overflow {report out} {
-  set channel [open $report]
-  set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $channel]] end]
-  close $channel
-  if {$overflow eq "" || $overflow > $::env(GR_OVERFLOW_LIMIT)} {
-    write_db $out/eco_failed.odb
-    error "global routing in the ECO left $overflow overflow, over the limit of $::env(GR_OVERFLOW_LIMIT)"
-  }
-}
-if {$full_reroute} {
-  destroy_wires $block
-  utl::teeFileBegin $reports/eco_global.txt
-  global_route -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
-  utl::teeFileEnd
-  check_overflow $reports/eco_global.txt $out
-  estimate_parasitics -global_routing
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $out/eco_before.spef
-  }
-} else {
+if {!$full_reroute} {
   global_route -start_incremental {*}$gr_args
 }
 
@@ -215,17 +170,28 @@ foreach inst $changed {
 puts "eco: [llength $changed] new, resized or moved cells, $removed removed, [dict size $nets] nets on them"
 
 set violations 0
-if {[llength $changed] > 0 || $removed > 0 || $full_reroute} {
+if {[llength $changed] > 0 || $removed > 0} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      odb::dbWire_destroy $wire
+    }
+  }
   if {$full_reroute} {
-    utl::teeFileBegin $reports/eco_reroute.txt
-    global_route -allow_congestion {*}$::env(GR_ARGS) -congestion_report_file $reports/eco_congestion_repair.rpt -verbose
+    utl::teeFileBegin $reports/eco_global.txt
+    global_route -allow_congestion {*}$::env(GR_ARGS) -congestion_report_file $reports/eco_congestion.rpt -verbose
     utl::teeFileEnd
-    check_overflow $reports/eco_reroute.txt $out
+    set channel [open $reports/eco_global.txt]
+    set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $channel]] end]
+    close $channel
+    if {$overflow eq "" || $overflow > $::env(GR_OVERFLOW_LIMIT)} {
+      write_db $out/eco_failed.odb
+      error "global routing in the ECO left $overflow overflow, over the limit of $::env(GR_OVERFLOW_LIMIT)"
+    }
     # The guides' estimate, to set beside the extraction below
     estimate_parasitics -global_routing
     write_stage_report $reports/eco_global_timing.txt $start
   } else {
-    destroy_wires $block
     global_route -end_incremental {*}$gr_args -congestion_report_file $reports/eco_congestion.rpt
   }
   detailed_route -output_drc $reports/eco_drc.rpt \

@@ -88,14 +88,18 @@ R72   fcc_tile   route, extracted (flow)      -0.165      -35.366   -0.009   0  
 R72   fcc_tile   route, extracted (func)      -0.127      -13.781   +0.013   n/a       9         13,385 die    `R72 <r16_fanout.rst>`_
 R72   fcc_tile   same, clocks propagated      -0.145      -23.060   n/a      n/a       9         13,385 die    `R73 <r17_wire_model.rst>`_
 R73   fcc_tile   ECO and finish of R72        -0.093      -1.210    -0.003   0         9         13,385 die    `R73 <r17_wire_model.rst>`_
+R73   fcc_tile   whole sign-off run, FAIL     -0.100      -1.275    -0.003   0         9         13,385 die    `R73 <r17_wire_model.rst>`_
 R74   fcc_tile   route, pick register copies  n/a         n/a       n/a      15,476    n/a       13,385 die    `R73 <r17_wire_model.rst>`_
 R75   fcc_tile   placement, fitted wire model +0.004      0.000     -0.001   466 est.  n/a       13,385 die    `R73 <r17_wire_model.rst>`_
 R75   fcc_tile   route, extracted (flow)      -0.237      -42.576   -0.012   0         1         13,385 die    `R73 <r17_wire_model.rst>`_
 R75   fcc_tile   route, extracted (func)      -0.123      -18.04    -0.012   n/a       1         13,385 die    `R73 <r17_wire_model.rst>`_
 R76   fcc_alloc  rebuilt, sign-off run, PASS  +0.018      0.000     +0.006   0         0         5,330 die     `R73 <r17_wire_model.rst>`_
+R75   fcc_tile   ECO and finish               -0.034      -0.583    +0.005   0         4         13,385 die    `R73 <r17_wire_model.rst>`_
+R75   fcc_tile   whole sign-off run, FAIL     -0.051      -0.779    -0.005   0         4         13,385 die    `R73 <r17_wire_model.rst>`_
+R77   fcc_tile   ECO trial, signal 11         -0.090 est. n/a       n/a      0         n/a       13,385 die    `R73 <r17_wire_model.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
-Layout pictures of the builds of runs R43 (allocator), R75 (tile, after placement), R73 (tile, after routing) and R67 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
+Layout pictures of the builds of runs R43 (allocator), R75 (tile) and R67 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
 `fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_, and
 after routing and fill: `fcc_tile <fcc_tile_final.png>`_,
 `fcc_alloc <fcc_alloc_final.png>`_ and `fcc_top <fcc_top_final.png>`_.

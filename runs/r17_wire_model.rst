@@ -191,6 +191,44 @@ Two scratch trials on R75's route database:
   changed carry the global route's estimate, which reads light, so this
   figure is the repair's own view and not an extraction.
 
+R75's ECO, finish and sign-off run
+----------------------------------
+
+R75's ECO (the flow's script, repair on the extraction alone) made 1,427
+cells new, resized or moved, with 248 buffers from the electrical repair,
+228 hold buffers and 213 at register-file pins; its full reroute ran the
+40 passes in 2 h 22 min and left 4 violations. The finish stage then made
+671 and 9 Vt swaps:
+
+.. code-block:: text
+
+                                       R75 ECO       R75 finish    R73 finish
+   setup, flow constraints, SS         -77 ps        -34 ps        -93 ps
+   TNS                                 -6.5 ns       -0.58 ns      -1.2 ns
+   hold at FF                          +3 ps         +5 ps         -3 ps
+   detailed-route violations           4             4             9
+
+The tile's sign-off run on R75 (from the project's checkout, with the flow
+at this commit):
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed      1 short
+   OPEN  electrical   10 of 19 items passed    49 slew pins at SS (worst 395 ps), 10 at TT, 2 at FF
+   OPEN  slack        39 of 54 items passed
+   OPEN  routing      4 of 8 items passed      4 violations, 1 short
+   FAIL  drc          3 of 4 items passed      only the pending row, which nothing failed under any more
+   FAIL  record       19 of 20 items passed    (R73's recorded setup figure)
+
+   output_setup/func/SS   -0.051 ns   res_data[16], 15 of 138 outputs
+   setup/func/SS          -0.034 ns   u_mnt.macro[0] to gen_e2e[0].u_pool.pick_half, 20 endpoints
+   hold/func/SS           -0.005 ns   scan_in[2] to u_slots.plane[72] SI (FF: scan_in[5], -0.005 ns)
+
+Its figures are now the recorded ones, and the DRC row is gone from the
+pending list. Run again on the same data with these rows and figures, the
+verdict is ``SIGNOFF OPEN fcc_tile: 24 passed; open: routing, lvs, slack,
+electrical``.
+
 The ECO with a global route under the extraction (R77)
 ------------------------------------------------------
 
@@ -214,19 +252,20 @@ route it runs:
    RSZ-0075 warnings                  1,001              0
 
 Both figures are the repair's own view (extraction for the nets it left
-alone), not an extraction of the result. R77 runs the script of this
-commit as it stood before its header comment was corrected; the code is
-the same, but its stage hash differs, so a build at this commit runs the
-ECO again. R77's repair was still running,
+alone), not an extraction of the result. R77 then stopped: in the setup
+repair's last phase, a Vt swap of a critical cell (``swapVTCritCells``)
+called the global router's callback for the swapped cell
+(``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``), which ended
+on a signal 11 after 70 minutes of repair. The router's callbacks are live
+once it has routed in the session. The ECO script was set back to the one
+that R75 ran; ``repair_timing -skip_crit_vt_swap`` (the finish stage swaps
+Vt without the router) is the next trial. R77's repair was still running,
 and its detailed route had not started, when this was written.
 
 What stays open
 ---------------
 
-* R75's ECO (with the flow at 59eeb52) and R77's (the ECO above) were
-  still running when this record was written; their finish, views and
-  sign-off runs have not been made, and the top has not been built on a
-  tile of this round.
+* The top has not been built on a tile of this round.
 * The tile's remaining misses are long single-load wires: the maintenance
   read data (``mnt_rdata``), the ``res_data`` outputs and the pick loop. They
   need repeaters, which the ECO cannot place while its repair has no

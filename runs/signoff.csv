@@ -23,18 +23,18 @@ fcc_tile,bench_mbist_cycles,885
 fcc_tile,bench_pt_latency_cycles,2
 fcc_tile,bench_workload_end_ns,3365
 fcc_tile,bench_workload_start_ns,808
-fcc_tile,cell_area_um2,6103.45
+fcc_tile,cell_area_um2,6124.97
 fcc_tile,core_area_um2,12919.98
 fcc_tile,die_area_um2,13384.67
 fcc_tile,excepted_endpoints,0
 fcc_tile,exceptions,10
-fcc_tile,hold_slack_ns,-0.003305
+fcc_tile,hold_slack_ns,-0.005161
 fcc_tile,period_ns,1.111
-fcc_tile,power_mw,55.32
-fcc_tile,setup_slack_ns,-0.100426
+fcc_tile,power_mw,55.33
+fcc_tile,setup_slack_ns,-0.050668
 fcc_tile,synth_cells,44580
 fcc_tile,timed_endpoints,30835
-fcc_tile,wire_length_um,431070.02
+fcc_tile,wire_length_um,430589.93
 fcc_top,bench_grant_latency_cycles,10
 fcc_top,bench_grants_per_kcycle,3362
 fcc_top,bench_mbist_cycles,885

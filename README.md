@@ -18,31 +18,30 @@ the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
 **Status.** The design is not signed off. The allocator passes: rebuilt
-with the flow at 91c0a20, its sign-off run (R76) gives SIGNOFF PASS with
-the same figures as R66 (setup +0.018 ns, hold +0.006 ns at FF). The
-tile's last whole sign-off run is R73, on the R72 build (a fanout limit of
-16 in the placement's repair) with the flow at 5f72547: setup -68 ps on
-21 endpoints (the pick loop) and -100 ps at the ``res_data`` outputs, hold
--3 ps at FF on two scan hops, 62 slew pins, and 9 routing violations left
-by the ECO's detailed route, 3 of them shorts, so its DRC and LVS fail as
-well; its equivalence, clocks, crossings, IR and gate-level runs pass. The
-top's sign-off run (R70, built as R67 on the R60 tile) passes every check
-but ``levels``, which follows the tile: setup +43.9 ps, hold +13.9 ps, DRC
+with the flow at this commit, its sign-off run (R76) gives SIGNOFF PASS
+with the same figures as R66 (setup +0.018 ns, hold +0.006 ns at FF). The
+tile, rebuilt from its scan database with the flow at this commit (R75),
+is SIGNOFF OPEN: setup -34 ps on 20 endpoints inside and -51 ps at the
+``res_data`` outputs, hold -5 ps from two scan inputs, 49 slew pins at SS
+(worst 395 ps), and 4 routing violations left by the ECO's detailed
+route, one of them a short, which LVS reports too; its DRC, equivalence,
+clocks, crossings, IR and gate-level runs pass. The previous tile runs
+read -68 and -100 ps (R73) and -123 and -89 ps (R68). The top's sign-off
+run (R70, built as R67 on the R60 tile) passes every check but
+``levels``, which follows the tile: setup +43.9 ps, hold +13.9 ps, DRC
 clean. This round (record [runs/r17_wire_model.rst](runs/r17_wire_model.rst))
 found that the placement estimate read the tile's routed wires about
-130 ps too kindly (-11 ps against -145 ps extracted on R72), and the tile
-now repairs at placement and clock tree on a signal wire fitted to the
-extraction (R75). That moved the route stage's functional extraction
-only from -145 to -123 ps: the misses left are long single-load wires to
-the maintenance read data and the result outputs, and the ECO's
-rebuffering, which ran on the extraction with no estimate for the nets it
-makes, failed on every net (RSZ-0075). The tile's ECO now routes globally
-first and repairs with that route's estimate under the extraction; its
-first run (R77, on R75's route) had not ended at landing. Figures come from the runs named
-below (records in [runs/](runs/README.rst)), made on the commits from
-28ca27a to the one that records them, except where a run names another.
-The top and the own checks (R70, R71) rest on the R60 tile and have not
-been run again on a later one.
+130 ps too kindly (-11 ps against -145 ps extracted on R72); the tile now
+repairs at placement and clock tree on a signal wire fitted to the
+extraction. The misses left are long single-load wires to the result
+outputs and the maintenance read data. The ECO's repair has no estimate
+for the nets it makes, so it cannot place repeaters (RSZ-0075); a version
+with a global route under the extraction (R77) stopped on a signal 11 in
+the global router and is not in the flow. Figures come from the runs
+named below (records in [runs/](runs/README.rst)), made on the commits
+from 28ca27a to the one that records them, except where a run names
+another. The top and the own checks (R70, R71) rest on the R60 tile and
+have not been run again on a later one.
 
 **RTL freeze** is declared at commit 7333105. The last changes were the
 tile intake's winner register (the tile missed setup by 125 ps through the
@@ -57,8 +56,7 @@ the trial floorplan meets the goal; the derivation is in the plan.
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after routing and fill (run R73, with the flow at 5f72547); after
-placement with the fitted wire model (R75) it is
+The tile after routing and fill (run R75); after placement it is
 [runs/fcc_tile_place.png](runs/fcc_tile_place.png). The allocator's (R43
 build) is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
@@ -66,7 +64,7 @@ build) is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R66, R76); tile: setup -0.068 ns, outputs -0.100 ns, hold -0.003 ns at FF (R73; -0.046 ns in R53); top: setup +0.044 ns, hold +0.014 ns, every mode (R70) | runs R66, R76, R73, R70 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R66, R76); tile: setup -0.034 ns, outputs -0.051 ns, hold -0.005 ns (R75; -0.068 ns in R73, -0.123 ns in R68); top: setup +0.044 ns, hold +0.014 ns, every mode (R70) | runs R66, R76, R75, R70 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -79,7 +77,7 @@ build) is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | scan | at most 48 chains of at most 600 flops | 46 chains; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R71 |
 | static IR drop | 3% (2% top, 1% each partition) | allocator passes (R66); tile 0.66% and 0.98% (R69); top passes (R70) | runs R66, R69, R70 |
 | flat timing, all modes, extracted | met | setup -122.6 ps func and mbist (the tile's own paths), shift met; hold -10.4 ps fast (the tile's own scan hop), met slow; 10 budget findings | `check-flat-timing`, `check-budgets`, run R71 |
-| DRC, LVS, antennas | clean | allocator clean (R66, R76); tile: 9 routing violations after the ECO's detailed route, 3 of them shorts, so DRC and LVS fail too (R73; R68 had 2 shorts and passed DRC and LVS); top DRC, LVS and routing clean (R70) | runs R66, R76, R73, R70 |
+| DRC, LVS, antennas | clean | allocator clean (R66, R76); tile: DRC clean, 4 routing violations after the ECO's detailed route, one an M2 short that LVS reports too (R75; R73 had 9 with 3 shorts); top DRC, LVS and routing clean (R70) | runs R66, R76, R75, R70 |
 
 ## Building and testing
 
@@ -109,13 +107,11 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Tile (R73, flow at 5f72547): setup -68 ps on 21 endpoints of the pick
-  loop, -100 ps at the ``res_data`` outputs (11 ports), hold -3 ps at FF on
-  two scan hops, 62 slew pins (worst 510 ps) and 9 routing violations, 3 of
-  them shorts, which fail DRC and LVS. The ECO routes every wire again and
-  needed 40 passes and 3 hours for that. At this commit the tile repairs on
-  a fitted wire model; its build (R75) reached the route stage at -123 ps
-  in functional mode, and its ECO had not ended when this was written.
+- Tile (R75): setup -34 ps on 20 endpoints, -51 ps at 15 ``res_data``
+  outputs, hold -5 ps from two scan inputs, 49 slew pins, and 4 routing
+  violations with one short (LVS). The ECO routes every wire again; it
+  needed 40 passes and about 2 h 20 min, and its repair cannot place
+  repeaters on the long output wires (no estimate for new nets).
 - Top (R70): every check passes but ``levels``, which follows the tile.
 - Flat timing on the final data of R68 and R70 (R71) misses by the tile's
   own -123 ps of setup and -10 ps of hold, and the budgets check has 10 findings (hold at
