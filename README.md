@@ -89,7 +89,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
-1d7e000.
+2eb3b16.
 
 `make final` builds every level to GDS and its views (the partitions side by
 side, then the top),
