@@ -3,7 +3,7 @@ Allocator
 
 The allocator (``fcc_alloc``, instance ``u_alloc``) sits between the four
 pool tiles and the grant lanes. Every cycle it can take one result from each
-tile. It reconciles the two speculative pool updates of the result, keeps a
+tile. It reconciles the two pool outcomes of the result, keeps a
 grant in the FIFO of its tile and plane, and hands the FIFO heads to the four
 grant lanes, one per plane. Beside that it keeps the borrow ledger in two
 128x64 macros, records every borrow, splits every repay among the lenders,
@@ -15,7 +15,7 @@ unit                       count    contents
 ========================== ======== ====================================================
 ``fcc_alloc_intake``       4        reconcile and completion of one tile, its four
                                     grant FIFOs, the tile's offer of a borrow record
-``fcc_alloc_slot``         16       one four-entry grant FIFO with pending flags
+``fcc_alloc_slot``         16       one seven-entry grant FIFO with pending flags
 ``fcc_alloc_repay_queue``  4        two-entry queue of one tile's repay requests
 ``fcc_alloc_lane``         4        round-robin over the tiles, grant output register
 ``fcc_ledger_pipe``        2        issue arbiter, read-modify-write, forwarding,
@@ -33,7 +33,10 @@ A result that arrives in the cycle after edge u is reconciled at edge u+1.
 Nothing is stored in between, so the result bus goes through a few gates into
 the FIFO and completion registers. At u+1 we send the tile its completion,
 one for every result, and push a grant into FIFO (t, plane) when ``e2e_ok``
-and ``stage_ok`` are both 1.
+and ``stage_ok`` are both 1. The two bits say which pools the tile took, and
+the tile takes a pool only together with the other, so the one case with a
+credit to give back is a loan whose lender failed: the E2E credit was taken
+and the stage credit was not.
 
 ============= =====================================================
 completion    value
@@ -42,14 +45,17 @@ port, class,  copied from the result
 plane
 granted       ``e2e_ok`` and ``stage_ok``
 refund_e2e    ``e2e_ok`` and not ``stage_ok``
-refund_stage  ``stage_ok`` and not ``e2e_ok``
 ============= =====================================================
 
 A FIFO entry holds the grant word without its tile bits and parity (port[5:0],
 class, balance, borrowed), the lender of a borrowed grant, and a pending
 flag, which is set for a borrowed grant whose ledger record has not yet been
-issued. The FIFO has no full check. The tile's four grant-slot credits per
-plane bound it, because a credit comes back only when an entry leaves.
+issued. The FIFO has no full check. The tile's seven grant-slot credits per
+plane bound it, because the credit of a grant comes back only when its entry
+leaves. Seven entries match the credit loop of seven edges from a pick to the
+return of its credit, so one tile's grants on one plane can flow at one a
+cycle. The depth is not a power of two, so each pointer is an index with a
+lap bit.
 
 Grant lanes
 -----------
@@ -65,8 +71,8 @@ bit 23 is set so that the word has odd parity.
 ``slot_pop[4t+k]`` is a register, set for one cycle by the edge that moves a
 grant of tile t from FIFO (t, k) into the output register of lane k. A grant
 held in an output register is therefore no longer counted against the tile's
-credits, and each lane can hold five grants of one tile while
-``gnt_ready`` is low: four in the FIFO and one in the output register.
+credits, and each lane can hold eight grants of one tile while
+``gnt_ready`` is low: seven in the FIFO and one in the output register.
 
 With a free lane, a result at edge u gives ``gnt_valid`` after edge u+2: the
 push at u+1 and the output register at u+2. A FIFO entry pushed at one edge
@@ -116,11 +122,15 @@ Ledger pipelines
 Tiles 0 and 1 own the ports of ``u_ledger0`` and tiles 2 and 3 those of
 ``u_ledger1``, so every ledger operation of a tile goes through one pipeline.
 Each pipeline issues at most one operation per cycle. An indirect access goes
-first. Otherwise the issue arbiter takes one of four sources round-robin: the
-pending borrow record offered by each of its two tiles and the head of each
-tile's repay queue. When none of these asks, the pipeline takes a borrow
-record straight from an incoming result, tile 0 (or 2) ahead of tile 1 (or
-3). The arbiter works only on flops, so the result pins see a few gates on
+first. Otherwise the issue arbiter takes the head of a tile's repay queue,
+round-robin over the two tiles, and with no repay waiting the pending borrow
+record offered by a tile, also round-robin. Repays go first because a repay
+that waits holds an owing return in its tile's queue, and a full queue drops
+returns, while a record that waits only holds its grant in the FIFO. A
+record waits at most until the debts that the waiting repays pay off are
+cleared, since no new debt can be recorded meanwhile. When none of these
+asks, the pipeline takes a borrow record straight from an incoming result,
+tile 0 (or 2) ahead of tile 1 (or 3). The arbiter works only on flops, so the result pins see a few gates on
 their way to the read address.
 
 The macro is read at the issue edge n, and the new word is computed from the
@@ -218,12 +228,19 @@ Its read data is not valid.
 
 ``bist_bus`` is registered once and the registered word goes to both
 collars, whose fail bits are ``bist_fail[0]`` (``u_ledger0``, macro 24) and
-``bist_fail[1]`` (``u_ledger1``, macro 25). While ``mbist_mode`` is 1 no
-ledger operation is issued. The issue gate takes ``mbist_mode`` from a
-register, so an operation issued in the first cycle of MBIST is lost to the
-collar. Pending records and repay requests wait and resume when
-``mbist_mode`` falls, and the test sequence clears all of this with the
-sweep that follows MBIST.
+``bist_fail[1]`` (``u_ledger1``, macro 25). The ``mbist_mode`` pin drives one
+register (``mbist_q``), and the collars and the rest of the allocator use
+that register. While it is 1 the allocator takes no result and sends no
+completion, loads no grant into a lane's output register, issues no ledger
+operation, holds ``lend_ready`` and ``rpq_ready`` at 0, and holds its grant
+FIFOs, repay queues and ledger pipelines cleared. A grant already in a lane's
+output register stays there until its transfer. Counted from the edge T at
+which the top's synchronizer raises ``mbist_mode``, ``mbist_q`` rises at
+T+1. A result taken, a grant loaded or a ledger operation issued at T+1 was
+decided before the register rose, so at most one grant per lane starts at
+T+1 and none after it. A ledger operation issued at T+1 read its word, but
+its write at T+2 goes to the collar. March C- leaves every word at 0, and the
+sweep that must follow MBIST restores the ledger.
 
 Boundary timing
 ---------------
@@ -238,7 +255,10 @@ macro pins. Every output comes straight from a register.
 Size
 ----
 
-The allocator holds 2,334 flops, about 390 on each of its six scan chains.
-A trial synthesis with RVT cells at the slow corner gives about 13,600 cells
-(estimate), against 19,000 in the plan. Most of it is the grant FIFOs (1,536
-flops with their write and read multiplexers) and the two ledger updates.
+A Yosys coarse synthesis that reads the RTL as the flow does counts 3,550
+flops, about 592 on each of its six scan chains of at most 600. Most of them
+are the grant FIFOs (16 FIFOs of seven 24-bit entries, 2,688 flops). A trial
+synthesis with RVT cells at the slow corner of the RTL with four-entry FIFOs
+gave about 13,600 cells (estimate), against 19,000 in the plan, most of it in
+the grant FIFOs with their write and read multiplexers and the two ledger
+updates. The flow has not been run on the seven-entry FIFOs yet.

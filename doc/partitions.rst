@@ -63,8 +63,9 @@ pending stays at the head of its lane buffer. When two lane heads carry the
 same free (port, class) in one cycle, the lower lane enters first.
 
 ``ready`` is 1 when the tile has finished a sweep since reset, no sweep is
-running and ``mbist_mode`` is 0. The top holds every ``req_ready`` low unless
-all four tiles and the allocator are ready.
+running and the tile's ``mbist_q`` is 0, so it follows ``mbist_mode`` two
+edges later. The top holds every ``req_ready`` low unless all four tiles and
+the allocator are ready.
 
 Top to tile: returns
 --------------------
@@ -73,7 +74,8 @@ Top to tile: returns
 E2E count[20:15]) carry lane k's returns whose port is in this tile. They are
 valid only. The tile queues each plane's returns (RET_QUEUE_DEPTH), drops and
 pulses ``evt_ret_drop[k]`` for a return that finds its queue full or arrives
-while the tile is not ready, and pulses ``evt_overflow`` for each pool
+before a sweep has ended since reset, during a sweep or while ``mbist_q`` is
+1, and pulses ``evt_overflow`` for each pool
 clipped at its limit, one bit for each pipeline (E2E class[2]=0, E2E
 class[2]=1, stage planes 0 to 3).
 
@@ -86,25 +88,28 @@ Tile to allocator: results and completions
 
 Each pick gives exactly one result, ``res_valid`` with ``res_data``: port,
 class, plane, e2e_ok, stage_ok, borrowed, lender and the E2E balance after
-the grant saturated at 2047. The tile makes both pool updates speculatively.
-It tries a loan only when the E2E update succeeded, so ``borrowed`` implies
-``e2e_ok`` and ``stage_ok``.
+the grant saturated at 2047. ``e2e_ok`` and ``stage_ok`` say which credits
+the tile took. The tile takes the stage credit only with the E2E credit, and
+the E2E credit only with the stage credit or a loan claimed for the pick. So
+a result has both bits set, neither, or only ``e2e_ok`` when the lender of a
+loan failed, and ``borrowed`` implies both.
 
 The allocator reconciles each result in the cycle after it arrives. When
 ``e2e_ok`` and ``stage_ok`` are both 1, it pushes the grant into the FIFO of
 (tile, plane) and records a borrow in the ledger. In every case it sends the
 tile one completion, ``cpl_valid`` with ``cpl_data``: port, class, plane,
-granted, refund_e2e and refund_stage. A refund is set for the pool whose
-update succeeded when the other failed. The tile then clears the pending slot
-(granted) or makes it eligible again (not granted), applies the refund ahead
-of other work, and gives back the grant-slot credit of a pick that ended
-without a grant.
+granted and refund_e2e, which is set when only ``e2e_ok`` is. The tile clears
+the pending slot of a granted completion and applies the refund ahead of
+other work. It marks a try that took nothing in its own pending table, one
+edge after the result, so a completion with granted 0 changes no slot.
 
-Grant-slot credits: the tile holds four credits for each plane. A pick takes
-one. ``slot_pop[k]`` returns one when a grant of this tile leaves the FIFO of
-plane k, and a completion with granted 0 returns one. A pick skips requests
-whose plane has no credit, so a FIFO never overflows and no grant is lost
-when ``gnt_ready`` is held low.
+Grant-slot credits: the tile holds GRANT_FIFO_DEPTH (7) credits for each
+plane. A pick takes one. ``slot_pop[k]`` returns one when a grant of this tile
+leaves the FIFO of plane k, and the tile's mark of a try that took nothing
+returns the credit of that try. A pick skips requests whose plane has no
+credit, so a FIFO never overflows and no grant is lost when ``gnt_ready`` is
+held low. A credit taken at edge n can be taken again at n+7, so seven
+credits let one tile and plane be granted one request a cycle.
 
 Ledger traffic
 --------------
@@ -160,7 +165,20 @@ MBIST
 
 ``bist_bus`` comes from the top's controller. Each partition registers it once
 at its input and hands the registered word (``bist_q``) to the collar of
-every macro wrapper (``fcc_sram_128x64``, ``fcc_sram_64x64``). While
-``mbist_mode`` is 1 the collar drives every macro pin from ``bist_q`` and
-checks each read in the next cycle. ``bist_fail`` holds one sticky bit for
-each macro, in the order of the macro numbers.
+every macro wrapper (``fcc_sram_128x64``, ``fcc_sram_64x64``). Each partition
+also registers its ``mbist_mode`` pin once (``mbist_q``), and the pin drives
+nothing else. While ``mbist_q`` is 1 the collar drives every macro pin from
+``bist_q`` and checks each read in the next cycle. ``bist_fail`` holds one
+sticky bit for each macro, in the order of the macro numbers.
+
+Counted from the edge T at which ``mbist_mode`` rises at the partitions,
+``mbist_q`` rises at T+1, the controller puts its first word on ``bist_bus``
+at T+1, that word reaches ``bist_q`` at T+2, and the first March C-
+operation reaches every collar at T+3, two edges after its select changed.
+While ``mbist_q`` is 1 every partition holds its dynamic state cleared, as a
+sweep clears it. The tile then counts no clip, drops and counts returns, and
+acknowledges an indirect access at once with no effect. The allocator takes
+no result, sends no completion and starts no grant, and a grant already
+presented on a lane stays until its transfer. Pending requests and work in
+flight are discarded, since March C- leaves every word at 0 and a sweep must
+follow MBIST.

@@ -14,16 +14,23 @@ from pathlib import Path
 from fcc_model import CLASSES, LANES, PLANES, TILES, TILE_PORTS, plane_of
 
 PICK_STOP_LEVEL = 6
-GRANT_FIFO_DEPTH = 4
+
+
+def package_parameter(name):
+    """A localparam of the RTL package."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "fcc_pkg.sv"
+    match = re.search(name + r"\s*=\s*(\d+)\s*;", package.read_text())
+    if not match:
+        raise RuntimeError("%s not found in %s" % (name, package))
+    return int(match.group(1))
 
 
 def package_queue_depth():
     """RET_QUEUE_DEPTH as set in the RTL package."""
-    package = Path(__file__).resolve().parent.parent / "rtl" / "fcc_pkg.sv"
-    match = re.search(r"RET_QUEUE_DEPTH\s*=\s*(\d+)\s*;", package.read_text())
-    if not match:
-        raise RuntimeError("RET_QUEUE_DEPTH not found in %s" % package)
-    return int(match.group(1))
+    return package_parameter("RET_QUEUE_DEPTH")
+
+
+GRANT_FIFO_DEPTH = package_parameter("GRANT_FIFO_DEPTH")
 
 
 class ReturnQueues:

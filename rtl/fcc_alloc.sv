@@ -3,6 +3,8 @@
 // grant lanes. Two ledger pipelines, one per macro, record borrows, split
 // repays and serve indirect access. A borrowed grant waits in its FIFO until
 // its record has been issued, so its owes update leaves before the grant.
+// While the registered mbist_mode is 1 the allocator takes no result, starts
+// no grant and holds its grant FIFOs, queues and pipelines cleared.
 module fcc_alloc
   import fcc_pkg::*;
 (
@@ -61,7 +63,7 @@ module fcc_alloc
   logic [BIST_W-1:0]    bist_q;
   logic [6:0]           sweep_addr_q;
   logic                 accept;
-  logic                 in_service;
+  logic                 flush;
   logic                 run;
   logic                 mbist_q;
   logic                 lend_ready_q;
@@ -131,17 +133,18 @@ module fcc_alloc
     end
   end
 
-  // Results and repay requests are taken outside a sweep. The ledger issue
-  // and indirect access ignore sweep_start itself, which keeps the pin off
-  // the macro address path. The clear drops a record or repay issued in that
-  // cycle, and an indirect access issued then still completes.
-  assign accept = !sweep_start && !sweep_busy;
-  assign in_service = accept && !mbist_mode;
+  // Results and repay requests are taken outside a sweep and MBIST. The
+  // ledger issue and indirect access ignore sweep_start itself, which keeps
+  // the pin off the macro address path. The clear drops a record or repay
+  // issued in that cycle, and an indirect access issued then still completes.
+  assign accept = !sweep_start && !sweep_busy && !mbist_q;
+  assign flush = sweep_start || mbist_q;
   assign run = !sweep_busy && !mbist_q;
 
-  // The issue gate takes mbist_mode from a register to keep the test pin off
-  // the macro address path. An operation issued in the first cycle of MBIST
-  // is lost to the collar, which the sweep that follows MBIST makes harmless.
+  // The mbist_mode pin drives this register alone, and the collars and the
+  // rest of the allocator take the register. An operation issued in the last
+  // cycle before it rises writes its word to the collar, which the sweep that
+  // follows MBIST makes harmless.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mbist_q <= 1'b0;
@@ -157,7 +160,7 @@ module fcc_alloc
     if (!rst_n) begin
       lend_ready_q <= 1'b0;
     end else begin
-      lend_ready_q <= in_service;
+      lend_ready_q <= accept;
     end
   end
 
@@ -168,7 +171,7 @@ module fcc_alloc
     fcc_alloc_intake u_intake (
       .clk(clk),
       .rst_n(rst_n),
-      .clear(sweep_start),
+      .clear(flush),
       .accept(accept),
       .res_valid(res_valid[t]),
       .res_data(res_data[t*RES_W +: RES_W]),
@@ -192,8 +195,8 @@ module fcc_alloc
     fcc_alloc_repay_queue u_repay (
       .clk(clk),
       .rst_n(rst_n),
-      .clear(sweep_start),
-      .hold(sweep_busy),
+      .clear(flush),
+      .hold(sweep_busy || mbist_q),
       .rpq_valid(rpq_valid[t]),
       .rpq_data(rpq_data[t*RPQ_W +: RPQ_W]),
       .rpq_ready(rpq_ready[t]),
@@ -216,6 +219,7 @@ module fcc_alloc
       .clk(clk),
       .rst_n(rst_n),
       .clear(sweep_start),
+      .hold(mbist_q),
       .head_ready(lane_ready[k]),
       .head_grant(lane_grant[k]),
       .pop(lane_pop[k]),
@@ -271,7 +275,7 @@ module fcc_alloc
     fcc_ledger_pipe u_pipe (
       .clk(clk),
       .rst_n(rst_n),
-      .clear(sweep_start),
+      .clear(flush),
       .run(run),
       .sweep_busy(sweep_busy),
       .sweep_addr(sweep_addr_q),
@@ -322,7 +326,7 @@ module fcc_alloc
     .waddr(ledger_waddr[0]),
     .wdata(ledger_wdata[0]),
     .wmask({64{1'b1}}),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .bist_q(bist_q),
     .bist_fail(bist_fail[0])
   );
@@ -337,7 +341,7 @@ module fcc_alloc
     .waddr(ledger_waddr[1]),
     .wdata(ledger_wdata[1]),
     .wmask({64{1'b1}}),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .bist_q(bist_q),
     .bist_fail(bist_fail[1])
   );

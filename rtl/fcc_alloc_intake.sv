@@ -1,5 +1,7 @@
 // Allocator side of one tile. We reconcile each result in the cycle after it
 // arrives, push a grant into the FIFO of its plane and send the completion.
+// The tile takes a pool credit only when it is granted, so the one refund is
+// the E2E credit of a loan whose lender failed.
 // A borrowed grant also needs a ledger record. We offer the ledger a pending
 // FIFO head, round-robin over the planes, and separately the incoming result,
 // so that an uncontended borrow can be recorded as it is pushed.
@@ -87,7 +89,7 @@ module fcc_alloc_intake
   end
 
   always_ff @(posedge clk) begin
-    cpl_data <= {res_stage_ok & !res_e2e_ok, res_e2e_ok & !res_stage_ok, granted, res_plane, res_class, res_port};
+    cpl_data <= {res_e2e_ok & !res_stage_ok, granted, res_plane, res_class, res_port};
   end
 
   // grant FIFOs
@@ -143,6 +145,24 @@ module fcc_alloc_intake
       plane_first_q <= 2'd0;
     end else if (record_issue) begin
       plane_first_q <= plane_index + 2'd1;
+    end
+  end
+
+  // The top's reset synchronizer keeps its power-up state for the first two
+  // edges, so the check below waits until a reset has reached this block.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // no stage credit is taken without the E2E credit, and a loan takes both
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && taken) begin
+      assert (!(res_stage_ok && !res_e2e_ok));
+      assert (!(res_borrowed && !granted));
     end
   end
 

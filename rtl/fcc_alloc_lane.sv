@@ -1,11 +1,14 @@
 // Grant lane of one plane. The four tiles' FIFO heads for the plane are taken
 // round-robin into the output register, which holds while gnt_ready is low.
+// While hold is 1 no head is taken, and a grant already presented stays
+// until its transfer.
 module fcc_alloc_lane
   import fcc_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 clear,
+  input  logic                 hold,
 
   input  logic [TILES-1:0]     head_ready,
   input  logic [TILES*21-1:0]  head_grant,
@@ -45,7 +48,7 @@ module fcc_alloc_lane
   // Everything above comes from flops. gnt_ready arrives late, so it only
   // gates the final enables below.
   assign advance = !gnt_valid | gnt_ready;
-  assign load = advance & (|head_ready);
+  assign load = advance & (|head_ready) & !hold;
   assign pop = pick & {TILES{load}};
 
   always_ff @(posedge clk) begin
@@ -55,7 +58,7 @@ module fcc_alloc_lane
       slot_pop <= '0;
     end else begin
       if (advance) begin
-        gnt_valid <= |head_ready;
+        gnt_valid <= (|head_ready) && !hold;
       end
       if (load) begin
         first_q <= pick_index + 2'd1;

@@ -1,10 +1,9 @@
 // Ledger pipeline of one macro, serving the two tiles whose ports it holds.
 // Each cycle it issues one operation: an indirect access first, then a
-// pending borrow record or a repay, round-robin over the four such sources
-// of the two tiles, and with none of those a borrow record straight from an
-// incoming result. The macro is read at the issue edge and the new word is
-// written at
-// the next edge. A read of the word written at that same edge takes the
+// repay and after it a pending borrow record, round-robin over the two tiles,
+// and with none of those a borrow record straight from an incoming result.
+// The macro is read at the issue edge and the new word is written at the
+// next edge. A read of the word written at that same edge takes the
 // forwarded copy, because the macro then returns the old word. Owes updates
 // and repay results leave in ledger order, one per cycle at most.
 module fcc_ledger_pipe
@@ -56,6 +55,7 @@ module fcc_ledger_pipe
   output logic [RPY_W-1:0]     rpy_data
 );
 
+  logic [3:0]   asking;
   logic [3:0]   request;
   logic [3:0]   grant;
   logic [1:0]   grant_index;
@@ -90,7 +90,13 @@ module fcc_ledger_pipe
   logic [14:0]  repaid;
 
   // issue, sources in the order record 0, repay 0, record 1, repay 1
-  assign request = {repay_valid[1], record_valid[1], repay_valid[0], record_valid[0]} & {4{run & !mnt_take}};
+  assign asking = {repay_valid[1], record_valid[1], repay_valid[0], record_valid[0]} & {4{run & !mnt_take}};
+
+  // Repays go ahead of pending borrow records. A repay that waits holds a
+  // return in its tile's queue, and a full queue drops returns, while a
+  // record that waits only holds its grant in the FIFO. Records wait at most
+  // until the debts that the repays pay off are cleared.
+  assign request = (|(asking & 4'b1010)) ? (asking & 4'b1010) : asking;
 
   fcc_alloc_rr4 u_pick (
     .request(request),

@@ -7,7 +7,7 @@ package fcc_pkg;
   localparam int TILE_PORTS = 64;
   localparam int CLASSES = 8;
   localparam int RET_QUEUE_DEPTH = 8;
-  localparam int GRANT_FIFO_DEPTH = 4;
+  localparam int GRANT_FIFO_DEPTH = 7;
   localparam int LOAN_MAX = 31;
 
   // scan chains
@@ -29,13 +29,13 @@ package fcc_pkg;
   // return word into a tile: port[5:0], class[8:6], stage count[14:9], E2E count[20:15]
   localparam int TRET_W = 21;
 
-  // result, tile to allocator: port[5:0], class[8:6], plane[10:9], e2e_ok[11],
-  // stage_ok[12], borrowed[13], lender[15:14], E2E balance saturated at 2047 [26:16]
+  // result, tile to allocator: port[5:0], class[8:6], plane[10:9], E2E taken[11],
+  // stage taken[12], borrowed[13], lender[15:14], E2E balance saturated at 2047 [26:16]
   localparam int RES_W = 27;
 
   // completion, allocator to tile: port[5:0], class[8:6], plane[10:9], granted[11],
-  // refund_e2e[12], refund_stage[13]
-  localparam int CPL_W = 14;
+  // refund_e2e[12]
+  localparam int CPL_W = 13;
 
   // repay request, tile to allocator: port[5:0], plane[7:6], stage count[13:8]
   localparam int RPQ_W = 14;

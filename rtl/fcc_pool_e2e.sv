@@ -4,6 +4,8 @@
 // written is forwarded by word address, half by half. Work is taken in the
 // order sweep, refund, ring access that has waited, return, ring access, and
 // the pick uses a read that nothing else claimed (busy low one cycle before).
+// A pick takes its credit only when the pick's stage entry has credit too, or
+// when a loan has been claimed for it.
 module fcc_pool_e2e
   import fcc_pkg::*;
 (
@@ -42,10 +44,17 @@ module fcc_pool_e2e
   input  logic        pick_valid,
   input  logic [6:0]  pick_addr,
   input  logic        pick_half,
+  input  logic        pick_stage_nonzero,
+  input  logic        pick_lend,
   output logic        busy,
-  output logic        pick_ok,
+  output logic        pick_nonzero,
+  output logic        pick_taken,
   output logic [10:0] pick_balance,
   output logic        overflow,
+
+  // word that a return, refund or ring write changes, at its write edge
+  output logic        wake_valid,
+  output logic [6:0]  wake_addr,
 
   // macro
   output logic        ren,
@@ -235,7 +244,9 @@ module fcc_pool_e2e
   assign headroom = {2'b00, balance} + {12'd0, op_amount} + {2'b11, ~limit};
   assign over = is_add && !headroom[17];
   assign updated = over ? limit : sum;
-  assign changes = is_pick ? nonzero : is_add;
+  // The stage outcome of the same pick comes from the stage macro's pipeline
+  // and meets only this and-gate, beside the adder.
+  assign changes = is_pick ? (nonzero && (pick_stage_nonzero || pick_lend)) : is_add;
   assign after = changes ? updated : balance;
 
   // write port
@@ -246,13 +257,18 @@ module fcc_pool_e2e
   assign wmask = is_word ? {64{1'b1}} : (op_half ? {16'd0, 16'hFFFF, 32'd0} : {48'd0, 16'hFFFF});
 
   // pick and ring results
-  assign pick_ok = nonzero;
+  assign pick_nonzero = nonzero;
+  assign pick_taken = op_valid && is_pick && changes;
   // balance - 1 saturates at 2047 when the balance read is above 2048, which
   // is known from the read balance beside the adder
   assign saturated = (|balance[15:12]) || (balance[11] && (|balance[10:0]));
   assign pick_balance = saturated ? 11'h7FF : (sum[10:0] & {11{nonzero}});
   assign mnt_done = op_valid && ((op_kind == KIND_READ) || (op_kind == KIND_WRITE));
   assign mnt_word = {rdata[63:48], balance_high, rdata[31:16], balance_low};
+
+  // waiting requests of this word
+  assign wake_valid = op_valid && (is_add || (op_kind == KIND_WRITE));
+  assign wake_addr = op_addr;
 
   // The top's reset synchronizer keeps its power-up state for the first two
   // edges, so the checks below wait until a reset has reached this block.
@@ -279,7 +295,7 @@ module fcc_pool_e2e
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       overflow <= 1'b0;
     end else begin
       overflow <= op_valid && over;

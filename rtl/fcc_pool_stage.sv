@@ -2,10 +2,10 @@
 // E2E pipeline it reads at edge n, writes at edge n+1 and forwards the balance
 // and loaned count just written. A lend claimed for a borrower goes ahead of
 // everything, so its read always follows the borrower's empty read by one
-// cycle, and the work it displaces waits in a hold register. Then come
-// refunds, a ring access that has waited, repay updates, returns, a ring
-// access, and last the pick. Every write is passed on to the loan control one
-// cycle later.
+// cycle, and the work it displaces waits in a hold register. Then come a ring
+// access that has waited, repay updates, returns, a ring access, and last the
+// pick. A pick takes its credit only when the pick's E2E entry has credit too.
+// Every write is passed on to the loan control one cycle later.
 module fcc_pool_stage
   import fcc_pkg::*;
 (
@@ -24,9 +24,6 @@ module fcc_pool_stage
   input  logic        borrow_go,
   output logic        lend_ok,
 
-  // refund from a completion
-  input  logic        refund_valid,
-  input  logic [5:0]  refund_addr,
   output logic        hold_valid,
 
   // repay update
@@ -56,8 +53,10 @@ module fcc_pool_stage
   // pick
   input  logic        pick_valid,
   input  logic [5:0]  pick_addr,
+  input  logic        pick_e2e_nonzero,
   output logic        busy,
-  output logic        pick_ok,
+  output logic        pick_nonzero,
+  output logic        pick_taken,
   output logic        overflow,
 
   // writes to the loan control
@@ -66,6 +65,7 @@ module fcc_pool_stage
   output logic [15:0] update_balance,
   output logic [15:0] update_loaned,
   output logic [15:0] update_floor,
+  output logic        update_wake,
 
   // macro
   output logic        ren,
@@ -91,7 +91,7 @@ module fcc_pool_stage
   logic [5:0]  issue_amount;
   logic [4:0]  issue_loaned;
 
-  // work displaced by a lend, or a refund displaced by a ring write
+  // work displaced by a lend
   logic [2:0]  hold_kind;
   logic [5:0]  hold_addr;
   logic [5:0]  hold_amount;
@@ -113,7 +113,6 @@ module fcc_pool_stage
   logic [4:0]  chosen_loaned;
   logic        blocked;
   logic        hold_take;
-  logic        refund_take;
   logic [5:0]  read_addr;
   logic        match;
 
@@ -151,7 +150,6 @@ module fcc_pool_stage
     chosen_amount = ret_count;
     chosen_loaned = '0;
     hold_take = 1'b0;
-    refund_take = 1'b0;
     repay_take = 1'b0;
     mnt_take = 1'b0;
     ret_take = 1'b0;
@@ -166,10 +164,6 @@ module fcc_pool_stage
       chosen_amount = hold_amount;
       chosen_loaned = hold_loaned;
       hold_take = 1'b1;
-    end else if (refund_valid) begin
-      chosen_addr = refund_addr;
-      chosen_amount = 6'd1;
-      refund_take = 1'b1;
     end else if (mnt_valid && (mnt_urgent || (!repay_valid && !ret_valid))) begin
       chosen_kind = mnt_write ? KIND_WRITE : KIND_READ;
       chosen_addr = mnt_addr;
@@ -188,7 +182,7 @@ module fcc_pool_stage
 
   // The pick mask needs no lend term, since a lend claim cancels the pick
   // beside it, and no sweep term, since nothing is picked during a sweep.
-  assign busy = blocked | hold_valid | refund_valid | repay_valid | mnt_valid | ret_want;
+  assign busy = blocked | hold_valid | repay_valid | mnt_valid | ret_want;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -201,7 +195,7 @@ module fcc_pool_stage
       end else if (lend_valid) begin
         hold_valid <= chosen_valid;
       end else begin
-        hold_valid <= (hold_valid && !hold_take) || (refund_valid && !refund_take);
+        hold_valid <= hold_valid && !hold_take;
       end
     end
   end
@@ -216,11 +210,6 @@ module fcc_pool_stage
       hold_addr <= chosen_addr;
       hold_amount <= chosen_amount;
       hold_loaned <= chosen_loaned;
-    end else if (refund_valid && !refund_take) begin
-      hold_kind <= KIND_ADD;
-      hold_addr <= refund_addr;
-      hold_amount <= 6'd1;
-      hold_loaned <= '0;
     end
   end
 
@@ -277,8 +266,10 @@ module fcc_pool_stage
   assign loaned_next = loaned + loaned_delta;
 
   always_comb begin
+    // The E2E outcome of the same pick comes from the E2E macro's pipeline and
+    // meets only this and-gate, beside the adder.
     if (is_pick) begin
-      changes = nonzero;
+      changes = nonzero && pick_e2e_nonzero;
     end else if (is_lend) begin
       changes = borrow_go && can_lend;
     end else begin
@@ -294,7 +285,8 @@ module fcc_pool_stage
   assign wmask = is_word ? {64{1'b1}} : ((is_lend || (op_loaned != 5'd0)) ? {32'd0, 32'hFFFF_FFFF} : {48'd0, 16'hFFFF});
 
   // pick, lend and ring results
-  assign pick_ok = nonzero;
+  assign pick_nonzero = nonzero;
+  assign pick_taken = op_valid && is_pick && changes;
   assign lend_ok = op_valid && is_lend && changes;
   assign mnt_done = op_valid && ((op_kind == KIND_READ) || (op_kind == KIND_WRITE));
   assign mnt_word = {limit, floor, loaned, balance};
@@ -303,9 +295,11 @@ module fcc_pool_stage
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       update_valid <= 1'b0;
+      update_wake <= 1'b0;
       overflow <= 1'b0;
     end else begin
       update_valid <= op_valid && (op_kind != KIND_READ);
+      update_wake <= op_valid && (is_add || (op_kind == KIND_WRITE));
       overflow <= op_valid && over;
     end
   end
@@ -344,13 +338,6 @@ module fcc_pool_stage
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!(lend_valid && (blocked || sweep_valid || hold_valid)));
-    end
-  end
-
-  // held work is taken before a refund can need the hold register again
-  always @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (!(hold_valid && (!hold_take || lend_valid) && refund_valid && !sweep_valid));
     end
   end
 

@@ -1,7 +1,9 @@
 // Pool tile of 64 ports. It keeps a pending slot for each of its 512 (port,
 // class) pairs, picks one a cycle round-robin, and runs six one-cycle
-// read-modify-write pipelines, one per macro. Both pool updates of a pick are
-// speculative, and the allocator's completion refunds the one not used.
+// read-modify-write pipelines, one per macro. A pick takes its two credits
+// only when both pools hold one, and a request without credit waits in its
+// slot until a pool write wakes it. Only the E2E credit of a failed loan is
+// taken ahead and refunded by the allocator's completion.
 module fcc_tile
   import fcc_pkg::*;
 (
@@ -68,7 +70,10 @@ module fcc_tile
 
   logic               run;
   logic               run_next;
+  logic               open;
+  logic               mbist_q;
   logic               clear;
+  logic               flush;
   logic               accept;
   logic               sweep_valid;
   logic [6:0]         sweep_addr;
@@ -80,7 +85,7 @@ module fcc_tile
   logic               enter;
   logic [8:0]         enter_slot;
   logic [1:0]         enter_plane;
-  logic [511:0]       slot_valid;
+  logic [511:0]       occupied;
   logic               pick_enable;
   logic               pick_valid;
   logic [8:0]         pick_slot;
@@ -91,15 +96,28 @@ module fcc_tile
 
   // loans and results
   logic               cancel_pick;
+  logic               lendable;
   logic [PLANES-1:0]  lend_valid;
   logic               lend_go;
   logic [1:0]         lender;
   logic [PLANES-1:0]  avoid;
   logic               borrow_go;
-  logic [1:0]         e2e_ok;
+  logic [1:0]         e2e_nonzero;
+  logic [1:0]         e2e_taken;
   logic [21:0]        e2e_balance;
-  logic [PLANES-1:0]  stage_ok;
+  logic [PLANES-1:0]  stage_nonzero;
+  logic [PLANES-1:0]  stage_taken;
   logic [PLANES-1:0]  lend_ok;
+  logic               pick_e2e_nonzero;
+  logic               pick_stage_nonzero;
+  logic               pick_lend;
+  logic               mark_valid;
+  logic [8:0]         mark_slot;
+  logic [1:0]         mark_plane;
+  logic               mark_retry;
+  logic [1:0]         e2e_wake_valid;
+  logic [13:0]        e2e_wake_addr;
+  logic [PLANES-1:0]  stage_wake_valid;
   logic [PLANES-1:0]  hold_valid;
   logic [PLANES-1:0]  update_valid;
   logic [PLANES*6-1:0]  update_addr;
@@ -110,13 +128,9 @@ module fcc_tile
   // allocator messages
   logic               done_valid;
   logic [8:0]         done_slot;
-  logic [1:0]         done_plane;
-  logic               done_granted;
   logic [1:0]         e2e_refund_valid;
   logic [6:0]         e2e_refund_addr;
   logic               e2e_refund_half;
-  logic [PLANES-1:0]  stage_refund_valid;
-  logic [5:0]         stage_refund_addr;
   logic [PLANES-1:0]  repay_valid;
   logic [5:0]         repay_addr;
   logic [PLANES*6-1:0] repay_amount;
@@ -160,22 +174,35 @@ module fcc_tile
 
   assign scan_out = '0;
 
+  // The mbist_mode pin drives this register alone. The collars, ready and the
+  // rest of the tile take the register, and while it is 1 the tile's dynamic
+  // state is held cleared as a sweep clears it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_q <= 1'b0;
+    end else begin
+      mbist_q <= mbist_mode;
+    end
+  end
+
   // sweep and ready
   fcc_tile_sweep u_sweep (
     .clk(clk),
     .rst_n(rst_n),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .sweep_start(sweep_start),
     .sweep_busy(sweep_busy),
     .clear(clear),
     .sweep_valid(sweep_valid),
     .sweep_addr(sweep_addr),
     .ready(ready),
-    .ready_next(run_next)
+    .ready_next(run_next),
+    .open(open)
   );
 
   assign run = ready;
-  assign accept = !sweep_busy && !sweep_start;
+  assign flush = clear || mbist_q;
+  assign accept = !sweep_busy && !sweep_start && !mbist_q;
   assign e2e_sweep_word = {cfg[31:16], cfg[15:0], cfg[31:16], cfg[15:0]};
   assign stage_sweep_word = {cfg[63:48], cfg[79:64], 16'd0, cfg[47:32]};
 
@@ -183,13 +210,13 @@ module fcc_tile
   fcc_tile_intake u_intake (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(clear),
+    .clear(flush),
     .run(run),
     .run_next(run_next),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_ready(in_ready),
-    .slot_valid(slot_valid),
+    .slot_valid(occupied),
     .enter(enter),
     .enter_slot(enter_slot),
     .enter_plane(enter_plane)
@@ -201,16 +228,22 @@ module fcc_tile
   fcc_tile_slots u_slots (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(clear),
+    .clear(flush),
     .enter(enter),
     .enter_slot(enter_slot),
     .enter_plane(enter_plane),
-    .slot_valid(slot_valid),
+    .occupied(occupied),
     .done_valid(done_valid),
     .done_slot(done_slot),
-    .done_plane(done_plane),
-    .done_granted(done_granted),
+    .mark_valid(mark_valid),
+    .mark_slot(mark_slot),
+    .mark_plane(mark_plane),
+    .mark_retry(mark_retry),
     .slot_pop(slot_pop),
+    .e2e_wake_valid(e2e_wake_valid),
+    .e2e_wake_addr(e2e_wake_addr),
+    .stage_wake_valid(stage_wake_valid),
+    .stage_wake_port(update_addr),
     .pick_enable(pick_enable),
     .cancel(cancel_pick),
     .e2e_busy(e2e_busy),
@@ -226,7 +259,7 @@ module fcc_tile
   fcc_tile_lend u_lend (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(clear),
+    .clear(flush),
     .update_valid(update_valid),
     .update_addr(update_addr),
     .update_balance(update_balance),
@@ -238,6 +271,7 @@ module fcc_tile
     .lend_ready(lend_ready),
     .avoid(avoid),
     .cancel_pick(cancel_pick),
+    .lendable(lendable),
     .lend_valid(lend_valid),
     .lend_go(lend_go),
     .lender(lender)
@@ -247,19 +281,31 @@ module fcc_tile
   fcc_tile_result u_result (
     .clk(clk),
     .rst_n(rst_n),
-    .kill(sweep_busy || sweep_start),
+    .kill(sweep_busy || sweep_start || mbist_q),
     .pick_valid(pick_valid),
     .pick_slot(pick_slot),
     .pick_plane(pick_plane),
     .lend_go(lend_go),
     .lender(lender),
-    .e2e_ok(e2e_ok),
+    .lendable(lendable),
+    .e2e_nonzero(e2e_nonzero),
+    .e2e_taken(e2e_taken),
     .e2e_balance(e2e_balance),
-    .stage_ok(stage_ok),
+    .stage_nonzero(stage_nonzero),
+    .stage_taken(stage_taken),
     .lend_ok(lend_ok),
+    .pick_e2e_nonzero(pick_e2e_nonzero),
+    .pick_stage_nonzero(pick_stage_nonzero),
+    .pick_lend(pick_lend),
+    .stage_wake_valid(stage_wake_valid),
+    .stage_wake_port(update_addr),
     .borrow_go(borrow_go),
     .res_valid(res_valid),
-    .res_data(res_data)
+    .res_data(res_data),
+    .mark_valid(mark_valid),
+    .mark_slot(mark_slot),
+    .mark_plane(mark_plane),
+    .mark_retry(mark_retry)
   );
 
   // allocator messages
@@ -268,7 +314,7 @@ module fcc_tile
   ) u_msgs (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(clear),
+    .clear(flush),
     .accept(accept),
     .cpl_valid(cpl_valid),
     .cpl_data(cpl_data),
@@ -276,13 +322,9 @@ module fcc_tile
     .rpy_data(rpy_data),
     .done_valid(done_valid),
     .done_slot(done_slot),
-    .done_plane(done_plane),
-    .done_granted(done_granted),
     .e2e_refund_valid(e2e_refund_valid),
     .e2e_refund_addr(e2e_refund_addr),
     .e2e_refund_half(e2e_refund_half),
-    .stage_refund_valid(stage_refund_valid),
-    .stage_refund_addr(stage_refund_addr),
     .repay_valid(repay_valid),
     .repay_addr(repay_addr),
     .repay_amount(repay_amount),
@@ -297,8 +339,8 @@ module fcc_tile
   ) u_returns (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(clear),
-    .run(run),
+    .clear(flush),
+    .run(open),
     .accept(accept),
     .ret_valid(ret_valid),
     .ret_data(ret_data),
@@ -327,6 +369,7 @@ module fcc_tile
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
+    .refuse(mbist_q),
     .mnt_valid(mnt_valid),
     .mnt_write(mnt_write),
     .mnt_macro(mnt_macro),
@@ -350,7 +393,7 @@ module fcc_tile
     fcc_pool_e2e u_pool (
       .clk(clk),
       .rst_n(rst_n),
-      .clear(clear),
+      .clear(flush),
       .sweep_valid(sweep_valid),
       .sweep_addr(sweep_addr),
       .sweep_word(e2e_sweep_word),
@@ -373,10 +416,15 @@ module fcc_tile
       .pick_valid(pick_valid && (pick_slot[2] == c[0])),
       .pick_addr({pick_slot[8:3], pick_slot[1]}),
       .pick_half(pick_slot[0]),
+      .pick_stage_nonzero(pick_stage_nonzero),
+      .pick_lend(pick_lend),
       .busy(e2e_busy[c]),
-      .pick_ok(e2e_ok[c]),
+      .pick_nonzero(e2e_nonzero[c]),
+      .pick_taken(e2e_taken[c]),
       .pick_balance(e2e_balance[11*c +: 11]),
       .overflow(evt_overflow[c]),
+      .wake_valid(e2e_wake_valid[c]),
+      .wake_addr(e2e_wake_addr[7*c +: 7]),
       .ren(macro_ren[c]),
       .raddr(e2e_raddr[c]),
       .rdata(macro_rdata[c]),
@@ -392,7 +440,7 @@ module fcc_tile
     fcc_pool_stage u_pool (
       .clk(clk),
       .rst_n(rst_n),
-      .clear(clear),
+      .clear(flush),
       .sweep_valid(sweep_valid && !sweep_addr[6]),
       .sweep_addr(sweep_addr[5:0]),
       .sweep_word(stage_sweep_word),
@@ -400,8 +448,6 @@ module fcc_tile
       .lend_addr(pick_slot[8:3]),
       .borrow_go(borrow_go),
       .lend_ok(lend_ok[m]),
-      .refund_valid(stage_refund_valid[m]),
-      .refund_addr(stage_refund_addr),
       .hold_valid(hold_valid[m]),
       .repay_valid(repay_valid[m]),
       .repay_addr(repay_addr),
@@ -423,14 +469,17 @@ module fcc_tile
       .mnt_word(mnt_word[64*(2+m) +: 64]),
       .pick_valid(pick_valid && (pick_plane == 2'(m))),
       .pick_addr(pick_slot[8:3]),
+      .pick_e2e_nonzero(pick_e2e_nonzero),
       .busy(stage_busy[m]),
-      .pick_ok(stage_ok[m]),
+      .pick_nonzero(stage_nonzero[m]),
+      .pick_taken(stage_taken[m]),
       .overflow(evt_overflow[2+m]),
       .update_valid(update_valid[m]),
       .update_addr(update_addr[6*m +: 6]),
       .update_balance(update_balance[16*m +: 16]),
       .update_loaned(update_loaned[16*m +: 16]),
       .update_floor(update_floor[16*m +: 16]),
+      .update_wake(stage_wake_valid[m]),
       .ren(macro_ren[2+m]),
       .raddr(stage_raddr[m]),
       .rdata(macro_rdata[2+m]),
@@ -441,7 +490,9 @@ module fcc_tile
     );
   end
 
-  // MBIST broadcast, registered once for all six collars
+  // MBIST broadcast, registered once for all six collars. The controller
+  // sends its first word on the edge that raises mbist_q, and the word
+  // reaches bist_q one edge later, after every collar has changed its select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_q <= '0;
@@ -461,7 +512,7 @@ module fcc_tile
     .waddr(e2e_waddr[0]),
     .wdata(macro_wdata[0]),
     .wmask(macro_wmask[0]),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .bist_q(bist_q),
     .bist_fail(bist_fail[0])
   );
@@ -476,7 +527,7 @@ module fcc_tile
     .waddr(e2e_waddr[1]),
     .wdata(macro_wdata[1]),
     .wmask(macro_wmask[1]),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .bist_q(bist_q),
     .bist_fail(bist_fail[1])
   );
@@ -491,7 +542,7 @@ module fcc_tile
     .waddr(stage_waddr[0]),
     .wdata(macro_wdata[2]),
     .wmask(macro_wmask[2]),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .bist_q(bist_q),
     .bist_fail(bist_fail[2])
   );
@@ -506,7 +557,7 @@ module fcc_tile
     .waddr(stage_waddr[1]),
     .wdata(macro_wdata[3]),
     .wmask(macro_wmask[3]),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .bist_q(bist_q),
     .bist_fail(bist_fail[3])
   );
@@ -521,7 +572,7 @@ module fcc_tile
     .waddr(stage_waddr[2]),
     .wdata(macro_wdata[4]),
     .wmask(macro_wmask[4]),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .bist_q(bist_q),
     .bist_fail(bist_fail[4])
   );
@@ -536,7 +587,7 @@ module fcc_tile
     .waddr(stage_waddr[3]),
     .wdata(macro_wdata[5]),
     .wmask(macro_wmask[5]),
-    .mbist_mode(mbist_mode),
+    .mbist_mode(mbist_q),
     .bist_q(bist_q),
     .bist_fail(bist_fail[5])
   );

@@ -27,6 +27,7 @@ module fcc_tile_lend
   input  logic                 lend_ready,
   input  logic [PLANES-1:0]    avoid,
   output logic                 cancel_pick,
+  output logic                 lendable,
   output logic [PLANES-1:0]    lend_valid,
   output logic                 lend_go,
   output logic [1:0]           lender
@@ -42,6 +43,7 @@ module fcc_tile_lend
   logic [63:0]       can_lend [PLANES];
   logic [1:0]        last_lender [PLANES];
   logic [PLANES-1:0] candidate;
+  logic [PLANES-1:0] able;
   logic [PLANES-1:0] win;
   logic              armed;
 
@@ -59,13 +61,18 @@ module fcc_tile_lend
     end
   end
 
-  // lenders for the picked port
+  // Lenders for the picked port. A plane that can lend but whose macro is
+  // avoided this cycle still counts as lendable, so that the request is tried
+  // again rather than left waiting.
   always_comb begin
     for (int j = 0; j < PLANES; j++) begin
-      candidate[j] = can_lend[j][pick_port] && (pick_plane != 2'(j)) && !avoid[j];
+      able[j] = can_lend[j][pick_port] && (pick_plane != 2'(j));
+      candidate[j] = able[j] && !avoid[j];
     end
     armed = pick_valid && low[pick_plane][pick_port] && (|candidate);
   end
+
+  assign lendable = |able;
 
   fcc_tile_rr4 u_rr (
     .request(candidate),

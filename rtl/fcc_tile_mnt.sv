@@ -2,11 +2,12 @@
 // macro's pipeline and is acknowledged when that slot's update ends, so it is
 // ordered against traffic like any other update. After two cycles of waiting
 // it goes ahead of returns and repay updates, to keep the acknowledge within
-// its limit.
+// its limit. Under MBIST a request is acknowledged at once and has no effect.
 module fcc_tile_mnt (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        refuse,
 
   input  logic        mnt_valid,
   input  logic        mnt_write,
@@ -55,6 +56,11 @@ module fcc_tile_mnt (
       pending <= 1'b0;
       issued <= 1'b0;
       mnt_ack <= pending | issued;
+      wait_cycles <= '0;
+    end else if (refuse) begin
+      pending <= 1'b0;
+      issued <= 1'b0;
+      mnt_ack <= pending | issued | mnt_valid;
       wait_cycles <= '0;
     end else if (mnt_valid) begin
       pending <= mnt_macro < 3'd6;

@@ -1,6 +1,6 @@
 // Completions and repay results from the allocator, both taken in the cycle
-// they arrive. A completion is registered and handed to the pending table and,
-// with its refund, to one pool. A repay result waits in a small buffer until
+// they arrive. A granted completion is registered and clears its slot in the
+// pending table, and the refund of a failed loan goes to its E2E pool. A repay result waits in a small buffer until
 // each stage macro that it touches has taken its update. The buffer holds as
 // many results as the tile lets repay requests be outstanding, so it never
 // overflows.
@@ -19,18 +19,14 @@ module fcc_tile_msgs
   input  logic                rpy_valid,
   input  logic [RPY_W-1:0]    rpy_data,
 
-  // completion to the pending table
+  // granted completion to the pending table
   output logic                done_valid,
   output logic [8:0]          done_slot,
-  output logic [1:0]          done_plane,
-  output logic                done_granted,
 
-  // refunds
+  // refund of a failed loan
   output logic [1:0]          e2e_refund_valid,
   output logic [6:0]          e2e_refund_addr,
   output logic                e2e_refund_half,
-  output logic [PLANES-1:0]   stage_refund_valid,
-  output logic [5:0]          stage_refund_addr,
 
   // repay updates, one per stage macro
   output logic [PLANES-1:0]   repay_valid,
@@ -44,7 +40,7 @@ module fcc_tile_msgs
   localparam int USED_W = $clog2(DEPTH + 1);
 
   logic               cpl_q_valid;
-  logic [11:0]        cpl_q;
+  logic [8:0]         cpl_q;
 
   logic [USED_W-1:0]  used;
   logic [RPY_W-1:0]   entry [DEPTH];
@@ -86,30 +82,23 @@ module fcc_tile_msgs
     if (!rst_n || clear) begin
       cpl_q_valid <= 1'b0;
       e2e_refund_valid <= '0;
-      stage_refund_valid <= '0;
     end else begin
-      cpl_q_valid <= cpl_valid & accept;
+      cpl_q_valid <= cpl_valid && accept && cpl_data[11];
       for (int c = 0; c < 2; c++) begin
         e2e_refund_valid[c] <= cpl_valid && accept && cpl_data[12] && (cpl_data[8] == c[0]);
-      end
-      for (int m = 0; m < PLANES; m++) begin
-        stage_refund_valid[m] <= cpl_valid && accept && cpl_data[13] && (cpl_data[10:9] == 2'(m));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    cpl_q <= cpl_data[11:0];
+    cpl_q <= cpl_data[8:0];
   end
 
   assign done_valid = cpl_q_valid;
   assign done_slot = {cpl_q[5:0], cpl_q[8:6]};
-  assign done_plane = cpl_q[10:9];
-  assign done_granted = cpl_q[11];
 
   assign e2e_refund_addr = {cpl_q[5:0], cpl_q[7]};
   assign e2e_refund_half = cpl_q[6];
-  assign stage_refund_addr = cpl_q[5:0];
 
   // repay buffer, head in entry 0
   always_comb begin

@@ -1,8 +1,10 @@
 // Pending table of the tile's 512 (port, class) slots and the pick register
-// (edge E4). A slot is set by the intake with its plane, marked in flight when
-// picked, and cleared or made eligible again by its completion. A slot is
-// eligible when its plane holds a grant-slot credit and both of its macros
-// have no other work claimed for the read cycle. The in-flight bit and the
+// (edge E5). A slot is set by the intake with its plane and marked in flight
+// when picked. A try that took nothing marks its slot waiting for credit, and
+// a pool write that can let it go ahead makes it pending again. A granted
+// slot is cleared by its completion. A slot is eligible when it is pending,
+// its plane holds a grant-slot credit and both of its macros have no other
+// work claimed for the read cycle. The in-flight bit and the
 // credit of a pick are updated from the pick register one cycle later, and
 // the pick register masks them until then, which keeps the wide updates off
 // the end of the pick path. For the same reason a lend claim cancels the
@@ -20,14 +22,22 @@ module fcc_tile_slots
   input  logic               enter,
   input  logic [8:0]         enter_slot,
   input  logic [1:0]         enter_plane,
-  output logic [511:0]       slot_valid,
+  output logic [511:0]       occupied,
 
-  // completions and grant-slot credits
+  // granted completions, tries that took nothing, and grant-slot credits
   input  logic               done_valid,
   input  logic [8:0]         done_slot,
-  input  logic [1:0]         done_plane,
-  input  logic               done_granted,
+  input  logic               mark_valid,
+  input  logic [8:0]         mark_slot,
+  input  logic [1:0]         mark_plane,
+  input  logic               mark_retry,
   input  logic [PLANES-1:0]  slot_pop,
+
+  // pool writes that wake waiting slots
+  input  logic [1:0]         e2e_wake_valid,
+  input  logic [13:0]        e2e_wake_addr,
+  input  logic [PLANES-1:0]  stage_wake_valid,
+  input  logic [PLANES*6-1:0] stage_wake_port,
 
   // pick
   input  logic               pick_enable,
@@ -39,6 +49,7 @@ module fcc_tile_slots
   output logic [1:0]         pick_plane
 );
 
+  logic [511:0]      slot_valid;
   logic [511:0]      in_flight;
   logic [1023:0]     plane;
   logic [2:0]        credit [PLANES];
@@ -53,7 +64,13 @@ module fcc_tile_slots
   logic              take;
   logic [511:0]      enter_hit;
   logic [511:0]      done_hit;
-  logic [511:0]      done_clear;
+  logic [511:0]      mark_hit;
+  logic [511:0]      wake;
+  logic [63:0]       port_wake;
+  logic [127:0]      word_wake [2];
+  logic [511:0]      woken;
+  logic [511:0]      to_wait;
+  logic [511:0]      to_pending;
   logic [511:0]      picked;
   logic [511:0]      pick_mask;
   logic              taken;
@@ -76,7 +93,7 @@ module fcc_tile_slots
 
   assign enter_hit = decode(enter_slot) & {512{enter}};
   assign done_hit = decode(done_slot) & {512{done_valid}};
-  assign done_clear = done_hit & {512{done_granted}};
+  assign mark_hit = decode(mark_slot) & {512{mark_valid}};
   assign picked = decode(pick_slot) & {512{pick_valid}};
   assign pick_mask = decode(pick_slot) & {512{taken}};
 
@@ -103,14 +120,37 @@ module fcc_tile_slots
 
   assign take = pick_enable & found;
 
+  // Wakes. An E2E write wakes both classes of its word, and a stage write
+  // other than a pick or a lend wakes every class of its port, since it can
+  // also let another plane lend.
+  always_comb begin
+    port_wake = '0;
+    for (int m = 0; m < PLANES; m++) begin
+      port_wake = port_wake | ({64{stage_wake_valid[m]}} & (64'd1 << stage_wake_port[6*m +: 6]));
+    end
+    for (int c = 0; c < 2; c++) begin
+      word_wake[c] = {128{e2e_wake_valid[c]}} & (128'd1 << e2e_wake_addr[7*c +: 7]);
+    end
+    for (int s = 0; s < 512; s++) begin
+      wake[s] = port_wake[s / 8] | word_wake[(s / 4) % 2][2 * (s / 8) + (s / 2) % 2];
+    end
+  end
+
+  // Slot states by (valid, in flight): empty 00, pending 10, in flight 11,
+  // waiting 01. A wake that meets the mark of its slot wins.
+  assign woken = wake & in_flight & (~slot_valid | mark_hit);
+  assign to_wait = mark_hit & ~wake & {512{!mark_retry}};
+  assign to_pending = woken | (mark_hit & {512{mark_retry}});
+  assign occupied = slot_valid | in_flight;
+
   // table
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       slot_valid <= '0;
       in_flight <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~done_clear) | enter_hit;
-      in_flight <= (in_flight & ~done_hit) | picked;
+      slot_valid <= (slot_valid & ~done_hit & ~to_wait) | enter_hit | woken;
+      in_flight <= (in_flight & ~done_hit & ~to_pending) | picked;
     end
   end
 
@@ -127,7 +167,7 @@ module fcc_tile_slots
     for (int p = 0; p < PLANES; p++) begin
       credit_next[p] = credit[p]
                      + 3'(slot_pop[p])
-                     + 3'(done_valid && !done_granted && (done_plane == 2'(p)))
+                     + 3'(mark_valid && (mark_plane == 2'(p)))
                      - 3'(pick_valid && (pick_plane == 2'(p)));
     end
   end
@@ -162,6 +202,35 @@ module fcc_tile_slots
   always_ff @(posedge clk) begin
     pick_slot <= found_slot;
     pick_plane <= found_plane;
+  end
+
+  // The top's reset synchronizer keeps its power-up state for the first two
+  // edges, so the checks below wait until a reset has reached this block.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // only a pending slot is picked, and only a slot in flight is marked or granted
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && !clear) begin
+      assert (!(pick_valid && !(slot_valid[pick_slot] && !in_flight[pick_slot])));
+      assert (!(mark_valid && !(slot_valid[mark_slot] && in_flight[mark_slot])));
+      assert (!(done_valid && !(slot_valid[done_slot] && in_flight[done_slot])));
+    end
+  end
+
+  // every credit comes back exactly once
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && !clear) begin
+      for (int p = 0; p < PLANES; p++) begin
+        assert ((int'(credit[p]) + int'(slot_pop[p]) + int'(mark_valid && (mark_plane == 2'(p)))
+                 - int'(pick_valid && (pick_plane == 2'(p)))) inside {[0:GRANT_FIFO_DEPTH]});
+      end
+    end
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // Init sweep and the tile's ready level. The cycle after sweep_start clears
 // the tile's state, then 128 cycles issue one write per word address to every
 // pipeline, and sweep_busy falls once the last write has reached the loan
-// control.
+// control. The ready register follows the registered mbist_mode one edge
+// later, so returns take the unregistered level, open, which changes on the
+// same edge as the mode register.
 module fcc_tile_sweep (
   input  logic       clk,
   input  logic       rst_n,
@@ -12,7 +14,8 @@ module fcc_tile_sweep (
   output logic       sweep_valid,
   output logic [6:0] sweep_addr,
   output logic       ready,
-  output logic       ready_next
+  output logic       ready_next,
+  output logic       open
 );
 
   // last address issued at 127, written two edges later, seen by the loan
@@ -29,6 +32,7 @@ module fcc_tile_sweep (
   assign busy_next = sweep_start || (sweep_busy && !ending);
   assign swept_next = swept || ending;
   assign ready_next = swept_next && !busy_next && !mbist_mode;
+  assign open = swept && !sweep_busy && !mbist_mode;
 
   assign sweep_valid = sweep_busy && !clear && !count[7];
   assign sweep_addr = count[6:0];
