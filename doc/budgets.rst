@@ -59,7 +59,7 @@ side until the far side has taken them. The clock groups keep the paths
 and hold is cut between them. That bound keeps held data well ahead of the
 two edges that the synchronized toggle needs, at 8 ns or at 1.1 ns.
 
-The test controls are held by case analysis in each mode:
+The test control pins are held by case analysis in each mode:
 
 ========== ========= ======= ==========
 mode       test_mode scan_en mbist_mode
@@ -75,18 +75,21 @@ analysis there would stop the MBIST controller's gated clock and leave its
 registers out of repair. ``scan_en`` switches between shift and capture, so
 it keeps the scan ports' share of the period and its hold check.
 
-``test_mode`` and ``mbist_mode`` are static. The tester sets them with the
-block idle and holds them through the whole test, so at the top they are
-bounded like the resets, to one core period from the pin with hold cut. A
-share of one cycle would limit paths that never switch in operation. With
-333 ps of input delay, ``test_mode`` through the reset bypass to the tiles'
-``rst_n`` missed by 156 ps in the placed top, and ``mbist_mode`` to the
-tiles' ``mbist_mode`` pins by 117 ps. Against the bound both pass with
-about 200 ps to spare. Inside the partitions the two controls keep the
-share of 366 ps.
-That leaves a partition 715 ps from its pin to its registers, and the top
-about 390 ps of the bound for the wire from the west edge, more than the
-300 ps of a wire across the whole die.
+``test_mode`` is static. The tester changes it with the clocks stopped and
+restarts them no sooner than three core periods later, so in the flow it is
+bounded to three core periods from the pin with hold cut, and inside the
+partitions it keeps a third of the period (366 ps) in the flow.
+
+``mbist_mode`` may change while ``clk`` runs. Only its pin is held in func
+and mbist, and the pin reaches nothing but the first flop of its two-flop
+synchronizer. The synchronizer's output drives the ``mbist_mode`` pins of
+the five partitions and one register of the top, and every other consumer
+sits behind one of those six registers. All of these are one-cycle paths at
+1,111 ps in func and mbist, with no exception. In the flow the pin is
+bounded like the resets, to one core period with hold cut. The partitions'
+``mbist_mode`` pins get the budget of ``rst_n``, 520 ps, in every mode but
+shift, because both come from one synchronizer at the top that feeds all
+five partitions. Inside each partition the pin drives one register.
 
 What a boundary path costs
 --------------------------
@@ -250,6 +253,11 @@ in func and mbist. Shift rows are timed at 10 ns.
      - 466
      - 520
      - -13
+   * - ``mbist_mode``
+     - 366
+     - not measured
+     - 520
+     - not measured
    * - ``scan_in``
      - 367
      - 820
@@ -314,6 +322,11 @@ in func and mbist. Shift rows are timed at 10 ns.
      - 353
      - 520
      - 113
+   * - ``mbist_mode``
+     - 366
+     - not measured
+     - 520
+     - not measured
    * - ``scan_in``
      - 367
      - 727
@@ -366,8 +379,11 @@ budgets.
 In shift, every other partition pin keeps 3,300 ps: the top's 3,000 plus
 300 ps for a wire across the whole die. The scan ports and the grant lanes
 run from the die's edge after the tester's 3,000 ps and take their
-measured figure plus 10%. Outside shift, the flow gives the test controls
-a third of the core period (366 ps).
+measured figure plus 10%. Outside shift, the flow gives ``test_mode`` and
+``scan_en`` a third of the core period (366 ps). ``mbist_mode`` was a test
+control held by case analysis in R32, R31 and R36, so neither its outside
+delay nor the partitions' slack behind it was measured there. Its budget
+follows ``rst_n`` until the next flat run measures it.
 
 The budget check compares each figure against the late mean clock arrival
 at the partition's registers for setup and the early one for hold, as the

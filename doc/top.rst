@@ -38,7 +38,7 @@ budget. ``in_data`` goes to all four tiles, and only the selected tile sees
 after the current edge, so a lane takes one word every cycle while its tile
 keeps up. It is also 0 unless every tile reports ``ready``, the allocator's
 ``sweep_busy`` is 0, no sweep command is pending (``core_busy`` below) and
-the synchronized ``mbist_mode`` (``core_mbist_mode``, below) is 0. A word
+the registered ``mbist_mode`` (``mbist_mode_q``, below) is 0. A word
 with bad parity is accepted, dropped and counted in REQ_PARITY_ERRORS of its
 lane.
 
@@ -83,8 +83,8 @@ tracker stores the address word and, for a write, the data words, and starts
 the access when the last word is in. An output tracker at the end of the line
 rewrites each header as it leaves. A frame for another block gets hop - 1
 (done 0) or passes unchanged (done 1). A frame for this block gets done, and
-also not_ready unless it carries the tag and its access has been
-acknowledged by then. The data words of an acknowledged read are replaced by
+also not_ready unless it carries the tag and the core has acknowledged its
+access without refusing it. The data words of an acknowledged read are replaced by
 the read words, and those of every other frame pass unchanged. The ring
 timing, counted from the edge h that samples the header:
 
@@ -103,8 +103,8 @@ next frame can be accepted   after h+13+count
 
 A frame with four data words leaves the core about two ring cycles (16 ns)
 to answer. The core needs at most eight ``clk`` cycles, and the smoke test
-measured 7.8 ns, so a frame is refused for lateness only when the core was
-reset during its access. With frame headers 16 cycles apart, no frame is
+measured 7.8 ns. In reset the core answers sooner, so no frame is refused
+for lateness. With frame headers 16 cycles apart, no frame is
 refused because of the one before it.
 
 Crossing to the core clock
@@ -112,7 +112,8 @@ Crossing to the core clock
 
 The ring master and the register file talk through a toggle handshake. The
 ring side flips ``req_toggle`` to start an access, and the core side flips
-``ack_toggle`` back when it has finished. Each toggle crosses through an
+``ack_toggle`` back when it has finished, with ``ack_refused`` set when the
+frame must leave refused. Each toggle crosses through an
 ``fcc_sync``. The data on both sides is held stable while the other clock
 reads it, so it needs no synchronizer of its own.
 
@@ -125,6 +126,7 @@ req_count      ring_clk      from the accept until the acknowledge
 req_write      ring_clk      from the accept until the acknowledge
 req_wdata      ring_clk      from the accept until the acknowledge
 ack_toggle     clk           synchronized in the ring
+ack_refused    clk           from the acknowledge until the next request
 ack_rdata      clk           from the acknowledge until the next request
 core_busy      clk           level, synchronized in the ring
 ============== ============= ===============================================================
@@ -137,33 +139,48 @@ access. ``core_busy`` rises in the cycle of a sweep command, so it is seen on
 the ring side no later than the acknowledge of the write that started the
 sweep.
 
-Each reset, synchronized into the other clock, clears that side's handshake
-flops: ``rst_n`` clears the ring side's toggle and its acknowledge
-synchronizer, and ``ring_rst_n`` clears the bridge. Either reset reaches the
-far side's handshake in two edges of its clock, which is inside the minimum
-reset length, so both toggles are 0 before either side leaves reset and no
-access is repeated or invented. A frame whose access was cleared leaves with
-not_ready, or is lost with the line if ``ring_rst_n`` cleared it.
+The handshake flops are cleared by ``ring_rst_n`` alone, on the ring side
+by ``u_ring_reset`` and in the bridge, request synchronizer included, by
+``u_ring_reset_core``. That reaches the bridge in two ``clk`` edges, inside
+the minimum reset length, so both toggles are 0 before either side leaves
+reset. A frame in flight is lost with the line.
+
+``rst_n`` leaves the toggles alone, so the ring side still gets an answer
+for every access it has sent, and the answer follows what the core did. In
+core reset the bridge accesses no register and answers a pending request,
+or one that arrives in that time, on the next edge. Its request
+synchronizer keeps running, so no access is taken up after the reset. The
+bridge sets ``ack_refused`` for a read and for a write of which no register
+has been written. Such a frame leaves refused, and it has changed nothing.
+A write of which at least one register was written leaves done, because
+that write may have started a sweep or an indirect access whose macro
+writes outlive the reset, though the reset cuts them short. The register
+file is cleared by the same edge, so it keeps none of the registers that
+were written. An access that finished before the reset leaves done as usual.
 
 ================== ======== ============== ==========================================
 instance           clock    pin            clears
 ================== ======== ============== ==========================================
-u_core_reset       clk      ``rst_n``      core logic, partitions, bridge
-u_ring_reset       ring_clk ``ring_rst_n`` ring master
-u_core_reset_ring  ring_clk ``rst_n``      ring handshake, and frames are refused
-u_ring_reset_core  clk      ``ring_rst_n`` bridge
+u_core_reset       clk      ``rst_n``      core logic and partitions, bridge accesses
+u_ring_reset       ring_clk ``ring_rst_n`` ring master and its handshake flops
+u_core_reset_ring  ring_clk ``rst_n``      nothing, new frames are refused
+u_ring_reset_core  clk      ``ring_rst_n`` bridge and its handshake flops
 ================== ======== ============== ==========================================
 
 All four are ``fcc_reset_sync``, which ``test_mode`` bypasses.
 
 ``mbist_mode`` enters the core clock through an ``fcc_sync`` of its own
-(``u_mbist_sync``), and its output ``core_mbist_mode`` is the only copy that
-the logic sees: the MBIST clock gate and controller, the lanes, the register
-file and the ``mbist_mode`` pins of the four tiles and the allocator. Every
-consumer therefore changes on the same edge, even when the pin changes while
-``clk`` runs. The synchronizer is cleared by the core reset and, unlike the
-reset synchronizers, is not bypassed by ``test_mode``. The pin is 0 in shift
-and capture, and the two flops are scan flops like the rest, so in capture
+(``u_mbist_sync``). Its output ``core_mbist_mode`` drives six registers and
+nothing else: the ``mbist_mode`` pins of the four tiles and the allocator,
+each of which registers its pin once, and the top's own ``mbist_mode_q``.
+The MBIST clock gate and controller, the lanes and the register file use
+``mbist_mode_q``. Every consumer therefore changes on the same edge, one
+after ``core_mbist_mode``, even when the pin changes while ``clk`` runs.
+The paths from ``core_mbist_mode`` and from the six registers are ordinary
+one-cycle paths, timed at the core period in func and mbist. The
+synchronizer and ``mbist_mode_q`` are cleared by the core reset and, unlike
+the reset synchronizers, are not bypassed by ``test_mode``. The pin is 0 in
+shift and capture, and the flops are scan flops like the rest, so in capture
 their value comes from the chain.
 
 Register file
@@ -258,17 +275,17 @@ MBIST controller
 ----------------
 
 The controller runs on a clock from ``fcc_clock_gate``, enabled by
-``core_mbist_mode`` and forced on by ``test_mode`` for scan, so it takes no
+``mbist_mode_q`` and forced on by ``test_mode`` for scan, so it takes no
 clock power in operation. A flop on the free clock detects
-``core_mbist_mode`` rising and restarts the sequence, since the gated state
+``mbist_mode_q`` rising and restarts the sequence, since the gated state
 is undefined before the first run. The done flag also sits on the free
 clock, so ``rst_n`` clears it whatever the gate does.
 
-On the first edge after ``core_mbist_mode`` rises, the controller sends a
+On the first edge after ``mbist_mode_q`` rises, the controller sends a
 clear of every collar's fail bit, then one operation a cycle on ``bist_bus``.
 ``core_mbist_mode`` rises on the second edge after the pin, or the third when
-the pin changes too close to the first, so March C- starts on the third or
-fourth edge after ``mbist_mode`` rises:
+the pin changes too close to the first, and ``mbist_mode_q`` one edge later,
+so March C- starts on the fourth or fifth edge after ``mbist_mode`` rises:
 
 ======= ========== =========== =================================
 element order      operation   bus fields
@@ -288,7 +305,7 @@ controller's output register, is registered once at the partition's input
 and drives every macro in the next cycle, and the collar compares the read
 word one cycle later. The controller therefore waits three cycles after the
 last read before it sets STATUS bit 1. A full run takes 1 + 768 + 3 cycles,
-and the done flag is seen 775 cycles after ``mbist_mode`` rises (776 when the
+and the done flag is seen 776 cycles after ``mbist_mode`` rises (777 when the
 synchronizer takes the third edge), against the 1,400 allowed.
 
 Pass-through bus
@@ -328,7 +345,8 @@ This is below the 11,000 cells planned for the top's own logic. The plan's
 figure was an estimate, and nothing is added to reach it. The table does not
 yet hold the tiles' feed registers (157 flops a tile, 628 in all: 80 of
 ``cfg``, 1 of ``sweep_start`` and 76 of the indirect access request), the
-allocator's start copy (1) and the ``mbist_mode`` synchronizer (2). The
+allocator's start copy (1), the ``mbist_mode`` synchronizer (2) and
+``mbist_mode_q`` (1). The
 flow's synthesis of the top counted 2,326 flip-flops in R33 and counts
 2,957 with them (R38 trial).
 

@@ -4,15 +4,21 @@
 // ring side, which holds them until we answer, and the read words are held here
 // until the next request. The acknowledge toggle follows the last access by one
 // cycle, so a sweep that the access started is already seen as busy by then.
+// In core reset the bridge accesses nothing and answers a pending request on
+// the next edge. It sets ack_refused unless the request is a write of which
+// at least one register was written before the reset, since that write may
+// have started a sweep or an indirect access that outlives the reset.
 module fcc_reg_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ring_rst_n,
   input  logic        req_toggle,
   input  logic [15:0] req_addr,
   input  logic [1:0]  req_count,
   input  logic        req_write,
   input  logic [63:0] req_wdata,
   output logic        ack_toggle,
+  output logic        ack_refused,
   output logic [63:0] ack_rdata,
   output logic        acc_valid,
   output logic        acc_write,
@@ -29,15 +35,17 @@ module fcc_reg_bridge (
   logic [16:0] word_addr;
   logic        mapped;
 
+  // The request synchronizer keeps running through a core reset, so a
+  // request that arrives then is answered and never taken up afterwards.
   fcc_sync u_req_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(ring_rst_n),
     .d(req_toggle),
     .q(req_seen)
   );
 
   assign active = req_seen ^ ack_toggle;
-  assign access = active && step <= {1'b0, req_count};
+  assign access = rst_n && active && step <= {1'b0, req_count};
   assign last = step == {1'b0, req_count} + 3'd1;
 
   // Registers live below 0x40. Any address above reads 0, even past 0xFFFF.
@@ -51,12 +59,20 @@ module fcc_reg_bridge (
 
   // access steps and acknowledge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ring_rst_n) begin
       step <= '0;
       ack_toggle <= 1'b0;
+      ack_refused <= 1'b0;
+    end else if (!rst_n) begin
+      step <= '0;
+      if (active) begin
+        ack_toggle <= req_seen;
+        ack_refused <= !req_write || step == '0;
+      end
     end else if (active && last) begin
       step <= '0;
       ack_toggle <= req_seen;
+      ack_refused <= 1'b0;
     end else if (active) begin
       step <= step + 3'd1;
     end

@@ -3,9 +3,9 @@
 // can be served is tagged and sent to the core clock through a toggle handshake
 // once its last word is in. A second tracker at the end of the line rewrites
 // the header (done and not_ready, or hop - 1) and puts the read words into the
-// data words, or refuses the frame if its access has not been acknowledged by
-// then. Only one tagged frame is in the line at a time, and the core holds its
-// read words until it has left.
+// data words. A frame leaves refused when the core answers with ack_refused,
+// or when no answer has come by then. Only one tagged frame is in
+// the line at a time, and the core holds its read words until it has left.
 module fcc_ring_master
   import fcc_pkg::*;
 (
@@ -23,6 +23,7 @@ module fcc_ring_master
   output logic              req_write,
   output logic [63:0]       req_wdata,
   input  logic              ack_toggle,
+  input  logic              ack_refused,
   input  logic [63:0]       ack_rdata
 );
 
@@ -31,7 +32,6 @@ module fcc_ring_master
   logic [RING_W-1:0] line [LAST+1];
   logic [LAST:2]     tag;
 
-  logic              handshake_rst_n;
   logic              busy_seen;
   logic              ack_seen;
 
@@ -64,8 +64,6 @@ module fcc_ring_master
   logic [RING_W-1:0] out_word;
 
   // synchronizers
-  assign handshake_rst_n = ring_rst_n & core_rst_n;
-
   fcc_sync u_busy_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
@@ -75,7 +73,7 @@ module fcc_ring_master
 
   fcc_sync u_ack_sync (
     .clk(ring_clk),
-    .rst_n(handshake_rst_n),
+    .rst_n(ring_rst_n),
     .d(ack_toggle),
     .q(ack_seen)
   );
@@ -144,14 +142,15 @@ module fcc_ring_master
     end
   end
 
-  // Handshake. Either reset clears it and abandons an access in flight, whose
-  // frame then leaves refused because it was never answered.
+  // Handshake. Only ring_rst_n clears it. The core answers every access that
+  // it has been sent, in core reset too, and sets ack_refused only when the
+  // access has left nothing behind, so the frame's answer follows the core.
   assign launch = taken & in_last;
   assign answer = waiting && ack_seen == req_toggle;
-  assign answered = handshake_rst_n & (acked | answer);
+  assign answered = acked | (answer & ~ack_refused);
 
   always_ff @(posedge ring_clk) begin
-    if (!handshake_rst_n) begin
+    if (!ring_rst_n) begin
       taken <= 1'b0;
       req_toggle <= 1'b0;
       waiting <= 1'b0;
@@ -173,7 +172,7 @@ module fcc_ring_master
       if (accept) begin
         acked <= 1'b0;
       end else if (answer) begin
-        acked <= 1'b1;
+        acked <= ~ack_refused;
       end
     end
   end

@@ -48,7 +48,6 @@ module fcc_top
   logic ring_reset_n;
   logic core_reset_in_ring_n;
   logic ring_reset_in_core_n;
-  logic bridge_reset_n;
 
   // request and return lanes
   logic [TILES-1:0]         lane_valid [LANES];
@@ -108,6 +107,7 @@ module fcc_top
 
   // MBIST
   logic                     core_mbist_mode;
+  logic                     mbist_mode_q;
   logic [BIST_W-1:0]        bist_bus;
   logic                     mbist_done;
   logic [TILES*6-1:0]       tile_bist_fail;
@@ -120,6 +120,7 @@ module fcc_top
   logic                     req_write;
   logic [63:0]              req_wdata;
   logic                     ack_toggle;
+  logic                     ack_refused;
   logic [63:0]              ack_rdata;
   logic                     acc_valid;
   logic                     acc_write;
@@ -169,8 +170,20 @@ module fcc_top
     .q(core_mbist_mode)
   );
 
+  // Every consumer takes the mode through one register of its own: the tiles
+  // and the allocator at their pins, and the top's logic here. So all of them
+  // change on the same edge, and the synchronizer's output crosses the die to
+  // six flops only.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      mbist_mode_q <= 1'b0;
+    end else begin
+      mbist_mode_q <= core_mbist_mode;
+    end
+  end
+
   // request lanes
-  assign lanes_open = (&tile_ready) & ~alloc_sweep_busy & ~core_busy & ~core_mbist_mode;
+  assign lanes_open = (&tile_ready) & ~alloc_sweep_busy & ~core_busy & ~mbist_mode_q;
 
   for (genvar i = 0; i < LANES; i++) begin : g_req_lane
     fcc_req_lane u_lane (
@@ -502,20 +515,21 @@ module fcc_top
     .req_write(req_write),
     .req_wdata(req_wdata),
     .ack_toggle(ack_toggle),
+    .ack_refused(ack_refused),
     .ack_rdata(ack_rdata)
   );
 
-  assign bridge_reset_n = core_reset_n & ring_reset_in_core_n;
-
   fcc_reg_bridge u_reg_bridge (
     .clk(clk),
-    .rst_n(bridge_reset_n),
+    .rst_n(core_reset_n),
+    .ring_rst_n(ring_reset_in_core_n),
     .req_toggle(req_toggle),
     .req_addr(req_addr),
     .req_count(req_count),
     .req_write(req_write),
     .req_wdata(req_wdata),
     .ack_toggle(ack_toggle),
+    .ack_refused(ack_refused),
     .ack_rdata(ack_rdata),
     .acc_valid(acc_valid),
     .acc_write(acc_write),
@@ -539,7 +553,7 @@ module fcc_top
     .core_busy(core_busy),
     .tile_sweep_busy(tile_sweep_busy),
     .alloc_sweep_busy(alloc_sweep_busy),
-    .mbist_mode(core_mbist_mode),
+    .mbist_mode(mbist_mode_q),
     .mbist_done(mbist_done),
     .mbist_fail({alloc_bist_fail, tile_bist_fail}),
     .req_parity_error(req_parity_error),
@@ -563,7 +577,7 @@ module fcc_top
     .clk(clk),
     .rst_n(core_reset_n),
     .test_mode(test_mode),
-    .mbist_mode(core_mbist_mode),
+    .mbist_mode(mbist_mode_q),
     .bist_bus(bist_bus),
     .done(mbist_done)
   );

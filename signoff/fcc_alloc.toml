@@ -46,7 +46,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = ["rst_n"]
+name = ["rst_n", "mbist_mode"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.520]
 driver = "BUFx4_ASAP7_75t_L"
@@ -84,12 +84,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# rst_n comes from the top's synchronizer and is timed as a synchronous
-# input. The mode pins change only with the block idle.
+# rst_n and mbist_mode come from the top's synchronizers and are timed as
+# synchronous inputs.
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "mbist_mode"]
-reason = "test controls that the tester sets before a test and holds through it"
+from = ["test_mode"]
+reason = "scan test mode, which the tester changes only with the clocks stopped"
 
 # The partition has no clock gate or reset bypass of its own, so test_mode
 # only stands at its pins to keep every level's test controls alike.

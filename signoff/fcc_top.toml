@@ -81,8 +81,8 @@ reason = "toggle request and acknowledge of the ring access, and the core's busy
 
 [[crossing]]
 scheme = "qualified"
-from = ["req_addr[*]_reg", "req_count[*]_reg", "acc_write_reg", "req_wdata[*]_reg", "ack_rdata[*]_reg"]
-reason = "address, count and write words held by the ring side until the acknowledge, and read words held by the core side until the next request"
+from = ["req_addr[*]_reg", "req_count[*]_reg", "acc_write_reg", "req_wdata[*]_reg", "ack_rdata[*]_reg", "ack_refused_reg"]
+reason = "address, count and write words held by the ring side until the acknowledge, and read words and the refusal flag held by the core side until the next request"
 
 # Resets. test_mode bypasses the synchronizers in shift, where every flop
 # is a scan flop with its enable held at 1, so the check searches no path
@@ -95,9 +95,14 @@ reason = "each reset pin enters both clocks through its own fcc_reset_sync"
 
 # Test controls
 [[crossing]]
+scheme = "synchroniser"
+from = ["mbist_mode"]
+reason = "mbist_mode may change while clk runs and enters the core clock through u_mbist_sync"
+
+[[crossing]]
 scheme = "static"
-from = ["test_mode", "mbist_mode"]
-reason = "test controls that the tester sets before a test and holds through it"
+from = ["test_mode"]
+reason = "scan test mode, which the tester changes only with the clocks stopped"
 
 [[inserted]]
 hold = { scan_en = 0 }

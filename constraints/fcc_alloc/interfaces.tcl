@@ -57,8 +57,9 @@ if {$sdc_mode eq "shift"} {
     input_budget 360 {sweep_start mnt_valid}
     input_budget 430 {mnt_write mnt_macro mnt_addr mnt_wdata bist_bus}
 
-    # Synchronized reset from the top, with its distribution there
-    input_budget 520 rst_n
+    # Synchronized reset and MBIST mode from the top, one synchronizer each
+    # feeding all five partitions
+    input_budget 520 {rst_n mbist_mode}
 
     # Scan ports, timed outside shift too so that the chains get their hold
     # repair in the flow
@@ -66,7 +67,8 @@ if {$sdc_mode eq "shift"} {
     output_budget 530 scan_out
 }
 
-# The flow leaves the test controls free and gives them a third of the period.
+# The flow leaves the static test controls free and gives them a third of the
+# period.
 if {$sdc_mode eq "flow"} {
-    input_budget [expr {0.33 * $clk_period}] {test_mode scan_en mbist_mode}
+    input_budget [expr {0.33 * $clk_period}] {test_mode scan_en}
 }

@@ -3,8 +3,9 @@ set sdc_mode mbist
 set clk_period 1111
 source [file join [file dirname [info script]] clocks.tcl]
 
-# March C- runs with scan off and the collars selected
-set_case_analysis 1 [get_ports mbist_mode]
+# March C- runs with scan off. mbist_mode comes from the top's synchronizer,
+# which may change it while clk runs, so it is an input with a budget as in
+# func and selects the collars through the logic that func times too.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -3,10 +3,10 @@ set sdc_mode shift
 set clk_period 10000
 source [file join [file dirname [info script]] clocks.tcl]
 
-# Scan shift, with BIST off
+# Scan shift. mbist_mode is not held, since it comes from the top's
+# synchronizer, whose flops shift with the chains.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 0 [get_ports mbist_mode]
 
 # rst_n comes from the top's reset pin through the synchronizer's test
 # bypass, which the test sequence holds at 1 through the shift.

@@ -33,18 +33,22 @@ set_max_delay -ignore_clock_latency \
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 1111
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Static test controls, free in the flow only: the sign-off modes hold them
-# by case analysis. The test sequence changes test_mode and mbist_mode with
-# the clocks stopped and starts them again no sooner than three core
-# periods later, and switches scan_en between shift and capture at the
-# 100 MHz test clock, so all three are bounded from the pin to three core
-# periods instead of taking a share of one cycle. Within one period,
-# mbist_mode missed by 117 ps into the tiles' pins, whose views carry the
-# tiles' own distribution, and a third of a period put scan_en 108 ps short.
-# The chains keep their clocked budgets and their hold repair.
+# Test controls, free in the flow only: the sign-off modes hold their pins
+# by case analysis. The test sequence changes test_mode with the clocks
+# stopped and starts them again no sooner than three core periods later, and
+# switches scan_en between shift and capture at the 100 MHz test clock, so
+# both are bounded from the pin to three core periods instead of taking a
+# share of one cycle. A third of a period put scan_en 108 ps short. The
+# chains keep their clocked budgets and their hold repair.
 if {$sdc_mode eq "flow"} {
-    set_max_delay -ignore_clock_latency -from [get_ports {test_mode mbist_mode scan_en}] 3333
-    set_false_path -hold -from [get_ports {test_mode mbist_mode scan_en}]
+    set_max_delay -ignore_clock_latency -from [get_ports {test_mode scan_en}] 3333
+    set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+    # mbist_mode may change while clk runs. It reaches only the first flop of
+    # its synchronizer, so it is bounded like the resets, to one core period
+    # with hold cut.
+    set_max_delay -ignore_clock_latency -from [get_ports mbist_mode] 1111
+    set_false_path -hold -from [get_ports mbist_mode]
 
     # With test_mode free, the reset pins also reach every reset flop through
     # the synchronizers' test bypass, which only test mode uses, at the

@@ -4,15 +4,12 @@ set clk_period 1111
 set ring_clk_period 8000
 source [file join [file dirname [info script]] clocks.tcl]
 
-# March C- runs with scan off and the collars selected
+# March C- runs with scan off and the collars selected. mbist_mode may change
+# while clk runs, so only its pin is held, and the synchronizer's output and
+# the logic behind it are timed at the core period.
 set_case_analysis 1 [get_ports mbist_mode]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-
-# mbist_mode reaches the logic through a two-flop synchronizer, which the
-# port's value does not pass in the timer. The second flop holds the mode
-# once the pin has settled, so its output (inverted at QN) is set here too.
-set_case_analysis 0 [get_pins core_mbist_mode_reg/QN]
 
 source [file join [file dirname [info script]] interfaces.tcl]
 source [file join [file dirname [info script]] exceptions.tcl]
