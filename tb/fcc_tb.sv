@@ -327,6 +327,23 @@ module fcc_tb;
     end
   endtask
 
+  // Checks that end with a sweep leave every pool at its swept value, so the end check skips
+  // the ports that only they used. A full read of one tile takes about 70 us.
+  bit touched_kept [256];
+
+  function automatic void keep_touched();
+    for (int port = 0; port < 256; port++) begin
+      touched_kept[port] = u_score.touched[port];
+    end
+  endfunction
+
+  task automatic sweep_untouched();
+    sweep();
+    for (int port = 0; port < 256; port++) begin
+      u_score.touched[port] = touched_kept[port];
+    end
+  endtask
+
   // Untouched words between two chosen ones are read too when that saves a new address.
   task automatic check_pools();
     int bad;
@@ -668,6 +685,229 @@ module fcc_tb;
     end
   endtask
 
+  // One request, then the cycles from its acceptance to its grant, or -1 when no grant has come
+  // within limit cycles of the push.
+  task automatic timed_request(int lane, int port, int plane, int class_id, int limit, output int latency,
+                               output bit borrowed);
+    int key;
+    longint earlier;
+    key = port * 8 + class_id;
+    earlier = u_score.presented_at[key];
+    request(lane, port, plane, class_id);
+    latency = -1;
+    borrowed = 1'b0;
+    for (int i = 0; i < limit && latency < 0; i++) begin
+      @(posedge clk);
+      if (u_score.presented_at[key] != earlier) begin
+        latency = u_score.latency_of[key];
+        borrowed = u_score.borrowed_of[key];
+      end
+    end
+  endtask
+
+  // Requests whose E2E pool is empty wait in tile 1, 16 and then 64 of them, while requests of
+  // that tile with credit in both pools come one at a time. Each of those is granted in 9
+  // cycles, since a waiting request holds no other back.
+  task automatic credit_wait_latency();
+    config_t starved;
+    int counts [2];
+    bit used [64][8];
+    int tile;
+    starved.e2e_balance = 1;
+    starved.e2e_limit = 64;
+    starved.stage_balance = 60;
+    starved.stage_limit = 64;
+    starved.stage_floor = 4;
+    configure(starved);
+    sweep();
+    counts = '{16, 64};
+    tile = 1;
+    used = '{default: '{default: 1'b0}};
+    u_traffic.auto_return = 1'b0;
+    foreach (counts[round]) begin
+      int planes [64];
+      int slow;
+      bit stuck;
+      string seen;
+
+      // one grant a port spends class 0, then a second request a port waits
+      for (int i = 0; i < counts[round]; i++) begin
+        planes[i] = int'($urandom_range(0, 3));
+        request(i % 4, 64 * tile + i, planes[i], 0);
+        used[i][0] = 1'b1;
+      end
+      wait_quiet(4000, "class 0 spent");
+      for (int i = 0; i < counts[round]; i++) begin
+        request(i % 4, 64 * tile + i, planes[i], 0);
+      end
+      for (int i = 0; i < 2000 && !(u_traffic.requests_empty() && u_score.open_requests == counts[round]); i++) begin
+        @(posedge clk);
+      end
+
+      // the waiting requests enter the table one a cycle and are tried once
+      wait_cycles(counts[round] + 30);
+
+      // fresh (port, class) pairs, one at a time
+      slow = 0;
+      stuck = 1'b0;
+      seen = "";
+      for (int n = 0; n < 16 && !stuck; n++) begin
+        int port;
+        int class_id;
+        int latency;
+        bit borrowed;
+        do begin
+          port = int'($urandom_range(0, 63));
+          class_id = int'($urandom_range(1, 7));
+        end while (used[port][class_id]);
+        used[port][class_id] = 1'b1;
+        wait_cycles(int'($urandom_range(0, 7)));
+        timed_request(n % 4, 64 * tile + port, int'($urandom_range(0, 3)), class_id, 1000, latency, borrowed);
+        seen = {seen, $sformatf(" %0d", latency)};
+        if (latency < 0) begin
+          stuck = 1'b1;
+        end else if (latency != 9) begin
+          slow++;
+        end
+      end
+      $display("tile %0d with %0d requests waiting for E2E credit: latencies of fresh requests%s", tile, counts[round],
+               seen);
+      if (stuck || slow > 0) begin
+        fail($sformatf("tile %0d with %0d requests waiting for E2E credit: fresh requests with credit granted after%s cycles (-1: none within 1000), expected 9",
+                       tile, counts[round], seen));
+      end
+
+      // credit back for the waiting requests
+      for (int i = 0; i < counts[round]; i++) begin
+        u_traffic.push_return(planes[i], return_word(64 * tile + i, 0, 1, 1, 1'b0));
+        u_traffic.owed[(64 * tile + i) * 8][planes[i]] -= 1;
+      end
+      wait_quiet(4000, "waiting requests after their credit");
+      u_traffic.return_all();
+      wait_quiet(2000, "returns of the fresh requests");
+    end
+    u_traffic.auto_return = 1'b1;
+  endtask
+
+  // Port p holds one stage credit on plane k and no E2E credit of class 2. A class-2 request on
+  // plane k waits, and a class-6 request on plane k follows it 0 to 23 cycles later. The
+  // class-6 request takes plane k's last credit in 9 cycles, with no loan.
+  task automatic needless_loan();
+    config_t thin;
+    int loans;
+    int slow;
+    string seen;
+    thin.e2e_balance = 1;
+    thin.e2e_limit = 64;
+    thin.stage_balance = 2;
+    thin.stage_limit = 64;
+    thin.stage_floor = 0;
+    configure(thin);
+    sweep();
+    u_traffic.auto_return = 1'b0;
+    loans = 0;
+    slow = 0;
+    seen = "";
+    for (int spacing = 0; spacing < 24; spacing++) begin
+      int port;
+      int plane;
+      int other;
+      int latency;
+      bit borrowed;
+      port = 64 * (spacing % 4) + 32 + spacing / 4;
+      plane = (spacing / 4) % 4;
+      other = (plane + 1 + spacing % 3) % 4;
+      request(0, port, plane, 7);
+      request(1, port, other, 2);
+      wait_quiet(400, "classes 7 and 2 granted");
+      request(2, port, plane, 2);
+      for (int i = 0; i < 100 && u_score.open_requests == 0; i++) begin
+        @(posedge clk);
+      end
+      wait_cycles(spacing);
+      timed_request(3, port, plane, 6, 400, latency, borrowed);
+      seen = {seen, $sformatf(" %0d", latency)};
+      if (borrowed) begin
+        seen = {seen, "b"};
+        loans++;
+      end else if (latency != 9) begin
+        slow++;
+      end
+
+      // class 2 gets its credit back and borrows, then everything returns
+      u_traffic.push_return(other, return_word(port, 2, 1, 1, 1'b0));
+      u_traffic.owed[port * 8 + 2][other] -= 1;
+      wait_quiet(400, "class 2 after its credit");
+      u_traffic.return_all();
+      wait_quiet(400, "returns of one spacing");
+    end
+    $display("class 6 behind a class-2 request waiting for E2E credit, latency by spacing (b: borrowed):%s", seen);
+    if (loans > 0 || slow > 0) begin
+      fail($sformatf("a request on a plane with one credit left, behind a request waiting for E2E credit: borrowed in %0d and late in %0d of 24 spacings, expected its own credit at 9 cycles",
+                     loans, slow));
+    end
+    u_traffic.auto_return = 1'b1;
+  endtask
+
+  // One lane sends 64 requests on consecutive cycles, to the 64 ports of one tile, all on one
+  // plane. They come out one grant a cycle, each 9 cycles after its acceptance.
+  task automatic one_plane_stream();
+    config_t wide;
+    wide.e2e_balance = 200;
+    wide.e2e_limit = 200;
+    wide.stage_balance = 200;
+    wide.stage_limit = 200;
+    wide.stage_floor = 4;
+    configure(wide);
+    sweep();
+    u_traffic.auto_return = 1'b0;
+    for (int tile = 0; tile < 4; tile++) begin
+      int plane;
+      int keys [64];
+      longint first;
+      longint last;
+      longint accepted_first;
+      longint accepted_last;
+      int low;
+      int high;
+      plane = (tile + 1) % 4;
+      for (int port = 0; port < 64; port++) begin
+        keys[port] = (64 * tile + port) * 8 + int'($urandom_range(0, 7));
+        request(0, keys[port] / 8, plane, keys[port] % 8);
+      end
+      wait_quiet(2000, "one-plane stream");
+      first = u_score.presented_at[keys[0]];
+      last = first;
+      accepted_first = first - u_score.latency_of[keys[0]];
+      accepted_last = accepted_first;
+      low = u_score.latency_of[keys[0]];
+      high = low;
+      foreach (keys[i]) begin
+        longint presented;
+        longint accepted;
+        int latency;
+        presented = u_score.presented_at[keys[i]];
+        latency = u_score.latency_of[keys[i]];
+        accepted = presented - latency;
+        first = (presented < first) ? presented : first;
+        last = (presented > last) ? presented : last;
+        accepted_first = (accepted < accepted_first) ? accepted : accepted_first;
+        accepted_last = (accepted > accepted_last) ? accepted : accepted_last;
+        low = (latency < low) ? latency : low;
+        high = (latency > high) ? latency : high;
+      end
+      $display("tile %0d, plane %0d: 64 requests accepted over %0d cycles, granted over %0d cycles, latency %0d to %0d",
+               tile, plane, accepted_last - accepted_first + 1, last - first + 1, low, high);
+      if (last - first != 63 || low != 9 || high != 9) begin
+        fail($sformatf("64 requests into tile %0d on plane %0d: granted over %0d cycles at %0d to %0d cycles latency, expected one grant a cycle at 9",
+                       tile, plane, last - first + 1, low, high));
+      end
+      u_traffic.return_all();
+      wait_quiet(2000, "returns of the one-plane stream");
+    end
+    u_traffic.auto_return = 1'b1;
+  endtask
+
   // one request at a time: 9 cycles, 10 with a loan
   task automatic test_latency();
     int ports [4];
@@ -722,6 +962,12 @@ module fcc_tb;
     if (u_score.max_latency > 10) begin
       fail($sformatf("uncontended latency %0d cycles", u_score.max_latency));
     end
+
+    keep_touched();
+    credit_wait_latency();
+    needless_loan();
+    one_plane_stream();
+    sweep_untouched();
   endtask
 
   // Five loans in every tile on port 64t + 1, then the returns that repay them, so that both
@@ -742,6 +988,86 @@ module fcc_tb;
     u_traffic.auto_return = 1'b1;
     u_traffic.return_all();
     wait_quiet(2000, "repays of five loans");
+  endtask
+
+  // Sixteen ports, four a tile, have one class-0 E2E credit each. Two class-0 requests of each
+  // port go out without a pause, so the second waits while the first is granted, and mbist_mode
+  // rises with clk running a few cycles after the last acceptance. No grant may start once the
+  // block has taken the change, and none without credit.
+  task automatic mbist_entry_with_waiting();
+    config_t tight;
+    int offsets [9];
+    int failed;
+    tight.e2e_balance = 1;
+    tight.e2e_limit = 64;
+    tight.stage_balance = 9;
+    tight.stage_limit = 64;
+    tight.stage_floor = 2;
+    configure(tight);
+    offsets = '{0, 1, 2, 3, 5, 8, 13, 21, 39};
+    failed = 0;
+    u_traffic.auto_return = 1'b0;
+    foreach (offsets[attempt]) begin
+      int ports [16];
+      int planes [16];
+      int late;
+      int uncredited;
+      int status;
+      longint accepted;
+      longint finished;
+
+      // a few failed attempts, or one with a grant without credit, are enough
+      if (failed >= 4 || u_score.uncredited_grants > 0) begin
+        break;
+      end
+      sweep();
+      accepted = u_score.accepted_total;
+      for (int i = 0; i < 16; i++) begin
+        ports[i] = 64 * (i % 4) + 8 * attempt + i / 4;
+        planes[i] = int'($urandom_range(0, 3));
+        request(i % 4, ports[i], planes[i], 0);
+      end
+      for (int i = 0; i < 16; i++) begin
+        request(i % 4, ports[i], planes[i], 0);
+      end
+
+      // the rise, offsets[attempt] cycles after the edge that accepts the last request
+      for (int i = 0; i < 400 && u_score.accepted_total < accepted + 32; i++) begin
+        @(negedge clk);
+      end
+      repeat (offsets[attempt]) @(negedge clk);
+      late = u_score.mbist_grants;
+      uncredited = u_score.uncredited_grants;
+      mbist_mode = 1'b1;
+      wait_cycles(700);
+      finished = 0;
+      for (int poll = 0; poll < 100 && finished == 0; poll++) begin
+        read_register(REG_STATUS, status);
+        if ((status & 2) != 0) begin
+          finished = cycle;
+        end
+      end
+      if (finished == 0) begin
+        fail($sformatf("attempt %0d: MBIST with requests waiting did not finish", attempt));
+      end
+      late = u_score.mbist_grants - late;
+      uncredited = u_score.uncredited_grants - uncredited;
+      $display("attempt %0d: mbist_mode rose %0d cycles after the last acceptance, %0d grants started after the change, %0d without E2E credit",
+               attempt, offsets[attempt], late, uncredited);
+      if (late > 0 || uncredited > 0) begin
+        fail($sformatf("attempt %0d: mbist_mode rose %0d cycles after the last of 32 requests of 16 ports was accepted: %0d grants started after the change, %0d without E2E credit",
+                       attempt, offsets[attempt], late, uncredited));
+        failed++;
+      end
+      u_traffic.forget_requests();
+      @(negedge clk);
+      mbist_mode = 1'b0;
+      wait_cycles(10);
+    end
+    cfg = default_config();
+    configure(cfg);
+    sweep_untouched();
+    u_traffic.auto_return = 1'b1;
   endtask
 
   // March C- on every macro, fail bits over the ring, then back to operation
@@ -840,6 +1166,8 @@ module fcc_tb;
     // loans and repays in both ledger macros, which read their words again after MBIST
     drain();
     loans_everywhere();
+    keep_touched();
+    mbist_entry_with_waiting();
   endtask
 
   // A change of mbist_mode at a given phase after a rising clk edge. A negative phase changes it
@@ -1356,6 +1684,66 @@ module fcc_tb;
     u_score.set_port(12, balances, loans, owed);
   endtask
 
+  // An indirect write whose frame meets rst_n, which falls 2.5 to 4.5 ring cycles after the
+  // frame's last word and is held for 33 ns. A frame that comes back refused has left the word
+  // as it was, and one that comes back done has written it.
+  task automatic ring_write_meets_reset();
+    int macro;
+    int address;
+    int changed;
+    logic [63:0] kept;
+    logic [15:0] data [4];
+    logic [15:0] rdata [4];
+    logic [15:0] header;
+    macro = 3;
+    address = 62;
+    changed = 0;
+    header = header_word(1'b1, 2, 0);
+    read_word(macro, address, kept);
+    u_ring.refuse_ok = 1'b1;
+    for (int trial = 0; trial < 12; trial++) begin
+      int tag;
+      int frame_status;
+      real delay;
+      logic [63:0] fresh;
+      logic [63:0] word;
+      delay = 2.5 + 2.0 * real'(trial) / 11.0;
+      fresh = {16'(trial), 16'hC0DE, 16'h5A00 + 16'(trial), 16'h00A5 ^ 16'(trial)};
+      for (int i = 0; i < 4; i++) begin
+        data[i] = fresh[16*i +: 16];
+      end
+      u_ring.access(1'b1, REG_IND_DATA, 3, data, rdata);
+      data = '{16'(macro), 16'(address), 16'h0002, 16'h0000};
+      u_ring.issue(1'b1, REG_IND_MACRO, 2, data, 0, tag);
+
+      // the header is on ring_in at the edge that samples it, and the last word four edges later
+      while (ring_in !== header) begin
+        @(posedge ring_clk);
+      end
+      repeat (4) @(posedge ring_clk);
+      #(delay * 8ns);
+      rst_n = 1'b0;
+      #33ns;
+      rst_n = 1'b1;
+      u_ring.wait_result(tag, frame_status, rdata);
+      read_word(macro, address, word);
+      $display("trial %0d: rst_n %0.2f ring cycles after the last word, frame %s, word %h", trial, delay,
+               (frame_status == 0) ? "done" : (frame_status == 1) ? "refused" : "lost", word);
+      if (frame_status == 1 && word !== kept) begin
+        changed++;
+      end else if (frame_status == 0 && word !== fresh && word !== kept) begin
+        fail($sformatf("trial %0d: indirect write answered done, but the word reads %h, neither %h nor %h", trial, word, kept, fresh));
+      end else if (frame_status == 2) begin
+        fail($sformatf("trial %0d: indirect write frame lost at rst_n", trial));
+      end
+      kept = word;
+    end
+    if (changed > 0) begin
+      fail($sformatf("%0d of 12 indirect writes answered refused at rst_n changed their word", changed));
+    end
+    u_ring.refuse_ok = 1'b0;
+  endtask
+
   // rst_n alone: mid-traffic at its minimum length, then a long one with a refused frame
   task automatic test_reset_core();
     config_t second;
@@ -1475,6 +1863,8 @@ module fcc_tb;
     u_traffic.auto_return = 1'b1;
     run_traffic(400, 70);
     drain();
+    ring_write_meets_reset();
+    sweep();
 
     // Capture mode (test_mode 1, scan_en 0): the synchronizers are bypassed and each reset
     // pin acts on its logic at the next edge of its clock, where the functional path takes
@@ -1714,6 +2104,90 @@ module fcc_tb;
       end
     end
     do_wait_quiet(400, "take out returns");
+  endtask
+
+  // Sixteen ports of tile 2 spend their one stage credit on plane 1, and a class-1 request of
+  // each then waits on that plane, since no plane is above its floor. Requests of the tile on
+  // other planes, with credit in both pools, come one at a time and are each granted in 9
+  // cycles without a loan.
+  task automatic stage_wait_latency();
+    config_t single;
+    bit used [64][4];
+    int tile;
+    int plane;
+    int slow;
+    int loans;
+    bit stuck;
+    string seen;
+    single.e2e_balance = 100;
+    single.e2e_limit = 200;
+    single.stage_balance = 1;
+    single.stage_limit = 64;
+    single.stage_floor = 1;
+    configure(single);
+    sweep();
+    tile = 2;
+    plane = 1;
+    u_traffic.auto_return = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      request(i % 4, 64 * tile + i, plane, 0);
+    end
+    wait_quiet(2000, "plane 1 spent");
+    for (int i = 0; i < 16; i++) begin
+      request(i % 4, 64 * tile + i, plane, 1);
+    end
+    for (int i = 0; i < 2000 && !(u_traffic.requests_empty() && u_score.open_requests == 16); i++) begin
+      @(posedge clk);
+    end
+
+    // the waiting requests enter the table one a cycle and are tried once
+    wait_cycles(46);
+
+    used = '{default: '{default: 1'b0}};
+    slow = 0;
+    loans = 0;
+    stuck = 1'b0;
+    seen = "";
+    for (int n = 0; n < 16 && !stuck; n++) begin
+      int port;
+      int other;
+      int latency;
+      bit borrowed;
+      do begin
+        port = int'($urandom_range(16, 63));
+        other = (plane + int'($urandom_range(1, 3))) % 4;
+      end while (used[port][other]);
+      used[port][other] = 1'b1;
+      wait_cycles(int'($urandom_range(0, 7)));
+      timed_request(n % 4, 64 * tile + port, other, int'($urandom_range(0, 3)), 1000, latency, borrowed);
+      seen = {seen, $sformatf(" %0d", latency)};
+      if (borrowed) begin
+        seen = {seen, "b"};
+      end
+      if (latency < 0) begin
+        stuck = 1'b1;
+      end else if (borrowed) begin
+        loans++;
+      end else if (latency != 9) begin
+        slow++;
+      end
+    end
+    $display("tile %0d with 16 requests waiting for stage credit on plane %0d: latencies of fresh requests%s", tile, plane,
+             seen);
+    if (stuck || slow > 0 || loans > 0) begin
+      fail($sformatf("tile %0d with 16 requests waiting for stage credit on plane %0d: fresh requests with credit on other planes granted after%s cycles (-1: none within 1000, b: borrowed), expected 9",
+                     tile, plane, seen));
+    end
+
+    // stage credit back for the waiting requests
+    for (int i = 0; i < 16; i++) begin
+      u_traffic.push_return(plane, return_word(64 * tile + i, 0, 1, 1, 1'b0));
+      u_traffic.owed[(64 * tile + i) * 8][plane] -= 1;
+    end
+    wait_quiet(4000, "waiting requests after their stage credit");
+    u_traffic.return_all();
+    wait_quiet(2000, "returns of the fresh requests");
+    u_traffic.auto_return = 1'b1;
   endtask
 
   task automatic test_borrow();
@@ -1959,6 +2433,91 @@ module fcc_tb;
     u_traffic.burst_max = 1;
     u_traffic.cool_cycles = 8;
     run_traffic(1500, 100);
+    drain();
+    u_traffic.port_span = 2;
+    u_traffic.burst_max = 4;
+    u_traffic.cool_cycles = 72;
+    keep_touched();
+    stage_wait_latency();
+    sweep_untouched();
+  endtask
+
+  // Forty cells of one tile, ten a plane and all with class[2] 0, come back in ten cycles on
+  // all four lanes while port 20 of the tile waits for stage credit with a class of that E2E
+  // macro. No plane can lend, so its tries go on through the burst. No return is dropped.
+  task automatic burst_beside_waiting();
+    config_t full;
+    full.e2e_balance = 60;
+    full.e2e_limit = 64;
+    full.stage_balance = 60;
+    full.stage_limit = 64;
+    full.stage_floor = 60;
+    configure(full);
+    u_traffic.auto_return = 1'b0;
+    for (int tile = 1; tile < 3; tile++) begin
+      logic [23:0] words [4][$];
+      logic [15:0] values [4];
+      int waiting_port;
+      int waiting_plane;
+      sweep();
+      waiting_port = 64 * tile + 20;
+      waiting_plane = tile + 1;
+
+      // forty grants on ports that owe nothing
+      for (int port = 0; port < 10; port++) begin
+        for (int k = 0; k < 4; k++) begin
+          request((port + k) % 4, 64 * tile + port, k, (port + k) % 4);
+          words[k].push_back(return_word(64 * tile + port, (port + k) % 4, 1, 1, 1'b0));
+        end
+      end
+
+      // the waiting port's plane emptied by classes 1 to 7, then class 0 waits on it
+      for (int i = 0; i < cfg.stage_balance; i++) begin
+        request(i % 4, waiting_port, waiting_plane, 1 + i % 7);
+      end
+      wait_quiet(4000, "forty grants and an empty plane");
+      for (int port = 0; port < 10; port++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int k = 0; k < 4; k++) begin
+            u_traffic.owed[(64 * tile + port) * 8 + c][k] = 0;
+          end
+        end
+      end
+      request(0, waiting_port, waiting_plane, 0);
+      for (int i = 0; i < 200 && u_score.open_requests == 0; i++) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+
+      // ten cycles on all four lanes
+      u_traffic.return_pace = 1'b0;
+      for (int i = 0; i < 10; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          u_traffic.push_return(k, words[k].pop_front());
+        end
+      end
+      while (!u_traffic.returns_empty()) begin
+        @(posedge clk);
+      end
+      u_traffic.return_pace = 1'b1;
+      wait_cycles(100);
+      u_ring.read_registers(REG_RET_DROPS, 4, values);
+      if (int'(values[tile]) != u_score.exp_ret_drops[tile]) begin
+        fail($sformatf("RET_DROPS%0d went from %0d to %0d in a ten-cycle burst of 40 returns into one E2E macro while port %0d waits for stage credit, expected no drop",
+                       tile, u_score.exp_ret_drops[tile], values[tile], waiting_port));
+        u_score.exp_ret_drops[tile] = int'(values[tile]);
+      end
+
+      // credit back for the waiting request, then everything returns
+      u_traffic.return_all();
+      wait_quiet(4000, "waiting request after the burst");
+      u_traffic.return_all();
+      wait_quiet(2000, "returns after the burst");
+    end
+
+    // a sweep puts back what a dropped return took
+    sweep_untouched();
+    u_traffic.auto_return = 1'b1;
   endtask
 
   // four lanes into one tile and one E2E macro: a 10-cycle burst loses nothing, a longer one
@@ -2123,6 +2682,78 @@ module fcc_tb;
       end
       u_score.exp_ret_drops[tile] = int'(values[tile]);
     end
+    keep_touched();
+    burst_beside_waiting();
+  endtask
+
+  // Bursts of 11 to 18 cycles on all four lanes into one tile and one E2E macro, from cells
+  // granted on ports that owe nothing. No return may be dropped. Each burst prints what was
+  // dropped, and a sweep then puts the pools back.
+  task automatic test_return_burst_long();
+    config_t full;
+    int lengths [6];
+    full.e2e_balance = 60;
+    full.e2e_limit = 64;
+    full.stage_balance = 60;
+    full.stage_limit = 64;
+    full.stage_floor = 4;
+    configure(full);
+    lengths = '{11, 12, 13, 14, 17, 18};
+    keep_touched();
+    u_traffic.auto_return = 1'b0;
+    foreach (lengths[b]) begin
+      logic [23:0] words [4][$];
+      logic [15:0] values [4];
+      int tile;
+      int dropped;
+      int missing;
+      sweep();
+      tile = b % 4;
+      for (int port = 0; port < lengths[b]; port++) begin
+        for (int k = 0; k < 4; k++) begin
+          request((port + k) % 4, 64 * tile + port, k, k);
+          words[k].push_back(return_word(64 * tile + port, k, 1, 1, 1'b0));
+        end
+      end
+      wait_quiet(4000, "grants for a long burst");
+      u_traffic.forget_all();
+
+      // one return a lane each cycle, kept out of the model since the pools are read after it
+      u_score.manual_returns = 1'b1;
+      u_traffic.return_pace = 1'b0;
+      for (int i = 0; i < lengths[b]; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          u_traffic.push_return(k, words[k].pop_front());
+        end
+      end
+      while (!u_traffic.returns_empty()) begin
+        @(posedge clk);
+      end
+      u_traffic.return_pace = 1'b1;
+      wait_cycles(100);
+      u_score.manual_returns = 1'b0;
+      u_score.manual_log.delete();
+      u_ring.read_registers(REG_RET_DROPS, 4, values);
+      dropped = int'(values[tile]) - u_score.exp_ret_drops[tile];
+      u_score.exp_ret_drops[tile] = int'(values[tile]);
+
+      // E2E credits still out after the burst
+      missing = 0;
+      u_ring.read_block(e2e_macro(64 * tile, 0), 0, 2 * lengths[b]);
+      for (int port = 0; port < lengths[b]; port++) begin
+        for (int c = 0; c < 4; c++) begin
+          missing += cfg.e2e_balance - int'(u_ring.block_words[2 * port + c / 2][32 * (c % 2) +: 16]);
+        end
+      end
+      $display("burst of %0d cycles on four lanes into tile %0d, E2E macro %0d: %0d of %0d returns dropped, %0d E2E credits missing",
+               lengths[b], tile, e2e_macro(64 * tile, 0), dropped, 4 * lengths[b], missing);
+      if (dropped != 0 || missing != 0) begin
+        fail($sformatf("burst of %0d cycles on four lanes into one E2E macro: %0d of %0d returns dropped, %0d E2E credits missing, expected none",
+                       lengths[b], dropped, 4 * lengths[b], missing));
+      end
+    end
+    sweep_untouched();
+    u_traffic.auto_return = 1'b1;
   endtask
 
   // long gnt_ready stalls: other lanes keep going, nothing is lost or repeated
@@ -2163,6 +2794,57 @@ module fcc_tb;
     for (int k = 0; k < 4; k++) begin
       u_traffic.ready_percent[k] = 100;
     end
+  endtask
+
+  // Port 133 waits for stage credit on plane 0 with class 3, whose E2E pool sits at its limit,
+  // while 40 returns of 5 E2E credits each come for that class. Each return is clipped once,
+  // and nothing else counts.
+  task automatic clips_beside_waiting();
+    config_t capped;
+    int port;
+    int tile;
+    logic [15:0] first_counts [4];
+    logic [15:0] last_counts [4];
+    capped.e2e_balance = 10;
+    capped.e2e_limit = 10;
+    capped.stage_balance = 2;
+    capped.stage_limit = 64;
+    capped.stage_floor = 2;
+    configure(capped);
+    sweep();
+    port = 133;
+    tile = port / 64;
+    u_traffic.auto_return = 1'b0;
+    request(0, port, 0, 0);
+    request(1, port, 0, 1);
+    wait_quiet(400, "plane 0 of port 133 spent");
+    request(2, port, 0, 3);
+    for (int i = 0; i < 100 && u_score.open_requests == 0; i++) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    u_ring.read_registers(REG_RET_OVERFLOWS, 4, first_counts);
+    for (int i = 0; i < 40; i++) begin
+      u_traffic.push_return(i % 4, return_word(port, 3, 0, 5, 1'b0));
+      wait_cycles(1 + i % 3);
+    end
+    while (!u_traffic.returns_empty()) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    u_ring.read_registers(REG_RET_OVERFLOWS, 4, last_counts);
+    if (int'(last_counts[tile]) - int'(first_counts[tile]) != 40) begin
+      fail($sformatf("RET_OVERFLOWS%0d counted %0d for 40 returns clipped at the E2E limit while port %0d waits for stage credit, expected 40",
+                     tile, int'(last_counts[tile]) - int'(first_counts[tile]), port));
+      u_score.exp_ret_overflows[tile] = int'(last_counts[tile]);
+    end
+
+    // stage credit back for the waiting request, then everything returns
+    u_traffic.return_all();
+    wait_quiet(400, "waiting request after its stage credit");
+    u_traffic.return_all();
+    wait_quiet(400, "returns of port 133");
+    u_traffic.auto_return = 1'b1;
   endtask
 
   // bad parity on both kinds of lane, counters cleared, pools clipped at their limits
@@ -2225,6 +2907,7 @@ module fcc_tb;
     wait_quiet(400, "overflows");
     check_counters();
     sweep();
+    clips_beside_waiting();
   endtask
 
   // both halves of one E2E word in adjacent pipeline slots
@@ -2385,6 +3068,7 @@ module fcc_tb;
       "reset_both": test_reset_both();
       "borrow": test_borrow();
       "return_burst": test_return_burst();
+      "return_burst_long": test_return_burst_long();
       "stall": test_stall();
       "parity": test_parity();
       "same_word": test_same_word();

@@ -58,6 +58,10 @@ module fcc_tb_score
   // up to the fourth edge after it rises
   localparam int MBIST_LAG = 4;
 
+  // The block takes the change on the third edge at the latest, and a grant started on that edge
+  // is first seen on the fourth. One first seen later was started after the change.
+  localparam int MBIST_GRANT_LAG = 4;
+
   // pool model
   int e2e [256][8];
   int stage [4][256];
@@ -88,8 +92,17 @@ module fcc_tb_score
   // ports whose pool words a run may have changed
   bit touched [256];
 
+  // first presentation of the latest grant of each (port, class)
+  longint presented_at [2048];
+  int latency_of [2048];
+  bit borrowed_of [2048];
+
   // statistics
   longint grants_total = 0;
+  longint accepted_total = 0;
+  int mbist_grants = 0;
+  int mbist_grants_seen = 0;
+  int uncredited_grants = 0;
   longint lane_grants [4];
   int borrowed_grants = 0;
   int max_latency = 0;
@@ -271,6 +284,7 @@ module fcc_tb_score
     request.presented = 1'b0;
     waiting[p * 8 + c].push_back(request);
     open_requests++;
+    accepted_total++;
   endtask
 
   // a grant seen for the first time on lane k
@@ -326,6 +340,9 @@ module fcc_tb_score
     // nine edges on the request path of the interface specification
     // (section "Request path and latency"), ten with a loan
     latency = int'(cycle - waiting[key][found].accepted);
+    presented_at[key] = cycle;
+    latency_of[key] = latency;
+    borrowed_of[key] = borrowed;
     if (uncontended) begin
       if (latency != (borrowed ? 10 : 9)) begin
         error($sformatf("uncontended %s grant took %0d cycles", borrowed ? "borrowed" : "plain", latency));
@@ -350,6 +367,7 @@ module fcc_tb_score
     expect_high = (high - 1 > 2047) ? 2047 : high - 1;
     expect_low = (low - 1 > 2047) ? 2047 : low - 1;
     if (high < 1) begin
+      uncredited_grants++;
       error($sformatf("lane %0d grant for port %0d class %0d with an empty E2E pool", k, p, c));
     end else if (balance < expect_low || balance > expect_high) begin
       error($sformatf("lane %0d grant for port %0d class %0d shows balance %0d, expected %0d to %0d",
@@ -461,6 +479,9 @@ module fcc_tb_score
     end
     in_reset = reset_edges > 3;
     mbist_edges = mbist_mode ? mbist_edges + 1 : 0;
+    if (mbist_edges == 1) begin
+      mbist_grants_seen = mbist_grants;
+    end
     hold_off = in_reset || (reset_done && !sweep_requested && since_reset > 0) || mbist_edges > MBIST_LAG;
 
     if (reset_done && reset_edges == 0 && since_reset > 4) begin
@@ -495,8 +516,12 @@ module fcc_tb_score
             error($sformatf("lane %0d grant changed from %h to %h while held", k, held_data[k], word));
           end
         end else if (checking) begin
-          if (mbist_edges > 20) begin
-            error($sformatf("lane %0d grant started in MBIST mode", k));
+          if (mbist_edges > MBIST_GRANT_LAG) begin
+            if (mbist_grants == mbist_grants_seen) begin
+              error($sformatf("lane %0d grant %h for port %0d class %0d balance %0d started %0d edges after mbist_mode rose",
+                              k, word, word[7:0], word[10:8], word[21:11], mbist_edges));
+            end
+            mbist_grants++;
           end
           present_grant(k, word);
         end else begin
