@@ -65,9 +65,10 @@ Requests and grants
 -------------------
 
 The block holds one request for each (port, class) at a time, so the
-ingress scheduler sends the next request of a queue only after its grant.
-``req_ready`` comes from a register. Grant lane k carries the grants of plane
-k, and a lane held off by ``gnt_ready`` stops only its own plane.
+ingress scheduler normally sends the next request of a queue only after its
+grant. One sent earlier waits in its lane. ``req_ready`` comes from a
+register. Grant lane k carries the grants of plane k, and a lane held off by
+``gnt_ready`` stops only its own plane.
 
 Without contention a grant follows its request by 9 cycles, or 10 when the
 stage credit is borrowed from another plane. The ingress credit timer can
@@ -154,15 +155,16 @@ MBIST
 1. Reset the block as in step 1 above, with ``test_mode`` and ``scan_en`` at
    0 and ``clk`` at 900 MHz.
 2. Set ``mbist_mode`` to 1. ``clk`` may keep running. The pin passes a
-   two-flop synchronizer, so the block takes the change on the second or
-   third clock edge after it, and ``req_ready`` is 0 and March C- starts on
-   all 26 macros at once on the third or fourth edge. Requests are not
-   accepted and returns are dropped while it runs.
+   two-flop synchronizer and one register, so the block takes the change on
+   the third or fourth clock edge after it. ``req_ready`` falls on the fourth
+   or fifth edge, so a request sampled at that edge is still accepted, and
+   March C- reaches all 26 macros at once on the sixth or seventh. Requests
+   are not accepted and returns are dropped while it runs.
 3. Wait at least 1,400 core cycles, or read STATUS until bit 1 is 1.
 4. Read MBIST_FAIL_LO (0x20) and MBIST_FAIL_HI (0x21). A 1 marks a failing
    macro. Tile t holds macros 6t to 6t+5 (its two E2E macros, then the stage
    macros of planes 0 to 3), and macros 24 and 25 hold the ledger.
-5. Set ``mbist_mode`` to 0. The block leaves MBIST on the second or third
+5. Set ``mbist_mode`` to 0. The block leaves MBIST on the third or fourth
    clock edge after the change.
 6. Start a sweep as in steps 4 and 5 of the configuration sequence, because
    March C- leaves every word at 0.
@@ -203,13 +205,22 @@ tiles, near the middle of those edges, all on M6. Every port is buffered
 inside the block. Signals use M1 to M7. M8 and M9 carry the
 block's power mesh.
 
-The mesh is fed from a bump array over the block, which sign-off takes as the
-power sources. The block's static IR drop, measured from the bumps, is held
-to 3% of the supply: 2% in the top's mesh and 1% inside each partition. The
-chip's own drop to the bumps is not part of that figure. For IR analysis each
-128x64 macro counts 3 mW and each 64x64 macro 2 mW, 62 mW for the 26 macros.
-Sign-off put the block's power at 256.8 mW on the old outline of 457.92 x
-228.96 um (R36).
+The mesh is fed from a 10 x 5 array of bumps over the block, which sign-off
+takes as the power sources. The pitch p is a fifth of the die height
+(40.608 um on this outline), so the array spans the die. Bump (i, j),
+counted from the south-west corner with i from 0 to 9 and j from 0 to 4,
+stands at x = p (i + 0.5), y = p (j + 0.5). VDD and VSS alternate like a
+checkerboard with VDD at the south-west corner, so bump (i, j) is VDD when
+i + j is even and each rail has 25 bumps. Each pad is 16 um square and feeds
+the M9 straps of its rail that pass under it. At the load planned for IR
+analysis, a bump carries about 16 mA on average.
+
+The block's static IR drop, measured from the bumps, is held to 3% of the
+supply: 2% in the top's mesh and 1% inside each partition. It holds for this
+feed and for no sparser one, and the chip's own drop to the bumps is not part
+of it. For IR analysis each 128x64 macro counts 3 mW and each 64x64 macro
+2 mW, 62 mW for the 26 macros. Sign-off put the block's power at 256.8 mW on
+the old outline of 457.92 x 228.96 um (R36).
 
 Hand-off views
 --------------

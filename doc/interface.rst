@@ -114,10 +114,14 @@ planes that can lend at that moment. A plane can lend when its balance is
 above its floor and its loaned count is below 31. A successful loan takes 1
 from stage(j,p) balance, adds 1 to its loaned count, adds 1 to the ledger
 count that plane k owes plane j for port p, and sends the grant with
-``borrowed`` set. When no plane can lend, or the loan fails, nothing changes
-and the request stays pending until it is granted. A request whose E2E pool
-is empty also stays pending. A pending request is tried again as other work
-allows, so it is granted once credit returns.
+``borrowed`` set.
+
+A try that finds no credit in one of its pools takes nothing from either
+pool. Only a loan whose lender turns out unable to lend takes E2E credit
+without a grant, and that credit is refunded. The request then stays
+pending, without taking picks, until a return, repay, refund, sweep or ring
+write adds credit to E2E(p,c) or to any stage pool of port p. It is then
+tried again, so requests without credit never delay requests with credit.
 
 Returns
 ~~~~~~~
@@ -134,8 +138,11 @@ order. The order changes how much that return repays, since a loan recorded
 first is repaid at once, but both orders conserve every credit and reach the
 same end state.
 
-No balance passes its limit. A return that would pass it is clipped at the
-limit and counted once in RET_OVERFLOWS of the tile, for each pool clipped.
+A return never takes a balance past its limit. A return that would pass it
+is clipped at the limit and counted once in RET_OVERFLOWS of the tile, for
+each pool clipped. A sweep can leave a balance above its limit. Grants take
+from it as usual, and any credit added while it is above the limit sets it to
+the limit and counts a clip.
 
 End state
 ~~~~~~~~~
@@ -152,13 +159,19 @@ both 1. ``req_ready`` comes from a register and does not depend on
 ``req_valid`` in the same cycle. A request with bad parity is accepted,
 dropped and counted in REQ_PARITY_ERRORS of its lane.
 
-At most one request is pending for each (port, class). A request whose
-(port, class) is pending waits in its lane, and later requests of that lane
-wait behind it. A lane holds at most four accepted requests that have not yet
-entered the pending table, and then holds ``req_ready`` low. Requests of one lane are granted in the order
-they were accepted, when their pools allow. Two requests for one (port, class)
-that reach the block's pending table in one cycle from different lanes enter it
-in lane order. Otherwise the order between lanes is free.
+At most one request is pending for each (port, class). A lane holds
+accepted requests that have not yet entered the pending table in two words
+of its own and two in each tile, up to four for one tile and ten in all, and
+``req_ready`` is 0 while its own two words are full. A request whose (port,
+class) is pending waits in its tile's two words, and later requests of that
+lane for the same tile wait behind it. Requests for other tiles pass it until
+a third request for that tile reaches the head of the lane.
+
+Grants for different (port, class) pairs leave in any order. Each tile picks
+round-robin among its pending pairs, and each grant lane takes the tiles
+round-robin. Two requests for one (port, class) that reach the block's
+pending table in one cycle from different lanes enter it in lane order.
+Otherwise the order between lanes is free.
 
 ``req_ready`` is 0 while the core is in reset, from reset until the first
 sweep has ended, during a sweep, and while ``mbist_mode`` is 1.
@@ -177,14 +190,20 @@ idle block, stage pool empty, a plane can lend    10
 any grant without contention                      at most 10
 ================================================= ========
 
+Contention is another request that can be granted pending in the same tile,
+a return or indirect access still being applied in that tile, another grant
+waiting for the same grant lane, or, for a borrowed grant, other work on its
+ledger macro.
+
 Grant lanes
 -----------
 
 A grant is transferred on an edge where ``gnt_valid`` and ``gnt_ready`` are
 both 1. ``gnt_valid`` and ``gnt_data`` hold until then. Lane k carries only
-grants for plane k. Each tile has four grant slots for each plane inside the
-block, so a lane that is held off stops only the grants of its plane, and no
-grant is ever dropped.
+grants for plane k. Each tile has GRANT_FIFO_DEPTH (7) grant slots for each
+plane inside the block, so a tile whose requests all use one plane still
+gets one grant a cycle. Because the slots are kept per plane, a lane that is
+held off stops only the grants of its plane, and no grant is ever dropped.
 
 Return lanes
 ------------
@@ -247,11 +266,20 @@ A frame with ``done`` 0 and ``hop`` 0 is for this block. It reads or writes
 words. A frame that is not for this block leaves with ``hop`` reduced by one
 if ``done`` is 0, and unchanged otherwise.
 
-A frame for this block leaves with ``done`` and ``not_ready`` set, and has no
-effect, when the core is in reset, when a sweep is running, or when the access
+A frame for this block is refused, and leaves with ``done`` and ``not_ready``
+set, when the core is in reset, when a sweep is running, or when the access
 of an earlier frame has not yet finished. An access finishes within 8
 ``ring_clk`` cycles of the frame's last word, so frames for this block whose
 headers are at least 16 cycles apart are never refused for that reason.
+
+A frame that leaves with ``done`` and ``not_ready`` set has had no effect. A
+frame that leaves with ``done`` set and ``not_ready`` clear was carried out.
+When ``rst_n`` falls during or after its access, the reset clears the
+registers as usual and cuts short any sweep or indirect access that the frame
+started, so a macro word that such an access was writing keeps either its old
+or its new value. A write frame that ``rst_n`` interrupts after its first
+register was written also leaves with ``done`` set and ``not_ready`` clear,
+and its remaining registers are not written.
 
 Registers
 ~~~~~~~~~
@@ -265,7 +293,7 @@ address name               type reset    meaning
 ======= ================== ==== ======== =================================================================
 0x00    ID                 RO   0xFCC0   block identifier
 0x01    CONTROL            WO   0        bit 0 starts a sweep, bit 1 clears every counter; reads as 0
-0x02    STATUS             RO   0        bit 0 a sweep has ended since reset, bit 1 MBIST done, bit 2 ``mbist_mode``
+0x02    STATUS             RO   0        bit 0 a sweep has ended since reset, bit 1 MBIST done until ``mbist_mode`` next rises or ``rst_n``, bit 2 ``mbist_mode``
 0x04    E2E_BALANCE        RW   16       swept E2E balance
 0x05    E2E_LIMIT          RW   64       E2E limit
 0x06    STAGE_BALANCE      RW   32       swept stage balance
@@ -279,7 +307,7 @@ address name               type reset    meaning
 0x21    MBIST_FAIL_HI      RO   0        fail bits of macros 16 to 25 in bits 9:0
 0x30    IND_MACRO          RW   0        macro number of the indirect access, 0 to 25
 0x31    IND_ADDR           RW   0        word address of the indirect access
-0x32    IND_CONTROL        RW   0        bit 0 read, bit 1 write (self-clearing), bit 2 auto-increment, bit 15 busy (RO)
+0x32    IND_CONTROL        RW   0        bit 0 read, bit 1 write (self-clearing), bit 2 auto-increment, bits 14:3 read 0, bit 15 busy (RO)
 0x34-37 IND_DATA           RW   0        the 64-bit word, IND_DATA0 holding bits 15:0
 ======= ================== ==== ======== =================================================================
 
@@ -308,26 +336,30 @@ Indirect access
 Writing IND_CONTROL with bit 0 set reads the word at IND_MACRO, IND_ADDR into
 IND_DATA. Writing it with bit 1 set writes IND_DATA to that word. Bit 15 reads
 1 until the access has finished, which takes at most 16 clock cycles. With
-bit 2 set, a read of IND_DATA3 adds 1 to IND_ADDR and starts a read of the
-next word, so a pool can be read with one four-word frame a word.
-IND_MACRO keeps 5 bits and IND_ADDR 7 bits, and their other bits read 0. A
-macro number above 25 does nothing. Bits 0 and 1 of IND_CONTROL read 1 while
-their access is busy, and a write that sets both starts a write. While an
-access is busy, writes to IND_MACRO, IND_ADDR and IND_DATA and new commands
-are ignored. An indirect write of a ledger word does not update the tiles' record of which
-planes owe credit, so ledger words are written only in an idle block. An indirect
-access takes a slot of the macro's pipeline, so it sees every earlier update
-and is ordered against traffic like any other update.
+bit 2 set, a read of IND_DATA3 adds 1 to IND_ADDR, whatever IND_MACRO holds,
+and starts a read of the next word, so a pool can be read with one four-word
+frame a word. IND_MACRO keeps 5 bits and IND_ADDR 7 bits, and their other
+bits read 0. A stage macro uses IND_ADDR bits 5:0, so words 64 to 127 are
+words 0 to 63. A macro number above 25 starts no access. Bits 0 and 1 of
+IND_CONTROL read 1 while their access is busy, and a write that sets both
+starts a write. While an access is busy, writes to IND_MACRO, IND_ADDR and
+IND_DATA and new commands are ignored. An indirect write of a ledger word does
+not update the tiles' record of which planes owe credit, so ledger words are
+written only in an idle block. An indirect access takes a slot of the macro's
+pipeline, so it sees every earlier update and is ordered against traffic like
+any other update.
 
 Sweep
 -----
 
 Writing CONTROL bit 0 starts a sweep. Every tile and the allocator clear their
 pending requests, queues, grant slots and ledger state, and write every pool
-and ledger word from the configuration registers. The sweep takes 128 cycles
-of writes and ends within 140 cycles. While it runs, ``req_ready`` is 0,
-returns are dropped and counted, and ring frames for the block are refused.
-When it ends, STATUS bit 0 is set and requests are accepted again.
+and ledger word from the configuration registers. Returns still queued in a
+tile when the sweep starts are discarded without a count. The sweep takes 128
+cycles of writes and ends within 140 cycles of the edge that writes CONTROL,
+when STATUS bit 0 is set. While it runs, ``req_ready`` is 0, returns are
+dropped and counted, and ring frames for the block are refused. When it
+ends, requests are accepted again.
 
 Software starts a sweep only with the block idle and the adapter drained. A
 sweep started with requests or grants in flight discards them, the requests
@@ -342,24 +374,35 @@ While ``mbist_mode`` is 1, ``req_ready`` is 0, no grant is started, returns
 are dropped and counted, and the MBIST controller runs March C- once, on all
 26 macros in parallel. It ends within 1,400 cycles of ``mbist_mode`` rising.
 It then sets STATUS bit 1 and holds each macro's fail bit in MBIST_FAIL_LO
-and MBIST_FAIL_HI, readable over the ring. March C- leaves every word at 0,
-so the test sequence reads the fail bits, sets ``mbist_mode`` to 0 and
-starts a sweep before traffic.
+and MBIST_FAIL_HI, readable over the ring. A sweep started while
+``mbist_mode`` is 1 writes no macro word, and an indirect access in that time
+writes nothing and reads no pool word. March C- leaves every word at 0, so
+after reading the fail bits and setting ``mbist_mode`` to 0, the test
+sequence must start a sweep before traffic.
 
 ``mbist_mode`` may change while ``clk`` runs. It passes a two-flop
-synchronizer, and the whole block takes each change on one edge, the second
-clock edge after the change, or the third when the change falls too close
-to the first edge to be sampled there. Counted from the change, that gives:
+synchronizer and one register, and the whole block takes each change on one
+edge, the third clock edge after the change, or the fourth when the change
+falls too close to the first edge to be sampled there. Counted from the
+change, that gives:
 
-========================================== ===========================
-event                                      clock edge after the change
-========================================== ===========================
-block takes the change, STATUS bit 2       2nd or 3rd
-``req_ready`` 0, March C- starts           3rd or 4th
-========================================== ===========================
+=============================================== =========== ===========
+clock edge after the change                     rising      falling
+=============================================== =========== ===========
+block takes the change, STATUS bit 2            3rd or 4th  3rd or 4th
+``req_ready`` falls, or rises again             4th or 5th  5th or 6th
+first March C- operation at the macros          6th or 7th
+return at the pins first dropped and counted    2nd or 3rd
+return at the pins first taken again                        2nd or 3rd
+=============================================== =========== ===========
 
-A return sampled at the pins on or after the edge that takes the change is
-dropped and counted. Leaving MBIST takes the same two or three edges.
+A request sampled at the edge where ``req_ready`` falls is still accepted.
+``req_ready`` rises again only if a sweep had ended before MBIST. When the
+block takes the change to 1, pending requests, returns still queued and all
+work in flight are discarded without a count, so no clip is counted either.
+Requests still in a lane's own two words wait there until the sweep that
+follows MBIST discards them. A grant already presented on a lane stays until
+it is taken.
 
 Resets
 ------
@@ -367,13 +410,14 @@ Resets
 ========== ======================================================================================
 reset      effect
 ========== ======================================================================================
-rst_n      clears every core register, counter, pending request, queue, grant and fail bit;
-           ``req_ready`` and ``gnt_valid`` are 0; the pools keep their contents but are not used
-           until a sweep; ring frames for the block are refused; an access crossing to the core
-           is abandoned and its frame refused
-ring_rst_n clears the ring's delay line, so ``ring_out`` is 0 until new words come through;
-           an access crossing to the core is abandoned and its frame is lost; the core and its
-           registers are not affected
+rst_n      clears every core register, counter, pending request, queue, grant and fail bit.
+           ``req_ready`` and ``gnt_valid`` are 0, and the pools keep their contents but are not
+           used until a sweep. New ring frames for the block are refused. A frame whose access
+           has written no register is refused and has no effect, and a write frame that has
+           written one leaves with ``done`` set.
+ring_rst_n clears the ring's delay line, so ``ring_out`` is 0 until new words come through.
+           An access crossing to the core may still be done, wholly or in part, and its frame is
+           lost. The core and its registers are not affected otherwise.
 ========== ======================================================================================
 
 Each reset passes a two-flop synchronizer into its own clock and another into

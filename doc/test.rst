@@ -171,10 +171,10 @@ step               mbist_mode rst_n, ring_rst_n frame sent                  word
 reset              0          0                 none                        none          32 ns                     Hold both resets low for at least 32 ns, with both clocks running.
 release            0          1                 none                        none          10 ring_clk cycles        Release both resets and wait 10 ring_clk cycles.
 read ID            0          1                 0x8000 0x0000 0x0000        0xFCC0        none                      The ring answers.
-start              1          1                 none                        none          none                      Set mbist_mode with clk running. March C- starts on the 3rd or 4th clk edge.
+start              1          1                 none                        none          none                      Set mbist_mode with clk running. March C- reaches the macros on the 6th or 7th clk edge.
 wait for done      1          1                 0x8000 0x0002 0x0000        bit 1 is 1    at most 20,000 clk cycles Read STATUS until bit 1 (MBIST done) is 1, or wait 1,400 clk cycles, the specification's bound.
 read fail bits     1          1                 0x8400 0x0020 0x0000 0x0000 0x0000 0x0000 none                      Read MBIST_FAIL_LO and MBIST_FAIL_HI. A 1 marks a failing macro.
-exit               0          1                 none                        none          none                      Clear mbist_mode with clk running. The block leaves MBIST on the 2nd or 3rd edge.
+exit               0          1                 none                        none          none                      Clear mbist_mode with clk running. The block leaves MBIST on the 3rd or 4th edge.
 start a sweep      0          1                 0xC000 0x0001 0x0001        done          none                      Write CONTROL bit 0, because March C- leaves every word at 0.
 wait for the sweep 0          1                 0x8000 0x0002 0x0000        bit 0 is 1    at most 2,000 clk cycles  Read STATUS until bit 0 (sweep ended) is 1.
 ready              0          1                 none                        req_ready = 1 none                      req_ready is 1 on every lane.

@@ -285,7 +285,8 @@ On the first edge after ``mbist_mode_q`` rises, the controller sends a
 clear of every collar's fail bit, then one operation a cycle on ``bist_bus``.
 ``core_mbist_mode`` rises on the second edge after the pin, or the third when
 the pin changes too close to the first, and ``mbist_mode_q`` one edge later,
-so March C- starts on the fourth or fifth edge after ``mbist_mode`` rises:
+so the clear leaves on the fourth or fifth edge after ``mbist_mode`` rises
+and the first operation reaches the macros two edges later:
 
 ======= ========== =========== =================================
 element order      operation   bus fields

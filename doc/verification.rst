@@ -71,9 +71,9 @@ Checks in every cycle
 - ``gnt_valid`` and ``gnt_data`` hold until the transfer.
 - ``req_ready`` is 0 in core reset (from the fourth edge), after reset until a
   sweep is started, and in MBIST mode. ``mbist_mode`` passes a two-flop
-  synchronizer, and the interface specification has ``req_ready`` at 0 by
-  the third or fourth clock edge after it rises, so every run allows four
-  edges (``MBIST_LAG``). ``gnt_valid`` is 0 in core reset, and no new grant
+  synchronizer and the block's mode register, and the interface
+  specification has ``req_ready`` at 0 by the fourth or fifth clock edge
+  after it rises, so every run allows five edges (``MBIST_LAG``). ``gnt_valid`` is 0 in core reset, and no new grant
   starts in MBIST mode.
 - Every word on ``ring_out`` is the word that entered 12 edges earlier. Frames
   for a later block have their hop count lowered, and frames for this block
@@ -342,7 +342,7 @@ by hand and the last with the draw's netlist.
      - ledger count 0 after 31 loans
    * - ``mbist_mode`` left out of ``req_ready`` (``fcc_top``)
      - ``mbist``
-     - ``req_ready`` 1 on the third edge of MBIST
+     - ``req_ready`` 1 on the sixth edge of MBIST
    * - grant parity inverted (``fcc_alloc_lane``)
      - ``latency``
      - bad grant parity

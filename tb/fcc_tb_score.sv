@@ -54,13 +54,13 @@ module fcc_tb_score
   int return_window = 64;
   config_t cfg;
 
-  // mbist_mode passes a two-flop synchronizer and then the lane register, so req_ready may stay 1
-  // up to the fourth edge after it rises
-  localparam int MBIST_LAG = 4;
+  // mbist_mode passes a two-flop synchronizer, the block's mode register and the lane register,
+  // so req_ready may stay 1 up to the fifth edge after it rises
+  localparam int MBIST_LAG = 5;
 
-  // The block takes the change on the third edge at the latest, and a grant started on that edge
-  // is first seen on the fourth. One first seen later was started after the change.
-  localparam int MBIST_GRANT_LAG = 4;
+  // The block takes the change on the fourth edge at the latest, and a grant started on that edge
+  // is first seen on the fifth. One first seen later was started after the change.
+  localparam int MBIST_GRANT_LAG = 5;
 
   // pool model
   int e2e [256][8];
