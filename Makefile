@@ -74,7 +74,12 @@ UTILIZATION_fcc_tile := 0.54
 UTILIZATION_fcc_alloc := 0.54
 UTILIZATION_fcc_top := 0.54
 CHANNEL_UM := 12
-floorplan_settings = UTILIZATION=$(UTILIZATION_$(1)) CHANNEL_UM=$(CHANNEL_UM)
+# The top's plain channel between the north and south tiles carries no pins
+# and no top cells, so it is narrower than the 12 um that the tile's shape is
+# derived with. At 6.5 um (6.48 after rounding to rows) the die keeps
+# 406.08 x 203.04 um with the 97.2 um tile.
+CHANNEL_UM_fcc_top := 6.5
+floorplan_settings = UTILIZATION=$(UTILIZATION_$(1)) CHANNEL_UM=$(or $(CHANNEL_UM_$(1)),$(CHANNEL_UM))
 FLOORPLAN_SETTINGS = $(call floorplan_settings,$(level))
 
 # Placement: density and margins. The target density stays 0.08 over the

@@ -4,7 +4,7 @@
 
 CHECKS := $(BUILD)/checks
 CHECK_JOBS ?= 2
-CHECK_NAMES := flat-timing budgets slvt scan-final mbist-final layout-final
+CHECK_NAMES := flat-timing budgets slvt scan-final mbist-final layout-final return-burst
 CHECK_TESTS := slvt flat-timing layout-final scan-final mbist-final
 
 .PHONY: checks checks-test checks-placed $(addprefix check-,$(CHECK_NAMES)) $(addprefix check-test-,$(CHECK_TESTS)) check-test-flat-timing-log
@@ -41,6 +41,11 @@ check-scan-final:
 
 check-mbist-final:
 	$(call check_run,mbist-final,python3 scripts/mbist_sim.py --out $(CHECKS)/mbist_final)
+
+# Four-lane return bursts of 11 to 18 cycles into one E2E macro, a run that
+# the sign-off bench leaves out because it fails (design review finding S1)
+check-return-burst:
+	$(call check_run,return-burst,python3 scripts/bench_extra.py --test return_burst_long --out $(CHECKS)/return_burst)
 
 # Every level is checked, even after one has failed. The pending list is
 # not read here: an open item is not a pass at sign-off.

@@ -5,8 +5,11 @@ import math
 import fplib
 
 # The allocator stands upright in the middle of the top's centre column,
-# between the tile columns, so its outline keeps the plan's 56 x 86 um shape.
-ASPECT = 56.0 / 86.0
+# between the tile columns. With seven-entry grant FIFOs its area grew by a
+# quarter, and at the plan's 56 x 86 um shape it came out 67.4 um wide, which
+# pushed the die past the outline goal. At 0.48 it is about 58 um wide and
+# 123 um tall, and the centre column keeps its width.
+ASPECT = 0.48
 HALO = 2.0
 MARGIN_X = 0.864
 MARGIN_Y = 1.08

@@ -215,7 +215,8 @@ def place_pins(block, core):
     # against a capacity of three, which held most of the top's overflow.
     # The ring, test and scan ports take the plain channel between the
     # tiles, where the top has every layer, so they need no turn at the
-    # edge to leave the tiles' span.
+    # edge to leave the tiles' span. The channel is 6.48 um, about 100 M6
+    # tracks, so these pins take every track.
     _, tile_height = partition_size(block, "fcc_tile")
     plain = (y0 + tile_height, y1 - tile_height)
     middles = (partition_strap_rows(y0, tile_height)
@@ -225,7 +226,7 @@ def place_pins(block, core):
         bus = [name for _, name in ordered if name.startswith("pt_")]
         rest = [entry for entry in ordered if not entry[1].startswith("pt_")]
         half = len(bus) // 2
-        place_edge(block, rest, edge, "M6", *plain, 2, 2)
+        place_edge(block, rest, edge, "M6", *plain, 1, 2)
         place_bus(block, bus[:half], edge, plain[1] + HALO, y1, middles)
         place_bus(block, bus[half:], edge, y0, plain[0] - HALO, middles)
 
