@@ -261,6 +261,11 @@ GR_OVERFLOW_LIMIT_fcc_top := 0
 # margin the ECO left 8 misses (R64, up to 337 ps, all on 145 um nets that
 # its reroute laid slower than the extraction it had repaired on), so it
 # keeps 25%.
+# ECO_REPAIR_<level>=0 on the make command line passes the routed database
+# on without repair, for a build of the top on a partition's route stage.
+ECO_REPAIR_fcc_tile ?= 1
+ECO_REPAIR_fcc_alloc ?= 1
+ECO_REPAIR_fcc_top ?= 1
 ECO_SCRIPT_fcc_tile := flow/eco.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
 ECO_SCRIPT_fcc_top := flow/eco.tcl
@@ -417,11 +422,11 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/route.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
 	  flow/platform.tcl flow/settings.tcl $$(ECO_SCRIPT_$(1)) $$(ECO_SOURCES_$(1)) flow/stage_report.tcl,$$(call route_settings,$(1)) \
-	  $$(ECO_SETTINGS_$(1)) $$(TOP_LAYER_$(1)))
+	  $$(ECO_SETTINGS_$(1)) ECO_REPAIR=$$(ECO_REPAIR_$(1)) $$(TOP_LAYER_$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) $$(ECO_SETTINGS_$(1)) \
-	  TOP_LAYER=$$(TOP_LAYER_$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
+	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
 
 $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $$(GDS_$(1)) FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $$(GDS_$(1)) $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \

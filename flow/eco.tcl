@@ -51,6 +51,17 @@ extract $out eco_before
 write_paths $reports/eco_before
 write_stage_report $reports/eco_before.txt $start
 
+# With ECO_REPAIR 0 the routed database passes on as it is, with its
+# extraction, so that the later stages and the top can be built on the
+# route stage's result while the repair runs elsewhere.
+if {!$::env(ECO_REPAIR)} {
+  write_db $out/eco.odb
+  file copy -force $out/eco_before.spef $out/eco.spef
+  write_paths $reports/eco
+  write_stage_report $reports/eco.txt $start
+  exit
+}
+
 set block [ord::get_db_block]
 proc snapshot {block} {
   set cells [dict create]
