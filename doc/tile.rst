@@ -131,13 +131,15 @@ ahead. Picks and lends only take credit, so they wake nothing.
 =================================== ================================ =======================
 write                               slots woken                      edge
 =================================== ================================ =======================
-E2E return, refund or ring write    both classes of the word         the write edge
+E2E return, refund or ring write    all eight classes of the port    the write edge
 stage return, repay to borrower or  all eight classes of the port    one edge after the write
 lender, ring write, on any plane
 =================================== ================================ =======================
 
 A stage write on another plane wakes the port because it can let that plane
-lend.
+lend. An E2E write wakes the whole port too, so that both kinds of write
+share one 64-bit vector and each slot needs a single gate for its wake. A
+class woken without new credit of its own is tried once and waits again.
 
 No wake is lost between a try's reads and its mark. The lend claim sees stage
 writes up to E4, through the low and can-lend bits, and the pool reads see
@@ -145,8 +147,9 @@ writes up to E6 through the forward registers. A stage write at E5 or E6
 reaches the table at E6 or E7, while the slot is still in flight, so the
 result stage records it and the mark sends the slot back to pending. A stage
 write at E7 and an E2E write at E8 reach the table on the edge of the mark,
-where the wake wins. The E2E macro's write at E7 is the try's own. Any later write finds
-the slot waiting. A failed loan is marked at E9 and has its E2E credit
+where a wake at the marked slot's port makes the mark pending. The E2E
+macro's write at E7 is the try's own. Any later write finds the slot
+waiting. A failed loan is marked at E9 and has its E2E credit
 refunded after that, and the refund wakes it.
 
 Pool pipelines

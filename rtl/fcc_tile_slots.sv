@@ -64,13 +64,11 @@ module fcc_tile_slots
   logic              take;
   logic [511:0]      enter_hit;
   logic [511:0]      done_hit;
-  logic [511:0]      mark_hit;
-  logic [511:0]      wake;
   logic [63:0]       port_wake;
-  logic [127:0]      word_wake [2];
-  logic [511:0]      woken;
+  logic              mark_pending;
   logic [511:0]      to_wait;
   logic [511:0]      to_pending;
+  logic [511:0]      woken;
   logic [511:0]      picked;
   logic [511:0]      pick_mask;
   logic              taken;
@@ -93,7 +91,6 @@ module fcc_tile_slots
 
   assign enter_hit = decode(enter_slot) & {512{enter}};
   assign done_hit = decode(done_slot) & {512{done_valid}};
-  assign mark_hit = decode(mark_slot) & {512{mark_valid}};
   assign picked = decode(pick_slot) & {512{pick_valid}};
   assign pick_mask = decode(pick_slot) & {512{taken}};
 
@@ -120,27 +117,32 @@ module fcc_tile_slots
 
   assign take = pick_enable & found;
 
-  // Wakes. An E2E write wakes both classes of its word, and a stage write
-  // other than a pick or a lend wakes every class of its port, since it can
-  // also let another plane lend.
+  // Wakes, by port. An E2E write and a stage write other than a pick or a
+  // lend wake every class of their port: a stage write can also let another
+  // plane lend, and one vector for both keeps the table's logic small.
   always_comb begin
     port_wake = '0;
     for (int m = 0; m < PLANES; m++) begin
       port_wake = port_wake | ({64{stage_wake_valid[m]}} & (64'd1 << stage_wake_port[6*m +: 6]));
     end
     for (int c = 0; c < 2; c++) begin
-      word_wake[c] = {128{e2e_wake_valid[c]}} & (128'd1 << e2e_wake_addr[7*c +: 7]);
-    end
-    for (int s = 0; s < 512; s++) begin
-      wake[s] = port_wake[s / 8] | word_wake[(s / 4) % 2][2 * (s / 8) + (s / 2) % 2];
+      port_wake = port_wake | ({64{e2e_wake_valid[c]}} & (64'd1 << e2e_wake_addr[7*c+1 +: 6]));
     end
   end
 
   // Slot states by (valid, in flight): empty 00, pending 10, in flight 11,
-  // waiting 01. A wake that meets the mark of its slot wins.
-  assign woken = wake & in_flight & (~slot_valid | mark_hit);
-  assign to_wait = mark_hit & ~wake & {512{!mark_retry}};
-  assign to_pending = woken | (mark_hit & {512{mark_retry}});
+  // waiting 01. A wake at the port of a slot being marked makes the mark
+  // pending, so only waiting slots need the wake vector.
+  assign mark_pending = mark_retry || port_wake[mark_slot[8:3]];
+  assign to_wait = decode(mark_slot) & {512{mark_valid && !mark_pending}};
+  assign to_pending = decode(mark_slot) & {512{mark_valid && mark_pending}};
+
+  always_comb begin
+    for (int s = 0; s < 512; s++) begin
+      woken[s] = port_wake[s / 8] & in_flight[s] & !slot_valid[s];
+    end
+  end
+
   assign occupied = slot_valid | in_flight;
 
   // table
@@ -150,7 +152,7 @@ module fcc_tile_slots
       in_flight <= '0;
     end else begin
       slot_valid <= (slot_valid & ~done_hit & ~to_wait) | enter_hit | woken;
-      in_flight <= (in_flight & ~done_hit & ~to_pending) | picked;
+      in_flight <= (in_flight & ~done_hit & ~to_pending & ~woken) | picked;
     end
   end
 
@@ -227,8 +229,10 @@ module fcc_tile_slots
   always @(posedge clk) begin
     if (rst_n && reset_seen && !clear) begin
       for (int p = 0; p < PLANES; p++) begin
-        assert ((int'(credit[p]) + int'(slot_pop[p]) + int'(mark_valid && (mark_plane == 2'(p)))
-                 - int'(pick_valid && (pick_plane == 2'(p)))) inside {[0:GRANT_FIFO_DEPTH]});
+        int level;
+        level = int'(credit[p]) + int'(slot_pop[p]) + int'(mark_valid && (mark_plane == 2'(p)))
+              - int'(pick_valid && (pick_plane == 2'(p)));
+        assert (level >= 0 && level <= GRANT_FIFO_DEPTH);
       end
     end
   end
