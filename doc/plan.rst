@@ -272,7 +272,7 @@ The 2:1 die then left each station channel 44.5 um wide, mostly empty. With
 two macros on the west edge (61.6 um), the tile's height can follow the die.
 
 Across the die run two tile widths and the centre column, which holds the
-allocator (58.752 um wide as built, R31), the two station channels and the
+allocator (57.888 um wide as built, R81), the two station channels and the
 two buffer strips. We allow CENTRE = 108 um for them. Up the die run two
 tile heights and the plain channel, at most CHANNEL = 12 um. For a tile
 outline of width W and height H the 2:1 die then asks for::
@@ -287,44 +287,41 @@ The tile's core is its outline less 0.864 um at the west and east and
 We round the core height up to a multiple of 2.16 um, so that the rows stay
 paired and the pins of the mirrored placements stay on the top's tracks, and
 the width up to a multiple of 0.432 um (eight 0.054 um sites, nine 0.048 um
-M5 tracks). The top's core height is two tile heights and the plain channel
-limit, rounded down to the same step, and the die is twice as wide as it is
-high.
+M5 tracks). The top's core height is two tile heights and its plain channel
+(6.5 um, ``CHANNEL_UM_fcc_top``), rounded down to the same step, and the die
+is twice as wide as it is high.
 
 ========================== ===================================================== ======================
 item                       arithmetic                                            result
 ========================== ===================================================== ======================
-tile cells and macros      5,617.8 + 1,498.1 um² (R38)                           7,115.9 um²
-tile core area             7,115.9 / 0.54, north channel included                13,178 um²
-tile core height           root 91.62 um, up to the 2.16 um step                 92.88 um
-tile core width            13,178 / 92.88 = 141.88, up to the 0.432 um step      142.128 um
-tile outline               core + 1.728 um and + 2.16 um of margins              143.856 x 95.04 um,
-                                                                                 0.539 (R38)
-top core height            2 x 95.04 + 12 = 202.08, down to the 2.16 um step     200.88 um
-plain channel              200.88 - 2 x 95.04                                    10.8 um (limit 12)
+tile cells and macros      5,857.8 + 1,498.1 um² (R81)                           7,355.9 um²
+tile core area             7,355.9 / 0.54, north channel included                13,622 um²
+tile core height           root 92.97 um, up to the 2.16 um step                 95.04 um
+tile core width            13,622 / 95.04 = 143.33, up to the 0.432 um step      143.424 um
+tile outline               core + 1.728 um and + 2.16 um of margins              145.152 x 97.2 um,
+                                                                                 0.540 (R81)
+top core height            2 x 97.2 + 6.5 = 200.9, down to the 2.16 um step      200.88 um
+plain channel              200.88 - 2 x 97.2                                     6.48 um (limit 12)
 die                        200.88 + 2.16 high, twice that wide                   406.08 x 203.04 um,
                                                                                  82,450 um²
-station channels           (404.352 - 2 x 5.184 - 2 x 143.856 - 58.752) / 2      23.76 um each
-allocator                  2,717.1 / 0.54 on a 56 x 86 shape (R31)               58.752 x 90.72 um,
-                                                                                 0.538
-north and south regions    (200.88 - 90.72) / 2                                  55.08 um each
-top's own area             82,450 - 4 x 13,672 - 5,330                           22,432 um²
-top utilization            1,396.9 / 22,432 (R33 cells)                          6.2%
+allocator                  3,101.9 / 0.54 at an aspect of 0.48 (R81)             57.888 x 123.12 um,
+                                                                                 0.54
+station channels           (404.352 - 2 x 5.184 - 2 x 145.152 - 57.888) / 2      22.90 um each
+north and south regions    (200.88 - 123.12) / 2                                 38.88 um each
 ========================== ===================================================== ======================
 
-The tile's figures come from its R38 floorplan and the top's from the R38
-trial, with 404.352 um the top's core width (the die less its 0.864 um
-margins). The top is to be built on this outline as R40.
+The tile's and the allocator's figures come from their R81 floorplans, with
+404.352 um the top's core width (the die less its 0.864 um margins).
 
-The height is rounded up so that the station channels keep their share of
-the centre column. Rounding up to 92.88 um makes the tile 143.856 um wide,
-4.22 um narrower than W = 2 H - 42 gives for a 95.04 um tile, and each
-station channel gains about the same, so it is 23.76 um where the rule
-leaves 19.44 um. That is 21.6 um of rows between the 1.08 um keep-outs of
-the tile and the allocator. Rounded to the nearest step (90.72 um), the tile
-would be 147.312 x 92.88 um and each channel 16.0 um. The die is within the
-specification's outline goal of at most 84,200 um². A 2:1 die of that area
-is 410.37 um wide, which would allow station channels of up to 25.9 um.
+The tile's core is derived with the 12 um channel limit, but the top uses a
+6.48 um plain channel. That channel carries only the ring, test and scan
+ports on M6 (about 70 pins an edge on every track), and no top cells, so it
+needs no more. With the 12 um channel the die would be 414.72 x 207.36 um
+(85,996 um²), past the outline goal of at most 84,200 um². The allocator's
+seven-entry grant FIFOs made it a quarter larger than R31's, so it stands at
+an aspect of 0.48 instead of the plan's 56 x 86 um. At the plan's aspect it
+came out 67.392 um wide (R80), which would leave 18.1 um station channels on
+this die.
 
 The first estimate was a 288.5 x 144.25 um die with tiles of 103.25 x
 66.42 um for 21,000 cells a tile. At 0.54 on the old macro arrangement, the
