@@ -327,21 +327,18 @@ module fcc_tb;
     end
   endtask
 
-  // Checks that end with a sweep leave every pool at its swept value, so the end check skips
-  // the ports that only they used. A full read of one tile takes about 70 us.
-  bit touched_kept [256];
-
-  function automatic void keep_touched();
+  // Checks that end with a sweep leave every pool at its swept value. The pools of the ports
+  // used before such a check are read before it starts, and the end check skips them and the
+  // ports that only the check used. A full read of one tile takes about 70 us.
+  function automatic void forget_touched();
     for (int port = 0; port < 256; port++) begin
-      touched_kept[port] = u_score.touched[port];
+      u_score.touched[port] = 1'b0;
     end
   endfunction
 
   task automatic sweep_untouched();
     sweep();
-    for (int port = 0; port < 256; port++) begin
-      u_score.touched[port] = touched_kept[port];
-    end
+    forget_touched();
   endtask
 
   // Untouched words between two chosen ones are read too when that saves a new address.
@@ -402,7 +399,12 @@ module fcc_tb;
     if (bad > 8) begin
       fail($sformatf("%0d pool words differ from their swept values", bad));
     end
-    pool_words_read = index;
+    pool_words_read += index;
+  endtask
+
+  task automatic do_check_touched();
+    check_pools();
+    forget_touched();
   endtask
 
   task automatic do_check_counters();
@@ -469,6 +471,7 @@ module fcc_tb;
   localparam int STEP_READ_PORT = 7;
   localparam int STEP_EXPECT_PORT = 8;
   localparam int STEP_TAKE_OUT = 9;
+  localparam int STEP_CHECK_TOUCHED = 10;
 
   int step = 0;
   int step_address;
@@ -545,6 +548,11 @@ module fcc_tb;
     run_step(STEP_TAKE_OUT);
   endtask
 
+  // every pool word of the ports used so far against its swept value
+  task automatic check_touched();
+    run_step(STEP_CHECK_TOUCHED);
+  endtask
+
   initial begin
     forever begin
       while (step == 0) begin
@@ -560,6 +568,7 @@ module fcc_tb;
         STEP_READ_PORT: do_read_port(step_address, 4'hF, step_balances, step_loans, step_owed);
         STEP_EXPECT_PORT: do_expect_port(step_address, step_planes, step_balances, step_loans, step_owed, step_text);
         STEP_TAKE_OUT: do_take_out(step_address, step_value, step_count);
+        STEP_CHECK_TOUCHED: do_check_touched();
         default: begin
         end
       endcase
@@ -789,6 +798,69 @@ module fcc_tb;
     u_traffic.auto_return = 1'b1;
   endtask
 
+  // Requests whose E2E pool is empty, each followed 0 to 2 cycles later by a return of one
+  // credit to both of its pools, so that the return's writes reach the try between its pool
+  // read and its mark. Each request must be granted once its credit is in. Every tile takes
+  // part at once, with class 2 of port 8g + 6 in each group g of the pick. The configuration
+  // of credit_wait_latency gives each (port, class) one E2E credit.
+  task automatic return_meets_try();
+    int slowest;
+    string seen;
+    u_traffic.auto_return = 1'b0;
+    slowest = 0;
+    seen = "";
+    for (int group = 0; group < 8 && slowest >= 0; group++) begin
+      int keys [4];
+      for (int tile = 0; tile < 4; tile++) begin
+        keys[tile] = (64 * tile + 8 * group + 6) * 8 + 2;
+      end
+
+      // the first request spends the one E2E credit, and each later one waits for a return
+      for (int offset = -1; offset < 3 && slowest >= 0; offset++) begin
+        longint sent;
+        longint earlier [4];
+        int latency;
+        for (int tile = 0; tile < 4; tile++) begin
+          earlier[tile] = u_score.presented_at[keys[tile]];
+          request(tile, keys[tile] / 8, tile, 2);
+        end
+        if (offset >= 0) begin
+          wait_cycles(offset);
+          for (int tile = 0; tile < 4; tile++) begin
+            u_traffic.push_return(tile, return_word(keys[tile] / 8, 2, 1, 1, 1'b0));
+            u_traffic.owed[keys[tile]][tile] -= 1;
+          end
+        end
+        sent = cycle;
+        latency = 0;
+        for (int tile = 0; tile < 4; tile++) begin
+          while (u_score.presented_at[keys[tile]] == earlier[tile] && cycle - sent < 100) begin
+            @(posedge clk);
+          end
+          if (u_score.presented_at[keys[tile]] == earlier[tile]) begin
+            latency = -1;
+            fail($sformatf("request of port %0d class 2 not granted within 100 cycles of its credit, returned %0d cycles after it",
+                           keys[tile] / 8, offset));
+          end else if (latency >= 0 && int'(u_score.presented_at[keys[tile]] - sent) > latency) begin
+            latency = int'(u_score.presented_at[keys[tile]] - sent);
+          end
+        end
+        while (u_score.open_requests > 0 && cycle - sent < 200) begin
+          @(posedge clk);
+        end
+        wait_cycles(4);
+        if (offset >= 0) begin
+          seen = {seen, $sformatf(" %0d", latency)};
+          slowest = (latency < 0) ? -1 : (latency > slowest) ? latency : slowest;
+        end
+      end
+    end
+    $display("requests with an empty E2E pool and a return 0 to 2 cycles later: grants after the return at%s cycles", seen);
+    u_traffic.return_all();
+    wait_quiet(400, "class 2 returns");
+    u_traffic.auto_return = 1'b1;
+  endtask
+
   // Port p holds one stage credit on plane k and no E2E credit of class 2. A class-2 request on
   // plane k waits, and a class-6 request on plane k follows it 0 to 23 cycles later. The
   // class-6 request takes plane k's last credit in 9 cycles, with no loan.
@@ -963,8 +1035,10 @@ module fcc_tb;
       fail($sformatf("uncontended latency %0d cycles", u_score.max_latency));
     end
 
-    keep_touched();
+    // pools after the loan storm
+    check_touched();
     credit_wait_latency();
+    return_meets_try();
     needless_loan();
     one_plane_stream();
     sweep_untouched();
@@ -1166,7 +1240,7 @@ module fcc_tb;
     // loans and repays in both ledger macros, which read their words again after MBIST
     drain();
     loans_everywhere();
-    keep_touched();
+    check_touched();
     mbist_entry_with_waiting();
   endtask
 
@@ -2372,6 +2446,33 @@ module fcc_tb;
     expect_port(port, balances, loans, owed, "after the last repay");
     take_out(port, 1, 8);
 
+    // Nine loans one at a time for plane 0 of port 130, with planes 1 to 3 all raised six
+    // credits above the floor. Round-robin gives each lender three.
+    port = 130;
+    for (int j = 1; j < 4; j++) begin
+      u_traffic.push_return(j, return_word(port, j, 6, 0, 1'b0));
+    end
+    wait_quiet(400, "raise three lenders");
+    for (int i = 0; i < 32; i++) begin
+      request(i % 4, port, 0, i % 8);
+    end
+    wait_quiet(4000, "empty plane 0");
+    for (int i = 0; i < 9; i++) begin
+      request(i % 4, port, 0, i % 8);
+      wait_quiet(400, "loan among three lenders");
+    end
+    balances = '{0, 35, 35, 35};
+    loans = '{0, 3, 3, 3};
+    owed = '{default: '{default: 0}};
+    owed[0] = '{0, 3, 3, 3};
+    expect_port(port, balances, loans, owed, "nine loans among three lenders", 4'b1110);
+    u_score.set_port(port, balances, loans, owed);
+    u_traffic.return_all();
+    wait_quiet(2000, "repay three lenders");
+
+    // the sweep below puts the raised lenders back, so the end check skips this port
+    u_score.touched[port] = 1'b0;
+
     // Every borrowing plane in both ledger macros, with a swept stage balance of 3 and a floor
     // of 1, so that six loans leave every lender at its floor. Nine requests take the three own
     // credits and the six loans, and a tenth then finds no lender and waits. Its E2E credit is
@@ -2437,7 +2538,7 @@ module fcc_tb;
     u_traffic.port_span = 2;
     u_traffic.burst_max = 4;
     u_traffic.cool_cycles = 72;
-    keep_touched();
+    check_touched();
     stage_wait_latency();
     sweep_untouched();
   endtask
@@ -2632,7 +2733,8 @@ module fcc_tb;
 
     // 9 cycles on all four lanes into every tile, six words of eight on a lane for one E2E
     // macro, so every queue backs up. One cell in three comes back as a stage-only and an
-    // E2E-only word, so the queued words differ in which parts they have to apply.
+    // E2E-only word, so the queued words differ in which parts they have to apply. Tiles 2 and
+    // 3 send the E2E-only word first, so their lanes end on the other kind of word.
     for (int tile = 0; tile < 4; tile++) begin
       for (int port = 64 * tile; port < 64 * tile + 2; port++) begin
         for (int c = 0; c < 4; c++) begin
@@ -2641,8 +2743,8 @@ module fcc_tb;
             plane = (port + c + copy) % 4;
             request((port + copy) % 4, port, plane, c);
             if (copy == 1) begin
-              words[plane].push_back(return_word(port, c, 1, 0, 1'b0));
-              words[plane].push_back(return_word(port, c, 0, 1, 1'b0));
+              words[plane].push_back(return_word(port, c, 1 - tile / 2, tile / 2, 1'b0));
+              words[plane].push_back(return_word(port, c, tile / 2, 1 - tile / 2, 1'b0));
             end else begin
               words[plane].push_back(return_word(port, c, 1, 1, 1'b0));
             end
@@ -2661,6 +2763,9 @@ module fcc_tb;
       u_traffic.return_pace = 1'b1;
     end
     check_counters();
+
+    // every credit of the bursts applied
+    check_touched();
 
     // A sweep that starts while a tile's queues are full empties them, so nothing queued
     // before it reaches the fresh pools. What was dropped on the way is read, not predicted.
@@ -2682,7 +2787,8 @@ module fcc_tb;
       end
       u_score.exp_ret_drops[tile] = int'(values[tile]);
     end
-    keep_touched();
+    // the sweeps put back every pool that the bursts above used
+    forget_touched();
     burst_beside_waiting();
   endtask
 
@@ -2699,7 +2805,6 @@ module fcc_tb;
     full.stage_floor = 4;
     configure(full);
     lengths = '{11, 12, 13, 14, 17, 18};
-    keep_touched();
     u_traffic.auto_return = 1'b0;
     foreach (lengths[b]) begin
       logic [23:0] words [4][$];
