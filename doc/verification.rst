@@ -132,8 +132,14 @@ Runs
        every tile spends the credits of one plane of its port and borrows 24
        or more, while the cells of the last turn come back a few credits at
        a time and repay them. In the last turn eight words a tile come back
-       at once.
-     - latency, R7, S3, ledger under load
+       at once. Then requests with credit beside 16 and 64 requests waiting
+       for E2E credit (exactly 9 cycles, never borrowed), a request behind
+       one that waits for E2E credit on a plane with one credit left, at 24
+       spacings (its own credit, 9 cycles), a return that meets a waiting
+       request's try between its read and its mark (granted within 100
+       cycles), and in every tile 64 requests on one plane (64 grants in 64
+       cycles at 9). The pools of the ports used are read before each sweep.
+     - latency, R7, S3, ledger under load, waiting requests, grant slots
    * - ``indirect``
      - IND_MACRO and IND_ADDR widths, unused addresses (read 0, keep
        nothing), writes to read-only registers, and commands for macros 26
@@ -142,8 +148,7 @@ Runs
        empty (the next grant borrows and its return repays the lender), and
        a ledger word written and read back. Then, under traffic in tiles 0
        and 2, requests that wait on an empty E2E pool or on a plane with no
-       lender, refunded at every try, while ring writes and reads go to the
-       macros that take the refunds. Ports 6 to 9 of tile 0 add refunds to
+       lender, while ring writes and reads go to the macros that wake them. Ports 6 to 9 of tile 0 add refunds to
        planes 0 and 3 from four ports in turn. Then one request a plane in
        every tile waits on an empty E2E pool, and no grant after the returns
        borrows. Last, in tile 0, loans from plane 3 meet returns of two
@@ -156,9 +161,11 @@ Runs
        (done not before 700 cycles, and done within 1,400). The fail bits are
        read, returns are dropped and counted, a waiting request is not taken,
        and pools read as 0. A sweep and traffic follow, and then five loans
-       in every tile and the returns that repay them. Prints
-       ``mbist_cycles``.
-     - MBIST, R8
+       in every tile and the returns that repay them. Then ``mbist_mode``
+       rises 0 to 39 cycles after 16 ports' second requests were accepted
+       behind their first: no grant starts after the block takes the
+       change, and none without credit. Prints ``mbist_cycles``.
+     - MBIST, R8, MBIST entry
    * - ``mbist_clock``
      - March C- started and ended eleven times with ``clk`` running, with
        ``mbist_mode`` rising at a different phase of the clock period each
@@ -181,8 +188,10 @@ Runs
        cycles after the sweep write. Last, in capture mode
        (``test_mode`` 1, ``scan_en`` 0), ``req_ready`` falls on the first edge
        of ``rst_n`` and ``ring_out`` is 0 on the second ring edge of
-       ``ring_rst_n``, since the synchronizers are bypassed.
-     - resets, R3, R4, test mode
+       ``ring_rst_n``, since the synchronizers are bypassed. Before that,
+       twelve indirect write frames meet ``rst_n`` 2.5 to 4.5 ring cycles
+       after their last word: a refused frame leaves its word unchanged.
+     - resets, R3, R4, test mode, refused frames
    * - ``reset_ring``
      - ``ring_rst_n`` alone for 32 ns, asserted at each of 24 edges of an
        indirect access, and a frame on the first edge after it. The access
@@ -204,9 +213,11 @@ Runs
        balance of 3 and a floor of 1, every borrowing plane in both ledger
        macros takes six loans that leave all its lenders at their floor, and
        a tenth request waits with its E2E credit refunded at every try, on
-       both E2E macros of every tile. Last, 1,500 cycles of traffic on one
+       both E2E macros of every tile. Then 1,500 cycles of traffic on one
        port a tile with two E2E credits a class, in which most grants
-       borrow.
+       borrow, nine loans one at a time from three lenders (three each), and
+       requests with credit on other planes beside 16 requests waiting for
+       stage credit (exactly 9 cycles).
      - R2, S2, S3
    * - ``return_burst``
      - All four lanes into one tile and one E2E macro. A 10-cycle burst loses
@@ -214,7 +225,10 @@ Runs
        stage and E2E credits lost match port by port. An 8-cycle burst into
        every tile, each cell's credits in a stage-only and an E2E-only word,
        loses nothing. In each tile, a sweep that starts while the queues are
-       full leaves nothing queued to reach the fresh pools.
+       full leaves nothing queued to reach the fresh pools. A 10-cycle burst
+       while a request waits for stage credit drops nothing. The run
+       ``return_burst_long``, outside the bench list, sends bursts of 11 to
+       18 cycles and fails (S1).
      - R1, S1
    * - ``stall``
      - ``gnt_ready`` held low on one lane for 800 cycles, twice, under full
@@ -224,7 +238,9 @@ Runs
    * - ``parity``
      - Bad parity on request and return lanes, CONTROL bit 1, and one return
        clipped in both its pools (RET_OVERFLOWS counts 2). Then 2, 6, 10 and
-       14 overflows in the four tiles, and a sweep.
+       14 overflows in the four tiles, and a sweep. Last, 40 returns clipped
+       at a full E2E pool while a request waits for stage credit count
+       exactly 40.
      - counters
    * - ``same_word``
      - Both halves of one E2E word and one stage word picked in adjacent
