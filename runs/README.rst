@@ -97,9 +97,16 @@ R76   fcc_alloc  rebuilt, sign-off run, PASS  +0.018      0.000     +0.006   0  
 R75   fcc_tile   ECO and finish               -0.034      -0.583    +0.005   0         4         13,385 die    `R73 <r17_wire_model.rst>`_
 R75   fcc_tile   whole sign-off run, FAIL     -0.051      -0.779    -0.005   0         4         13,385 die    `R73 <r17_wire_model.rst>`_
 R77   fcc_tile   ECO trial, signal 11         -0.090 est. n/a       n/a      0         n/a       13,385 die    `R73 <r17_wire_model.rst>`_
+R80   fcc_tile   placement, word-level wakes  -0.013      -0.030    -0.006   7,434     n/a       14,529 die    `R80 <r18_port_defects.rst>`_
+R81   fcc_tile   placement, wakes by port     +0.006      0.000     -0.007   837       n/a       14,109 die    `R80 <r18_port_defects.rst>`_
+R81   fcc_alloc  whole sign-off run, FAIL     +0.019      0.000     +0.008   0         0         7,127 die     `R80 <r18_port_defects.rst>`_
+R81   fcc_tile   route, extracted (flow)      -0.161      -26.508   -0.004   0         6         14,109 die    `R80 <r18_port_defects.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
-Layout pictures of the builds of runs R43 (allocator), R75 (tile) and R67 (top), after placement: `fcc_tile <fcc_tile_place.png>`_,
-`fcc_alloc <fcc_alloc_place.png>`_ and `fcc_top <fcc_top_place.png>`_, and
-after routing and fill: `fcc_tile <fcc_tile_final.png>`_,
-`fcc_alloc <fcc_alloc_final.png>`_ and `fcc_top <fcc_top_final.png>`_.
+Layout pictures: after placement, the tile and the allocator of R81
+(`fcc_tile <fcc_tile_place.png>`_, `fcc_alloc <fcc_alloc_place.png>`_) and
+the top of R67 (`fcc_top <fcc_top_place.png>`_); after routing and fill, the
+allocator of R81 (`fcc_alloc <fcc_alloc_final.png>`_), the tile of R75
+(`fcc_tile <fcc_tile_final.png>`_) and the top of R67
+(`fcc_top <fcc_top_final.png>`_). R75 and R67 were built on the RTL before
+the mends of R80.

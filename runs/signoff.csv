@@ -1,22 +1,22 @@
 name,figure,value
 fcc_alloc,bench_grant_latency_cycles,10
-fcc_alloc,bench_grants_per_kcycle,3362
+fcc_alloc,bench_grants_per_kcycle,3344
 fcc_alloc,bench_mbist_cycles,885
 fcc_alloc,bench_pt_latency_cycles,2
 fcc_alloc,bench_workload_end_ns,3365
 fcc_alloc,bench_workload_start_ns,808
-fcc_alloc,cell_area_um2,2271.11
-fcc_alloc,core_area_um2,5050.05
-fcc_alloc,die_area_um2,5329.98
+fcc_alloc,cell_area_um2,3223.27
+fcc_alloc,core_area_um2,6793.11
+fcc_alloc,die_area_um2,7127.17
 fcc_alloc,excepted_endpoints,0
-fcc_alloc,exceptions,10
-fcc_alloc,hold_slack_ns,0.005845
+fcc_alloc,exceptions,7
+fcc_alloc,hold_slack_ns,0.00789
 fcc_alloc,period_ns,1.111
-fcc_alloc,power_mw,21.05
-fcc_alloc,setup_slack_ns,0.017808
-fcc_alloc,synth_cells,16436
-fcc_alloc,timed_endpoints,15733
-fcc_alloc,wire_length_um,99065.85
+fcc_alloc,power_mw,23.5
+fcc_alloc,setup_slack_ns,0.019389
+fcc_alloc,synth_cells,23309
+fcc_alloc,timed_endpoints,22902
+fcc_alloc,wire_length_um,129171.37
 fcc_tile,bench_grant_latency_cycles,10
 fcc_tile,bench_grants_per_kcycle,3362
 fcc_tile,bench_mbist_cycles,885

@@ -1,0 +1,148 @@
+R80 onward: defects at the ports, mended and laid out again
+============================================================
+
+Directed tests at the top's ports of commit 5ea071e found six defects. The
+RTL, the constraints and the floorplan changed together and every level was
+laid out again on one flow. Bench figures come from sign-off's bench runs on
+the named commits; layout figures come from the flow's stage reports and the
+sign-off runs named in each line.
+
+The defects and their mends
+---------------------------
+
+========================================= ===================================== ===============================================
+defect on 5ea071e                         cause                                 mend
+========================================= ===================================== ===============================================
+a request with credit not granted within  a failed try was eligible again at     a try without credit takes nothing; its slot
+1,000 cycles while 16 or 64 requests of   once, took a pick, a grant-slot        waits (pending-table code valid 0, in flight 1)
+its tile waited for credit; returns       credit and a speculative decrement     until a pool write at its port can let it go
+dropped inside the ten-cycle burst; a     of both pools, whose refunds masked    ahead
+needless loan in 17 of 24 spacings;       the pick
+RET_OVERFLOWS 54 for 40 clips
+grants at MBIST entry, 4 of them with no  the collars took the macro pins while  each partition registers mbist_mode once and
+E2E credit                                tries in flight still read the pools   holds its dynamic state cleared while it is 1
+64 requests on one plane of one tile      four grant-slot credits against a      seven-entry grant FIFOs and seven credits
+granted over 94 cycles                    credit loop of seven edges
+an indirect write refused at rst_n had    rst_n cleared the ring side of the     the core answers every access it was sent, with
+changed its word (9 of 12)                handshake while the write stood        ack_refused when the access left nothing behind
+mbist_mode paths timed in no mode         case analysis on the synchronizer's    only the pin is held; the output drives six
+                                          output                                 flops and is timed at the core period
+a burst of returns longer than ten        one E2E update a cycle a macro         none: listed (design review finding S1)
+cycles into one E2E macro drops returns
+========================================= ===================================== ===============================================
+
+Each mend has a check in the existing bench runs, and each check fails on
+5ea071e with the messages below (sign-off bench on 5ea071e's RTL with the
+new bench):
+
+.. code-block:: text
+
+   tile 1 with 16 requests waiting for E2E credit: fresh requests with credit
+     granted after 15 -1 cycles (-1: none within 1000), expected 9
+   a request on a plane with one credit left, behind a request waiting for
+     E2E credit: borrowed in 16 and late in 4 of 24 spacings
+   64 requests into tile 0 on plane 1: granted over 94 cycles at 9 to 39
+     cycles latency, expected one grant a cycle at 9
+   tile 2 with 16 requests waiting for stage credit on plane 1: fresh
+     requests ... granted after 12 14 13 12 12 10 9 13 13 12 13 15 12 10 10 15
+   RET_DROPS1 went from 325 to 326 in a ten-cycle burst of 40 returns into
+     one E2E macro while port 84 waits for stage credit, expected no drop
+   RET_OVERFLOWS2 counted 54 for 40 returns clipped at the E2E limit while
+     port 133 waits for stage credit, expected 40
+   attempt 2: mbist_mode rose 2 cycles after the last of 32 requests of 16
+     ports was accepted: 5 grants started after the change, 4 without E2E credit
+   9 of 12 indirect writes answered refused at rst_n changed their word
+
+On the mended RTL every run passes (16 of 16 items). The workload gives
+3,344 grants per 1,000 cycles (3,362 before) and the latency run 10 cycles
+with a loan. The run ``return_burst_long``, outside the sign-off list, still
+drops 3, 6, 9, 12, 21 and 24 returns in bursts of 11, 12, 13, 14, 17 and 18
+cycles (``make check-return-burst``).
+
+R80: word-level wakes, stopped at placement
+-------------------------------------------
+
+The first version woke the two classes of an E2E word and the eight classes
+of a stage port, and tested the coincidence of a wake with a try's mark
+inside every slot. The tile came to 49,761 cells after synthesis against
+44,580 on 5ea071e, and the placement's global route overflowed 7,434 times
+with 648 mm of wire (R75: 466 with about 500 mm):
+
+.. code-block:: text
+
+   M2   335839  235050  69.99%   5 / 0 / 2185
+   M4   343922  220074  63.99%   4 / 1 / 4778
+   Total                         11 / 10 / 7434
+
+A run like that had stopped on the route stage's overflow limit before
+(R74, 11,306 at placement). We stopped it. The wakes became one 64-bit
+vector by port for both kinds of write, and the mark's test for a wake at
+its port moved in front of the slot decode, so each slot needs one gate for
+its wake. Synthesis then gave 46,471 cells, and the placement (R81)
+overflowed 837 times with 554 mm of wire.
+
+The outline
+-----------
+
+The tile grew from 140.8 x 95.04 um (R60) to 145.152 x 97.2 um at 0.54, and
+the allocator with seven-entry FIFOs came out 67.392 x 105.84 um at the
+plan's aspect. With the 12 um plain channel the die would have been
+414.72 x 207.36 um (85,996 um2), past the outline goal. The allocator now
+stands at an aspect of 0.48 (57.888 x 123.12 um) and the top's plain
+channel, which carries only the ring, test and scan ports, is 6.48 um, so
+the die stays 406.08 x 203.04 um (82,450 um2).
+
+R81: the partitions on the mended RTL
+-------------------------------------
+
+The allocator's whole sign-off run passes every check but two:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.9677 % (at most 1), 20.8 mV at clkbuf_leaf_175_clk (56.16, 117.99)
+           fail drop/VSS: 3.0123 % (at most 1), 21.1 mV at clkbuf_leaf_175_clk (56.16, 117.72)
+   FAIL  record       12 of 20 items passed
+
+Setup is +19 ps at SS and hold +8 ps at FF in every mode, with 23,309 cells
+after synthesis (16,436 before the FIFOs grew). The IR check feeds the
+allocator at the crossings of the top's M6 straps with its M5 straps, which
+its configuration lists from the top's layout on the old 58.752 x 90.72 um
+outline. No source lies above y = 88.75 um on the new 123.12 um outline, so
+the drop at its north edge is that of 34 um of M5 strap. The sources are
+written again from the new top's layout before this check counts. The
+record check compared the new figures with those recorded from R76, which
+are now rewritten from this run.
+
+The tile's placement meets setup in the flow's view (+6 ps with the fitted
+wire model) and overflowed 837 times in its global route. The route stage's
+first global route ended without overflow, and so did the route after its
+repair. Detailed routing converged slowly, with most of its time in the
+first four passes:
+
+.. code-block:: text
+
+   pass        0       1       2      3      4     5    6    7   ...  13   14
+   violations  42,275  17,896  17,488 4,327  1,134 754  561  472      58   52
+
+The route stage took 2 h 47 min (R75: 1 h 33 min) and left 6 violations,
+three of them M4 shorts. Its extraction reads -161 ps of setup in the
+flow's view (R75: -237 ps), TNS -26.5 ns, and hold -4 ps at the fast
+corner. The worst paths start at stage macro 3's hold register and end in
+the pick: the busy mask of the macro farthest east in the north row reaches
+the central pick across about 60 um.
+
+.. code-block:: text
+
+   stage                                setup WNS   TNS        hold (FF)
+   placement, fitted wire model          +6 ps       0.00 ns   -7 ps
+   route stage, first global route     -226 ps      -8.30 ns
+   route stage, after repair (estimate)  -5 ps      -0.01 ns
+   route stage, extracted              -161 ps     -26.51 ns   -4 ps
+
+The tile's ECO was not run in this session: it routes every wire again and
+would not have ended within it. The top (R82) is being built on the tile's
+route stage in a second build folder (``make ECO_REPAIR_fcc_tile=0``).

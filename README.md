@@ -12,42 +12,42 @@ allocator (`fcc_alloc`) and 26 register-file macros, with MBIST and scan.
 
 ![fcc_top after routing](runs/fcc_top_final.png)
 
-The picture shows the top after routing and fill (run R67): the four tiles
+The picture shows the top after routing and fill (run R67, on the RTL
+before this round's mends): the four tiles
 at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
-**Status.** The design is not signed off. The allocator passes: rebuilt
-with the flow at this commit, its sign-off run (R76) gives SIGNOFF PASS
-with the same figures as R66 (setup +0.018 ns, hold +0.006 ns at FF). The
-tile, rebuilt from its scan database with the flow at this commit (R75),
-is SIGNOFF OPEN: setup -34 ps on 20 endpoints inside and -51 ps at the
-``res_data`` outputs, hold -5 ps from two scan inputs, 49 slew pins at SS
-(worst 395 ps), and 4 routing violations left by the ECO's detailed
-route, one of them a short, which LVS reports too; its DRC, equivalence,
-clocks, crossings, IR and gate-level runs pass. The previous tile runs
-read -68 and -100 ps (R73) and -123 and -89 ps (R68). The top's sign-off
-run (R70, built as R67 on the R60 tile) passes every check but
-``levels``, which follows the tile: setup +43.9 ps, hold +13.9 ps, DRC
-clean. This round (record [runs/r17_wire_model.rst](runs/r17_wire_model.rst))
-found that the placement estimate read the tile's routed wires about
-130 ps too kindly (-11 ps against -145 ps extracted on R72); the tile now
-repairs at placement and clock tree on a signal wire fitted to the
-extraction. The misses left are long single-load wires to the result
-outputs and the maintenance read data. The ECO's repair has no estimate
-for the nets it makes, so it cannot place repeaters (RSZ-0075); a version
-with a global route under the extraction (R77) stopped on a signal 11 in
-the global router and is not in the flow. Figures come from the runs
-named below (records in [runs/](runs/README.rst)), made on the commits
-from 28ca27a to the one that records them, except where a run names
-another. The top and the own checks (R70, R71) rest on the R60 tile and
-have not been run again on a later one.
+**Status.** The design is not signed off. This round mended five defects
+that directed tests at the ports found on commit 5ea071e (record
+[runs/r18_port_defects.rst](runs/r18_port_defects.rst)): requests without
+credit held back requests with credit, since every failed try took a pick,
+a grant-slot credit and a speculative decrement of both pools; grants left
+without credit when ``mbist_mode`` was taken; one tile's grants on one
+plane ran four in seven cycles; a ring write refused at ``rst_n`` could
+have been done; and the ``mbist_mode`` synchronizer's paths were timed in
+no mode. The sixth, returns dropped in a four-lane burst of more than ten
+cycles into one E2E macro (design review finding S1), is not mended and
+stays listed. On the mended RTL the bench passes every run, CI passes, the
+mutants pass their bars (28 of 30, 17 of 20 in control) and coverage is
+98.8% of lines and 99.1% of branches. Every level is being laid out again
+on this RTL. The allocator (R81) passes every sign-off check but ``ir`` and
+``record``: setup +19 ps, hold +8 ps at FF, DRC clean; its IR sources still
+come from the top's layout on its old outline. The tile (R81) is routed:
+the route stage reads -161 ps of setup on its extracted wires (the pick
+path from stage macro 3's hold register), TNS -26.5 ns, hold -4 ps at FF,
+and 6 routing violations; its ECO has not run. The top on this RTL is being
+built on the tile's route stage (R82) and has no result yet. The die keeps
+406.08 x 203.04 um (the tile is 145.152 x 97.2 um, the allocator 57.888 x
+123.12 um, the plain channel 6.48 um). Figures from runs R75 and earlier (the tile),
+R70 (the top) and R71 (the own checks) were made on the RTL before the
+mends and are kept in the records for comparison only. Figures come from
+the runs named below (records in [runs/](runs/README.rst)), made on the
+commits from c8407af to the one that records them.
 
-**RTL freeze** is declared at commit 7333105. The last changes were the
-tile intake's winner register (the tile missed setup by 125 ps through the
-slot lookup, run R20), synthesis keeping the RTL's state encoding, and two
-unreachable arms that had been coverage exclusions. Later RTL changes need
-a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 7333105. Later RTL changes need a
+reason from a report, a review or a failing test. The mends of this round
+(c8407af, f7ce786, 5f471fb) each have a failing bench check as theirs.
 
 **Die outline.** The outline goal in the top's limits is at most 84,200
 um2, from the requirements' 54% start. The tile's shape now comes from the
@@ -56,28 +56,29 @@ the trial floorplan meets the goal; the derivation is in the plan.
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after routing and fill (run R75); after placement it is
-[runs/fcc_tile_place.png](runs/fcc_tile_place.png). The allocator's (R43
-build) is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
+The tile after routing and fill of run R75, on the RTL before the mends;
+after placement on the mended RTL (R81) it is
+[runs/fcc_tile_place.png](runs/fcc_tile_place.png). The allocator's (R81)
+is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 ## Targets and results
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.018 ns, hold +0.006 ns (R66, R76); tile: setup -0.034 ns, outputs -0.051 ns, hold -0.005 ns (R75; -0.068 ns in R73, -0.123 ns in R68); top: setup +0.044 ns, hold +0.014 ns, every mode (R70) | runs R66, R76, R75, R70 |
-| sustained grants | at least 3,000 per 1,000 cycles | 3,362 | bench `+test=workload`, run R25 |
-| request to grant | at most 10 cycles uncontended | 9, and 10 with a loan | bench `+test=latency`, run R25 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns (R81); tile: route stage -0.161 ns, hold -0.004 ns, before its ECO (R81); top: not yet built on the mended RTL. Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81, R75, R70 |
+| sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
+| request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
-| MBIST | March C- on 26 macros in at most 20,000 cycles | within 892 cycles on the final netlists (R71); 885 in the bench, and within 963 when started at eleven clock phases (`+test=mbist_clock`) | `check-mbist-final`, run R71; bench |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | run R14 |
-| mutants | 26 of 30, 14 of 20 in control | every level's draw passes | runs R47, R34, R36 |
-| SLVT share | at most 35% of cells | 13.4% over the block (tile 14.4%, allocator 7.6%, top 8.1%), final netlists | `check-slvt`, run R71 |
-| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 140.8 x 95.0 um at 0.54 (R60; 143.9 um in R49); allocator 58.8 x 90.7 um at 0.54; top 406.1 x 203.0 um (82,450 um2), plain channel 10.8 um; the layout check passes at every level (R71) | runs R60, R45, R67; `check-layout-final`, run R71 |
-| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 44,580, 16,436 and 9,858 (with the tiles' copy registers) after synthesis | runs R68, R66, R70 |
-| scan | at most 48 chains of at most 600 flops | 46 chains; shift passes through every chain on the final netlists (1,849 cycles) | `check-scan-final`, run R71 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator passes (R66); tile 0.66% and 0.98% (R69); top passes (R70) | runs R66, R69, R70 |
-| flat timing, all modes, extracted | met | setup -122.6 ps func and mbist (the tile's own paths), shift met; hold -10.4 ps fast (the tile's own scan hop), met slow; 10 budget findings | `check-flat-timing`, `check-budgets`, run R71 |
-| DRC, LVS, antennas | clean | allocator clean (R66, R76); tile: DRC clean, 4 routing violations after the ECO's detailed route, one an M2 short that LVS reports too (R75; R73 had 9 with 3 shorts); top DRC, LVS and routing clean (R70) | runs R66, R76, R75, R70 |
+| MBIST | March C- on 26 macros in at most 20,000 cycles | 885 in the bench at 3539b9a; within 892 cycles on the final netlists before the mends (R71) | bench; `check-mbist-final`, run R71 |
+| coverage | 90% of lines and branches | 98.8% and 99.1% | CI at 3539b9a |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20; allocator's 26 of 30 and 18 of 20 (R81) | CI at 3539b9a, run R81 |
+| SLVT share | at most 35% of cells | 13.4% over the block on the final netlists before the mends; tile 18.9% after its R81 placement | `check-slvt`, run R71; R81 |
+| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top planned at 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82, not yet built). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
+| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 46,471 and 23,309 after synthesis (R81); top 9,858 before the mends (R70) | runs R81, R70 |
+| scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 2.97% and 3.01% against its 1% on sources from the old outline (R81); before the mends the tile read 0.66% and 0.98% (R69) and the top passed (R70) | runs R81, R69, R70 |
+| flat timing, all modes, extracted | met | not yet run on the mended RTL; before the mends setup -122.6 ps (the tile's own paths), hold -10.4 ps, 10 budget findings (R71) | `check-flat-timing`, `check-budgets`, run R71 |
+| DRC, LVS, antennas | clean | allocator clean (R81); tile: 6 routing violations after the route stage, 3 of them M4 shorts (R81); top clean before the mends (R70) | runs R81, R70 |
 
 ## Building and testing
 
@@ -89,7 +90,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
-2eb3b16.
+3539b9a.
 
 `make final` builds every level to GDS and its views (the partitions side by
 side, then the top),
@@ -107,24 +108,32 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Tile (R75): setup -34 ps on 20 endpoints, -51 ps at 15 ``res_data``
-  outputs, hold -5 ps from two scan inputs, 49 slew pins, and 4 routing
-  violations with one short (LVS). The ECO routes every wire again; it
-  needed 40 passes and about 2 h 20 min, and its repair cannot place
-  repeaters on the long output wires (no estimate for new nets).
-- Top (R70): every check passes but ``levels``, which follows the tile.
-- Flat timing on the final data of R68 and R70 (R71) misses by the tile's
-  own -123 ps of setup and -10 ps of hold, and the budgets check has 10 findings (hold at
-  the allocator's ``mnt_ack`` and two tiles' ``evt_overflow[4]``, about 1 ps
-  of setup at two tile outputs).
+- Layout of the mended RTL: the top (R82) is being built on the tile's
+  route stage, and no level has a whole sign-off run on this RTL but the
+  allocator (R81). The tile's ECO reroutes every wire and took about
+  2 h 20 min on the earlier RTL, and the tile's route stage now takes
+  2 h 47 min, so a clean `make signoff` does not fit one working session.
+- Tile (R81, route stage): setup -161 ps on the pick path from stage macro
+  3's hold register, TNS -26.5 ns, hold -4 ps at FF, and 6 routing
+  violations (3 M4 shorts).
+- Allocator (R81): its IR check reads 2.97% and 3.01% against 1% on power
+  sources that are the top's strap crossings on its old outline; they are
+  to be written again from the new top's layout.
+- A four-lane return burst longer than ten cycles into one tile and one
+  E2E macro drops returns (design review finding S1, `make
+  check-return-burst`: 3 to 24 returns in bursts of 11 to 18 cycles). A
+  1R1W macro applies one E2E update a cycle and the return lanes are
+  valid-only, so the integration notes bound the adapter's burst.
 - Hand-off views (`make handoff`) were last written from the R49 tile and
-  the R52 top (R58: 52 files, the manifest check and the consistency step
-  pass, the check fails on a removed and an emptied view); they have not
-  been written again from this round's builds. Since closure left misses,
-  release 1.0 has not been made.
-- A legal return burst longer than ten cycles into one tile and one E2E macro
-  drops returns (design review finding S1). The integration notes bound the
-  adapter's burst.
+  the R52 top (R58); since closure left misses, release 1.0 has not been
+  made.
+- Weaknesses seen this round and not mended: the bench's twelve runs take
+  39.6 to 40.9 s of wall time against the 40 s that the sign-off command
+  recommends; a ring frame sent 14 ring cycles after the previous one was
+  refused with the core idle, while the interface specification's access
+  time of 8 cycles would allow it (15 passes, and the specification's
+  16-cycle frame spacing holds); a failed loan's E2E refund can still count
+  a second clip after a return filled the pool.
 
 ## Documents
 
