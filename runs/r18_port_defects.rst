@@ -146,3 +146,8 @@ the central pick across about 60 um.
 The tile's ECO was not run in this session: it routes every wire again and
 would not have ended within it. The top (R82) is being built on the tile's
 route stage in a second build folder (``make ECO_REPAIR_fcc_tile=0``).
+
+The allocator's and the tile's power sources were written again with
+``signoff/partition_sources.py`` from R82's top floorplan (406.08 x
+203.04 um). On them the allocator's IR check reads 0.84% (``signoff run
+--only ir``), within its 1%.

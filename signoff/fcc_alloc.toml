@@ -108,5 +108,5 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 # crossing, so those points are its power sources. Written by
 # signoff/partition_sources.py from the top's layout and this level's own.
 [power]
-sources.VDD = [["M5", 2.256, 2.352], ["M5", 2.256, 10.992], ["M5", 2.256, 19.632], ["M5", 2.256, 28.272], ["M5", 2.256, 36.912], ["M5", 2.256, 45.552], ["M5", 2.256, 54.192], ["M5", 2.256, 62.832], ["M5", 2.256, 71.472], ["M5", 2.256, 80.112], ["M5", 2.256, 88.752], ["M5", 6.576, 2.352], ["M5", 6.576, 10.992], ["M5", 6.576, 19.632], ["M5", 6.576, 28.272], ["M5", 6.576, 36.912], ["M5", 6.576, 45.552], ["M5", 6.576, 54.192], ["M5", 6.576, 62.832], ["M5", 6.576, 71.472], ["M5", 6.576, 80.112], ["M5", 6.576, 88.752], ["M5", 10.896, 2.352], ["M5", 10.896, 10.992], ["M5", 10.896, 19.632], ["M5", 10.896, 28.272], ["M5", 10.896, 36.912], ["M5", 10.896, 45.552], ["M5", 10.896, 54.192], ["M5", 10.896, 62.832], ["M5", 10.896, 71.472], ["M5", 10.896, 80.112], ["M5", 10.896, 88.752], ["M5", 15.216, 2.352], ["M5", 15.216, 10.992], ["M5", 15.216, 19.632], ["M5", 15.216, 28.272], ["M5", 15.216, 36.912], ["M5", 15.216, 45.552], ["M5", 15.216, 54.192], ["M5", 15.216, 62.832], ["M5", 15.216, 71.472], ["M5", 15.216, 80.112], ["M5", 15.216, 88.752], ["M5", 19.536, 2.352], ["M5", 19.536, 10.992], ["M5", 19.536, 19.632], ["M5", 19.536, 28.272], ["M5", 19.536, 36.912], ["M5", 19.536, 45.552], ["M5", 19.536, 54.192], ["M5", 19.536, 62.832], ["M5", 19.536, 71.472], ["M5", 19.536, 80.112], ["M5", 19.536, 88.752], ["M5", 23.856, 2.352], ["M5", 23.856, 10.992], ["M5", 23.856, 19.632], ["M5", 23.856, 28.272], ["M5", 23.856, 36.912], ["M5", 23.856, 45.552], ["M5", 23.856, 54.192], ["M5", 23.856, 62.832], ["M5", 23.856, 71.472], ["M5", 23.856, 80.112], ["M5", 23.856, 88.752], ["M5", 28.176, 2.352], ["M5", 28.176, 10.992], ["M5", 28.176, 19.632], ["M5", 28.176, 28.272], ["M5", 28.176, 36.912], ["M5", 28.176, 45.552], ["M5", 28.176, 54.192], ["M5", 28.176, 62.832], ["M5", 28.176, 71.472], ["M5", 28.176, 80.112], ["M5", 28.176, 88.752], ["M5", 32.496, 2.352], ["M5", 32.496, 10.992], ["M5", 32.496, 19.632], ["M5", 32.496, 28.272], ["M5", 32.496, 36.912], ["M5", 32.496, 45.552], ["M5", 32.496, 54.192], ["M5", 32.496, 62.832], ["M5", 32.496, 71.472], ["M5", 32.496, 80.112], ["M5", 32.496, 88.752], ["M5", 36.816, 2.352], ["M5", 36.816, 10.992], ["M5", 36.816, 19.632], ["M5", 36.816, 28.272], ["M5", 36.816, 36.912], ["M5", 36.816, 45.552], ["M5", 36.816, 54.192], ["M5", 36.816, 62.832], ["M5", 36.816, 71.472], ["M5", 36.816, 80.112], ["M5", 36.816, 88.752], ["M5", 41.136, 2.352], ["M5", 41.136, 10.992], ["M5", 41.136, 19.632], ["M5", 41.136, 28.272], ["M5", 41.136, 36.912], ["M5", 41.136, 45.552], ["M5", 41.136, 54.192], ["M5", 41.136, 62.832], ["M5", 41.136, 71.472], ["M5", 41.136, 80.112], ["M5", 41.136, 88.752], ["M5", 45.456, 2.352], ["M5", 45.456, 10.992], ["M5", 45.456, 19.632], ["M5", 45.456, 28.272], ["M5", 45.456, 36.912], ["M5", 45.456, 45.552], ["M5", 45.456, 54.192], ["M5", 45.456, 62.832], ["M5", 45.456, 71.472], ["M5", 45.456, 80.112], ["M5", 45.456, 88.752], ["M5", 49.776, 2.352], ["M5", 49.776, 10.992], ["M5", 49.776, 19.632], ["M5", 49.776, 28.272], ["M5", 49.776, 36.912], ["M5", 49.776, 45.552], ["M5", 49.776, 54.192], ["M5", 49.776, 62.832], ["M5", 49.776, 71.472], ["M5", 49.776, 80.112], ["M5", 49.776, 88.752], ["M5", 54.096, 2.352], ["M5", 54.096, 10.992], ["M5", 54.096, 19.632], ["M5", 54.096, 28.272], ["M5", 54.096, 36.912], ["M5", 54.096, 45.552], ["M5", 54.096, 54.192], ["M5", 54.096, 62.832], ["M5", 54.096, 71.472], ["M5", 54.096, 80.112], ["M5", 54.096, 88.752]]
-sources.VSS = [["M5", 2.064, 1.968], ["M5", 2.064, 10.608], ["M5", 2.064, 19.248], ["M5", 2.064, 27.888], ["M5", 2.064, 36.528], ["M5", 2.064, 45.168], ["M5", 2.064, 53.808], ["M5", 2.064, 62.448], ["M5", 2.064, 71.088], ["M5", 2.064, 79.728], ["M5", 2.064, 88.368], ["M5", 6.384, 1.968], ["M5", 6.384, 10.608], ["M5", 6.384, 19.248], ["M5", 6.384, 27.888], ["M5", 6.384, 36.528], ["M5", 6.384, 45.168], ["M5", 6.384, 53.808], ["M5", 6.384, 62.448], ["M5", 6.384, 71.088], ["M5", 6.384, 79.728], ["M5", 6.384, 88.368], ["M5", 10.704, 1.968], ["M5", 10.704, 10.608], ["M5", 10.704, 19.248], ["M5", 10.704, 27.888], ["M5", 10.704, 36.528], ["M5", 10.704, 45.168], ["M5", 10.704, 53.808], ["M5", 10.704, 62.448], ["M5", 10.704, 71.088], ["M5", 10.704, 79.728], ["M5", 10.704, 88.368], ["M5", 15.024, 1.968], ["M5", 15.024, 10.608], ["M5", 15.024, 19.248], ["M5", 15.024, 27.888], ["M5", 15.024, 36.528], ["M5", 15.024, 45.168], ["M5", 15.024, 53.808], ["M5", 15.024, 62.448], ["M5", 15.024, 71.088], ["M5", 15.024, 79.728], ["M5", 15.024, 88.368], ["M5", 19.344, 1.968], ["M5", 19.344, 10.608], ["M5", 19.344, 19.248], ["M5", 19.344, 27.888], ["M5", 19.344, 36.528], ["M5", 19.344, 45.168], ["M5", 19.344, 53.808], ["M5", 19.344, 62.448], ["M5", 19.344, 71.088], ["M5", 19.344, 79.728], ["M5", 19.344, 88.368], ["M5", 23.664, 1.968], ["M5", 23.664, 10.608], ["M5", 23.664, 19.248], ["M5", 23.664, 27.888], ["M5", 23.664, 36.528], ["M5", 23.664, 45.168], ["M5", 23.664, 53.808], ["M5", 23.664, 62.448], ["M5", 23.664, 71.088], ["M5", 23.664, 79.728], ["M5", 23.664, 88.368], ["M5", 27.984, 1.968], ["M5", 27.984, 10.608], ["M5", 27.984, 19.248], ["M5", 27.984, 27.888], ["M5", 27.984, 36.528], ["M5", 27.984, 45.168], ["M5", 27.984, 53.808], ["M5", 27.984, 62.448], ["M5", 27.984, 71.088], ["M5", 27.984, 79.728], ["M5", 27.984, 88.368], ["M5", 32.304, 1.968], ["M5", 32.304, 10.608], ["M5", 32.304, 19.248], ["M5", 32.304, 27.888], ["M5", 32.304, 36.528], ["M5", 32.304, 45.168], ["M5", 32.304, 53.808], ["M5", 32.304, 62.448], ["M5", 32.304, 71.088], ["M5", 32.304, 79.728], ["M5", 32.304, 88.368], ["M5", 36.624, 1.968], ["M5", 36.624, 10.608], ["M5", 36.624, 19.248], ["M5", 36.624, 27.888], ["M5", 36.624, 36.528], ["M5", 36.624, 45.168], ["M5", 36.624, 53.808], ["M5", 36.624, 62.448], ["M5", 36.624, 71.088], ["M5", 36.624, 79.728], ["M5", 36.624, 88.368], ["M5", 40.944, 1.968], ["M5", 40.944, 10.608], ["M5", 40.944, 19.248], ["M5", 40.944, 27.888], ["M5", 40.944, 36.528], ["M5", 40.944, 45.168], ["M5", 40.944, 53.808], ["M5", 40.944, 62.448], ["M5", 40.944, 71.088], ["M5", 40.944, 79.728], ["M5", 40.944, 88.368], ["M5", 45.264, 1.968], ["M5", 45.264, 10.608], ["M5", 45.264, 19.248], ["M5", 45.264, 27.888], ["M5", 45.264, 36.528], ["M5", 45.264, 45.168], ["M5", 45.264, 53.808], ["M5", 45.264, 62.448], ["M5", 45.264, 71.088], ["M5", 45.264, 79.728], ["M5", 45.264, 88.368], ["M5", 49.584, 1.968], ["M5", 49.584, 10.608], ["M5", 49.584, 19.248], ["M5", 49.584, 27.888], ["M5", 49.584, 36.528], ["M5", 49.584, 45.168], ["M5", 49.584, 53.808], ["M5", 49.584, 62.448], ["M5", 49.584, 71.088], ["M5", 49.584, 79.728], ["M5", 49.584, 88.368], ["M5", 53.904, 1.968], ["M5", 53.904, 10.608], ["M5", 53.904, 19.248], ["M5", 53.904, 27.888], ["M5", 53.904, 36.528], ["M5", 53.904, 45.168], ["M5", 53.904, 53.808], ["M5", 53.904, 62.448], ["M5", 53.904, 71.088], ["M5", 53.904, 79.728], ["M5", 53.904, 88.368]]
+sources.VDD = [["M5", 2.256, 1.272], ["M5", 2.256, 9.912], ["M5", 2.256, 18.552], ["M5", 2.256, 27.192], ["M5", 2.256, 35.832], ["M5", 2.256, 44.472], ["M5", 2.256, 53.112], ["M5", 2.256, 61.752], ["M5", 2.256, 70.392], ["M5", 2.256, 79.032], ["M5", 2.256, 87.672], ["M5", 2.256, 96.312], ["M5", 2.256, 104.952], ["M5", 2.256, 113.592], ["M5", 6.576, 1.272], ["M5", 6.576, 9.912], ["M5", 6.576, 18.552], ["M5", 6.576, 27.192], ["M5", 6.576, 35.832], ["M5", 6.576, 44.472], ["M5", 6.576, 53.112], ["M5", 6.576, 61.752], ["M5", 6.576, 70.392], ["M5", 6.576, 79.032], ["M5", 6.576, 87.672], ["M5", 6.576, 96.312], ["M5", 6.576, 104.952], ["M5", 6.576, 113.592], ["M5", 10.896, 1.272], ["M5", 10.896, 9.912], ["M5", 10.896, 18.552], ["M5", 10.896, 27.192], ["M5", 10.896, 35.832], ["M5", 10.896, 44.472], ["M5", 10.896, 53.112], ["M5", 10.896, 61.752], ["M5", 10.896, 70.392], ["M5", 10.896, 79.032], ["M5", 10.896, 87.672], ["M5", 10.896, 96.312], ["M5", 10.896, 104.952], ["M5", 10.896, 113.592], ["M5", 15.216, 1.272], ["M5", 15.216, 9.912], ["M5", 15.216, 18.552], ["M5", 15.216, 27.192], ["M5", 15.216, 35.832], ["M5", 15.216, 44.472], ["M5", 15.216, 53.112], ["M5", 15.216, 61.752], ["M5", 15.216, 70.392], ["M5", 15.216, 79.032], ["M5", 15.216, 87.672], ["M5", 15.216, 96.312], ["M5", 15.216, 104.952], ["M5", 15.216, 113.592], ["M5", 19.536, 1.272], ["M5", 19.536, 9.912], ["M5", 19.536, 18.552], ["M5", 19.536, 27.192], ["M5", 19.536, 35.832], ["M5", 19.536, 44.472], ["M5", 19.536, 53.112], ["M5", 19.536, 61.752], ["M5", 19.536, 70.392], ["M5", 19.536, 79.032], ["M5", 19.536, 87.672], ["M5", 19.536, 96.312], ["M5", 19.536, 104.952], ["M5", 19.536, 113.592], ["M5", 23.856, 1.272], ["M5", 23.856, 9.912], ["M5", 23.856, 18.552], ["M5", 23.856, 27.192], ["M5", 23.856, 35.832], ["M5", 23.856, 44.472], ["M5", 23.856, 53.112], ["M5", 23.856, 61.752], ["M5", 23.856, 70.392], ["M5", 23.856, 79.032], ["M5", 23.856, 87.672], ["M5", 23.856, 96.312], ["M5", 23.856, 104.952], ["M5", 23.856, 113.592], ["M5", 28.176, 1.272], ["M5", 28.176, 9.912], ["M5", 28.176, 18.552], ["M5", 28.176, 27.192], ["M5", 28.176, 35.832], ["M5", 28.176, 44.472], ["M5", 28.176, 53.112], ["M5", 28.176, 61.752], ["M5", 28.176, 70.392], ["M5", 28.176, 79.032], ["M5", 28.176, 87.672], ["M5", 28.176, 96.312], ["M5", 28.176, 104.952], ["M5", 28.176, 113.592], ["M5", 32.496, 1.272], ["M5", 32.496, 9.912], ["M5", 32.496, 18.552], ["M5", 32.496, 27.192], ["M5", 32.496, 35.832], ["M5", 32.496, 44.472], ["M5", 32.496, 53.112], ["M5", 32.496, 61.752], ["M5", 32.496, 70.392], ["M5", 32.496, 79.032], ["M5", 32.496, 87.672], ["M5", 32.496, 96.312], ["M5", 32.496, 104.952], ["M5", 32.496, 113.592], ["M5", 36.816, 1.272], ["M5", 36.816, 9.912], ["M5", 36.816, 18.552], ["M5", 36.816, 27.192], ["M5", 36.816, 35.832], ["M5", 36.816, 44.472], ["M5", 36.816, 53.112], ["M5", 36.816, 61.752], ["M5", 36.816, 70.392], ["M5", 36.816, 79.032], ["M5", 36.816, 87.672], ["M5", 36.816, 96.312], ["M5", 36.816, 104.952], ["M5", 36.816, 113.592], ["M5", 41.136, 1.272], ["M5", 41.136, 9.912], ["M5", 41.136, 18.552], ["M5", 41.136, 27.192], ["M5", 41.136, 35.832], ["M5", 41.136, 44.472], ["M5", 41.136, 53.112], ["M5", 41.136, 61.752], ["M5", 41.136, 70.392], ["M5", 41.136, 79.032], ["M5", 41.136, 87.672], ["M5", 41.136, 96.312], ["M5", 41.136, 104.952], ["M5", 41.136, 113.592], ["M5", 45.456, 1.272], ["M5", 45.456, 9.912], ["M5", 45.456, 18.552], ["M5", 45.456, 27.192], ["M5", 45.456, 35.832], ["M5", 45.456, 44.472], ["M5", 45.456, 53.112], ["M5", 45.456, 61.752], ["M5", 45.456, 70.392], ["M5", 45.456, 79.032], ["M5", 45.456, 87.672], ["M5", 45.456, 96.312], ["M5", 45.456, 104.952], ["M5", 45.456, 113.592], ["M5", 49.776, 1.272], ["M5", 49.776, 9.912], ["M5", 49.776, 18.552], ["M5", 49.776, 27.192], ["M5", 49.776, 35.832], ["M5", 49.776, 44.472], ["M5", 49.776, 53.112], ["M5", 49.776, 61.752], ["M5", 49.776, 70.392], ["M5", 49.776, 79.032], ["M5", 49.776, 87.672], ["M5", 49.776, 96.312], ["M5", 49.776, 104.952], ["M5", 49.776, 113.592], ["M5", 54.096, 1.272], ["M5", 54.096, 9.912], ["M5", 54.096, 18.552], ["M5", 54.096, 27.192], ["M5", 54.096, 35.832], ["M5", 54.096, 44.472], ["M5", 54.096, 53.112], ["M5", 54.096, 61.752], ["M5", 54.096, 70.392], ["M5", 54.096, 79.032], ["M5", 54.096, 87.672], ["M5", 54.096, 96.312], ["M5", 54.096, 104.952], ["M5", 54.096, 113.592]]
+sources.VSS = [["M5", 2.064, 9.528], ["M5", 2.064, 18.168], ["M5", 2.064, 26.808], ["M5", 2.064, 35.448], ["M5", 2.064, 44.088], ["M5", 2.064, 52.728], ["M5", 2.064, 61.368], ["M5", 2.064, 70.008], ["M5", 2.064, 78.648], ["M5", 2.064, 87.288], ["M5", 2.064, 95.928], ["M5", 2.064, 104.568], ["M5", 2.064, 113.208], ["M5", 2.064, 121.848], ["M5", 6.384, 9.528], ["M5", 6.384, 18.168], ["M5", 6.384, 26.808], ["M5", 6.384, 35.448], ["M5", 6.384, 44.088], ["M5", 6.384, 52.728], ["M5", 6.384, 61.368], ["M5", 6.384, 70.008], ["M5", 6.384, 78.648], ["M5", 6.384, 87.288], ["M5", 6.384, 95.928], ["M5", 6.384, 104.568], ["M5", 6.384, 113.208], ["M5", 6.384, 121.848], ["M5", 10.704, 9.528], ["M5", 10.704, 18.168], ["M5", 10.704, 26.808], ["M5", 10.704, 35.448], ["M5", 10.704, 44.088], ["M5", 10.704, 52.728], ["M5", 10.704, 61.368], ["M5", 10.704, 70.008], ["M5", 10.704, 78.648], ["M5", 10.704, 87.288], ["M5", 10.704, 95.928], ["M5", 10.704, 104.568], ["M5", 10.704, 113.208], ["M5", 10.704, 121.848], ["M5", 15.024, 9.528], ["M5", 15.024, 18.168], ["M5", 15.024, 26.808], ["M5", 15.024, 35.448], ["M5", 15.024, 44.088], ["M5", 15.024, 52.728], ["M5", 15.024, 61.368], ["M5", 15.024, 70.008], ["M5", 15.024, 78.648], ["M5", 15.024, 87.288], ["M5", 15.024, 95.928], ["M5", 15.024, 104.568], ["M5", 15.024, 113.208], ["M5", 15.024, 121.848], ["M5", 19.344, 9.528], ["M5", 19.344, 18.168], ["M5", 19.344, 26.808], ["M5", 19.344, 35.448], ["M5", 19.344, 44.088], ["M5", 19.344, 52.728], ["M5", 19.344, 61.368], ["M5", 19.344, 70.008], ["M5", 19.344, 78.648], ["M5", 19.344, 87.288], ["M5", 19.344, 95.928], ["M5", 19.344, 104.568], ["M5", 19.344, 113.208], ["M5", 19.344, 121.848], ["M5", 23.664, 9.528], ["M5", 23.664, 18.168], ["M5", 23.664, 26.808], ["M5", 23.664, 35.448], ["M5", 23.664, 44.088], ["M5", 23.664, 52.728], ["M5", 23.664, 61.368], ["M5", 23.664, 70.008], ["M5", 23.664, 78.648], ["M5", 23.664, 87.288], ["M5", 23.664, 95.928], ["M5", 23.664, 104.568], ["M5", 23.664, 113.208], ["M5", 23.664, 121.848], ["M5", 27.984, 9.528], ["M5", 27.984, 18.168], ["M5", 27.984, 26.808], ["M5", 27.984, 35.448], ["M5", 27.984, 44.088], ["M5", 27.984, 52.728], ["M5", 27.984, 61.368], ["M5", 27.984, 70.008], ["M5", 27.984, 78.648], ["M5", 27.984, 87.288], ["M5", 27.984, 95.928], ["M5", 27.984, 104.568], ["M5", 27.984, 113.208], ["M5", 27.984, 121.848], ["M5", 32.304, 9.528], ["M5", 32.304, 18.168], ["M5", 32.304, 26.808], ["M5", 32.304, 35.448], ["M5", 32.304, 44.088], ["M5", 32.304, 52.728], ["M5", 32.304, 61.368], ["M5", 32.304, 70.008], ["M5", 32.304, 78.648], ["M5", 32.304, 87.288], ["M5", 32.304, 95.928], ["M5", 32.304, 104.568], ["M5", 32.304, 113.208], ["M5", 32.304, 121.848], ["M5", 36.624, 9.528], ["M5", 36.624, 18.168], ["M5", 36.624, 26.808], ["M5", 36.624, 35.448], ["M5", 36.624, 44.088], ["M5", 36.624, 52.728], ["M5", 36.624, 61.368], ["M5", 36.624, 70.008], ["M5", 36.624, 78.648], ["M5", 36.624, 87.288], ["M5", 36.624, 95.928], ["M5", 36.624, 104.568], ["M5", 36.624, 113.208], ["M5", 36.624, 121.848], ["M5", 40.944, 9.528], ["M5", 40.944, 18.168], ["M5", 40.944, 26.808], ["M5", 40.944, 35.448], ["M5", 40.944, 44.088], ["M5", 40.944, 52.728], ["M5", 40.944, 61.368], ["M5", 40.944, 70.008], ["M5", 40.944, 78.648], ["M5", 40.944, 87.288], ["M5", 40.944, 95.928], ["M5", 40.944, 104.568], ["M5", 40.944, 113.208], ["M5", 40.944, 121.848], ["M5", 45.264, 9.528], ["M5", 45.264, 18.168], ["M5", 45.264, 26.808], ["M5", 45.264, 35.448], ["M5", 45.264, 44.088], ["M5", 45.264, 52.728], ["M5", 45.264, 61.368], ["M5", 45.264, 70.008], ["M5", 45.264, 78.648], ["M5", 45.264, 87.288], ["M5", 45.264, 95.928], ["M5", 45.264, 104.568], ["M5", 45.264, 113.208], ["M5", 45.264, 121.848], ["M5", 49.584, 9.528], ["M5", 49.584, 18.168], ["M5", 49.584, 26.808], ["M5", 49.584, 35.448], ["M5", 49.584, 44.088], ["M5", 49.584, 52.728], ["M5", 49.584, 61.368], ["M5", 49.584, 70.008], ["M5", 49.584, 78.648], ["M5", 49.584, 87.288], ["M5", 49.584, 95.928], ["M5", 49.584, 104.568], ["M5", 49.584, 113.208], ["M5", 49.584, 121.848], ["M5", 53.904, 9.528], ["M5", 53.904, 18.168], ["M5", 53.904, 26.808], ["M5", 53.904, 35.448], ["M5", 53.904, 44.088], ["M5", 53.904, 52.728], ["M5", 53.904, 61.368], ["M5", 53.904, 70.008], ["M5", 53.904, 78.648], ["M5", 53.904, 87.288], ["M5", 53.904, 95.928], ["M5", 53.904, 104.568], ["M5", 53.904, 113.208], ["M5", 53.904, 121.848]]

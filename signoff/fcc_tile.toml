@@ -91,6 +91,15 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "a test control that the partition takes but does not need"
 
+# The tile returns the grant-slot credit of a try that took nothing at its
+# own mark, so it no longer reads the plane field of a completion. The
+# field stays in the partition interface until both partitions are laid
+# out again.
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[9]", "cpl_data[10]"]
+reason = "plane field of a completion, which the tile no longer needs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -98,13 +107,14 @@ stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
 # The top's M6 straps cross the tile's M5 straps and drop a via at each
-# crossing, so those points are its power sources. On the 95.04 um tile
+# crossing, so those points are its power sources. On the 97.2 um tile
 # each copy sits under 11 rows. The copies flipped north to south (u_tile2
 # and u_tile3) see them at other heights. u_tile0's are taken here, since
-# they gave the larger drop on the earlier outline (1.17% and 1.36% against
-# 1.16% and 1.30% from u_tile2's, run R34).
+# they gave the larger drop on an earlier outline (1.17% and 1.36% against
+# 1.16% and 1.30% from u_tile2's, run R34); the two have not been compared
+# on this outline.
 # Written by signoff/partition_sources.py from the top's layout and this
 # level's own.
 [power]
-sources.VDD = [["M5", 2.256, 4.512], ["M5", 2.256, 13.152], ["M5", 2.256, 21.792], ["M5", 2.256, 30.432], ["M5", 2.256, 39.072], ["M5", 2.256, 47.712], ["M5", 2.256, 56.352], ["M5", 2.256, 64.992], ["M5", 2.256, 73.632], ["M5", 2.256, 82.272], ["M5", 2.256, 90.912], ["M5", 2.400, 4.512], ["M5", 2.400, 13.152], ["M5", 2.400, 21.792], ["M5", 2.400, 30.432], ["M5", 2.400, 39.072], ["M5", 2.400, 47.712], ["M5", 2.400, 56.352], ["M5", 2.400, 64.992], ["M5", 2.400, 73.632], ["M5", 2.400, 82.272], ["M5", 2.400, 90.912], ["M5", 6.576, 4.512], ["M5", 6.576, 13.152], ["M5", 6.576, 21.792], ["M5", 6.576, 30.432], ["M5", 6.576, 39.072], ["M5", 6.576, 47.712], ["M5", 6.576, 56.352], ["M5", 6.576, 64.992], ["M5", 6.576, 73.632], ["M5", 6.576, 82.272], ["M5", 6.576, 90.912], ["M5", 6.720, 4.512], ["M5", 6.720, 13.152], ["M5", 6.720, 21.792], ["M5", 6.720, 30.432], ["M5", 6.720, 39.072], ["M5", 6.720, 47.712], ["M5", 6.720, 56.352], ["M5", 6.720, 64.992], ["M5", 6.720, 73.632], ["M5", 6.720, 82.272], ["M5", 6.720, 90.912], ["M5", 10.896, 4.512], ["M5", 10.896, 13.152], ["M5", 10.896, 21.792], ["M5", 10.896, 30.432], ["M5", 10.896, 39.072], ["M5", 10.896, 47.712], ["M5", 10.896, 56.352], ["M5", 10.896, 64.992], ["M5", 10.896, 73.632], ["M5", 10.896, 82.272], ["M5", 10.896, 90.912], ["M5", 15.216, 4.512], ["M5", 15.216, 13.152], ["M5", 15.216, 21.792], ["M5", 15.216, 30.432], ["M5", 15.216, 39.072], ["M5", 15.216, 47.712], ["M5", 15.216, 56.352], ["M5", 15.216, 64.992], ["M5", 15.216, 73.632], ["M5", 15.216, 82.272], ["M5", 15.216, 90.912], ["M5", 19.536, 4.512], ["M5", 19.536, 13.152], ["M5", 19.536, 21.792], ["M5", 19.536, 30.432], ["M5", 19.536, 39.072], ["M5", 19.536, 47.712], ["M5", 19.536, 56.352], ["M5", 19.536, 64.992], ["M5", 19.536, 73.632], ["M5", 19.536, 82.272], ["M5", 19.536, 90.912], ["M5", 23.856, 4.512], ["M5", 23.856, 13.152], ["M5", 23.856, 21.792], ["M5", 23.856, 30.432], ["M5", 23.856, 39.072], ["M5", 23.856, 47.712], ["M5", 23.856, 56.352], ["M5", 23.856, 64.992], ["M5", 23.856, 73.632], ["M5", 23.856, 82.272], ["M5", 23.856, 90.912], ["M5", 28.176, 4.512], ["M5", 28.176, 13.152], ["M5", 28.176, 21.792], ["M5", 28.176, 30.432], ["M5", 28.176, 39.072], ["M5", 28.176, 47.712], ["M5", 28.176, 56.352], ["M5", 28.176, 64.992], ["M5", 28.176, 73.632], ["M5", 28.176, 82.272], ["M5", 28.176, 90.912], ["M5", 28.320, 4.512], ["M5", 28.320, 13.152], ["M5", 28.320, 21.792], ["M5", 28.320, 30.432], ["M5", 28.320, 39.072], ["M5", 28.320, 47.712], ["M5", 28.320, 56.352], ["M5", 28.320, 64.992], ["M5", 28.320, 73.632], ["M5", 28.320, 82.272], ["M5", 28.320, 90.912], ["M5", 32.496, 4.512], ["M5", 32.496, 13.152], ["M5", 32.496, 21.792], ["M5", 32.496, 30.432], ["M5", 32.496, 39.072], ["M5", 32.496, 47.712], ["M5", 32.496, 56.352], ["M5", 32.496, 64.992], ["M5", 32.496, 73.632], ["M5", 32.496, 82.272], ["M5", 32.496, 90.912], ["M5", 32.640, 4.512], ["M5", 32.640, 13.152], ["M5", 32.640, 21.792], ["M5", 32.640, 30.432], ["M5", 32.640, 39.072], ["M5", 32.640, 47.712], ["M5", 32.640, 56.352], ["M5", 32.640, 64.992], ["M5", 32.640, 73.632], ["M5", 32.640, 82.272], ["M5", 32.640, 90.912], ["M5", 36.816, 4.512], ["M5", 36.816, 13.152], ["M5", 36.816, 21.792], ["M5", 36.816, 30.432], ["M5", 36.816, 39.072], ["M5", 36.816, 47.712], ["M5", 36.816, 56.352], ["M5", 36.816, 64.992], ["M5", 36.816, 73.632], ["M5", 36.816, 82.272], ["M5", 36.816, 90.912], ["M5", 41.136, 4.512], ["M5", 41.136, 13.152], ["M5", 41.136, 21.792], ["M5", 41.136, 30.432], ["M5", 41.136, 39.072], ["M5", 41.136, 47.712], ["M5", 41.136, 56.352], ["M5", 41.136, 64.992], ["M5", 41.136, 73.632], ["M5", 41.136, 82.272], ["M5", 41.136, 90.912], ["M5", 45.456, 4.512], ["M5", 45.456, 13.152], ["M5", 45.456, 21.792], ["M5", 45.456, 30.432], ["M5", 45.456, 39.072], ["M5", 45.456, 47.712], ["M5", 45.456, 56.352], ["M5", 45.456, 64.992], ["M5", 45.456, 73.632], ["M5", 45.456, 82.272], ["M5", 45.456, 90.912], ["M5", 49.776, 4.512], ["M5", 49.776, 13.152], ["M5", 49.776, 21.792], ["M5", 49.776, 30.432], ["M5", 49.776, 39.072], ["M5", 49.776, 47.712], ["M5", 49.776, 56.352], ["M5", 49.776, 64.992], ["M5", 49.776, 73.632], ["M5", 49.776, 82.272], ["M5", 49.776, 90.912], ["M5", 49.920, 4.512], ["M5", 49.920, 13.152], ["M5", 49.920, 21.792], ["M5", 49.920, 30.432], ["M5", 49.920, 39.072], ["M5", 49.920, 47.712], ["M5", 49.920, 56.352], ["M5", 49.920, 64.992], ["M5", 49.920, 73.632], ["M5", 49.920, 82.272], ["M5", 49.920, 90.912], ["M5", 54.096, 4.512], ["M5", 54.096, 13.152], ["M5", 54.096, 21.792], ["M5", 54.096, 30.432], ["M5", 54.096, 39.072], ["M5", 54.096, 47.712], ["M5", 54.096, 56.352], ["M5", 54.096, 64.992], ["M5", 54.096, 73.632], ["M5", 54.096, 82.272], ["M5", 54.096, 90.912], ["M5", 54.240, 4.512], ["M5", 54.240, 13.152], ["M5", 54.240, 21.792], ["M5", 54.240, 30.432], ["M5", 54.240, 39.072], ["M5", 54.240, 47.712], ["M5", 54.240, 56.352], ["M5", 54.240, 64.992], ["M5", 54.240, 73.632], ["M5", 54.240, 82.272], ["M5", 54.240, 90.912], ["M5", 58.416, 4.512], ["M5", 58.416, 13.152], ["M5", 58.416, 21.792], ["M5", 58.416, 30.432], ["M5", 58.416, 39.072], ["M5", 58.416, 47.712], ["M5", 58.416, 56.352], ["M5", 58.416, 64.992], ["M5", 58.416, 73.632], ["M5", 58.416, 82.272], ["M5", 58.416, 90.912], ["M5", 62.736, 4.512], ["M5", 62.736, 13.152], ["M5", 62.736, 21.792], ["M5", 62.736, 30.432], ["M5", 62.736, 39.072], ["M5", 62.736, 47.712], ["M5", 62.736, 56.352], ["M5", 62.736, 64.992], ["M5", 62.736, 73.632], ["M5", 62.736, 82.272], ["M5", 62.736, 90.912], ["M5", 67.056, 4.512], ["M5", 67.056, 13.152], ["M5", 67.056, 21.792], ["M5", 67.056, 30.432], ["M5", 67.056, 39.072], ["M5", 67.056, 47.712], ["M5", 67.056, 56.352], ["M5", 67.056, 64.992], ["M5", 67.056, 73.632], ["M5", 67.056, 82.272], ["M5", 67.056, 90.912], ["M5", 71.376, 4.512], ["M5", 71.376, 13.152], ["M5", 71.376, 21.792], ["M5", 71.376, 30.432], ["M5", 71.376, 39.072], ["M5", 71.376, 47.712], ["M5", 71.376, 56.352], ["M5", 71.376, 64.992], ["M5", 71.376, 73.632], ["M5", 71.376, 82.272], ["M5", 71.376, 90.912], ["M5", 75.696, 4.512], ["M5", 75.696, 13.152], ["M5", 75.696, 21.792], ["M5", 75.696, 30.432], ["M5", 75.696, 39.072], ["M5", 75.696, 47.712], ["M5", 75.696, 56.352], ["M5", 75.696, 64.992], ["M5", 75.696, 73.632], ["M5", 75.696, 82.272], ["M5", 75.696, 90.912], ["M5", 75.840, 4.512], ["M5", 75.840, 13.152], ["M5", 75.840, 21.792], ["M5", 75.840, 30.432], ["M5", 75.840, 39.072], ["M5", 75.840, 47.712], ["M5", 75.840, 56.352], ["M5", 75.840, 64.992], ["M5", 75.840, 73.632], ["M5", 75.840, 82.272], ["M5", 75.840, 90.912], ["M5", 80.016, 4.512], ["M5", 80.016, 13.152], ["M5", 80.016, 21.792], ["M5", 80.016, 30.432], ["M5", 80.016, 39.072], ["M5", 80.016, 47.712], ["M5", 80.016, 56.352], ["M5", 80.016, 64.992], ["M5", 80.016, 73.632], ["M5", 80.016, 82.272], ["M5", 80.016, 90.912], ["M5", 80.160, 4.512], ["M5", 80.160, 13.152], ["M5", 80.160, 21.792], ["M5", 80.160, 30.432], ["M5", 80.160, 39.072], ["M5", 80.160, 47.712], ["M5", 80.160, 56.352], ["M5", 80.160, 64.992], ["M5", 80.160, 73.632], ["M5", 80.160, 82.272], ["M5", 80.160, 90.912], ["M5", 84.336, 4.512], ["M5", 84.336, 13.152], ["M5", 84.336, 21.792], ["M5", 84.336, 30.432], ["M5", 84.336, 39.072], ["M5", 84.336, 47.712], ["M5", 84.336, 56.352], ["M5", 84.336, 64.992], ["M5", 84.336, 73.632], ["M5", 84.336, 82.272], ["M5", 84.336, 90.912], ["M5", 88.656, 4.512], ["M5", 88.656, 13.152], ["M5", 88.656, 21.792], ["M5", 88.656, 30.432], ["M5", 88.656, 39.072], ["M5", 88.656, 47.712], ["M5", 88.656, 56.352], ["M5", 88.656, 64.992], ["M5", 88.656, 73.632], ["M5", 88.656, 82.272], ["M5", 88.656, 90.912], ["M5", 92.976, 4.512], ["M5", 92.976, 13.152], ["M5", 92.976, 21.792], ["M5", 92.976, 30.432], ["M5", 92.976, 39.072], ["M5", 92.976, 47.712], ["M5", 92.976, 56.352], ["M5", 92.976, 64.992], ["M5", 92.976, 73.632], ["M5", 92.976, 82.272], ["M5", 92.976, 90.912], ["M5", 97.296, 4.512], ["M5", 97.296, 13.152], ["M5", 97.296, 21.792], ["M5", 97.296, 30.432], ["M5", 97.296, 39.072], ["M5", 97.296, 47.712], ["M5", 97.296, 56.352], ["M5", 97.296, 64.992], ["M5", 97.296, 73.632], ["M5", 97.296, 82.272], ["M5", 97.296, 90.912], ["M5", 101.616, 4.512], ["M5", 101.616, 13.152], ["M5", 101.616, 21.792], ["M5", 101.616, 30.432], ["M5", 101.616, 39.072], ["M5", 101.616, 47.712], ["M5", 101.616, 56.352], ["M5", 101.616, 64.992], ["M5", 101.616, 73.632], ["M5", 101.616, 82.272], ["M5", 101.616, 90.912], ["M5", 101.760, 4.512], ["M5", 101.760, 13.152], ["M5", 101.760, 21.792], ["M5", 101.760, 30.432], ["M5", 101.760, 39.072], ["M5", 101.760, 47.712], ["M5", 101.760, 56.352], ["M5", 101.760, 64.992], ["M5", 101.760, 73.632], ["M5", 101.760, 82.272], ["M5", 101.760, 90.912], ["M5", 105.936, 4.512], ["M5", 105.936, 13.152], ["M5", 105.936, 21.792], ["M5", 105.936, 30.432], ["M5", 105.936, 39.072], ["M5", 105.936, 47.712], ["M5", 105.936, 56.352], ["M5", 105.936, 64.992], ["M5", 105.936, 73.632], ["M5", 105.936, 82.272], ["M5", 105.936, 90.912], ["M5", 106.080, 4.512], ["M5", 106.080, 13.152], ["M5", 106.080, 21.792], ["M5", 106.080, 30.432], ["M5", 106.080, 39.072], ["M5", 106.080, 47.712], ["M5", 106.080, 56.352], ["M5", 106.080, 64.992], ["M5", 106.080, 73.632], ["M5", 106.080, 82.272], ["M5", 106.080, 90.912], ["M5", 110.256, 4.512], ["M5", 110.256, 13.152], ["M5", 110.256, 21.792], ["M5", 110.256, 30.432], ["M5", 110.256, 39.072], ["M5", 110.256, 47.712], ["M5", 110.256, 56.352], ["M5", 110.256, 64.992], ["M5", 110.256, 73.632], ["M5", 110.256, 82.272], ["M5", 110.256, 90.912], ["M5", 114.576, 4.512], ["M5", 114.576, 13.152], ["M5", 114.576, 21.792], ["M5", 114.576, 30.432], ["M5", 114.576, 39.072], ["M5", 114.576, 47.712], ["M5", 114.576, 56.352], ["M5", 114.576, 64.992], ["M5", 114.576, 73.632], ["M5", 114.576, 82.272], ["M5", 114.576, 90.912], ["M5", 118.896, 4.512], ["M5", 118.896, 13.152], ["M5", 118.896, 21.792], ["M5", 118.896, 30.432], ["M5", 118.896, 39.072], ["M5", 118.896, 47.712], ["M5", 118.896, 56.352], ["M5", 118.896, 64.992], ["M5", 118.896, 73.632], ["M5", 118.896, 82.272], ["M5", 118.896, 90.912], ["M5", 123.216, 4.512], ["M5", 123.216, 13.152], ["M5", 123.216, 21.792], ["M5", 123.216, 30.432], ["M5", 123.216, 39.072], ["M5", 123.216, 47.712], ["M5", 123.216, 56.352], ["M5", 123.216, 64.992], ["M5", 123.216, 73.632], ["M5", 123.216, 82.272], ["M5", 123.216, 90.912], ["M5", 127.536, 4.512], ["M5", 127.536, 13.152], ["M5", 127.536, 21.792], ["M5", 127.536, 30.432], ["M5", 127.536, 39.072], ["M5", 127.536, 47.712], ["M5", 127.536, 56.352], ["M5", 127.536, 64.992], ["M5", 127.536, 73.632], ["M5", 127.536, 82.272], ["M5", 127.536, 90.912], ["M5", 131.856, 4.512], ["M5", 131.856, 13.152], ["M5", 131.856, 21.792], ["M5", 131.856, 30.432], ["M5", 131.856, 39.072], ["M5", 131.856, 47.712], ["M5", 131.856, 56.352], ["M5", 131.856, 64.992], ["M5", 131.856, 73.632], ["M5", 131.856, 82.272], ["M5", 131.856, 90.912], ["M5", 136.176, 4.512], ["M5", 136.176, 13.152], ["M5", 136.176, 21.792], ["M5", 136.176, 30.432], ["M5", 136.176, 39.072], ["M5", 136.176, 47.712], ["M5", 136.176, 56.352], ["M5", 136.176, 64.992], ["M5", 136.176, 73.632], ["M5", 136.176, 82.272], ["M5", 136.176, 90.912]]
-sources.VSS = [["M5", 1.920, 4.128], ["M5", 1.920, 12.768], ["M5", 1.920, 21.408], ["M5", 1.920, 30.048], ["M5", 1.920, 38.688], ["M5", 1.920, 47.328], ["M5", 1.920, 55.968], ["M5", 1.920, 64.608], ["M5", 1.920, 73.248], ["M5", 1.920, 81.888], ["M5", 1.920, 90.528], ["M5", 2.064, 4.128], ["M5", 2.064, 12.768], ["M5", 2.064, 21.408], ["M5", 2.064, 30.048], ["M5", 2.064, 38.688], ["M5", 2.064, 47.328], ["M5", 2.064, 55.968], ["M5", 2.064, 64.608], ["M5", 2.064, 73.248], ["M5", 2.064, 81.888], ["M5", 2.064, 90.528], ["M5", 6.240, 4.128], ["M5", 6.240, 12.768], ["M5", 6.240, 21.408], ["M5", 6.240, 30.048], ["M5", 6.240, 38.688], ["M5", 6.240, 47.328], ["M5", 6.240, 55.968], ["M5", 6.240, 64.608], ["M5", 6.240, 73.248], ["M5", 6.240, 81.888], ["M5", 6.240, 90.528], ["M5", 6.384, 4.128], ["M5", 6.384, 12.768], ["M5", 6.384, 21.408], ["M5", 6.384, 30.048], ["M5", 6.384, 38.688], ["M5", 6.384, 47.328], ["M5", 6.384, 55.968], ["M5", 6.384, 64.608], ["M5", 6.384, 73.248], ["M5", 6.384, 81.888], ["M5", 6.384, 90.528], ["M5", 10.704, 4.128], ["M5", 10.704, 12.768], ["M5", 10.704, 21.408], ["M5", 10.704, 30.048], ["M5", 10.704, 38.688], ["M5", 10.704, 47.328], ["M5", 10.704, 55.968], ["M5", 10.704, 64.608], ["M5", 10.704, 73.248], ["M5", 10.704, 81.888], ["M5", 10.704, 90.528], ["M5", 15.024, 4.128], ["M5", 15.024, 12.768], ["M5", 15.024, 21.408], ["M5", 15.024, 30.048], ["M5", 15.024, 38.688], ["M5", 15.024, 47.328], ["M5", 15.024, 55.968], ["M5", 15.024, 64.608], ["M5", 15.024, 73.248], ["M5", 15.024, 81.888], ["M5", 15.024, 90.528], ["M5", 19.344, 4.128], ["M5", 19.344, 12.768], ["M5", 19.344, 21.408], ["M5", 19.344, 30.048], ["M5", 19.344, 38.688], ["M5", 19.344, 47.328], ["M5", 19.344, 55.968], ["M5", 19.344, 64.608], ["M5", 19.344, 73.248], ["M5", 19.344, 81.888], ["M5", 19.344, 90.528], ["M5", 23.664, 4.128], ["M5", 23.664, 12.768], ["M5", 23.664, 21.408], ["M5", 23.664, 30.048], ["M5", 23.664, 38.688], ["M5", 23.664, 47.328], ["M5", 23.664, 55.968], ["M5", 23.664, 64.608], ["M5", 23.664, 73.248], ["M5", 23.664, 81.888], ["M5", 23.664, 90.528], ["M5", 27.840, 4.128], ["M5", 27.840, 12.768], ["M5", 27.840, 21.408], ["M5", 27.840, 30.048], ["M5", 27.840, 38.688], ["M5", 27.840, 47.328], ["M5", 27.840, 55.968], ["M5", 27.840, 64.608], ["M5", 27.840, 73.248], ["M5", 27.840, 81.888], ["M5", 27.840, 90.528], ["M5", 27.984, 4.128], ["M5", 27.984, 12.768], ["M5", 27.984, 21.408], ["M5", 27.984, 30.048], ["M5", 27.984, 38.688], ["M5", 27.984, 47.328], ["M5", 27.984, 55.968], ["M5", 27.984, 64.608], ["M5", 27.984, 73.248], ["M5", 27.984, 81.888], ["M5", 27.984, 90.528], ["M5", 32.160, 4.128], ["M5", 32.160, 12.768], ["M5", 32.160, 21.408], ["M5", 32.160, 30.048], ["M5", 32.160, 38.688], ["M5", 32.160, 47.328], ["M5", 32.160, 55.968], ["M5", 32.160, 64.608], ["M5", 32.160, 73.248], ["M5", 32.160, 81.888], ["M5", 32.160, 90.528], ["M5", 32.304, 4.128], ["M5", 32.304, 12.768], ["M5", 32.304, 21.408], ["M5", 32.304, 30.048], ["M5", 32.304, 38.688], ["M5", 32.304, 47.328], ["M5", 32.304, 55.968], ["M5", 32.304, 64.608], ["M5", 32.304, 73.248], ["M5", 32.304, 81.888], ["M5", 32.304, 90.528], ["M5", 36.624, 4.128], ["M5", 36.624, 12.768], ["M5", 36.624, 21.408], ["M5", 36.624, 30.048], ["M5", 36.624, 38.688], ["M5", 36.624, 47.328], ["M5", 36.624, 55.968], ["M5", 36.624, 64.608], ["M5", 36.624, 73.248], ["M5", 36.624, 81.888], ["M5", 36.624, 90.528], ["M5", 40.944, 4.128], ["M5", 40.944, 12.768], ["M5", 40.944, 21.408], ["M5", 40.944, 30.048], ["M5", 40.944, 38.688], ["M5", 40.944, 47.328], ["M5", 40.944, 55.968], ["M5", 40.944, 64.608], ["M5", 40.944, 73.248], ["M5", 40.944, 81.888], ["M5", 40.944, 90.528], ["M5", 45.264, 4.128], ["M5", 45.264, 12.768], ["M5", 45.264, 21.408], ["M5", 45.264, 30.048], ["M5", 45.264, 38.688], ["M5", 45.264, 47.328], ["M5", 45.264, 55.968], ["M5", 45.264, 64.608], ["M5", 45.264, 73.248], ["M5", 45.264, 81.888], ["M5", 45.264, 90.528], ["M5", 49.584, 4.128], ["M5", 49.584, 12.768], ["M5", 49.584, 21.408], ["M5", 49.584, 30.048], ["M5", 49.584, 38.688], ["M5", 49.584, 47.328], ["M5", 49.584, 55.968], ["M5", 49.584, 64.608], ["M5", 49.584, 73.248], ["M5", 49.584, 81.888], ["M5", 49.584, 90.528], ["M5", 53.760, 4.128], ["M5", 53.760, 12.768], ["M5", 53.760, 21.408], ["M5", 53.760, 30.048], ["M5", 53.760, 38.688], ["M5", 53.760, 47.328], ["M5", 53.760, 55.968], ["M5", 53.760, 64.608], ["M5", 53.760, 73.248], ["M5", 53.760, 81.888], ["M5", 53.760, 90.528], ["M5", 53.904, 4.128], ["M5", 53.904, 12.768], ["M5", 53.904, 21.408], ["M5", 53.904, 30.048], ["M5", 53.904, 38.688], ["M5", 53.904, 47.328], ["M5", 53.904, 55.968], ["M5", 53.904, 64.608], ["M5", 53.904, 73.248], ["M5", 53.904, 81.888], ["M5", 53.904, 90.528], ["M5", 58.224, 4.128], ["M5", 58.224, 12.768], ["M5", 58.224, 21.408], ["M5", 58.224, 30.048], ["M5", 58.224, 38.688], ["M5", 58.224, 47.328], ["M5", 58.224, 55.968], ["M5", 58.224, 64.608], ["M5", 58.224, 73.248], ["M5", 58.224, 81.888], ["M5", 58.224, 90.528], ["M5", 62.544, 4.128], ["M5", 62.544, 12.768], ["M5", 62.544, 21.408], ["M5", 62.544, 30.048], ["M5", 62.544, 38.688], ["M5", 62.544, 47.328], ["M5", 62.544, 55.968], ["M5", 62.544, 64.608], ["M5", 62.544, 73.248], ["M5", 62.544, 81.888], ["M5", 62.544, 90.528], ["M5", 66.864, 4.128], ["M5", 66.864, 12.768], ["M5", 66.864, 21.408], ["M5", 66.864, 30.048], ["M5", 66.864, 38.688], ["M5", 66.864, 47.328], ["M5", 66.864, 55.968], ["M5", 66.864, 64.608], ["M5", 66.864, 73.248], ["M5", 66.864, 81.888], ["M5", 66.864, 90.528], ["M5", 71.184, 4.128], ["M5", 71.184, 12.768], ["M5", 71.184, 21.408], ["M5", 71.184, 30.048], ["M5", 71.184, 38.688], ["M5", 71.184, 47.328], ["M5", 71.184, 55.968], ["M5", 71.184, 64.608], ["M5", 71.184, 73.248], ["M5", 71.184, 81.888], ["M5", 71.184, 90.528], ["M5", 75.360, 4.128], ["M5", 75.360, 12.768], ["M5", 75.360, 21.408], ["M5", 75.360, 30.048], ["M5", 75.360, 38.688], ["M5", 75.360, 47.328], ["M5", 75.360, 55.968], ["M5", 75.360, 64.608], ["M5", 75.360, 73.248], ["M5", 75.360, 81.888], ["M5", 75.360, 90.528], ["M5", 75.504, 4.128], ["M5", 75.504, 12.768], ["M5", 75.504, 21.408], ["M5", 75.504, 30.048], ["M5", 75.504, 38.688], ["M5", 75.504, 47.328], ["M5", 75.504, 55.968], ["M5", 75.504, 64.608], ["M5", 75.504, 73.248], ["M5", 75.504, 81.888], ["M5", 75.504, 90.528], ["M5", 79.680, 4.128], ["M5", 79.680, 12.768], ["M5", 79.680, 21.408], ["M5", 79.680, 30.048], ["M5", 79.680, 38.688], ["M5", 79.680, 47.328], ["M5", 79.680, 55.968], ["M5", 79.680, 64.608], ["M5", 79.680, 73.248], ["M5", 79.680, 81.888], ["M5", 79.680, 90.528], ["M5", 79.824, 4.128], ["M5", 79.824, 12.768], ["M5", 79.824, 21.408], ["M5", 79.824, 30.048], ["M5", 79.824, 38.688], ["M5", 79.824, 47.328], ["M5", 79.824, 55.968], ["M5", 79.824, 64.608], ["M5", 79.824, 73.248], ["M5", 79.824, 81.888], ["M5", 79.824, 90.528], ["M5", 84.144, 4.128], ["M5", 84.144, 12.768], ["M5", 84.144, 21.408], ["M5", 84.144, 30.048], ["M5", 84.144, 38.688], ["M5", 84.144, 47.328], ["M5", 84.144, 55.968], ["M5", 84.144, 64.608], ["M5", 84.144, 73.248], ["M5", 84.144, 81.888], ["M5", 84.144, 90.528], ["M5", 88.464, 4.128], ["M5", 88.464, 12.768], ["M5", 88.464, 21.408], ["M5", 88.464, 30.048], ["M5", 88.464, 38.688], ["M5", 88.464, 47.328], ["M5", 88.464, 55.968], ["M5", 88.464, 64.608], ["M5", 88.464, 73.248], ["M5", 88.464, 81.888], ["M5", 88.464, 90.528], ["M5", 92.784, 4.128], ["M5", 92.784, 12.768], ["M5", 92.784, 21.408], ["M5", 92.784, 30.048], ["M5", 92.784, 38.688], ["M5", 92.784, 47.328], ["M5", 92.784, 55.968], ["M5", 92.784, 64.608], ["M5", 92.784, 73.248], ["M5", 92.784, 81.888], ["M5", 92.784, 90.528], ["M5", 97.104, 4.128], ["M5", 97.104, 12.768], ["M5", 97.104, 21.408], ["M5", 97.104, 30.048], ["M5", 97.104, 38.688], ["M5", 97.104, 47.328], ["M5", 97.104, 55.968], ["M5", 97.104, 64.608], ["M5", 97.104, 73.248], ["M5", 97.104, 81.888], ["M5", 97.104, 90.528], ["M5", 101.280, 4.128], ["M5", 101.280, 12.768], ["M5", 101.280, 21.408], ["M5", 101.280, 30.048], ["M5", 101.280, 38.688], ["M5", 101.280, 47.328], ["M5", 101.280, 55.968], ["M5", 101.280, 64.608], ["M5", 101.280, 73.248], ["M5", 101.280, 81.888], ["M5", 101.280, 90.528], ["M5", 101.424, 4.128], ["M5", 101.424, 12.768], ["M5", 101.424, 21.408], ["M5", 101.424, 30.048], ["M5", 101.424, 38.688], ["M5", 101.424, 47.328], ["M5", 101.424, 55.968], ["M5", 101.424, 64.608], ["M5", 101.424, 73.248], ["M5", 101.424, 81.888], ["M5", 101.424, 90.528], ["M5", 105.600, 4.128], ["M5", 105.600, 12.768], ["M5", 105.600, 21.408], ["M5", 105.600, 30.048], ["M5", 105.600, 38.688], ["M5", 105.600, 47.328], ["M5", 105.600, 55.968], ["M5", 105.600, 64.608], ["M5", 105.600, 73.248], ["M5", 105.600, 81.888], ["M5", 105.600, 90.528], ["M5", 105.744, 4.128], ["M5", 105.744, 12.768], ["M5", 105.744, 21.408], ["M5", 105.744, 30.048], ["M5", 105.744, 38.688], ["M5", 105.744, 47.328], ["M5", 105.744, 55.968], ["M5", 105.744, 64.608], ["M5", 105.744, 73.248], ["M5", 105.744, 81.888], ["M5", 105.744, 90.528], ["M5", 110.064, 4.128], ["M5", 110.064, 12.768], ["M5", 110.064, 21.408], ["M5", 110.064, 30.048], ["M5", 110.064, 38.688], ["M5", 110.064, 47.328], ["M5", 110.064, 55.968], ["M5", 110.064, 64.608], ["M5", 110.064, 73.248], ["M5", 110.064, 81.888], ["M5", 110.064, 90.528], ["M5", 114.384, 4.128], ["M5", 114.384, 12.768], ["M5", 114.384, 21.408], ["M5", 114.384, 30.048], ["M5", 114.384, 38.688], ["M5", 114.384, 47.328], ["M5", 114.384, 55.968], ["M5", 114.384, 64.608], ["M5", 114.384, 73.248], ["M5", 114.384, 81.888], ["M5", 114.384, 90.528], ["M5", 118.704, 4.128], ["M5", 118.704, 12.768], ["M5", 118.704, 21.408], ["M5", 118.704, 30.048], ["M5", 118.704, 38.688], ["M5", 118.704, 47.328], ["M5", 118.704, 55.968], ["M5", 118.704, 64.608], ["M5", 118.704, 73.248], ["M5", 118.704, 81.888], ["M5", 118.704, 90.528], ["M5", 123.024, 4.128], ["M5", 123.024, 12.768], ["M5", 123.024, 21.408], ["M5", 123.024, 30.048], ["M5", 123.024, 38.688], ["M5", 123.024, 47.328], ["M5", 123.024, 55.968], ["M5", 123.024, 64.608], ["M5", 123.024, 73.248], ["M5", 123.024, 81.888], ["M5", 123.024, 90.528], ["M5", 127.344, 4.128], ["M5", 127.344, 12.768], ["M5", 127.344, 21.408], ["M5", 127.344, 30.048], ["M5", 127.344, 38.688], ["M5", 127.344, 47.328], ["M5", 127.344, 55.968], ["M5", 127.344, 64.608], ["M5", 127.344, 73.248], ["M5", 127.344, 81.888], ["M5", 127.344, 90.528], ["M5", 131.664, 4.128], ["M5", 131.664, 12.768], ["M5", 131.664, 21.408], ["M5", 131.664, 30.048], ["M5", 131.664, 38.688], ["M5", 131.664, 47.328], ["M5", 131.664, 55.968], ["M5", 131.664, 64.608], ["M5", 131.664, 73.248], ["M5", 131.664, 81.888], ["M5", 131.664, 90.528], ["M5", 135.984, 4.128], ["M5", 135.984, 12.768], ["M5", 135.984, 21.408], ["M5", 135.984, 30.048], ["M5", 135.984, 38.688], ["M5", 135.984, 47.328], ["M5", 135.984, 55.968], ["M5", 135.984, 64.608], ["M5", 135.984, 73.248], ["M5", 135.984, 81.888], ["M5", 135.984, 90.528]]
+sources.VDD = [["M5", 2.256, 5.592], ["M5", 2.256, 14.232], ["M5", 2.256, 22.872], ["M5", 2.256, 31.512], ["M5", 2.256, 40.152], ["M5", 2.256, 48.792], ["M5", 2.256, 57.432], ["M5", 2.256, 66.072], ["M5", 2.256, 74.712], ["M5", 2.256, 83.352], ["M5", 2.256, 91.992], ["M5", 2.400, 5.592], ["M5", 2.400, 14.232], ["M5", 2.400, 22.872], ["M5", 2.400, 31.512], ["M5", 2.400, 40.152], ["M5", 2.400, 48.792], ["M5", 2.400, 57.432], ["M5", 2.400, 66.072], ["M5", 2.400, 74.712], ["M5", 2.400, 83.352], ["M5", 2.400, 91.992], ["M5", 6.576, 5.592], ["M5", 6.576, 14.232], ["M5", 6.576, 22.872], ["M5", 6.576, 31.512], ["M5", 6.576, 40.152], ["M5", 6.576, 48.792], ["M5", 6.576, 57.432], ["M5", 6.576, 66.072], ["M5", 6.576, 74.712], ["M5", 6.576, 83.352], ["M5", 6.576, 91.992], ["M5", 6.720, 5.592], ["M5", 6.720, 14.232], ["M5", 6.720, 22.872], ["M5", 6.720, 31.512], ["M5", 6.720, 40.152], ["M5", 6.720, 48.792], ["M5", 6.720, 57.432], ["M5", 6.720, 66.072], ["M5", 6.720, 74.712], ["M5", 6.720, 83.352], ["M5", 6.720, 91.992], ["M5", 10.896, 5.592], ["M5", 10.896, 14.232], ["M5", 10.896, 22.872], ["M5", 10.896, 31.512], ["M5", 10.896, 40.152], ["M5", 10.896, 48.792], ["M5", 10.896, 57.432], ["M5", 10.896, 66.072], ["M5", 10.896, 74.712], ["M5", 10.896, 83.352], ["M5", 10.896, 91.992], ["M5", 15.216, 5.592], ["M5", 15.216, 14.232], ["M5", 15.216, 22.872], ["M5", 15.216, 31.512], ["M5", 15.216, 40.152], ["M5", 15.216, 48.792], ["M5", 15.216, 57.432], ["M5", 15.216, 66.072], ["M5", 15.216, 74.712], ["M5", 15.216, 83.352], ["M5", 15.216, 91.992], ["M5", 19.536, 5.592], ["M5", 19.536, 14.232], ["M5", 19.536, 22.872], ["M5", 19.536, 31.512], ["M5", 19.536, 40.152], ["M5", 19.536, 48.792], ["M5", 19.536, 57.432], ["M5", 19.536, 66.072], ["M5", 19.536, 74.712], ["M5", 19.536, 83.352], ["M5", 19.536, 91.992], ["M5", 23.856, 5.592], ["M5", 23.856, 14.232], ["M5", 23.856, 22.872], ["M5", 23.856, 31.512], ["M5", 23.856, 40.152], ["M5", 23.856, 48.792], ["M5", 23.856, 57.432], ["M5", 23.856, 66.072], ["M5", 23.856, 74.712], ["M5", 23.856, 83.352], ["M5", 23.856, 91.992], ["M5", 28.176, 5.592], ["M5", 28.176, 14.232], ["M5", 28.176, 22.872], ["M5", 28.176, 31.512], ["M5", 28.176, 40.152], ["M5", 28.176, 48.792], ["M5", 28.176, 57.432], ["M5", 28.176, 66.072], ["M5", 28.176, 74.712], ["M5", 28.176, 83.352], ["M5", 28.176, 91.992], ["M5", 28.320, 5.592], ["M5", 28.320, 14.232], ["M5", 28.320, 22.872], ["M5", 28.320, 31.512], ["M5", 28.320, 40.152], ["M5", 28.320, 48.792], ["M5", 28.320, 57.432], ["M5", 28.320, 66.072], ["M5", 28.320, 74.712], ["M5", 28.320, 83.352], ["M5", 28.320, 91.992], ["M5", 32.496, 5.592], ["M5", 32.496, 14.232], ["M5", 32.496, 22.872], ["M5", 32.496, 31.512], ["M5", 32.496, 40.152], ["M5", 32.496, 48.792], ["M5", 32.496, 57.432], ["M5", 32.496, 66.072], ["M5", 32.496, 74.712], ["M5", 32.496, 83.352], ["M5", 32.496, 91.992], ["M5", 32.640, 5.592], ["M5", 32.640, 14.232], ["M5", 32.640, 22.872], ["M5", 32.640, 31.512], ["M5", 32.640, 40.152], ["M5", 32.640, 48.792], ["M5", 32.640, 57.432], ["M5", 32.640, 66.072], ["M5", 32.640, 74.712], ["M5", 32.640, 83.352], ["M5", 32.640, 91.992], ["M5", 36.816, 5.592], ["M5", 36.816, 14.232], ["M5", 36.816, 22.872], ["M5", 36.816, 31.512], ["M5", 36.816, 40.152], ["M5", 36.816, 48.792], ["M5", 36.816, 57.432], ["M5", 36.816, 66.072], ["M5", 36.816, 74.712], ["M5", 36.816, 83.352], ["M5", 36.816, 91.992], ["M5", 41.136, 5.592], ["M5", 41.136, 14.232], ["M5", 41.136, 22.872], ["M5", 41.136, 31.512], ["M5", 41.136, 40.152], ["M5", 41.136, 48.792], ["M5", 41.136, 57.432], ["M5", 41.136, 66.072], ["M5", 41.136, 74.712], ["M5", 41.136, 83.352], ["M5", 41.136, 91.992], ["M5", 45.456, 5.592], ["M5", 45.456, 14.232], ["M5", 45.456, 22.872], ["M5", 45.456, 31.512], ["M5", 45.456, 40.152], ["M5", 45.456, 48.792], ["M5", 45.456, 57.432], ["M5", 45.456, 66.072], ["M5", 45.456, 74.712], ["M5", 45.456, 83.352], ["M5", 45.456, 91.992], ["M5", 49.776, 5.592], ["M5", 49.776, 14.232], ["M5", 49.776, 22.872], ["M5", 49.776, 31.512], ["M5", 49.776, 40.152], ["M5", 49.776, 48.792], ["M5", 49.776, 57.432], ["M5", 49.776, 66.072], ["M5", 49.776, 74.712], ["M5", 49.776, 83.352], ["M5", 49.776, 91.992], ["M5", 49.920, 5.592], ["M5", 49.920, 14.232], ["M5", 49.920, 22.872], ["M5", 49.920, 31.512], ["M5", 49.920, 40.152], ["M5", 49.920, 48.792], ["M5", 49.920, 57.432], ["M5", 49.920, 66.072], ["M5", 49.920, 74.712], ["M5", 49.920, 83.352], ["M5", 49.920, 91.992], ["M5", 54.096, 5.592], ["M5", 54.096, 14.232], ["M5", 54.096, 22.872], ["M5", 54.096, 31.512], ["M5", 54.096, 40.152], ["M5", 54.096, 48.792], ["M5", 54.096, 57.432], ["M5", 54.096, 66.072], ["M5", 54.096, 74.712], ["M5", 54.096, 83.352], ["M5", 54.096, 91.992], ["M5", 54.240, 5.592], ["M5", 54.240, 14.232], ["M5", 54.240, 22.872], ["M5", 54.240, 31.512], ["M5", 54.240, 40.152], ["M5", 54.240, 48.792], ["M5", 54.240, 57.432], ["M5", 54.240, 66.072], ["M5", 54.240, 74.712], ["M5", 54.240, 83.352], ["M5", 54.240, 91.992], ["M5", 58.416, 5.592], ["M5", 58.416, 14.232], ["M5", 58.416, 22.872], ["M5", 58.416, 31.512], ["M5", 58.416, 40.152], ["M5", 58.416, 48.792], ["M5", 58.416, 57.432], ["M5", 58.416, 66.072], ["M5", 58.416, 74.712], ["M5", 58.416, 83.352], ["M5", 58.416, 91.992], ["M5", 62.736, 5.592], ["M5", 62.736, 14.232], ["M5", 62.736, 22.872], ["M5", 62.736, 31.512], ["M5", 62.736, 40.152], ["M5", 62.736, 48.792], ["M5", 62.736, 57.432], ["M5", 62.736, 66.072], ["M5", 62.736, 74.712], ["M5", 62.736, 83.352], ["M5", 62.736, 91.992], ["M5", 67.056, 5.592], ["M5", 67.056, 14.232], ["M5", 67.056, 22.872], ["M5", 67.056, 31.512], ["M5", 67.056, 40.152], ["M5", 67.056, 48.792], ["M5", 67.056, 57.432], ["M5", 67.056, 66.072], ["M5", 67.056, 74.712], ["M5", 67.056, 83.352], ["M5", 67.056, 91.992], ["M5", 71.376, 5.592], ["M5", 71.376, 14.232], ["M5", 71.376, 22.872], ["M5", 71.376, 31.512], ["M5", 71.376, 40.152], ["M5", 71.376, 48.792], ["M5", 71.376, 57.432], ["M5", 71.376, 66.072], ["M5", 71.376, 74.712], ["M5", 71.376, 83.352], ["M5", 71.376, 91.992], ["M5", 75.696, 5.592], ["M5", 75.696, 14.232], ["M5", 75.696, 22.872], ["M5", 75.696, 31.512], ["M5", 75.696, 40.152], ["M5", 75.696, 48.792], ["M5", 75.696, 57.432], ["M5", 75.696, 66.072], ["M5", 75.696, 74.712], ["M5", 75.696, 83.352], ["M5", 75.696, 91.992], ["M5", 75.840, 5.592], ["M5", 75.840, 14.232], ["M5", 75.840, 22.872], ["M5", 75.840, 31.512], ["M5", 75.840, 40.152], ["M5", 75.840, 48.792], ["M5", 75.840, 57.432], ["M5", 75.840, 66.072], ["M5", 75.840, 74.712], ["M5", 75.840, 83.352], ["M5", 75.840, 91.992], ["M5", 80.016, 5.592], ["M5", 80.016, 14.232], ["M5", 80.016, 22.872], ["M5", 80.016, 31.512], ["M5", 80.016, 40.152], ["M5", 80.016, 48.792], ["M5", 80.016, 57.432], ["M5", 80.016, 66.072], ["M5", 80.016, 74.712], ["M5", 80.016, 83.352], ["M5", 80.016, 91.992], ["M5", 80.160, 5.592], ["M5", 80.160, 14.232], ["M5", 80.160, 22.872], ["M5", 80.160, 31.512], ["M5", 80.160, 40.152], ["M5", 80.160, 48.792], ["M5", 80.160, 57.432], ["M5", 80.160, 66.072], ["M5", 80.160, 74.712], ["M5", 80.160, 83.352], ["M5", 80.160, 91.992], ["M5", 84.336, 5.592], ["M5", 84.336, 14.232], ["M5", 84.336, 22.872], ["M5", 84.336, 31.512], ["M5", 84.336, 40.152], ["M5", 84.336, 48.792], ["M5", 84.336, 57.432], ["M5", 84.336, 66.072], ["M5", 84.336, 74.712], ["M5", 84.336, 83.352], ["M5", 84.336, 91.992], ["M5", 88.656, 5.592], ["M5", 88.656, 14.232], ["M5", 88.656, 22.872], ["M5", 88.656, 31.512], ["M5", 88.656, 40.152], ["M5", 88.656, 48.792], ["M5", 88.656, 57.432], ["M5", 88.656, 66.072], ["M5", 88.656, 74.712], ["M5", 88.656, 83.352], ["M5", 88.656, 91.992], ["M5", 92.976, 5.592], ["M5", 92.976, 14.232], ["M5", 92.976, 22.872], ["M5", 92.976, 31.512], ["M5", 92.976, 40.152], ["M5", 92.976, 48.792], ["M5", 92.976, 57.432], ["M5", 92.976, 66.072], ["M5", 92.976, 74.712], ["M5", 92.976, 83.352], ["M5", 92.976, 91.992], ["M5", 97.296, 5.592], ["M5", 97.296, 14.232], ["M5", 97.296, 22.872], ["M5", 97.296, 31.512], ["M5", 97.296, 40.152], ["M5", 97.296, 48.792], ["M5", 97.296, 57.432], ["M5", 97.296, 66.072], ["M5", 97.296, 74.712], ["M5", 97.296, 83.352], ["M5", 97.296, 91.992], ["M5", 101.616, 5.592], ["M5", 101.616, 14.232], ["M5", 101.616, 22.872], ["M5", 101.616, 31.512], ["M5", 101.616, 40.152], ["M5", 101.616, 48.792], ["M5", 101.616, 57.432], ["M5", 101.616, 66.072], ["M5", 101.616, 74.712], ["M5", 101.616, 83.352], ["M5", 101.616, 91.992], ["M5", 101.760, 5.592], ["M5", 101.760, 14.232], ["M5", 101.760, 22.872], ["M5", 101.760, 31.512], ["M5", 101.760, 40.152], ["M5", 101.760, 48.792], ["M5", 101.760, 57.432], ["M5", 101.760, 66.072], ["M5", 101.760, 74.712], ["M5", 101.760, 83.352], ["M5", 101.760, 91.992], ["M5", 105.936, 5.592], ["M5", 105.936, 14.232], ["M5", 105.936, 22.872], ["M5", 105.936, 31.512], ["M5", 105.936, 40.152], ["M5", 105.936, 48.792], ["M5", 105.936, 57.432], ["M5", 105.936, 66.072], ["M5", 105.936, 74.712], ["M5", 105.936, 83.352], ["M5", 105.936, 91.992], ["M5", 106.080, 5.592], ["M5", 106.080, 14.232], ["M5", 106.080, 22.872], ["M5", 106.080, 31.512], ["M5", 106.080, 40.152], ["M5", 106.080, 48.792], ["M5", 106.080, 57.432], ["M5", 106.080, 66.072], ["M5", 106.080, 74.712], ["M5", 106.080, 83.352], ["M5", 106.080, 91.992], ["M5", 110.256, 5.592], ["M5", 110.256, 14.232], ["M5", 110.256, 22.872], ["M5", 110.256, 31.512], ["M5", 110.256, 40.152], ["M5", 110.256, 48.792], ["M5", 110.256, 57.432], ["M5", 110.256, 66.072], ["M5", 110.256, 74.712], ["M5", 110.256, 83.352], ["M5", 110.256, 91.992], ["M5", 114.576, 5.592], ["M5", 114.576, 14.232], ["M5", 114.576, 22.872], ["M5", 114.576, 31.512], ["M5", 114.576, 40.152], ["M5", 114.576, 48.792], ["M5", 114.576, 57.432], ["M5", 114.576, 66.072], ["M5", 114.576, 74.712], ["M5", 114.576, 83.352], ["M5", 114.576, 91.992], ["M5", 118.896, 5.592], ["M5", 118.896, 14.232], ["M5", 118.896, 22.872], ["M5", 118.896, 31.512], ["M5", 118.896, 40.152], ["M5", 118.896, 48.792], ["M5", 118.896, 57.432], ["M5", 118.896, 66.072], ["M5", 118.896, 74.712], ["M5", 118.896, 83.352], ["M5", 118.896, 91.992], ["M5", 123.216, 5.592], ["M5", 123.216, 14.232], ["M5", 123.216, 22.872], ["M5", 123.216, 31.512], ["M5", 123.216, 40.152], ["M5", 123.216, 48.792], ["M5", 123.216, 57.432], ["M5", 123.216, 66.072], ["M5", 123.216, 74.712], ["M5", 123.216, 83.352], ["M5", 123.216, 91.992], ["M5", 127.536, 5.592], ["M5", 127.536, 14.232], ["M5", 127.536, 22.872], ["M5", 127.536, 31.512], ["M5", 127.536, 40.152], ["M5", 127.536, 48.792], ["M5", 127.536, 57.432], ["M5", 127.536, 66.072], ["M5", 127.536, 74.712], ["M5", 127.536, 83.352], ["M5", 127.536, 91.992], ["M5", 131.856, 5.592], ["M5", 131.856, 14.232], ["M5", 131.856, 22.872], ["M5", 131.856, 31.512], ["M5", 131.856, 40.152], ["M5", 131.856, 48.792], ["M5", 131.856, 57.432], ["M5", 131.856, 66.072], ["M5", 131.856, 74.712], ["M5", 131.856, 83.352], ["M5", 131.856, 91.992], ["M5", 136.176, 5.592], ["M5", 136.176, 14.232], ["M5", 136.176, 22.872], ["M5", 136.176, 31.512], ["M5", 136.176, 40.152], ["M5", 136.176, 48.792], ["M5", 136.176, 57.432], ["M5", 136.176, 66.072], ["M5", 136.176, 74.712], ["M5", 136.176, 83.352], ["M5", 136.176, 91.992], ["M5", 140.496, 5.592], ["M5", 140.496, 14.232], ["M5", 140.496, 22.872], ["M5", 140.496, 31.512], ["M5", 140.496, 40.152], ["M5", 140.496, 48.792], ["M5", 140.496, 57.432], ["M5", 140.496, 66.072], ["M5", 140.496, 74.712], ["M5", 140.496, 83.352], ["M5", 140.496, 91.992]]
+sources.VSS = [["M5", 1.920, 5.208], ["M5", 1.920, 13.848], ["M5", 1.920, 22.488], ["M5", 1.920, 31.128], ["M5", 1.920, 39.768], ["M5", 1.920, 48.408], ["M5", 1.920, 57.048], ["M5", 1.920, 65.688], ["M5", 1.920, 74.328], ["M5", 1.920, 82.968], ["M5", 1.920, 91.608], ["M5", 2.064, 5.208], ["M5", 2.064, 13.848], ["M5", 2.064, 22.488], ["M5", 2.064, 31.128], ["M5", 2.064, 39.768], ["M5", 2.064, 48.408], ["M5", 2.064, 57.048], ["M5", 2.064, 65.688], ["M5", 2.064, 74.328], ["M5", 2.064, 82.968], ["M5", 2.064, 91.608], ["M5", 6.240, 5.208], ["M5", 6.240, 13.848], ["M5", 6.240, 22.488], ["M5", 6.240, 31.128], ["M5", 6.240, 39.768], ["M5", 6.240, 48.408], ["M5", 6.240, 57.048], ["M5", 6.240, 65.688], ["M5", 6.240, 74.328], ["M5", 6.240, 82.968], ["M5", 6.240, 91.608], ["M5", 6.384, 5.208], ["M5", 6.384, 13.848], ["M5", 6.384, 22.488], ["M5", 6.384, 31.128], ["M5", 6.384, 39.768], ["M5", 6.384, 48.408], ["M5", 6.384, 57.048], ["M5", 6.384, 65.688], ["M5", 6.384, 74.328], ["M5", 6.384, 82.968], ["M5", 6.384, 91.608], ["M5", 10.704, 5.208], ["M5", 10.704, 13.848], ["M5", 10.704, 22.488], ["M5", 10.704, 31.128], ["M5", 10.704, 39.768], ["M5", 10.704, 48.408], ["M5", 10.704, 57.048], ["M5", 10.704, 65.688], ["M5", 10.704, 74.328], ["M5", 10.704, 82.968], ["M5", 10.704, 91.608], ["M5", 15.024, 5.208], ["M5", 15.024, 13.848], ["M5", 15.024, 22.488], ["M5", 15.024, 31.128], ["M5", 15.024, 39.768], ["M5", 15.024, 48.408], ["M5", 15.024, 57.048], ["M5", 15.024, 65.688], ["M5", 15.024, 74.328], ["M5", 15.024, 82.968], ["M5", 15.024, 91.608], ["M5", 19.344, 5.208], ["M5", 19.344, 13.848], ["M5", 19.344, 22.488], ["M5", 19.344, 31.128], ["M5", 19.344, 39.768], ["M5", 19.344, 48.408], ["M5", 19.344, 57.048], ["M5", 19.344, 65.688], ["M5", 19.344, 74.328], ["M5", 19.344, 82.968], ["M5", 19.344, 91.608], ["M5", 23.664, 5.208], ["M5", 23.664, 13.848], ["M5", 23.664, 22.488], ["M5", 23.664, 31.128], ["M5", 23.664, 39.768], ["M5", 23.664, 48.408], ["M5", 23.664, 57.048], ["M5", 23.664, 65.688], ["M5", 23.664, 74.328], ["M5", 23.664, 82.968], ["M5", 23.664, 91.608], ["M5", 27.840, 5.208], ["M5", 27.840, 13.848], ["M5", 27.840, 22.488], ["M5", 27.840, 31.128], ["M5", 27.840, 39.768], ["M5", 27.840, 48.408], ["M5", 27.840, 57.048], ["M5", 27.840, 65.688], ["M5", 27.840, 74.328], ["M5", 27.840, 82.968], ["M5", 27.840, 91.608], ["M5", 27.984, 5.208], ["M5", 27.984, 13.848], ["M5", 27.984, 22.488], ["M5", 27.984, 31.128], ["M5", 27.984, 39.768], ["M5", 27.984, 48.408], ["M5", 27.984, 57.048], ["M5", 27.984, 65.688], ["M5", 27.984, 74.328], ["M5", 27.984, 82.968], ["M5", 27.984, 91.608], ["M5", 32.160, 5.208], ["M5", 32.160, 13.848], ["M5", 32.160, 22.488], ["M5", 32.160, 31.128], ["M5", 32.160, 39.768], ["M5", 32.160, 48.408], ["M5", 32.160, 57.048], ["M5", 32.160, 65.688], ["M5", 32.160, 74.328], ["M5", 32.160, 82.968], ["M5", 32.160, 91.608], ["M5", 32.304, 5.208], ["M5", 32.304, 13.848], ["M5", 32.304, 22.488], ["M5", 32.304, 31.128], ["M5", 32.304, 39.768], ["M5", 32.304, 48.408], ["M5", 32.304, 57.048], ["M5", 32.304, 65.688], ["M5", 32.304, 74.328], ["M5", 32.304, 82.968], ["M5", 32.304, 91.608], ["M5", 36.624, 5.208], ["M5", 36.624, 13.848], ["M5", 36.624, 22.488], ["M5", 36.624, 31.128], ["M5", 36.624, 39.768], ["M5", 36.624, 48.408], ["M5", 36.624, 57.048], ["M5", 36.624, 65.688], ["M5", 36.624, 74.328], ["M5", 36.624, 82.968], ["M5", 36.624, 91.608], ["M5", 40.944, 5.208], ["M5", 40.944, 13.848], ["M5", 40.944, 22.488], ["M5", 40.944, 31.128], ["M5", 40.944, 39.768], ["M5", 40.944, 48.408], ["M5", 40.944, 57.048], ["M5", 40.944, 65.688], ["M5", 40.944, 74.328], ["M5", 40.944, 82.968], ["M5", 40.944, 91.608], ["M5", 45.264, 5.208], ["M5", 45.264, 13.848], ["M5", 45.264, 22.488], ["M5", 45.264, 31.128], ["M5", 45.264, 39.768], ["M5", 45.264, 48.408], ["M5", 45.264, 57.048], ["M5", 45.264, 65.688], ["M5", 45.264, 74.328], ["M5", 45.264, 82.968], ["M5", 45.264, 91.608], ["M5", 49.584, 5.208], ["M5", 49.584, 13.848], ["M5", 49.584, 22.488], ["M5", 49.584, 31.128], ["M5", 49.584, 39.768], ["M5", 49.584, 48.408], ["M5", 49.584, 57.048], ["M5", 49.584, 65.688], ["M5", 49.584, 74.328], ["M5", 49.584, 82.968], ["M5", 49.584, 91.608], ["M5", 53.760, 5.208], ["M5", 53.760, 13.848], ["M5", 53.760, 22.488], ["M5", 53.760, 31.128], ["M5", 53.760, 39.768], ["M5", 53.760, 48.408], ["M5", 53.760, 57.048], ["M5", 53.760, 65.688], ["M5", 53.760, 74.328], ["M5", 53.760, 82.968], ["M5", 53.760, 91.608], ["M5", 53.904, 5.208], ["M5", 53.904, 13.848], ["M5", 53.904, 22.488], ["M5", 53.904, 31.128], ["M5", 53.904, 39.768], ["M5", 53.904, 48.408], ["M5", 53.904, 57.048], ["M5", 53.904, 65.688], ["M5", 53.904, 74.328], ["M5", 53.904, 82.968], ["M5", 53.904, 91.608], ["M5", 58.224, 5.208], ["M5", 58.224, 13.848], ["M5", 58.224, 22.488], ["M5", 58.224, 31.128], ["M5", 58.224, 39.768], ["M5", 58.224, 48.408], ["M5", 58.224, 57.048], ["M5", 58.224, 65.688], ["M5", 58.224, 74.328], ["M5", 58.224, 82.968], ["M5", 58.224, 91.608], ["M5", 62.544, 5.208], ["M5", 62.544, 13.848], ["M5", 62.544, 22.488], ["M5", 62.544, 31.128], ["M5", 62.544, 39.768], ["M5", 62.544, 48.408], ["M5", 62.544, 57.048], ["M5", 62.544, 65.688], ["M5", 62.544, 74.328], ["M5", 62.544, 82.968], ["M5", 62.544, 91.608], ["M5", 66.864, 5.208], ["M5", 66.864, 13.848], ["M5", 66.864, 22.488], ["M5", 66.864, 31.128], ["M5", 66.864, 39.768], ["M5", 66.864, 48.408], ["M5", 66.864, 57.048], ["M5", 66.864, 65.688], ["M5", 66.864, 74.328], ["M5", 66.864, 82.968], ["M5", 66.864, 91.608], ["M5", 71.184, 5.208], ["M5", 71.184, 13.848], ["M5", 71.184, 22.488], ["M5", 71.184, 31.128], ["M5", 71.184, 39.768], ["M5", 71.184, 48.408], ["M5", 71.184, 57.048], ["M5", 71.184, 65.688], ["M5", 71.184, 74.328], ["M5", 71.184, 82.968], ["M5", 71.184, 91.608], ["M5", 75.360, 5.208], ["M5", 75.360, 13.848], ["M5", 75.360, 22.488], ["M5", 75.360, 31.128], ["M5", 75.360, 39.768], ["M5", 75.360, 48.408], ["M5", 75.360, 57.048], ["M5", 75.360, 65.688], ["M5", 75.360, 74.328], ["M5", 75.360, 82.968], ["M5", 75.360, 91.608], ["M5", 75.504, 5.208], ["M5", 75.504, 13.848], ["M5", 75.504, 22.488], ["M5", 75.504, 31.128], ["M5", 75.504, 39.768], ["M5", 75.504, 48.408], ["M5", 75.504, 57.048], ["M5", 75.504, 65.688], ["M5", 75.504, 74.328], ["M5", 75.504, 82.968], ["M5", 75.504, 91.608], ["M5", 79.680, 5.208], ["M5", 79.680, 13.848], ["M5", 79.680, 22.488], ["M5", 79.680, 31.128], ["M5", 79.680, 39.768], ["M5", 79.680, 48.408], ["M5", 79.680, 57.048], ["M5", 79.680, 65.688], ["M5", 79.680, 74.328], ["M5", 79.680, 82.968], ["M5", 79.680, 91.608], ["M5", 79.824, 5.208], ["M5", 79.824, 13.848], ["M5", 79.824, 22.488], ["M5", 79.824, 31.128], ["M5", 79.824, 39.768], ["M5", 79.824, 48.408], ["M5", 79.824, 57.048], ["M5", 79.824, 65.688], ["M5", 79.824, 74.328], ["M5", 79.824, 82.968], ["M5", 79.824, 91.608], ["M5", 84.144, 5.208], ["M5", 84.144, 13.848], ["M5", 84.144, 22.488], ["M5", 84.144, 31.128], ["M5", 84.144, 39.768], ["M5", 84.144, 48.408], ["M5", 84.144, 57.048], ["M5", 84.144, 65.688], ["M5", 84.144, 74.328], ["M5", 84.144, 82.968], ["M5", 84.144, 91.608], ["M5", 88.464, 5.208], ["M5", 88.464, 13.848], ["M5", 88.464, 22.488], ["M5", 88.464, 31.128], ["M5", 88.464, 39.768], ["M5", 88.464, 48.408], ["M5", 88.464, 57.048], ["M5", 88.464, 65.688], ["M5", 88.464, 74.328], ["M5", 88.464, 82.968], ["M5", 88.464, 91.608], ["M5", 92.784, 5.208], ["M5", 92.784, 13.848], ["M5", 92.784, 22.488], ["M5", 92.784, 31.128], ["M5", 92.784, 39.768], ["M5", 92.784, 48.408], ["M5", 92.784, 57.048], ["M5", 92.784, 65.688], ["M5", 92.784, 74.328], ["M5", 92.784, 82.968], ["M5", 92.784, 91.608], ["M5", 97.104, 5.208], ["M5", 97.104, 13.848], ["M5", 97.104, 22.488], ["M5", 97.104, 31.128], ["M5", 97.104, 39.768], ["M5", 97.104, 48.408], ["M5", 97.104, 57.048], ["M5", 97.104, 65.688], ["M5", 97.104, 74.328], ["M5", 97.104, 82.968], ["M5", 97.104, 91.608], ["M5", 101.280, 5.208], ["M5", 101.280, 13.848], ["M5", 101.280, 22.488], ["M5", 101.280, 31.128], ["M5", 101.280, 39.768], ["M5", 101.280, 48.408], ["M5", 101.280, 57.048], ["M5", 101.280, 65.688], ["M5", 101.280, 74.328], ["M5", 101.280, 82.968], ["M5", 101.280, 91.608], ["M5", 101.424, 5.208], ["M5", 101.424, 13.848], ["M5", 101.424, 22.488], ["M5", 101.424, 31.128], ["M5", 101.424, 39.768], ["M5", 101.424, 48.408], ["M5", 101.424, 57.048], ["M5", 101.424, 65.688], ["M5", 101.424, 74.328], ["M5", 101.424, 82.968], ["M5", 101.424, 91.608], ["M5", 105.600, 5.208], ["M5", 105.600, 13.848], ["M5", 105.600, 22.488], ["M5", 105.600, 31.128], ["M5", 105.600, 39.768], ["M5", 105.600, 48.408], ["M5", 105.600, 57.048], ["M5", 105.600, 65.688], ["M5", 105.600, 74.328], ["M5", 105.600, 82.968], ["M5", 105.600, 91.608], ["M5", 105.744, 5.208], ["M5", 105.744, 13.848], ["M5", 105.744, 22.488], ["M5", 105.744, 31.128], ["M5", 105.744, 39.768], ["M5", 105.744, 48.408], ["M5", 105.744, 57.048], ["M5", 105.744, 65.688], ["M5", 105.744, 74.328], ["M5", 105.744, 82.968], ["M5", 105.744, 91.608], ["M5", 110.064, 5.208], ["M5", 110.064, 13.848], ["M5", 110.064, 22.488], ["M5", 110.064, 31.128], ["M5", 110.064, 39.768], ["M5", 110.064, 48.408], ["M5", 110.064, 57.048], ["M5", 110.064, 65.688], ["M5", 110.064, 74.328], ["M5", 110.064, 82.968], ["M5", 110.064, 91.608], ["M5", 114.384, 5.208], ["M5", 114.384, 13.848], ["M5", 114.384, 22.488], ["M5", 114.384, 31.128], ["M5", 114.384, 39.768], ["M5", 114.384, 48.408], ["M5", 114.384, 57.048], ["M5", 114.384, 65.688], ["M5", 114.384, 74.328], ["M5", 114.384, 82.968], ["M5", 114.384, 91.608], ["M5", 118.704, 5.208], ["M5", 118.704, 13.848], ["M5", 118.704, 22.488], ["M5", 118.704, 31.128], ["M5", 118.704, 39.768], ["M5", 118.704, 48.408], ["M5", 118.704, 57.048], ["M5", 118.704, 65.688], ["M5", 118.704, 74.328], ["M5", 118.704, 82.968], ["M5", 118.704, 91.608], ["M5", 123.024, 5.208], ["M5", 123.024, 13.848], ["M5", 123.024, 22.488], ["M5", 123.024, 31.128], ["M5", 123.024, 39.768], ["M5", 123.024, 48.408], ["M5", 123.024, 57.048], ["M5", 123.024, 65.688], ["M5", 123.024, 74.328], ["M5", 123.024, 82.968], ["M5", 123.024, 91.608], ["M5", 127.344, 5.208], ["M5", 127.344, 13.848], ["M5", 127.344, 22.488], ["M5", 127.344, 31.128], ["M5", 127.344, 39.768], ["M5", 127.344, 48.408], ["M5", 127.344, 57.048], ["M5", 127.344, 65.688], ["M5", 127.344, 74.328], ["M5", 127.344, 82.968], ["M5", 127.344, 91.608], ["M5", 131.664, 5.208], ["M5", 131.664, 13.848], ["M5", 131.664, 22.488], ["M5", 131.664, 31.128], ["M5", 131.664, 39.768], ["M5", 131.664, 48.408], ["M5", 131.664, 57.048], ["M5", 131.664, 65.688], ["M5", 131.664, 74.328], ["M5", 131.664, 82.968], ["M5", 131.664, 91.608], ["M5", 135.984, 5.208], ["M5", 135.984, 13.848], ["M5", 135.984, 22.488], ["M5", 135.984, 31.128], ["M5", 135.984, 39.768], ["M5", 135.984, 48.408], ["M5", 135.984, 57.048], ["M5", 135.984, 65.688], ["M5", 135.984, 74.328], ["M5", 135.984, 82.968], ["M5", 135.984, 91.608], ["M5", 140.304, 5.208], ["M5", 140.304, 13.848], ["M5", 140.304, 22.488], ["M5", 140.304, 31.128], ["M5", 140.304, 39.768], ["M5", 140.304, 48.408], ["M5", 140.304, 57.048], ["M5", 140.304, 65.688], ["M5", 140.304, 74.328], ["M5", 140.304, 82.968], ["M5", 140.304, 91.608]]

@@ -31,9 +31,10 @@ cycles into one E2E macro (design review finding S1), is not mended and
 stays listed. On the mended RTL the bench passes every run, CI passes, the
 mutants pass their bars (28 of 30, 17 of 20 in control) and coverage is
 98.8% of lines and 99.1% of branches. Every level is being laid out again
-on this RTL. The allocator (R81) passes every sign-off check but ``ir`` and
-``record``: setup +19 ps, hold +8 ps at FF, DRC clean; its IR sources still
-come from the top's layout on its old outline. The tile (R81) is routed:
+on this RTL. The allocator (R81) passes every sign-off check: setup +19 ps, hold +8 ps
+at FF, DRC clean, and 0.84% of IR drop once its power sources were written
+from the new top's floorplan (its whole run had read 3.0% on those of the
+old outline, and its figures are now recorded). The tile (R81) is routed:
 the route stage reads -161 ps of setup on its extracted wires (the pick
 path from stage macro 3's hold register), TNS -26.5 ns, hold -4 ps at FF,
 and 6 routing violations; its ECO has not run. The top on this RTL is being
@@ -76,7 +77,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top planned at 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82, not yet built). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 46,471 and 23,309 after synthesis (R81); top 9,858 before the mends (R70) | runs R81, R70 |
 | scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 2.97% and 3.01% against its 1% on sources from the old outline (R81); before the mends the tile read 0.66% and 0.98% (R69) and the top passed (R70) | runs R81, R69, R70 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R81, sources from R82's top); before the mends the tile read 0.66% and 0.98% (R69) and the top passed (R70) | runs R81, R69, R70 |
 | flat timing, all modes, extracted | met | not yet run on the mended RTL; before the mends setup -122.6 ps (the tile's own paths), hold -10.4 ps, 10 budget findings (R71) | `check-flat-timing`, `check-budgets`, run R71 |
 | DRC, LVS, antennas | clean | allocator clean (R81); tile: 6 routing violations after the route stage, 3 of them M4 shorts (R81); top clean before the mends (R70) | runs R81, R70 |
 
@@ -116,9 +117,6 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 - Tile (R81, route stage): setup -161 ps on the pick path from stage macro
   3's hold register, TNS -26.5 ns, hold -4 ps at FF, and 6 routing
   violations (3 M4 shorts).
-- Allocator (R81): its IR check reads 2.97% and 3.01% against 1% on power
-  sources that are the top's strap crossings on its old outline; they are
-  to be written again from the new top's layout.
 - A four-lane return burst longer than ten cycles into one tile and one
   E2E macro drops returns (design review finding S1, `make
   check-return-burst`: 3 to 24 returns in bursts of 11 to 18 cycles). A
