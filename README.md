@@ -31,10 +31,10 @@ cycles into one E2E macro (design review finding S1), is not mended and
 stays listed. On the mended RTL the bench passes every run, CI passes, the
 mutants pass their bars (28 of 30, 17 of 20 in control) and coverage is
 98.8% of lines and 99.1% of branches. Every level is being laid out again
-on this RTL. The allocator (R81) passes every sign-off check: setup +19 ps, hold +8 ps
-at FF, DRC clean, and 0.84% of IR drop once its power sources were written
-from the new top's floorplan (its whole run had read 3.0% on those of the
-old outline, and its figures are now recorded). The tile (R81) is routed:
+on this RTL. The allocator's whole sign-off run (R81) passed every check but ``ir`` and
+``record``: setup +19 ps, hold +8 ps at FF, DRC clean. Its IR check, run
+again on power sources written from the new top's floorplan, reads 0.84%
+(3.0% on those of the old outline), and its figures are now recorded. The tile (R81) is routed:
 the route stage reads -161 ps of setup on its extracted wires (the pick
 path from stage macro 3's hold register), TNS -26.5 ns, hold -4 ps at FF,
 and 6 routing violations; its ECO has not run. The top on this RTL is being
