@@ -151,3 +151,30 @@ The allocator's and the tile's power sources were written again with
 ``signoff/partition_sources.py`` from R82's top floorplan (406.08 x
 203.04 um). On them the allocator's IR check reads 0.84% (``signoff run
 --only ir``), within its 1%.
+
+R82: the tile's sign-off without its ECO, and the top
+-----------------------------------------------------
+
+In a second build folder the tile's route stage passed on unchanged
+(``ECO_REPAIR_fcc_tile=0``), through finish and views, and the top is being
+built on it. The tile's whole sign-off run there is SIGNOFF FAIL (excerpt
+``excerpts/r82_tile_signoff.txt``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.11153 ns, gen_stage[3].u_pool.hold_valid_reg/QN to pick_plane[0]_reg/D; 291 of 10276 endpoints miss
+   fail output_setup/func/SS: -0.14441 ns, res_data[25]_reg/QN to res_data[25]; 10 of 138 endpoints miss
+   fail hold/func/FF: -0.007167 ns, scan_in[4] to u_slots.plane[88]_reg/SI; 22 of 10276 endpoints miss
+   fail slew/func/SS: 217 pins over; worst place10923/A 0.8042 ns (at most 0.32)
+   fail rule/V1.M2.EN.2: 10405 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail rules/Corner_Spacing/M3: 9174 in routing/violations.txt
+   fail shorts: 2 shorts: VDD to net9394, VSS to _44407_
+
+The router's own check counted 6 violations at the end of the route stage;
+the sign-off's routing rules and the kit's deck count thousands, mostly
+corner spacing and V1 enclosure. On the earlier RTL the ECO's full reroute
+left 4 (R75), so the ECO, not the route stage, is what brings the tile
+clean, and it has to run on this RTL too. The structure check also listed
+the completion's plane bits, which the tile no longer reads; they are now
+allowed with that reason until both partitions are laid out again. IR
+(0.73%), equivalence, crossings, gate-level and mutant runs pass.

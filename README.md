@@ -34,10 +34,15 @@ mutants pass their bars (28 of 30, 17 of 20 in control) and coverage is
 on this RTL. The allocator's whole sign-off run (R81) passed every check but ``ir`` and
 ``record``: setup +19 ps, hold +8 ps at FF, DRC clean. Its IR check, run
 again on power sources written from the new top's floorplan, reads 0.84%
-(3.0% on those of the old outline), and its figures are now recorded. The tile (R81) is routed:
-the route stage reads -161 ps of setup on its extracted wires (the pick
-path from stage macro 3's hold register), TNS -26.5 ns, hold -4 ps at FF,
-and 6 routing violations; its ECO has not run. The top on this RTL is being
+(3.0% on those of the old outline), and its figures are now recorded. The tile (R81) is routed, and
+its whole sign-off run on the route stage without the ECO (R82) is SIGNOFF
+FAIL: setup -112 ps inside (the pick path from stage macro 3's hold
+register) and -144 ps at the ``res_data`` outputs, hold -7 ps at FF, 217
+slew pins, and about 13,500 violations of the kit's DRC deck and 14,900 of
+the routing check's rules that its own router did not count (6), with 2
+LVS shorts; its equivalence, crossings, IR (0.73%), gate-level and mutant
+runs pass. R75's ECO, which routes every wire again, had left 4 such
+violations on the earlier RTL; it has not run on this one. The top on this RTL is being
 built on the tile's route stage (R82) and has no result yet. The die keeps
 406.08 x 203.04 um (the tile is 145.152 x 97.2 um, the allocator 57.888 x
 123.12 um, the plain channel 6.48 um). Figures from runs R75 and earlier (the tile),
@@ -66,7 +71,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns (R81); tile: route stage -0.161 ns, hold -0.004 ns, before its ECO (R81); top: not yet built on the mended RTL. Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81, R75, R70 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns (R81); tile without its ECO: setup -0.112 ns, outputs -0.144 ns, hold -0.007 ns (R82); top: not yet built on the mended RTL. Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81, R75, R70 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -79,7 +84,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
 | static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R81, sources from R82's top); before the mends the tile read 0.66% and 0.98% (R69) and the top passed (R70) | runs R81, R69, R70 |
 | flat timing, all modes, extracted | met | not yet run on the mended RTL; before the mends setup -122.6 ps (the tile's own paths), hold -10.4 ps, 10 budget findings (R71) | `check-flat-timing`, `check-budgets`, run R71 |
-| DRC, LVS, antennas | clean | allocator clean (R81); tile: 6 routing violations after the route stage, 3 of them M4 shorts (R81); top clean before the mends (R70) | runs R81, R70 |
+| DRC, LVS, antennas | clean | allocator clean (R81); tile without its ECO: 13,478 DRC-deck violations, 2 LVS shorts (R82); top clean before the mends (R70) | runs R81, R82, R70 |
 
 ## Building and testing
 
@@ -114,9 +119,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   allocator (R81). The tile's ECO reroutes every wire and took about
   2 h 20 min on the earlier RTL, and the tile's route stage now takes
   2 h 47 min, so a clean `make signoff` does not fit one working session.
-- Tile (R81, route stage): setup -161 ps on the pick path from stage macro
-  3's hold register, TNS -26.5 ns, hold -4 ps at FF, and 6 routing
-  violations (3 M4 shorts).
+- Tile (R82 on the R81 route stage, no ECO): the rows of `signoff/pending`
+  for slack, electrical, routing, DRC and LVS.
 - A four-lane return burst longer than ten cycles into one tile and one
   E2E macro drops returns (design review finding S1, `make
   check-return-burst`: 3 to 24 returns in bursts of 11 to 18 cycles). A
