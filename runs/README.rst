@@ -101,6 +101,8 @@ R80   fcc_tile   placement, word-level wakes  -0.013      -0.030    -0.006   7,4
 R81   fcc_tile   placement, wakes by port     +0.006      0.000     -0.007   837       n/a       14,109 die    `R80 <r18_port_defects.rst>`_
 R81   fcc_alloc  whole sign-off run, FAIL     +0.019      0.000     +0.008   0         0         7,127 die     `R80 <r18_port_defects.rst>`_
 R81   fcc_tile   route, extracted (flow)      -0.161      -26.508   -0.004   0         6         14,109 die    `R80 <r18_port_defects.rst>`_
+R81b  fcc_alloc  whole sign-off run, PASS     +0.019      0.000     +0.008   0         0         7,127 die     `R80 <r18_port_defects.rst>`_
+R82   fcc_tile   sign-off, route stage, FAIL  -0.144      n/a       -0.007   0         13,478    14,109 die    `R80 <r18_port_defects.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile and the allocator of R81

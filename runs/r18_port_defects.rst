@@ -178,3 +178,7 @@ clean, and it has to run on this RTL too. The structure check also listed
 the completion's plane bits, which the tile no longer reads; they are now
 allowed with that reason until both partitions are laid out again. IR
 (0.73%), equivalence, crossings, gate-level and mutant runs pass.
+
+A second whole sign-off run of the allocator on the same build, with the new
+sources (R81b), gives SIGNOFF PASS: 28 checks passed (excerpt
+``excerpts/r81b_alloc_signoff.txt``).

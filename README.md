@@ -31,10 +31,10 @@ cycles into one E2E macro (design review finding S1), is not mended and
 stays listed. On the mended RTL the bench passes every run, CI passes, the
 mutants pass their bars (28 of 30, 17 of 20 in control) and coverage is
 98.8% of lines and 99.1% of branches. Every level is being laid out again
-on this RTL. The allocator's whole sign-off run (R81) passed every check but ``ir`` and
-``record``: setup +19 ps, hold +8 ps at FF, DRC clean. Its IR check, run
-again on power sources written from the new top's floorplan, reads 0.84%
-(3.0% on those of the old outline), and its figures are now recorded. The tile (R81) is routed, and
+on this RTL. The allocator gives SIGNOFF PASS (R81b, its whole sign-off run with the
+power sources written from the new top's floorplan): setup +19 ps, hold
++8 ps at FF, DRC clean, IR drop 0.84% (3.0% on the sources of the old
+outline in the first run, R81). The tile (R81) is routed, and
 its whole sign-off run on the route stage without the ECO (R82) is SIGNOFF
 FAIL: setup -112 ps inside (the pick path from stage macro 3's hold
 register) and -144 ps at the ``res_data`` outputs, hold -7 ps at FF, 217
@@ -71,7 +71,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns (R81); tile without its ECO: setup -0.112 ns, outputs -0.144 ns, hold -0.007 ns (R82); top: not yet built on the mended RTL. Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81, R75, R70 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R81b); tile without its ECO: setup -0.112 ns, outputs -0.144 ns, hold -0.007 ns (R82); top: not yet built on the mended RTL. Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81, R75, R70 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -82,7 +82,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top planned at 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82, not yet built). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 46,471 and 23,309 after synthesis (R81); top 9,858 before the mends (R70) | runs R81, R70 |
 | scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R81, sources from R82's top); before the mends the tile read 0.66% and 0.98% (R69) and the top passed (R70) | runs R81, R69, R70 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R81b, sources from R82's top); before the mends the tile read 0.66% and 0.98% (R69) and the top passed (R70) | runs R81, R69, R70 |
 | flat timing, all modes, extracted | met | not yet run on the mended RTL; before the mends setup -122.6 ps (the tile's own paths), hold -10.4 ps, 10 budget findings (R71) | `check-flat-timing`, `check-budgets`, run R71 |
 | DRC, LVS, antennas | clean | allocator clean (R81); tile without its ECO: 13,478 DRC-deck violations, 2 LVS shorts (R82); top clean before the mends (R70) | runs R81, R82, R70 |
 
