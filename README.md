@@ -12,8 +12,8 @@ allocator (`fcc_alloc`) and 26 register-file macros, with MBIST and scan.
 
 ![fcc_top after routing](runs/fcc_top_final.png)
 
-The picture shows the top after routing and fill (run R67, on the RTL
-before this round's mends): the four tiles
+The picture shows the top after routing and fill (run R82, on the mended
+RTL, with the tile's route stage without its ECO): the four tiles
 at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
@@ -42,8 +42,10 @@ slew pins, and about 13,500 violations of the kit's DRC deck and 14,900 of
 the routing check's rules that its own router did not count (6), with 2
 LVS shorts; its equivalence, crossings, IR (0.73%), gate-level and mutant
 runs pass. R75's ECO, which routes every wire again, had left 4 such
-violations on the earlier RTL; it has not run on this one. The top on this RTL is being
-built on the tile's route stage (R82) and has no result yet. The die keeps
+violations on the earlier RTL; it has not run on this one. The top on this RTL (R82) is
+built on that tile and the R81 allocator: +29 ps of setup and +15 ps of
+hold (+5 ps at FF) in the flow's view after its ECO and finish, with no
+routing violations. The die keeps
 406.08 x 203.04 um (the tile is 145.152 x 97.2 um, the allocator 57.888 x
 123.12 um, the plain channel 6.48 um). Figures from runs R75 and earlier (the tile),
 R70 (the top) and R71 (the own checks) were made on the RTL before the
@@ -71,7 +73,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R81b); tile without its ECO: setup -0.112 ns, outputs -0.144 ns, hold -0.007 ns (R82); top: not yet built on the mended RTL. Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81, R75, R70 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R81b); tile without its ECO: setup -0.112 ns, outputs -0.144 ns, hold -0.007 ns (R82); top (R82, flow's view): setup +0.029 ns, hold +0.015 ns, +0.005 ns at FF, sign-off running. Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81, R75, R70 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -79,7 +81,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | coverage | 90% of lines and branches | 98.8% and 99.1% | CI at 3539b9a |
 | mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20; allocator's 26 of 30 and 18 of 20 (R81) | CI at 3539b9a, run R81 |
 | SLVT share | at most 35% of cells | 13.4% over the block on the final netlists before the mends; tile 18.9% after its R81 placement | `check-slvt`, run R71; R81 |
-| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top planned at 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82, not yet built). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
+| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 46,471 and 23,309 after synthesis (R81); top 9,858 before the mends (R70) | runs R81, R70 |
 | scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
 | static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R81b, sources from R82's top); before the mends the tile read 0.66% and 0.98% (R69) and the top passed (R70) | runs R81, R69, R70 |
@@ -114,9 +116,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Layout of the mended RTL: the top (R82) is being built on the tile's
-  route stage, and no level has a whole sign-off run on this RTL but the
-  allocator (R81). The tile's ECO reroutes every wire and took about
+- Layout of the mended RTL: the top (R82) is built on the tile's route
+  stage without the tile's ECO. The tile's ECO reroutes every wire and took about
   2 h 20 min on the earlier RTL, and the tile's route stage now takes
   2 h 47 min, so a clean `make signoff` does not fit one working session.
 - Tile (R82 on the R81 route stage, no ECO): the rows of `signoff/pending`
