@@ -182,3 +182,25 @@ allowed with that reason until both partitions are laid out again. IR
 A second whole sign-off run of the allocator on the same build, with the new
 sources (R81b), gives SIGNOFF PASS: 28 checks passed (excerpt
 ``excerpts/r81b_alloc_signoff.txt``).
+
+The top on that tile and the R81 allocator (R82) met the flow's view after
+its ECO and finish: +29 ps of setup, +15 ps of hold (+5 ps at FF), and its
+ECO's detailed routes ended without violations. Its whole sign-off run is
+SIGNOFF FAIL (excerpt ``excerpts/r82_top_signoff.txt``):
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000457 ns, pt_in[341] to pt_middle[341]_reg/D; 1 of 7680 endpoints miss
+   fail synchroniser/mbist_mode: mbist_mode: matches no crossing that an earlier entry has not taken
+   fail rule/V1.M2.EN.2: 13968 of 'enclosure of V1 by M2 on one side : 5nm' at (149.05, 86.89) ...
+   fail all: 80 % (at least 85), 24 of 30 caught
+   fail fcc_tile: build/signoff/fcc_tile/report.json says FAIL
+
+Setup is +38 ps, IR 1.68%, and routing, LVS, electrical, clocks, gate-level
+and the bench pass. The DRC markers lie over the tiles and are of the
+tile's kinds. The crossing entry that lists ``mbist_mode`` as a
+synchronized input matches nothing, because func and mbist hold the pin by
+case analysis (so that the synchronizer's output is timed), and shift is
+not searched. The checkout of that run held the bench of e4af74a; on the
+same RTL the bench of 3539b9a catches 28 of 30 mutants (CI). Flat timing
+and the budgets check were not run on this RTL.

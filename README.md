@@ -43,9 +43,13 @@ the routing check's rules that its own router did not count (6), with 2
 LVS shorts; its equivalence, crossings, IR (0.73%), gate-level and mutant
 runs pass. R75's ECO, which routes every wire again, had left 4 such
 violations on the earlier RTL; it has not run on this one. The top on this RTL (R82) is
-built on that tile and the R81 allocator: +29 ps of setup and +15 ps of
-hold (+5 ps at FF) in the flow's view after its ECO and finish, with no
-routing violations. The die keeps
+built on that tile and the R81 allocator, and its whole sign-off run is
+SIGNOFF FAIL: setup +38 ps, hold -0.5 ps at FF on one pass-through input,
+IR 1.68%, LVS and routing clean, but 17,486 DRC-deck violations of the
+tile's kinds over the tiles, the ``mbist_mode`` synchronizer entry of its
+crossing list matching nothing (the modes hold the pin), ``levels``
+following the tile, and mutants 24 of 30 with the older bench that its
+checkout held (the bench at this commit catches 28 on the same RTL). The die keeps
 406.08 x 203.04 um (the tile is 145.152 x 97.2 um, the allocator 57.888 x
 123.12 um, the plain channel 6.48 um). Figures from runs R75 and earlier (the tile),
 R70 (the top) and R71 (the own checks) were made on the RTL before the
@@ -73,7 +77,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R81b); tile without its ECO: setup -0.112 ns, outputs -0.144 ns, hold -0.007 ns (R82); top (R82, flow's view): setup +0.029 ns, hold +0.015 ns, +0.005 ns at FF, sign-off running. Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81, R75, R70 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R81b); tile without its ECO: setup -0.112 ns, outputs -0.144 ns, hold -0.007 ns (R82); top: setup +0.038 ns, hold -0.0005 ns at FF (R82). Before the mends: tile -0.034 ns after its ECO (R75), top +0.044 ns (R70) | runs R81b, R82, R75, R70 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -84,9 +88,9 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 46,471 and 23,309 after synthesis (R81); top 9,858 before the mends (R70) | runs R81, R70 |
 | scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R81b, sources from R82's top); before the mends the tile read 0.66% and 0.98% (R69) and the top passed (R70) | runs R81, R69, R70 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R81b, sources from R82's top), tile 0.73% and top 1.68% (R82) | runs R81, R69, R70 |
 | flat timing, all modes, extracted | met | not yet run on the mended RTL; before the mends setup -122.6 ps (the tile's own paths), hold -10.4 ps, 10 budget findings (R71) | `check-flat-timing`, `check-budgets`, run R71 |
-| DRC, LVS, antennas | clean | allocator clean (R81); tile without its ECO: 13,478 DRC-deck violations, 2 LVS shorts (R82); top clean before the mends (R70) | runs R81, R82, R70 |
+| DRC, LVS, antennas | clean | allocator clean (R81b); tile without its ECO: 13,478 DRC-deck violations, 2 LVS shorts (R82); top: routing and LVS clean, 17,486 DRC-deck violations over the tiles (R82) | runs R81, R82, R70 |
 
 ## Building and testing
 
@@ -121,7 +125,12 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   2 h 20 min on the earlier RTL, and the tile's route stage now takes
   2 h 47 min, so a clean `make signoff` does not fit one working session.
 - Tile (R82 on the R81 route stage, no ECO): the rows of `signoff/pending`
-  for slack, electrical, routing, DRC and LVS.
+  for slack, electrical, routing, DRC and LVS. The tile's ECO must run on
+  this RTL; on the earlier one it cleared these kinds of violations.
+- Top (R82): DRC follows the tile, hold misses by 0.5 ps on one
+  pass-through input, the ``mbist_mode`` crossing entry matches nothing
+  because the modes hold the pin, and flat timing and the budgets check
+  have not run on this RTL.
 - A four-lane return burst longer than ten cycles into one tile and one
   E2E macro drops returns (design review finding S1, `make
   check-return-burst`: 3 to 24 returns in bursts of 11 to 18 cycles). A
