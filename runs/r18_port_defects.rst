@@ -204,3 +204,6 @@ case analysis (so that the synchronizer's output is timed), and shift is
 not searched. The checkout of that run held the bench of e4af74a; on the
 same RTL the bench of 3539b9a catches 28 of 30 mutants (CI). Flat timing
 and the budgets check were not run on this RTL.
+Run again on the R82 build with the bench of ff10d17 (``--only
+bench,mutants``), the bench passes 16 of 16 and the mutants pass, 93.3% and
+85.0% (excerpt ``excerpts/r82_top_mutants.txt``).

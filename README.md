@@ -49,7 +49,8 @@ IR 1.68%, LVS and routing clean, but 17,486 DRC-deck violations of the
 tile's kinds over the tiles, the ``mbist_mode`` synchronizer entry of its
 crossing list matching nothing (the modes hold the pin), ``levels``
 following the tile, and mutants 24 of 30 with the older bench that its
-checkout held (the bench at this commit catches 28 on the same RTL). The die keeps
+checkout held; run again with the bench at this commit, the mutants pass
+(28 of 30, 17 of 20). The die keeps
 406.08 x 203.04 um (the tile is 145.152 x 97.2 um, the allocator 57.888 x
 123.12 um, the plain channel 6.48 um). Figures from runs R75 and earlier (the tile),
 R70 (the top) and R71 (the own checks) were made on the RTL before the
