@@ -117,11 +117,13 @@ count that plane k owes plane j for port p, and sends the grant with
 ``borrowed`` set.
 
 A try that finds no credit in one of its pools takes nothing from either
-pool. Only a loan whose lender turns out unable to lend takes E2E credit
-without a grant, and that credit is refunded. The request then stays
-pending, without taking picks, until a return, repay, refund, sweep or ring
-write adds credit to E2E(p,c) or to any stage pool of port p. It is then
-tried again, so requests without credit never delay requests with credit.
+pool. The request then stays pending, without taking picks, until a return,
+repay, refund, sweep or ring write adds credit to E2E(p,c) or to any stage
+pool of port p. It is then tried again, so requests without credit never
+delay requests with credit. Only a loan whose lender turns out unable to
+lend takes E2E credit without a grant. That credit is refunded, and the
+request is tried again only once the refund has reached E2E(p,c), so that
+its grant reports the balance with the credit back.
 
 Returns
 ~~~~~~~

@@ -99,9 +99,10 @@ The allocator reconciles each result in the cycle after it arrives. When
 (tile, plane) and records a borrow in the ledger. In every case it sends the
 tile one completion, ``cpl_valid`` with ``cpl_data``: port, class, plane,
 granted and refund_e2e, which is set when only ``e2e_ok`` is. The tile clears
-the pending slot of a granted completion and applies the refund ahead of
-other work. It marks a try that took nothing in its own pending table, one
-edge after the result, so a completion with granted 0 changes no slot.
+the pending slot of a granted completion. It applies a refund ahead of other
+work and makes the refunded request's slot pending again. It marks every
+other try that took nothing in its own pending table, one edge after the
+result, so a completion with granted 0 and refund_e2e 0 changes no slot.
 
 Grant-slot credits: the tile holds GRANT_FIFO_DEPTH (7) credits for each
 plane. A pick takes one. ``slot_pop[k]`` returns one when a grant of this tile

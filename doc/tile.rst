@@ -123,7 +123,10 @@ The result stage knows the outcome of each try. A try that took nothing goes
 to waiting, except one whose E2E entry had credit and whose stage entry was
 empty while another plane could lend but no claim was made (``lend_ready`` 0,
 or the lender's macro avoided in that cycle). That try goes back to pending.
-A failed loan goes to waiting too.
+A failed loan took an E2E credit, so its slot stays in flight. Its mark
+returns only the plane's grant-slot credit, and the completion that refunds
+the E2E credit makes the slot pending, on the edge that issues the refund to
+the E2E pipeline.
 
 A waiting slot goes back to pending on every pool write that can let it go
 ahead. Picks and lends only take credit, so they wake nothing.
@@ -149,8 +152,9 @@ result stage records it and the mark sends the slot back to pending. A stage
 write at E7 and an E2E write at E8 reach the table on the edge of the mark,
 where a wake at the marked slot's port makes the mark pending. The E2E
 macro's write at E7 is the try's own. Any later write finds the slot
-waiting. A failed loan is marked at E9 and has its E2E credit
-refunded after that, and the refund wakes it.
+waiting. A failed loan's slot is never woken. It goes back to pending with
+its refund's completion, and the refund's busy flag and the pipeline's
+forwarding make the next try read the balance with the credit back.
 
 Pool pipelines
 --------------

@@ -205,7 +205,12 @@ Runs
        register contents.
      - resets
    * - ``borrow``
-     - One lender taken to 31 loans and the 32nd loan refused. Loans from two
+     - First, with an E2E balance of 10 and three stage credits a plane above
+       a floor of 2, a loan that fails because another grant of its port
+       takes the lender's last spare credit, with a stage return to the port
+       0 to 9 cycles after it. The request's grant must report the E2E
+       balance with the refunded credit back (exactly one case and up to 80
+       random ones). One lender taken to 31 loans and the 32nd loan refused. Loans from two
        other planes take exactly 10 cycles past the full one. Repay in plane
        order, loans split round-robin over three lenders, no loan for a
        request with an empty E2E pool, and a repay that empties the ledger

@@ -3,7 +3,8 @@
 // read-modify-write pipelines, one per macro. A pick takes its two credits
 // only when both pools hold one, and a request without credit waits in its
 // slot until a pool write wakes it. Only the E2E credit of a failed loan is
-// taken ahead and refunded by the allocator's completion.
+// taken ahead, and its slot is tried again only with the allocator's
+// completion that refunds that credit.
 module fcc_tile
   import fcc_pkg::*;
 (
@@ -115,6 +116,8 @@ module fcc_tile
   logic [8:0]         mark_slot;
   logic [1:0]         mark_plane;
   logic               mark_retry;
+  logic               mark_loan;
+  logic               refund_valid;
   logic [1:0]         e2e_wake_valid;
   logic [13:0]        e2e_wake_addr;
   logic [PLANES-1:0]  stage_wake_valid;
@@ -234,11 +237,13 @@ module fcc_tile
     .enter_plane(enter_plane),
     .occupied(occupied),
     .done_valid(done_valid),
+    .refund_valid(refund_valid),
     .done_slot(done_slot),
     .mark_valid(mark_valid),
     .mark_slot(mark_slot),
     .mark_plane(mark_plane),
     .mark_retry(mark_retry),
+    .mark_loan(mark_loan),
     .slot_pop(slot_pop),
     .e2e_wake_valid(e2e_wake_valid),
     .e2e_wake_addr(e2e_wake_addr),
@@ -305,10 +310,13 @@ module fcc_tile
     .mark_valid(mark_valid),
     .mark_slot(mark_slot),
     .mark_plane(mark_plane),
-    .mark_retry(mark_retry)
+    .mark_retry(mark_retry),
+    .mark_loan(mark_loan)
   );
 
   // allocator messages
+  assign refund_valid = |e2e_refund_valid;
+
   fcc_tile_msgs #(
     .DEPTH(REPAY_DEPTH)
   ) u_msgs (

@@ -4,7 +4,7 @@
 // which always comes in that cycle because the claim was made one cycle ahead.
 // A try that took nothing is marked in the pending table one edge after its
 // result, as waiting for credit or, when a loan could not be claimed, as
-// pending again.
+// pending again. A failed loan's mark only returns its grant-slot credit.
 module fcc_tile_result
   import fcc_pkg::*;
 (
@@ -43,7 +43,8 @@ module fcc_tile_result
   output logic                mark_valid,
   output logic [8:0]          mark_slot,
   output logic [1:0]          mark_plane,
-  output logic                mark_retry
+  output logic                mark_retry,
+  output logic                mark_loan
 );
 
   logic        read_valid;
@@ -117,10 +118,12 @@ module fcc_tile_result
       borrow_go <= 1'b0;
       res_valid <= 1'b0;
       mark_valid <= 1'b0;
+      mark_loan <= 1'b0;
     end else begin
       borrow_go <= borrow_next;
       res_valid <= (read_valid && !borrow_next) || borrow_go;
       mark_valid <= failed || (borrow_go && !lent);
+      mark_loan <= borrow_go;
     end
   end
 
@@ -135,7 +138,8 @@ module fcc_tile_result
   // the wake wins, and later ones find the slot waiting. An E2E wake reaches
   // the table at its own write edge. The read sees E2E writes up to E6, the
   // macro's write at E7 is the pick's own, and one at E8 meets the mark. A
-  // failed loan is marked at E9, and the refund of its E2E credit wakes it.
+  // failed loan took an E2E credit, so its slot stays in flight past its
+  // mark at E9 until the completion that refunds that credit.
   always_ff @(posedge clk) begin
     if (read_valid) begin
       mark_slot <= read_slot;

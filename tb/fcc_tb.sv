@@ -2264,6 +2264,138 @@ module fcc_tb;
     u_traffic.auto_return = 1'b1;
   endtask
 
+  // Port 208 keeps three stage credits a plane with a floor of 2, and its planes a and r are
+  // spent. Request B, of class 0 on plane b, takes the one credit above the floor there. Request
+  // A, of class 2 on plane a, is accepted one edge after B and must borrow, so its first loan can
+  // pick plane b and fail, and its E2E credit is then refunded. A return of one stage credit to
+  // plane r, delay cycles after A, wakes A while that refund can still be on its way. Each class
+  // of the port is granted exactly once, so every balance field reads one below the swept
+  // balance. The text of each miss comes back in wrong.
+  task automatic refund_try(int a, int r, int b, int delay, bit one_at_a_time, output string wrong);
+    int port;
+    int classes [6];
+    int planes [8];
+    longint start;
+    longint accepted [2];
+    int balances [4];
+    int none [4];
+    int owed [4][4];
+    port = 208;
+    classes = '{5, 6, 7, 1, 3, 4};
+    planes = '{b, r, a, r, r, a, a, a};
+    wrong = "";
+    start = cycle;
+
+    // own credits of planes a and r spent
+    for (int i = 0; i < 6; i++) begin
+      request(i % 4, port, planes[classes[i]], classes[i]);
+      if (one_at_a_time || i == 5) begin
+        wait_quiet(400, "planes a and r spent");
+      end
+    end
+
+    // B, A on the next edge, and the return
+    @(negedge clk);
+    request(0, port, b, 0);
+    @(negedge clk);
+    request(1, port, a, 2);
+    repeat (delay) @(negedge clk);
+    u_traffic.push_return(r, return_word(port, 1, 1, 0, 1'b0));
+    u_traffic.owed[port * 8 + 1][r] -= 1;
+    for (int i = 0; i < 400 && !(u_traffic.requests_empty() && u_score.open_requests == 0 && gnt_valid == '0); i++) begin
+      @(posedge clk);
+    end
+
+    // every grant of the try
+    for (int c = 0; c < 8; c++) begin
+      int key;
+      key = port * 8 + c;
+      if (u_score.presented_at[key] < start) begin
+        wrong = {wrong, $sformatf(" class %0d not granted", c)};
+      end else if (u_score.balance_of[key] != cfg.e2e_balance - 1) begin
+        wrong = {wrong, $sformatf(" %sgrant of class %0d on lane %0d shows balance %0d, expected %0d",
+                                  (c == 2) ? "A's " : (c == 0) ? "B's " : "", c, planes[c], u_score.balance_of[key],
+                                  cfg.e2e_balance - 1)};
+      end
+    end
+    accepted[0] = u_score.presented_at[port * 8] - u_score.latency_of[port * 8];
+    accepted[1] = u_score.presented_at[port * 8 + 2] - u_score.latency_of[port * 8 + 2];
+    if (!u_score.borrowed_of[port * 8 + 2] || accepted[1] != accepted[0] + 1) begin
+      wrong = {wrong, $sformatf(" A accepted %0d edges after B, borrowed %0d, expected 1 and 1",
+                                accepted[1] - accepted[0], u_score.borrowed_of[port * 8 + 2])};
+    end
+
+    // everything back, so the port is as swept
+    u_traffic.push_return(r, return_word(port, 1, 0, 1, 1'b0));
+    u_traffic.return_all();
+    wait_quiet(400, "returns of one try");
+    balances = '{default: cfg.stage_balance};
+    none = '{default: 0};
+    owed = '{default: '{default: 0}};
+    u_score.set_port(port, balances, none, owed);
+  endtask
+
+  // One try with A on plane 2, B on plane 3 and the return to plane 1 on A's edge, then up to 80
+  // with random planes and the return 0 to 9 cycles after A. The run starts with these tries,
+  // before any loan, so that the first meets the lenders' round-robin as reset leaves it. The
+  // port's pools are read at the end, and the run's own configuration is swept again.
+  task automatic refund_before_retry();
+    config_t swept;
+    config_t thin;
+    string wrong;
+    string missed;
+    int misses;
+    int tries;
+    swept = cfg;
+    thin.e2e_balance = 10;
+    thin.e2e_limit = 64;
+    thin.stage_balance = 3;
+    thin.stage_limit = 64;
+    thin.stage_floor = 2;
+    configure(thin);
+    sweep();
+    u_traffic.auto_return = 1'b0;
+
+    refund_try(2, 1, 3, 0, 1'b1, wrong);
+    if (wrong != "") begin
+      fail($sformatf("port 208, A of class 2 on plane 2 one edge after B of class 0 on plane 3, return to plane 1 on A's edge:%s",
+                     wrong));
+    end
+
+    // a few misses are enough
+    misses = 0;
+    missed = "";
+    tries = 0;
+    while (tries < 80 && misses < 8) begin
+      int a;
+      int r;
+      int b;
+      int delay;
+      a = int'($urandom_range(0, 3));
+      r = (a + int'($urandom_range(1, 3))) % 4;
+      do begin
+        b = int'($urandom_range(0, 3));
+      end while (b == a || b == r);
+      delay = int'($urandom_range(0, 9));
+      refund_try(a, r, b, delay, 1'b0, wrong);
+      if (wrong != "") begin
+        misses++;
+        missed = {missed, $sformatf(" [try %0d, A on plane %0d, B on %0d, return to %0d %0d cycles after A:%s]",
+                                    tries, a, b, r, delay, wrong)};
+      end
+      tries++;
+    end
+    $display("A borrowing while a refund is on its way: %0d of %0d tries with random planes miss", misses, tries);
+    if (misses > 0) begin
+      fail($sformatf("port 208, A borrowing one edge after B takes a lender's last credit, return 0 to 9 cycles after A: %0d of %0d tries miss:%s",
+                     misses, tries, missed));
+    end
+    check_touched();
+    configure(swept);
+    sweep();
+    u_traffic.auto_return = 1'b1;
+  endtask
+
   task automatic test_borrow();
     int port;
     int balances [4];
@@ -2276,6 +2408,7 @@ module fcc_tb;
     int third_lender;
     int target;
 
+    refund_before_retry();
     u_traffic.auto_return = 1'b0;
     port = 64 + 1;
 

@@ -96,6 +96,7 @@ module fcc_tb_score
   longint presented_at [2048];
   int latency_of [2048];
   bit borrowed_of [2048];
+  int balance_of [2048];
 
   // statistics
   longint grants_total = 0;
@@ -343,6 +344,7 @@ module fcc_tb_score
     presented_at[key] = cycle;
     latency_of[key] = latency;
     borrowed_of[key] = borrowed;
+    balance_of[key] = balance;
     if (uncontended) begin
       if (latency != (borrowed ? 10 : 9)) begin
         error($sformatf("uncontended %s grant took %0d cycles", borrowed ? "borrowed" : "plain", latency));
