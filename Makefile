@@ -13,6 +13,11 @@ NUM_THREADS ?= 4
 NUM_THREADS_fcc_tile ?= 12
 NUM_THREADS_fcc_top ?= 8
 threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
+# The tile's route stage and ECO spend most of their time in detailed
+# routing (2 h 24 min and over 3 h on twelve threads, R81 and R83) and
+# run alone, so they take every core of the fifteen.
+ROUTE_THREADS_fcc_tile ?= 15
+route_threads = $(or $(ROUTE_THREADS_$(1)),$(call threads,$(1)))
 BUILD := build
 LEVELS := fcc_tile fcc_alloc fcc_top
 PARTITIONS := fcc_tile fcc_alloc
@@ -175,11 +180,13 @@ route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT
 
 # Detailed-routing passes of the route stage. The tile's ECO routes every
 # wire again, so its route stage's wires serve only the extraction that the
-# ECO repairs on, and the tile stops after 30 passes. In R72 the route
-# stage had 9 violations left after 30 passes (70 minutes) and 2 from the
-# 35th on, while single passes from the 43rd took 14 to over 40 minutes;
-# the run was stopped in its 52nd.
-DRT_END_ITERATION_fcc_tile := 30
+# ECO repairs on, and the tile stops after 12 passes. In R81 the first 12
+# passes took 101 of the 144 minutes of 30 and left 118 violations, which
+# change a few nets' parasitics at most. In R72 the route stage had 9
+# violations left after 30 passes (70 minutes) and 2 from the 35th on,
+# while single passes from the 43rd took 14 to over 40 minutes; the run
+# was stopped in its 52nd.
+DRT_END_ITERATION_fcc_tile := 12
 
 # Setup that detailed routing may start on. The tile's and the top's are
 # looser, so that their first pass goes on to GDS and sign-off with the
@@ -420,7 +427,7 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb FORCE
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
-	  LATENCY_TARGET_PS=$$(LATENCY_TARGET_PS_$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) flow/route.tcl > $(BUILD)/$(1)/logs/route.log
+	  LATENCY_TARGET_PS=$$(LATENCY_TARGET_PS_$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) flow/route.tcl > $(BUILD)/$(1)/logs/route.log
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/route.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
@@ -429,7 +436,7 @@ $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) $$(ECO_SETTINGS_$(1)) \
-	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
+	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
 
 $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $$(GDS_$(1)) FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $$(GDS_$(1)) $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
