@@ -111,11 +111,16 @@ R83   fcc_tile   ECO, extracted (flow)        -0.086      -6.601    -0.004   0  
 R83   fcc_tile   finish, Vt swaps (flow)      -0.045      -0.355    -0.004   0         5         14,109 die    `R80 <r18_port_defects.rst>`_
 R83   fcc_tile   whole sign-off run, FAIL     -0.051      n/a       -0.010   0         4         14,109 die    `R80 <r18_port_defects.rst>`_
 R83   fcc_top    finish, on the R83 tile      +0.009      0.000     +0.005   0         0         82,450 die    `R80 <r18_port_defects.rst>`_
+R83   fcc_top    whole sign-off run, FAIL     -0.005      n/a       +0.005   0         0         82,450 die    `R80 <r18_port_defects.rst>`_
+R84   fcc_alloc  whole sign-off run, PASS     +0.019      0.000     +0.008   0         0         7,127 die     `R80 <r18_port_defects.rst>`_
+R84   fcc_tile   placement, e461af9 RTL       -0.008      -0.019    -0.007   9,636 est n/a       14,445 die    `R80 <r18_port_defects.rst>`_
+R84   fcc_tile   route, first global route    n/a         n/a       n/a      10,790    n/a       14,445 die    `R80 <r18_port_defects.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile and the allocator of R81
 (`fcc_tile <fcc_tile_place.png>`_, `fcc_alloc <fcc_alloc_place.png>`_) and
-the top of R83 (`fcc_top <fcc_top_place.png>`_); after routing and fill, the
+the top of R83 (`fcc_top <fcc_top_place.png>`_), and the tile of R84 on
+e461af9's RTL (`fcc_tile R84 <fcc_tile_place_r84.png>`_); after routing and fill, the
 allocator of R81 (`fcc_alloc <fcc_alloc_final.png>`_), the tile of R83
 after its ECO (`fcc_tile <fcc_tile_final.png>`_) and the top of R83 on
 that tile (`fcc_top <fcc_top_final.png>`_).

@@ -295,8 +295,102 @@ The top, built again on this tile and the R81 allocator (R83, excerpt
 finish: +9 ps of setup and +22 ps of hold at the slow corner, +5 ps of
 hold at the fast one, and its route stage's detailed routing ended without
 violations. Its whole sign-off run (excerpt ``excerpts/r83_top_signoff.txt``)
-had not ended at this record's commit; drc, levels and record were still
-running. So far it reads setup -5 ps at SS from ``req_data[61]`` (5
-endpoints), one slew pin at 331 ps, hold met, IR 1.68%, and crossings
-(which now find the ``mbist_mode`` synchronizer), routing, LVS, bench,
-gate-level and mutants pass.
+is SIGNOFF FAIL. It reads setup -5 ps at SS from ``req_data[61]`` (5
+endpoints), whose path carries four hold buffers (120 ps) ahead of the
+parity tree, and one slew pin at 331 ps. levels stays open, since the tile
+fails and the allocator's GDS had been written again after its own run,
+and drc failed only on its stale pending row, which is removed; the kit's
+deck is clean on the top. Hold is met, IR is 1.68%, and crossings (which
+now find the ``mbist_mode`` synchronizer), routing, LVS, bench, gate-level
+and mutants pass.
+
+R84: a failed loan's refund, and the tile laid out again
+--------------------------------------------------------
+
+A directed test at the top's ports of 5a5af4d found one more defect. A
+loan is claimed from the can-lend bit, which lags the lender's stage
+writes by up to two edges, so a loan claimed while another grant of the
+port takes the lender's spare credit fails after its pick has taken an E2E
+credit. The failed loan's mark made the slot pending at once when a stage
+write at its port came during the try, and any later wake at the port did
+the same, so the request could be tried again before the allocator's
+refund had reached the E2E pool. Its grant then reported a balance one too
+low. No credit was lost.
+
+The mend (e461af9) keeps a failed loan's slot in flight. Its mark returns
+only the plane's grant-slot credit, and the completion that refunds the
+E2E credit makes the slot pending on the edge that issues the refund to
+the E2E pipeline, whose busy flag and forwarding give the next try the
+refunded balance. The borrow run now starts with the directed case and up
+to 80 tries with random planes and the return 0 to 9 cycles after the
+loan. On 5a5af4d the case fails and 6, 5 and 8 random tries miss for seeds
+1 to 3 (sign-off bench on 5a5af4d's RTL with the new bench):
+
+.. code-block:: text
+
+   port 208, A of class 2 on plane 2 one edge after B of class 0 on plane 3,
+     return to plane 1 on A's edge: A's grant of class 2 on lane 2 shows
+     balance 8, expected 9
+
+On the mended RTL all twelve runs pass, with no miss in 80 tries for those
+seeds. The runs took 46 s of wall time in all at eight jobs, against about
+41 s before the new check, which adds about 2 s. CI passed 17 of 17 steps
+in a fresh clone of e461af9. ``make check-return-burst`` still drops 3 to
+24 returns in bursts of 11 to 18 cycles (S1).
+
+The allocator's RTL did not change. Its whole sign-off run on its current
+GDS gives SIGNOFF PASS (R84, excerpt ``excerpts/r84_alloc_signoff.txt``):
+setup +19 ps, hold +8 ps, 27 checks passed, and levels can now take its
+GDS.
+
+The tile is laid out again on this RTL (R84). A hook before its clock
+tree (``flow/hooks/fcc_tile_pre_cts.tcl``) moves each result or event
+register whose output misses 60 ps at the placement estimate and whose D
+input has more slack, with the buffers between it and its port buffer and
+with its hold multiplexer, along the line from its D driver to that port
+buffer, as far as evens the two slacks at 1.2 ps per um. Its scan wires
+stay where the chain put them, behind two new buffers, so that no long
+scan wire loads a timed net. Only registers that drive nothing but their
+path and scan inputs move: the maintenance read register also holds the
+write data for all six macros and stays. On the R84 placement the hook
+moved 24 registers and put in 48 scan buffers: ``res_data[16]`` to
+``[26]`` by 58 to 128 um, ``res_data[1]``, ``[4]``, ``[9]`` and ``[11]``
+by 10 to 14 um, and nine event and status registers.
+
+.. code-block:: text
+
+   res_data\[17\]_reg and 4 cells moved 120.7 um, output slack 10.9 ps, D slack 338.3 ps, 1 scan loads
+   res_data\[23\]_reg and 3 cells moved 57.9 um, output slack 16.4 ps, D slack 153.5 ps, 1 scan loads
+   res_data\[26\]_reg and 4 cells moved 80.4 um, output slack 11.0 ps, D slack 201.8 ps, 1 scan loads
+
+The clock tree stage read -12 ps of setup at the slow corner on its
+placement estimate (TNS -0.04 ns), with the maintenance read outputs the
+worst five endpoints, and hold met at both corners (+9 ps at the fast
+one). The route stage, now on fifteen threads, stopped in its first global
+route:
+
+.. code-block:: text
+
+   Total          1502477       1009161           67.17%            32 / 14 / 10790
+   Error: route.tcl, 54 global routing left 10790 overflow, over the limit of 0
+
+The placement stage's own congestion estimate had already read 9,636
+overflow, against 837 on R81's placement, and R84 should have stopped
+there. The tile's synthesized netlist grew from 46,471 cells (6,980 um2,
+5a5af4d's RTL synthesized again) to 48,597 (7,149 um2). The floorplan
+derives the outline from the cell area at 54%, so the tile widened by one
+step, to 148.608 x 97.2 um, with its macros where they were. Global
+placement then raised its target density in the timing-driven passes from
+0.70 to 0.753 and 0.803, and the cells packed into the middle of the core
+and left its corners empty (`placement picture <fcc_tile_place_r84.png>`_,
+drawn by ``flow/picture.py``), where R81's spread over the whole core. The cell growth does not come from one part
+of the mend: without the refund's release the netlist has 48,695 cells,
+without the failed loan's gating 47,999, and with both folded into one
+registered qualifier and one release vector 48,452. The mend touches the
+pending table's mark and completion terms, which lie on the pick's
+critical path, and the delay-driven mapping grows around them.
+
+Placement trials on the R84 floorplan (probes, not committed): without
+the timing-driven passes' kept repairs (``-keep_resize_below_overflow 0``)
+the estimate read 8,381 overflow and setup -184 ps; with the routability
+passes' density capped at 0.75, 7,811.

@@ -18,53 +18,46 @@ at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
-**Status.** The design is not signed off. This round mended five defects
-that directed tests at the ports found on commit 5ea071e (record
-[runs/r18_port_defects.rst](runs/r18_port_defects.rst)): requests without
-credit held back requests with credit, since every failed try took a pick,
-a grant-slot credit and a speculative decrement of both pools; grants left
-without credit when ``mbist_mode`` was taken; one tile's grants on one
-plane ran four in seven cycles; a ring write refused at ``rst_n`` could
-have been done; and the ``mbist_mode`` synchronizer's paths were timed in
-no mode. The sixth, returns dropped in a four-lane burst of more than ten
+**Status.** The design is not signed off. Two rounds of directed tests at
+the ports found defects, and both are mended in the RTL (record
+[runs/r18_port_defects.rst](runs/r18_port_defects.rst)). The first round,
+on 5ea071e, found that requests without credit held back requests with
+credit, that grants left without credit when ``mbist_mode`` was taken,
+that one tile's grants on one plane ran four in seven cycles, that a ring
+write refused at ``rst_n`` could have been done, and that the
+``mbist_mode`` synchronizer's paths were timed in no mode. The second, on
+5a5af4d, found that a request whose loan failed could be tried again
+before its E2E refund had landed, so that its grant reported a balance one
+too low; since e461af9 the failed loan's slot waits for that refund. A
+seventh defect, returns dropped in a four-lane burst of more than ten
 cycles into one E2E macro (design review finding S1), is not mended and
-stays listed. On the mended RTL the bench passes every run, CI passes, the
-mutants pass their bars (28 of 30, 17 of 20 in control) and coverage is
-98.8% of lines and 99.1% of branches. Every level is being laid out again
-on this RTL. The allocator gives SIGNOFF PASS (R83, a whole sign-off run at
-6e0fb40 on its R81 build): setup +19 ps, hold +8 ps at FF, DRC clean, IR
-drop 0.84%. The tile's ECO on its R81 route stage (R83) routed every wire
-again, and its whole sign-off run is SIGNOFF FAIL. Slack, electrical,
-routing and LVS stay open, and drc failed only on its pending row, which
-the clean deck made stale and which is now removed. It reads setup -51 ps at the ``res_data`` outputs and -31 ps
-inside, hold -10 ps at FF on a scan input, 129 slew pins, 4 routing
-violations and one short that its router left. The kit's DRC deck is clean
-on it (13,478 markers in R82, on the route stage without the ECO), and
-equivalence, crossings, IR, the bench, gate-level and mutant runs pass. The
-top on this RTL was last signed off on the tile's route stage (R82, SIGNOFF
-FAIL: DRC markers of the tile's kinds, hold -0.5 ps at FF on one
-pass-through input, the ``mbist_mode`` crossing entry matching nothing). Its
-mbist mode now leaves ``mbist_mode`` free, and a trial on R82 found the
-synchronizer (R83a). Built again on the R83 tile, the top meets the
-flow's view after finish (+9 ps of setup, +5 ps of hold at FF, R83). Its
-whole sign-off run is SIGNOFF FAIL: setup -5 ps on one request input (5
-endpoints), one slew pin at 331 ps against 320, levels (the tile fails, and
-the allocator's GDS was written again after its own run), and drc only on
-its stale pending row, now removed. The kit's deck is clean on the top,
-hold is met, IR is 1.68%, and crossings (with the ``mbist_mode``
-synchronizer), routing, LVS, the bench, gate-level and mutant runs pass.
-The die keeps
-406.08 x 203.04 um (the tile is 145.152 x 97.2 um, the allocator 57.888 x
-123.12 um, the plain channel 6.48 um). Figures from runs R75 and earlier (the tile),
-R70 (the top) and R71 (the own checks) were made on the RTL before the
-mends and are kept in the records for comparison only. Figures come from
-the runs named below (records in [runs/](runs/README.rst)), made on the
-commits from c8407af to the one that records them; the layouts of R83 come
-from the build of e02b5e7.
+stays listed. On the RTL of e461af9 the bench passes every run and CI
+passed 17 of 17 steps in a fresh clone.
+
+The layout has not caught up with e461af9. The allocator, whose RTL did not
+change, gives SIGNOFF PASS on its current GDS (R84): setup +19 ps, hold
++8 ps at FF, DRC clean, IR drop 0.84%. The tile's layout on e461af9 (R84)
+stopped in its route stage's first global route with 10,790 overflow: the
+netlist grew by 4.6% in cells, the outline widened by one step to 148.608
+x 97.2 um, and global placement packed the cells into the middle of the
+core. The last complete tile layout (R83, on 5a5af4d) is SIGNOFF FAIL at
+setup -51 ps on the ``res_data`` outputs and -31 ps inside, hold -10 ps at
+FF on a scan input, 129 slew pins, 4 routing violations and one LVS short.
+The top built on it (R83) is SIGNOFF FAIL at setup -5 ps on one request
+input, one slew pin at 331 ps and levels; its DRC deck is clean, hold is
+met and IR is 1.68%. The die was 406.08 x 203.04 um (tile 145.152 x 97.2
+um, allocator 57.888 x 123.12 um, plain channel 6.48 um) and grows with
+the tile. Figures from runs R75 and earlier (the tile), R70 (the top) and
+R71 (the own checks) were made on the RTL before the mends and are kept in
+the records for comparison only. Figures come from the runs named below
+(records in [runs/](runs/README.rst)), made on the commits from c8407af to
+the one that records them; the layouts of R83 come from the build of
+e02b5e7 and f1f85f3.
 
 **RTL freeze** is declared at commit 7333105. Later RTL changes need a
-reason from a report, a review or a failing test. The mends of this round
-(c8407af, f7ce786, 5f471fb) each have a failing bench check as theirs.
+reason from a report, a review or a failing test. The mends since
+(c8407af, f7ce786, 5f471fb, e461af9) each have a failing bench check as
+theirs.
 
 **Die outline.** The outline goal in the top's limits is at most 84,200
 um2, from the requirements' 54% start. The tile's shape now comes from the
@@ -73,7 +66,7 @@ the trial floorplan meets the goal; the derivation is in the plan.
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after its ECO and fill (run R83, on the mended RTL); after
+The tile after its ECO and fill (run R83, on 5a5af4d's RTL); after
 placement (R81) it is
 [runs/fcc_tile_place.png](runs/fcc_tile_place.png). The allocator's (R81)
 is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
@@ -82,20 +75,20 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R83); tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on the tile's route stage: setup +0.038 ns, hold -0.0005 ns at FF (R82) | runs R83, R82 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R84); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). No tile layout yet on e461af9 (R84 stopped at global route) | runs R84, R83 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
 | MBIST | March C- on 26 macros in at most 20,000 cycles | 885 in the bench at 3539b9a; within 892 cycles on the final netlists before the mends (R71) | bench; `check-mbist-final`, run R71 |
 | coverage | 90% of lines and branches | 98.8% and 99.1% | CI at 3539b9a |
-| mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20; allocator's 26 of 30 and 18 of 20 (R81) | CI at 3539b9a, run R81 |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20; allocator's 26 of 30 and 18 of 20 (R81) | CI at e461af9, run R81 |
 | SLVT share | at most 35% of cells | 13.4% over the block on the final netlists before the mends; tile 18.9% after its R81 placement | `check-slvt`, run R71; R81 |
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
-| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | 46,471 and 23,309 after synthesis (R81); top 9,858 before the mends (R70) | runs R81, R70 |
+| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 48,597 after synthesis at e461af9 (R84), 46,471 on 5a5af4d's RTL; allocator 23,309 (R81); top 9,858 before the mends (R70) | runs R84, R81, R70 |
 | scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R83), tile 0.73% (R83), top 1.68% (R82) | runs R83, R82 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R84), tile 0.73% and top 1.68% on 5a5af4d's RTL (R83) | runs R84, R83 |
 | flat timing, all modes, extracted | met | on the R82 build (tile without its ECO): setup -111.5 ps and hold -3.8 ps inside the tiles, boundary paths +50.7 ps of setup and +18.5 ps of hold; budgets 8 findings, the ``mbist_mode`` pins within budget (R83b). Not yet run on the R83 tile | `check-flat-timing`, `check-budgets`, run R83b |
-| DRC, LVS, antennas | clean | allocator clean (R83); tile after its ECO: kit deck clean, 4 routing violations and 1 LVS short (R83); top: routing and LVS clean, 17,486 DRC-deck markers of the tile's R82 kinds over the tiles (R82) | runs R83, R82 |
+| DRC, LVS, antennas | clean | allocator clean (R84); on 5a5af4d's RTL, tile after its ECO: kit deck clean, 4 routing violations and 1 LVS short; top: DRC deck, routing and LVS clean (R83) | runs R84, R83 |
 
 ## Building and testing
 
@@ -125,18 +118,19 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Layout of the mended RTL: the tile's ECO (R83) took 4 h 10 min on 12
-  threads after a route stage of 2 h 47 min, so a clean `make signoff`
-  does not fit one working session. The top is being rebuilt on the R83
-  tile; its last whole run (R82) was on the tile's route stage.
-- Tile (R83, after its ECO): the rows of `signoff/pending` for slack,
-  electrical, routing and LVS. The ECO moved 13 output registers nearer
-  their ports, but the reroute laid other ``res_data`` wires on M2 and M3
-  (-51 ps), and a moved register's D wire breaks the slew limit. The next
-  layout should place these registers near their ports from the start.
-- Top (R82): hold misses by 0.5 ps on one pass-through input and DRC
-  followed the tile's route stage; flat timing and the budgets check have
-  run only on the R82 build.
+- Layout of the RTL at e461af9: the tile's R84 stopped in its route
+  stage's first global route (10,790 overflow; 9,636 in the placement's
+  estimate against 837 for 5a5af4d's netlist through the same flow). The
+  mended netlist has 4.6% more cells and packs into the middle of the
+  core. A tile layout that routes is needed before the top can be built
+  again; the tile's route stage and ECO then take about 2 and 3.5 hours.
+- Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
+  tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
+  ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
+  violations and one LVS short; the top misses setup by 5 ps on one
+  request input and one slew pin, and levels. A pre-CTS hook of the tile
+  now moves the result registers towards their ports from placement on.
+- Flat timing and the budgets check have run only on the R82 build.
 - A four-lane return burst longer than ten cycles into one tile and one
   E2E macro drops returns (design review finding S1, `make
   check-return-burst`: 3 to 24 returns in bursts of 11 to 18 cycles). A
@@ -146,8 +140,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   the R52 top (R58); since closure left misses, release 1.0 has not been
   made.
 - Weaknesses seen this round and not mended: the bench's twelve runs take
-  39.6 to 40.9 s of wall time against the 40 s that the sign-off command
-  recommends; a ring frame sent 14 ring cycles after the previous one was
+  42 to 46 s of wall time against the 40 s that the sign-off command
+  recommends (CI and the sign-off bench at e461af9); a ring frame sent 14 ring cycles after the previous one was
   refused with the core idle, while the interface specification's access
   time of 8 cycles would allow it (15 passes, and the specification's
   16-cycle frame spacing holds); a failed loan's E2E refund can still count
