@@ -100,7 +100,8 @@ The allocator reconciles each result in the cycle after it arrives. When
 tile one completion, ``cpl_valid`` with ``cpl_data``: port, class, plane,
 granted and refund_e2e, which is set when only ``e2e_ok`` is. The tile clears
 the pending slot of a granted completion. It applies a refund ahead of other
-work and makes the refunded request's slot pending again. It marks every
+work, clears the refunded request's slot and enters it again through its
+intake. It marks every
 other try that took nothing in its own pending table, one edge after the
 result, so a completion with granted 0 and refund_e2e 0 changes no slot.
 

@@ -65,7 +65,9 @@ lookup, the round-robin and the table's 512 slot decodes with their 1,024
 plane bits missed the cycle by 125 ps at the slow corner in one (run R20). A
 head whose slot matches the registered winner waits as if the slot were set. One entry a
 cycle matches the pick rate, so the single write port costs no throughput.
-``in_ready`` is 0 whenever ``ready`` is 0.
+In the cycle of a refund's completion no head enters, and the register takes
+the refunded slot and its plane instead (see below). ``in_ready`` is 0
+whenever ``ready`` is 0.
 
 Pending table and pick
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -124,9 +126,12 @@ to waiting, except one whose E2E entry had credit and whose stage entry was
 empty while another plane could lend but no claim was made (``lend_ready`` 0,
 or the lender's macro avoided in that cycle). That try goes back to pending.
 A failed loan took an E2E credit, so its slot stays in flight. Its mark
-returns only the plane's grant-slot credit, and the completion that refunds
-the E2E credit makes the slot pending, on the edge that issues the refund to
-the E2E pipeline.
+returns only the plane's grant-slot credit. The completion that refunds the
+E2E credit clears the slot as a granted completion does, and the intake
+enters it again on the next edge, so the request is pending two edges after
+the completion register. This uses the table's existing clear and entry
+terms, since a release term of its own in each of the 512 slots cost about
+1,100 cells where the tile is most crowded (run R84).
 
 A waiting slot goes back to pending on every pool write that can let it go
 ahead. Picks and lends only take credit, so they wake nothing.
@@ -152,9 +157,10 @@ result stage records it and the mark sends the slot back to pending. A stage
 write at E7 and an E2E write at E8 reach the table on the edge of the mark,
 where a wake at the marked slot's port makes the mark pending. The E2E
 macro's write at E7 is the try's own. Any later write finds the slot
-waiting. A failed loan's slot is never woken. It goes back to pending with
-its refund's completion, and the refund's busy flag and the pipeline's
-forwarding make the next try read the balance with the credit back.
+waiting. A failed loan's slot is never woken. It enters again after its
+refund's completion, and its next try reads the E2E macro no earlier than
+the refund's write, through the pipeline's forwarding, so the balance has
+the credit back.
 
 Pool pipelines
 --------------

@@ -3,7 +3,7 @@
 // read-modify-write pipelines, one per macro. A pick takes its two credits
 // only when both pools hold one, and a request without credit waits in its
 // slot until a pool write wakes it. Only the E2E credit of a failed loan is
-// taken ahead, and its slot is tried again only with the allocator's
+// taken ahead, and its request is tried again only after the allocator's
 // completion that refunds that credit.
 module fcc_tile
   import fcc_pkg::*;
@@ -131,6 +131,7 @@ module fcc_tile
   // allocator messages
   logic               done_valid;
   logic [8:0]         done_slot;
+  logic [1:0]         done_plane;
   logic [1:0]         e2e_refund_valid;
   logic [6:0]         e2e_refund_addr;
   logic               e2e_refund_half;
@@ -220,6 +221,9 @@ module fcc_tile
     .in_data(in_data),
     .in_ready(in_ready),
     .slot_valid(occupied),
+    .refund(refund_valid),
+    .refund_slot(done_slot),
+    .refund_plane(done_plane),
     .enter(enter),
     .enter_slot(enter_slot),
     .enter_plane(enter_plane)
@@ -330,6 +334,7 @@ module fcc_tile
     .rpy_data(rpy_data),
     .done_valid(done_valid),
     .done_slot(done_slot),
+    .done_plane(done_plane),
     .e2e_refund_valid(e2e_refund_valid),
     .e2e_refund_addr(e2e_refund_addr),
     .e2e_refund_half(e2e_refund_half),

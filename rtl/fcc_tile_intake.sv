@@ -6,6 +6,9 @@
 // before it reaches the table, since the table's 512 slot decodes and 1,024
 // plane bits lie too far from the heads' slot lookup for one cycle. A head
 // whose slot matches the registered winner waits as if the slot were set.
+// In the cycle of a refund's completion, which clears its failed loan's
+// slot, no head enters, and the register takes that slot and its plane
+// again, so that the request is tried once more.
 module fcc_tile_intake
   import fcc_pkg::*;
 (
@@ -20,6 +23,9 @@ module fcc_tile_intake
   output logic [LANES-1:0]      in_ready,
 
   input  logic [511:0]          slot_valid,
+  input  logic                  refund,
+  input  logic [8:0]            refund_slot,
+  input  logic [1:0]            refund_plane,
   output logic                  enter,
   output logic [8:0]            enter_slot,
   output logic [1:0]            enter_plane
@@ -47,7 +53,7 @@ module fcc_tile_intake
       slot[i] = {head[i][5:0], head[i][8:6]};
     end
     for (int i = 0; i < LANES; i++) begin
-      can_enter[i] = run & head_valid[i] & !slot_valid[slot[i]] & !(enter && (enter_slot == slot[i]));
+      can_enter[i] = run & !refund & head_valid[i] & !slot_valid[slot[i]] & !(enter && (enter_slot == slot[i]));
       for (int j = 0; j < LANES; j++) begin
         if ((j < i) && head_valid[j] && (slot[j] == slot[i])) begin
           can_enter[i] = 1'b0;
@@ -87,12 +93,15 @@ module fcc_tile_intake
     if (!rst_n || clear) begin
       enter <= 1'b0;
     end else begin
-      enter <= take;
+      enter <= take || refund;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (refund) begin
+      enter_slot <= refund_slot;
+      enter_plane <= refund_plane;
+    end else if (take) begin
       enter_slot <= take_slot;
       enter_plane <= take_plane;
     end

@@ -22,6 +22,7 @@ module fcc_tile_msgs
   // granted completion to the pending table
   output logic                done_valid,
   output logic [8:0]          done_slot,
+  output logic [1:0]          done_plane,
 
   // refund of a failed loan
   output logic [1:0]          e2e_refund_valid,
@@ -40,7 +41,7 @@ module fcc_tile_msgs
   localparam int USED_W = $clog2(DEPTH + 1);
 
   logic               cpl_q_valid;
-  logic [8:0]         cpl_q;
+  logic [10:0]        cpl_q;
 
   logic [USED_W-1:0]  used;
   logic [RPY_W-1:0]   entry [DEPTH];
@@ -91,11 +92,12 @@ module fcc_tile_msgs
   end
 
   always_ff @(posedge clk) begin
-    cpl_q <= cpl_data[8:0];
+    cpl_q <= cpl_data[10:0];
   end
 
   assign done_valid = cpl_q_valid;
   assign done_slot = {cpl_q[5:0], cpl_q[8:6]};
+  assign done_plane = cpl_q[10:9];
 
   assign e2e_refund_addr = {cpl_q[5:0], cpl_q[7]};
   assign e2e_refund_half = cpl_q[6];

@@ -2,16 +2,17 @@
 // (edge E5). A slot is set by the intake with its plane and marked in flight
 // when picked. A try that took nothing marks its slot waiting for credit, and
 // a pool write that can let it go ahead makes it pending again. A granted slot
-// is cleared by its completion, and a failed loan's slot goes back to pending
-// with the completion that refunds its E2E credit. A slot is eligible when it
-// is pending, its plane holds a grant-slot credit and both of its macros have
-// no other work claimed for the read cycle. The in-flight bit and the credit
-// of a pick are updated from the pick register one cycle later, and the pick
-// register masks them until then, which keeps the wide updates off the end of
-// the pick path. For the same reason a lend claim cancels the pick made beside
-// it instead of holding it off. The masks use the pick register without its
-// cancel, so a cancelled slot and its plane's credit are held off for one
-// extra cycle and the cancel stays off the pick path.
+// is cleared by its completion. A failed loan's slot stays in flight until the
+// completion that refunds its E2E credit clears it, and the intake enters it
+// again. A slot is eligible when it is pending, its plane holds a grant-slot
+// credit and both of its macros have no other work claimed for the read cycle.
+// The in-flight bit and the credit of a pick are updated from the pick
+// register one cycle later, and the pick register masks them until then, which
+// keeps the wide updates off the end of the pick path. For the same reason a
+// lend claim cancels the pick made beside it instead of holding it off. The
+// masks use the pick register without its cancel, so a cancelled slot and its
+// plane's credit are held off for one extra cycle and the cancel stays off the
+// pick path.
 module fcc_tile_slots
   import fcc_pkg::*;
 (
@@ -66,9 +67,7 @@ module fcc_tile_slots
   logic [1:0]        found_plane;
   logic              take;
   logic [511:0]      enter_hit;
-  logic [511:0]      completion_hit;
   logic [511:0]      done_hit;
-  logic [511:0]      refund_hit;
   logic [63:0]       port_wake;
   logic              mark_pending;
   logic [511:0]      to_wait;
@@ -95,9 +94,7 @@ module fcc_tile_slots
   endfunction
 
   assign enter_hit = decode(enter_slot) & {512{enter}};
-  assign completion_hit = decode(done_slot);
-  assign done_hit = completion_hit & {512{done_valid}};
-  assign refund_hit = completion_hit & {512{refund_valid}};
+  assign done_hit = decode(done_slot) & {512{done_valid || refund_valid}};
   assign picked = decode(pick_slot) & {512{pick_valid}};
   assign pick_mask = decode(pick_slot) & {512{taken}};
 
@@ -141,12 +138,11 @@ module fcc_tile_slots
   // waiting 01. A wake at the port of a slot being marked makes the mark
   // pending, so only waiting slots need the wake vector.
   // A failed loan's slot stays in flight, so no wake and no retry can pick
-  // it before its refund. The refund's completion makes it pending at the
-  // edge that issues the refund to the E2E macro, and the macro's busy flag
-  // and write forwarding let the next pick read the refunded balance.
+  // it before its refund. The refund's completion clears it as a granted
+  // one does, and the intake enters it again on the next edge.
   assign mark_pending = mark_retry || port_wake[mark_slot[8:3]];
   assign to_wait = decode(mark_slot) & {512{mark_valid && !mark_loan && !mark_pending}};
-  assign to_pending = (decode(mark_slot) & {512{mark_valid && !mark_loan && mark_pending}}) | refund_hit;
+  assign to_pending = decode(mark_slot) & {512{mark_valid && !mark_loan && mark_pending}};
 
   always_comb begin
     for (int s = 0; s < 512; s++) begin
