@@ -393,4 +393,45 @@ critical path, and the delay-driven mapping grows around them.
 Placement trials on the R84 floorplan (probes, not committed): without
 the timing-driven passes' kept repairs (``-keep_resize_below_overflow 0``)
 the estimate read 8,381 overflow and setup -184 ps; with the routability
-passes' density capped at 0.75, 7,811.
+passes' density capped at 0.75, 7,811; with target densities of 0.62 and
+0.66, 10,126 at 0.62. None comes near 837, so placement settings are not
+the lever.
+
+Synthesis trials on the mended RTL (probes, not committed). One round of
+the delay script's restructuring instead of three left the pick path at
+-979 ps after placement. An area-oriented script (structural choices and
+mapping, then sizing, with no SOP balancing) gave 48,871 cells, +1 ps of
+setup after the clock tree, 4,219 overflow in the placement's estimate and
+1,283 in the route stage's first global route, which stopped there too.
+With that script the cost of each part of the mend can be read, since it
+varies little: 47,871 cells for 5a5af4d's RTL, 47,583 with the failed
+loan's mark gating alone, and 48,985 with the refund's release alone. The
+release of the refunded slot costs about 1,100 cells, two gates in each of
+the 512 slots of the pending table, where the tile is most crowded.
+
+The release now needs no new logic in each slot (355963e). The refund's
+completion clears the failed loan's slot through the clear that a granted
+completion uses, and in that cycle the intake enters no head and its
+register takes the refunded slot and the plane that the completion
+carries. The request is pending again two edges after the completion
+register, and its next try reads the E2E macro no earlier than the
+refund's write. All 16 bench items pass, the borrow run's refund check
+with no miss in 80 tries, and the latency checks are unchanged (9 cycles,
+10 with a loan). Through the flow to placement (probes):
+
+======================================== ======== ========== =========== ===========
+netlist                                  cells    area (um2) tile (um)   overflow est
+======================================== ======== ========== =========== ===========
+5a5af4d, delay script                    46,471   6,980      145.152     837
+e461af9, delay script (R84)              48,597   7,149      148.608     9,636
+355963e, delay script                    48,636   7,117      147.744     6,420
+e461af9, area script                     48,871   7,091      147.312     4,219
+355963e, area script                     47,768   6,980      145.152     4,575
+======================================== ======== ========== =========== ===========
+
+The area script's e461af9 netlist went on through its clock tree (+1 ps of
+setup) to the route stage, whose first global route left 1,283 overflow.
+No netlist of the mended RTL has yet placed with congestion near 5a5af4d's,
+so the tile's next layout needs more than the netlist change: the
+routability of the pending table's region, where the overflow lies, is the
+open question.

@@ -28,13 +28,14 @@ write refused at ``rst_n`` could have been done, and that the
 ``mbist_mode`` synchronizer's paths were timed in no mode. The second, on
 5a5af4d, found that a request whose loan failed could be tried again
 before its E2E refund had landed, so that its grant reported a balance one
-too low; since e461af9 the failed loan's slot waits for that refund. A
+too low; since e461af9 the failed loan's slot waits for that refund, and
+since 355963e the refund clears it and the intake enters it again. A
 seventh defect, returns dropped in a four-lane burst of more than ten
 cycles into one E2E macro (design review finding S1), is not mended and
-stays listed. On the RTL of e461af9 the bench passes every run and CI
-passed 17 of 17 steps in a fresh clone.
+stays listed. On the RTL of 355963e the bench passes every run; CI passed
+17 of 17 steps in a fresh clone of e461af9.
 
-The layout has not caught up with e461af9. The allocator, whose RTL did not
+The layout has not caught up with these RTL changes. The allocator, whose RTL did not
 change, gives SIGNOFF PASS on its current GDS (R84): setup +19 ps, hold
 +8 ps at FF, DRC clean, IR drop 0.84%. The tile's layout on e461af9 (R84)
 stopped in its route stage's first global route with 10,790 overflow: the
@@ -118,12 +119,14 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Layout of the RTL at e461af9: the tile's R84 stopped in its route
+- Layout of the mended RTL: the tile's R84 (e461af9) stopped in its route
   stage's first global route (10,790 overflow; 9,636 in the placement's
   estimate against 837 for 5a5af4d's netlist through the same flow). The
-  mended netlist has 4.6% more cells and packs into the middle of the
-  core. A tile layout that routes is needed before the top can be built
-  again; the tile's route stage and ECO then take about 2 and 3.5 hours.
+  mended netlists have up to 4.6% more cells, and none placed so far comes
+  near 837 (355963e: 6,420 with the flow's delay script, 4,575 with an
+  area script; probes in the R84 record). A tile layout that routes is
+  needed before the top can be built again; the tile's route stage and
+  ECO then take about 2 and 3.5 hours.
 - Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
   tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
   ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
