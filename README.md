@@ -32,8 +32,8 @@ too low; since e461af9 the failed loan's slot waits for that refund, and
 since 355963e the refund clears it and the intake enters it again. A
 seventh defect, returns dropped in a four-lane burst of more than ten
 cycles into one E2E macro (design review finding S1), is not mended and
-stays listed. On the RTL of 355963e the bench passes every run; CI passed
-17 of 17 steps in a fresh clone of e461af9.
+stays listed. On the RTL of 355963e the bench passes every run, and CI
+passed 17 of 17 steps in a fresh clone of 355963e.
 
 The layout has not caught up with these RTL changes. The allocator, whose RTL did not
 change, gives SIGNOFF PASS on its current GDS (R84): setup +19 ps, hold
@@ -81,8 +81,8 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
 | MBIST | March C- on 26 macros in at most 20,000 cycles | 885 in the bench at 3539b9a; within 892 cycles on the final netlists before the mends (R71) | bench; `check-mbist-final`, run R71 |
-| coverage | 90% of lines and branches | 98.8% and 99.1% | CI at 3539b9a |
-| mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20; allocator's 26 of 30 and 18 of 20 (R81) | CI at e461af9, run R81 |
+| coverage | 90% of lines and branches | 98.8% and 99.1% | CI at 355963e |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20; allocator's 26 of 30 and 18 of 20 (R81) | CI at 355963e, run R81 |
 | SLVT share | at most 35% of cells | 13.4% over the block on the final netlists before the mends; tile 18.9% after its R81 placement | `check-slvt`, run R71; R81 |
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 48,597 after synthesis at e461af9 (R84), 46,471 on 5a5af4d's RTL; allocator 23,309 (R81); top 9,858 before the mends (R70) | runs R84, R81, R70 |
@@ -101,7 +101,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
-3539b9a.
+355963e.
 
 `make final` builds every level to GDS and its views (the partitions side by
 side, then the top),
