@@ -431,7 +431,11 @@ e461af9, area script                     48,871   7,091      147.312     4,219
 
 The area script's e461af9 netlist went on through its clock tree (+1 ps of
 setup) to the route stage, whose first global route left 1,283 overflow.
-No netlist of the mended RTL has yet placed with congestion near 5a5af4d's,
-so the tile's next layout needs more than the netlist change: the
-routability of the pending table's region, where the overflow lies, is the
-open question.
+355963e's area-script netlist met setup and hold after its clock tree
+(+9 ps and +14 ps) and its first global route left 3,153. The same route
+with a tenth of each of M2 to M4 held back and a twentieth of M5, instead
+of a fifth and a tenth, ended with no overflow at 52.5% usage in 6
+minutes (probe). No netlist of the mended RTL has yet placed with
+congestion near 5a5af4d's. Whether detailed routing converges with the
+smaller reserve is the next trial; the routability of the pending table's
+region, where the overflow lies, is the open question.
