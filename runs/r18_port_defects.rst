@@ -435,7 +435,10 @@ setup) to the route stage, whose first global route left 1,283 overflow.
 (+9 ps and +14 ps) and its first global route left 3,153. The same route
 with a tenth of each of M2 to M4 held back and a twentieth of M5, instead
 of a fifth and a tenth, ended with no overflow at 52.5% usage in 6
-minutes (probe). No netlist of the mended RTL has yet placed with
-congestion near 5a5af4d's. Whether detailed routing converges with the
-smaller reserve is the next trial; the routability of the pending table's
-region, where the overflow lies, is the open question.
+minutes (probe). Detailed routing on that route's guides (probe, 14
+threads, stopped after two passes) read 74,311 violations after its first
+pass and 50,192 after its second, against 42,275 and 17,896 in R81's route
+stage, so the smaller reserve alone does not look enough. No netlist of
+the mended RTL has yet placed with congestion near 5a5af4d's, and the
+routability of the pending table's region, where the overflow lies, is
+the open question.
