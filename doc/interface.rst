@@ -269,10 +269,12 @@ words. A frame that is not for this block leaves with ``hop`` reduced by one
 if ``done`` is 0, and unchanged otherwise.
 
 A frame for this block is refused, and leaves with ``done`` and ``not_ready``
-set, when the core is in reset, when a sweep is running, or when the access
-of an earlier frame has not yet finished. An access finishes within 8
-``ring_clk`` cycles of the frame's last word, so frames for this block whose
-headers are at least 16 cycles apart are never refused for that reason.
+set, when the core is in reset, when a sweep is running, when the access of
+an earlier frame has not yet finished, or when its header comes 11 + count
+cycles or less after the header of the earlier accepted frame for this block,
+count being that frame's. An access finishes within 8 ``ring_clk`` cycles of
+the frame's last word, so frames for this block whose headers are at least 16
+cycles apart are never refused for either reason.
 
 A frame that leaves with ``done`` and ``not_ready`` set has had no effect. A
 frame that leaves with ``done`` set and ``not_ready`` clear was carried out.

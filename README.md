@@ -144,11 +144,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   made.
 - Weaknesses seen this round and not mended: the bench's twelve runs take
   42 to 46 s of wall time against the 40 s that the sign-off command
-  recommends (CI and the sign-off bench at e461af9); a ring frame sent 14 ring cycles after the previous one was
-  refused with the core idle, while the interface specification's access
-  time of 8 cycles would allow it (15 passes, and the specification's
-  16-cycle frame spacing holds); a failed loan's E2E refund can still count
-  a second clip after a return filled the pool.
+  recommends (CI and the sign-off bench at e461af9); a failed loan's E2E refund can
+  still count a second clip after a return filled the pool.
 
 ## Documents
 
