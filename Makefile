@@ -71,6 +71,13 @@ SYNTH_SETTINGS = ABC_DELAY_PS=900 ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898
   DFF_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   TIEHI="TIEHIx1_ASAP7_75t_L H" TIELO="TIELOx1_ASAP7_75t_L L" MIN_BUF="BUFx2_ASAP7_75t_L A Y"
 
+# ABC script by level. The delay script's three rounds of restructuring
+# grow the tile's pending table around the pick path and leave its
+# placement too crowded to route; the tile is mapped with structural
+# choices and sizing alone, which still meets its clock after the tree.
+ABC_SCRIPT_fcc_tile := flow/abc_area.script
+abc_script = $(or $(ABC_SCRIPT_$(1)),flow/abc_speed.script)
+
 # Floorplan: utilization of the partitions, top channels. Both partitions
 # start at the requirements' 54%, the tile's north routing channel
 # included in its core.
@@ -180,13 +187,14 @@ route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT
 
 # Detailed-routing passes of the route stage. The tile's ECO routes every
 # wire again, so its route stage's wires serve only the extraction that the
-# ECO repairs on, and the tile stops after 12 passes. In R81 the first 12
-# passes took 101 of the 144 minutes of 30 and left 118 violations, which
+# ECO repairs on, and the tile stops after 6 passes. In R81 the first 12
+# passes took 101 of the 144 minutes of 30 and left 118 violations; in
+# R83's ECO route, 6 passes left 1,630 violations on 51,792 nets, which
 # change a few nets' parasitics at most. In R72 the route stage had 9
 # violations left after 30 passes (70 minutes) and 2 from the 35th on,
 # while single passes from the 43rd took 14 to over 40 minutes; the run
 # was stopped in its 52nd.
-DRT_END_ITERATION_fcc_tile := 12
+DRT_END_ITERATION_fcc_tile := 6
 
 # Setup that detailed routing may start on. The tile's and the top's are
 # looser, so that their first pass goes on to GDS and sign-off with the
@@ -365,12 +373,12 @@ finish-$(1): $(BUILD)/$(1)/final.gds
 views-$(1): $(BUILD)/$(1)/$(1).lef
 
 $(BUILD)/$(1)/synth.sum: FORCE
-	$$(call record_inputs,$$(RTL_$(1)) flow/synth.tcl flow/abc_speed.script,$$(SYNTH_SETTINGS) $$(BLACKBOXES_$(1)))
+	$$(call record_inputs,$$(RTL_$(1)) flow/synth.tcl $$(call abc_script,$(1)),$$(SYNTH_SETTINGS) $$(BLACKBOXES_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum | $$(LIB_SLOW)
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) RTL="$$(RTL_$(1))" BLACKBOXES="$$(BLACKBOXES_$(1))" \
-	  $$(SYNTH_SETTINGS) yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/synth.log
+	  ABC_SCRIPT=$$(call abc_script,$(1)) $$(SYNTH_SETTINGS) yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/synth.log
 
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $$(VIEWS_$(1)) FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/synth.v $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \

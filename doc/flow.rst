@@ -76,6 +76,13 @@ boxes, as do the 26 macros at every level.
   Adders are left to ABC, since the kit's full-adder cells are slower than
   what it builds from gates, and Yosys's own early ABC pass is skipped
   (``-noabc``).
+* The tile is mapped with a shorter script (``flow/abc_area.script``):
+  structural choices, mapping and sizing, with no SOP balancing. On the
+  mended pending table the delay script grew the netlist around the pick
+  path to 48,636 cells and 7,117 um2, which widened the tile by two steps
+  and placed with 6,420 overflow in the estimate. The shorter script gave
+  47,768 cells and 6,980 um2 (the outline of R81), 4,575 overflow, and
+  +9 ps of setup after the tree (R84 probes).
 * DFFHQx4 is barred because it has no scan twin, as are the kit's
   fractional drives, the scan flops, the clock gates, the latches and the
   negative and asynchronous flops. The one clock gate in the RTL is
@@ -168,10 +175,11 @@ overflow. The other global route was run on the placed database with ideal
 clocks and the routing stage's layer adjustments, with no overflow. Stage
 macro 1's pins span y = 72.5 to 100.5 um in both layouts.
 
-The north row stands 6.48 um below the north edge, a routing channel that
-counts as core area in the starting utilization. The rows in that channel
-are cut from the middle of the west column's strip to the row's east end, so
-that no cell, tap or rail stands where wires go round a wall. West of the
+The north row stands 8.64 um below the north edge, a routing channel that
+counts as core area in the starting utilization, and a 2.16 um corridor runs
+just below the row's lowest keep-out. The rows in the channel and the
+corridor are cut from the middle of the west column's strip to the row's
+east end, so that no cell, tap or rail stands where wires go round a wall. West of the
 cut the rows stay, because their rails are the only link between the M5
 straps over the west column and the rest of the grid (``check_power_grid``
 fails on VDD without them).
@@ -186,6 +194,26 @@ trials), the first at a placement density of 0.62 and the second at 0.70.
 With 4.32 um and no blockage, the route stage's own global route (below)
 still ended with no overflow, so the estimate overstates the problem, and
 the wider channel is kept as a margin.
+
+The mended pending table (R85) changed that balance. Its netlists placed
+with 4,575 to 9,636 overflow in the estimate against 837 before, again
+mostly on cells of capacity 0 over the north-row macros, and the channel
+itself overflowed. Placement trials on the same netlist (R85 probes):
+
+=================================== ========== ========= ==========
+north channel and corridor          estimate   setup     global route
+=================================== ========== ========= ==========
+6.48 um, none                       4,575      +0.007    3,153 \*
+8.64 um, 2.16 um                    2,070      -0.025    0
+10.8 um, 2.16 um                    2,047      -0.022
+8.64 um, 3.24 um                    2,135      -0.014
+=================================== ========== ========= ==========
+
+Setup is the placement stage's slack at the slow corner (ns). The global
+route used the route stage's layer adjustments on the placed database,
+except the starred one, which is the route stage's own after the tree. A
+wider channel or corridor than 8.64 and 2.16 um gains nothing more, and each
+takes rows from the placer, so the tile keeps those two.
 
 The pins all sit on the east
 edge on M4, north to south in the order of the data flow: requests,

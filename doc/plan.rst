@@ -235,14 +235,19 @@ macros 1 to 3) upright along its north edge, east of the west column's 16 um
 strip. Each north-row macro has a 16 um strip of its own
 in front of its pins. Every strip opens toward the tile's centre, and each
 pool pipeline sits within about 15 um of its macro's pins. M2 to M4 are
-blocked over the macros, so a 6.48 um channel along the north edge is kept
-free of cells for the wires that cross the north row. The placer's
+blocked over the macros, so an 8.64 um channel along the north edge and a
+2.16 um corridor under the north row are kept free of cells for the wires
+that cross the north row. The placer's
 congestion estimate showed 1,935 overflows with a 4.32 um channel, and 883
 with the 6.48 um channel and a soft blockage over the corner above the west
 column (R38 trials). That blockage took 654 um2 of rows from a placer that
 was already short of them, and detailed routing stalled in the crowded
-middle of the tile (R38), so the corner is open to cells again (R46). The route stage's own global route reached 0 overflow even
-with 4.32 um (R38 trial), and it has 0 in the R38 build. Macros are placed
+middle of the tile (R38), so the corner is open to cells again (R46). On
+the mended pending table of R85 the estimate read 4,575 with the 6.48 um
+channel, most of it on global-route cells of capacity 0 over the north-row
+macros, and 2,070 with the wider channel and the corridor, whose global
+route with the route stage's settings then had no overflow (R85 probes).
+Macros are placed
 in R0 or MY only, because their pins are M4 shapes on a vertical edge.
 
 Requests come down from the ingress scheduler on the north edge, and grants

@@ -369,14 +369,14 @@ Floorplan
 
 The tile's pins are on its east edge, which faces the top's centre column
 in all four placements, so the macros take the west and north edges, which
-are outer edges of the die. In R38 the tile is 143.856 x 95.04 um, with a
-core of 142.128 x 92.88 um of which cells (with their scan flops) and
-macros take 0.539. Its shape follows from the top's 2:1 die, as derived in
+are outer edges of the die. In R85 the tile is 145.152 x 97.2 um, with a
+core of 143.424 x 95.04 um of which cells (with their scan flops) and
+macros take 0.540. Its shape follows from the top's 2:1 die, as derived in
 *Implementation flow*, section Floorplan, together with the history of the
 macro arrangement.
 
 =========== ================== ============ ==================================
-instance    macro              place        lower left corner (um), R38
+instance    macro              place        lower left corner (um), R85
 =========== ================== ============ ==================================
 u_stage0    fakeregfile_64x64  west column  (0.864, 1.104)
 u_e2e0      fakeregfile_128x64 west column  (0.864, 29.136)
@@ -389,11 +389,11 @@ u_stage3    fakeregfile_64x64  north row    (98.280, 59.520)
 Every macro is turned MY, so that its pins face east. Each north-row macro
 has a 16 um strip of rows in front of its pins, and the two macros of the
 west column share one, so every pool pipeline can sit at its macro's pins.
-The strips open south to the tile's centre. The north row stands under a
-6.48 um channel along the north edge, kept free of cells, for the wires
-that go round the north-row macros, since M2 to M4 are blocked over every
-macro. The corner above the west column is open to cells, which reach the
-tile through the west strip below it and the north channel. The pins run north to south along the
+The strips open south to the tile's centre. M2 to M4 are blocked over
+every macro, so the wires that go round a north-row macro take an 8.64 um
+channel along the north edge or a 2.16 um corridor just below the row, both
+kept free of cells. The corner above the west column is open to cells, which
+reach the tile through the west strip below it and the north channel. The pins run north to south along the
 east edge on M4 in the order of the data flow, with the clock at the
 middle.
 

@@ -23,10 +23,12 @@ STRIP = 16.0
 
 # M2 to M4 are blocked over the macros and M5 runs north to south, so every
 # north-row macro is a wall for horizontal wires. A channel along the north
-# edge, kept free of cells, gives the nets that cross a wall a way round it.
-# At 6.48 um it holds about 300 tracks on M2 and M4. It is part of the core
-# area, so the starting utilization counts it.
-NORTH_CHANNEL = 6.48
+# edge and a corridor under the north row, both kept free of cells, give
+# the nets that cross a wall a way round it at either end. The channel
+# holds about 400 tracks on M2 and M4 and the corridor about 100. Both are
+# part of the core area, so the starting utilization counts them.
+NORTH_CHANNEL = 8.64
+CORRIDOR = 2.16
 
 
 def outline(block, core_area):
@@ -70,17 +72,24 @@ def place_macros(block, core):
     # rest to a target density of 0.97. Its nets reach the tile through the
     # west strip below it and through the north channel.
 
-    # Routing channel over the north row: the rows there are cut from the
-    # middle of the first strip to the east end of the row of macros, so no
-    # cell, tap or rail stands where wires cross a wall. West of the cut the
-    # channel keeps its rows, because their rails are the only link between
-    # the M5 straps over the west column and the rest of the grid.
+    # Routing channel over the north row and corridor under it: the rows
+    # there are cut from the middle of the first strip to the east end of
+    # the row of macros, so no cell, tap or rail stands where wires go round
+    # a wall. West of the cut the channel keeps its rows, because their
+    # rails are the only link between the M5 straps over the west column and
+    # the rest of the grid. The corridor lies on row pairs just below the
+    # lowest keep-out of the row.
     west = fplib.dbu(block, fplib.round_down(x0 + width + HALO + STRIP / 2, fplib.SITE_WIDTH))
     last = fplib.microns(block, north_row[-1][0].getBBox().xMax())
     east = fplib.dbu(block, fplib.round_up(last + HALO, fplib.SITE_WIDTH))
+    floor = min(fplib.microns(block, inst.getBBox().yMin()) for inst, _ in north_row) - HALO
+    corridor_top = fplib.dbu(block, fplib.round_down(floor - y0, fplib.ROW_PAIR) + y0)
+    corridor_bottom = corridor_top - fplib.dbu(block, CORRIDOR)
     for row in list(block.getRows()):
         box = row.getBBox()
-        if box.yMax() <= fplib.dbu(block, top) or box.xMax() <= west or box.xMin() >= east:
+        in_channel = box.yMax() > fplib.dbu(block, top)
+        in_corridor = box.yMin() >= corridor_bottom and box.yMax() <= corridor_top
+        if not (in_channel or in_corridor) or box.xMax() <= west or box.xMin() >= east:
             continue
         site = row.getSite()
         name, orient, direction, spacing = row.getName(), row.getOrient(), row.getDirection(), row.getSpacing()

@@ -82,9 +82,9 @@ opt
 
 setundef -zero
 
-# ABC restructures for delay in several rounds of SOP balancing and
-# resynthesis, then maps and sizes against the delay target. The adders are
-# left to ABC as gates, since the kit's full adder cells are slower.
+# ABC maps and sizes against the delay target with the level's script
+# (ABC_SCRIPT). The adders are left to ABC as gates, since the kit's full
+# adder cells are slower.
 set lib_args {}
 foreach lib $::env(LIB_SLOW) {
   lappend lib_args -liberty $lib
@@ -94,7 +94,7 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell $::env(ABC_DRIVER)"
 puts $channel "set_load $::env(ABC_LOAD_FF)"
 close $channel
-abc -D $::env(ABC_DELAY_PS) -constr $constraints -script flow/abc_speed.script {*}$lib_args {*}$dont_use
+abc -D $::env(ABC_DELAY_PS) -constr $constraints -script $::env(ABC_SCRIPT) {*}$lib_args {*}$dont_use
 
 splitnets
 opt_clean -purge
