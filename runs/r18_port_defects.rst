@@ -442,3 +442,84 @@ stage, so the smaller reserve alone does not look enough. No netlist of
 the mended RTL has yet placed with congestion near 5a5af4d's, and the
 routability of the pending table's region, where the overflow lies, is
 the open question.
+
+R85: a wider north channel and a corridor under the north row
+-------------------------------------------------------------
+
+The overflow of the mended netlists' placements lies where the strips
+between the north-row macros meet the walls. On the area-script netlist of
+355963e (R84 probe) the estimate read 4,575, and 2,300 of it sat on
+global-route cells of capacity 0 over the four north-row macros, in rows
+across their whole width: about 200 nets that cross a wall on M2 or M4,
+where there is no track. Another 773 lay in the north channel, which was
+full, and most of the rest in the strips. The crossing nets are the pending
+table's decodes and pick terms, the maintenance read words and a few macro
+data bits. The pending table spreads into the strips as it did before the
+mend (355 of its registers there against 317), so the mend did not move it.
+The crossings simply had no spare way round.
+
+Holding the table's 2,048 slot registers in an array south of the north
+row, as a trial, made global placement's wire length 35% longer and its
+slack -419 ps, so the table stays free. The fix gives the crossings more
+room at both ends of the walls instead: the north channel grows from 6.48
+to 8.64 um, and a 2.16 um corridor is cut under the north row, on row
+pairs just below its lowest keep-out, from the middle of the west strip to
+the row's east end (``flow/plan_fcc_tile.py``). Both take rows from the
+placer. The tile is also mapped with the area script from now on
+(``flow/abc_area.script``, chosen per level), and the allocator's and the
+top's netlists came out byte for byte as before.
+
+Placement trials on the same netlist (probes, 7 threads):
+
+======================= ========== ========= ================= ==========
+channel, corridor (um)  estimate   setup     global route      HPWL (um)
+======================= ========== ========= ================= ==========
+6.48, none              4,575      +0.007    3,153 after tree  357,003
+8.64, 2.16              2,070      -0.025    0 at placement    374,266
+10.8, 2.16              2,047      -0.022                      381,369
+8.64, 3.24              2,135      -0.014                      377,729
+6.48, 3.24              stopped                                364,823
+======================= ========== ========= ================= ==========
+
+The global route at placement used the route stage's layer adjustments (a
+fifth of M2 to M4, a tenth of M5) with fifty rounds, and ended with no
+overflow at 59.7% usage in 6 minutes. The last trial stopped in the
+placement's estimate with GRT-0228 (an edge usage of 65,535 at one cell),
+and was not followed up. The remaining estimate still lies over the walls:
+with five rounds the estimate reroutes too little to take every crossing
+round, which the routing stage's own route does.
+
+R85 is the tile's build of 02cdfa7 on the main machine, which repeats the
+second trial: 47,768 cells, 145.152 x 97.2 um at 0.540, placement setup
+-25 ps (TNS -0.057 ns), hold -2 ps, utilization 0.584 after repair, and
+2,070 in the estimate (`placement picture <fcc_tile_place.png>`_).
+
+Its route stage ran on 15 threads in 2 h 11 min. The clock tree stage read
+-24 ps of setup on its estimate (TNS -0.185 ns) and +6 ps of hold at the
+fast corner. The first global route ended with no overflow at 62.3% usage
+in 11 minutes, where R84's had left 10,790. Repair on its parasitics took
+setup from -319 ps to -7 ps, and the resistance-aware route after it also
+ended with no overflow (62.6%). Detailed routing stopped after its seventh
+pass, as now set, with 2,496 violations, most of them M2 end-of-line
+keep-outs and shorts in the middle of the core (x 48 to 68 um, y 19 to
+58 um), where the pick logic sits (excerpt ``excerpts/r85_tile_route.txt``):
+
+.. code-block:: text
+
+   Total          1465852        917550           62.59%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 55912.
+   [INFO DRT-0199]   Number of violations = 27786.
+   [INFO DRT-0199]   Number of violations = 25648.
+   [INFO DRT-0199]   Number of violations = 9144.
+   [INFO DRT-0199]   Number of violations = 4665.
+   [INFO DRT-0199]   Number of violations = 3171.
+
+The passes ran slower than R81's (42,275 and 17,896 after the first two)
+but at the same pace from the fourth on. Extracted, the route stage reads
+-228 ps of setup at the slow corner (TNS -27.3 ns) and -10 ps of hold at
+the fast one, against -161 ps in R81. The worst paths start at the pending
+table's ``taken`` register and end at the pick registers and E2E macro 0's
+pick address, and one net on them, a 41 fF buffer load, takes 115 ps of
+wire and leaves 344 ps of slew, where the global route's estimate had
+read -7 ps. The ECO repairs on this extraction; the tile's ECO, finish and
+sign-off, and the top, are still to run.

@@ -33,15 +33,19 @@ since 355963e the refund clears it and the intake enters it again. A
 seventh defect, returns dropped in a four-lane burst of more than ten
 cycles into one E2E macro (design review finding S1), is not mended and
 stays listed. On the RTL of 355963e the bench passes every run, and CI
-passed 17 of 17 steps in a fresh clone of 355963e.
+passed 17 of 17 steps in a fresh clone of 02cdfa7, whose RTL is that of
+355963e.
 
 The layout has not caught up with these RTL changes. The allocator, whose RTL did not
 change, gives SIGNOFF PASS on its current GDS (R84): setup +19 ps, hold
-+8 ps at FF, DRC clean, IR drop 0.84%. The tile's layout on e461af9 (R84)
-stopped in its route stage's first global route with 10,790 overflow: the
-netlist grew by 4.6% in cells, the outline widened by one step to 148.608
-x 97.2 um, and global placement packed the cells into the middle of the
-core. The last complete tile layout (R83, on 5a5af4d) is SIGNOFF FAIL at
++8 ps at FF, DRC clean, IR drop 0.84%. The mended tile did not route at
+first (R84: 10,790 overflow in its first global route), because the nets
+that cross the north-row macros had no way round them. With an
+area-oriented synthesis script, an 8.64 um north channel and a 2.16 um
+corridor under the north row, its layout on 02cdfa7 (R85) has gone
+through its route stage with no global-route overflow, 2,496 detailed-routing
+violations after seven passes and -228 ps of setup extracted; its ECO,
+finish and sign-off are still to run, and the top waits for it. The last complete tile layout (R83, on 5a5af4d) is SIGNOFF FAIL at
 setup -51 ps on the ``res_data`` outputs and -31 ps inside, hold -10 ps at
 FF on a scan input, 129 slew pins, 4 routing violations and one LVS short.
 The top built on it (R83) is SIGNOFF FAIL at setup -5 ps on one request
@@ -53,7 +57,7 @@ R71 (the own checks) were made on the RTL before the mends and are kept in
 the records for comparison only. Figures come from the runs named below
 (records in [runs/](runs/README.rst)), made on the commits from c8407af to
 the one that records them; the layouts of R83 come from the build of
-e02b5e7 and f1f85f3.
+e02b5e7 and f1f85f3, and the tile's R85 from the build of 02cdfa7.
 
 **RTL freeze** is declared at commit 7333105. Later RTL changes need a
 reason from a report, a review or a failing test. The mends since
@@ -68,7 +72,7 @@ the trial floorplan meets the goal; the derivation is in the plan.
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
 The tile after its ECO and fill (run R83, on 5a5af4d's RTL); after
-placement (R81) it is
+placement on 02cdfa7 (R85) it is
 [runs/fcc_tile_place.png](runs/fcc_tile_place.png). The allocator's (R81)
 is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
@@ -76,16 +80,16 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R84); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). No tile layout yet on e461af9 (R84 stopped at global route) | runs R84, R83 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R84); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). Tile on 02cdfa7 through its route stage: -0.228 ns extracted, before its ECO (R85) | runs R84, R83, R85 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
 | MBIST | March C- on 26 macros in at most 20,000 cycles | 885 in the bench at 3539b9a; within 892 cycles on the final netlists before the mends (R71) | bench; `check-mbist-final`, run R71 |
-| coverage | 90% of lines and branches | 98.8% and 99.1% | CI at 355963e |
+| coverage | 90% of lines and branches | 98.8% and 99.1% | CI at 355963e; CI at 02cdfa7 passed its bars |
 | mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20; allocator's 26 of 30 and 18 of 20 (R81) | CI at 355963e, run R81 |
-| SLVT share | at most 35% of cells | 13.4% over the block on the final netlists before the mends; tile 18.9% after its R81 placement | `check-slvt`, run R71; R81 |
-| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54, allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
-| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 48,597 after synthesis at e461af9 (R84), 46,471 on 5a5af4d's RTL; allocator 23,309 (R81); top 9,858 before the mends (R70) | runs R84, R81, R70 |
+| SLVT share | at most 35% of cells | 13.4% over the block on the final netlists before the mends; tile 16.4% after its R85 placement | `check-slvt`, run R71; R85 |
+| outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54 (R81, and R85 with the 8.64 um north channel and 2.16 um corridor in its core), allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
+| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 47,768 after synthesis at 02cdfa7 with its area script (R85), 46,471 on 5a5af4d's RTL; allocator 23,309 (R81); top 9,858 before the mends (R70) | runs R85, R81, R70 |
 | scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
 | static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R84), tile 0.73% and top 1.68% on 5a5af4d's RTL (R83) | runs R84, R83 |
 | flat timing, all modes, extracted | met | on the R82 build (tile without its ECO): setup -111.5 ps and hold -3.8 ps inside the tiles, boundary paths +50.7 ps of setup and +18.5 ps of hold; budgets 8 findings, the ``mbist_mode`` pins within budget (R83b). Not yet run on the R83 tile | `check-flat-timing`, `check-budgets`, run R83b |
@@ -119,14 +123,11 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Layout of the mended RTL: the tile's R84 (e461af9) stopped in its route
-  stage's first global route (10,790 overflow; 9,636 in the placement's
-  estimate against 837 for 5a5af4d's netlist through the same flow). The
-  mended netlists have up to 4.6% more cells, and none placed so far comes
-  near 837 (355963e: 6,420 with the flow's delay script, 4,575 with an
-  area script; probes in the R84 record). A tile layout that routes is
-  needed before the top can be built again; the tile's route stage and
-  ECO then take about 2 and 3.5 hours.
+- Layout of the mended RTL: the tile of 02cdfa7 (R85) has gone through its
+  route stage (no global-route overflow, 2,496 detailed-routing violations
+  after seven passes, -228 ps of setup extracted). Its ECO (about 3.5
+  hours), finish, views and sign-off are next, and then the top, which is
+  built on the tile's views, and its sign-off.
 - Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
   tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
   ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
