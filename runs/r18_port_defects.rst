@@ -521,5 +521,25 @@ the fast one, against -161 ps in R81. The worst paths start at the pending
 table's ``taken`` register and end at the pick registers and E2E macro 0's
 pick address, and one net on them, a 41 fF buffer load, takes 115 ps of
 wire and leaves 344 ps of slew, where the global route's estimate had
-read -7 ps. The ECO repairs on this extraction; the tile's ECO, finish and
-sign-off, and the top, are still to run.
+read -7 ps. The ECO repairs on this extraction.
+
+The ECO was started on this route stage (15 threads) and stopped in its
+global route, unfinished, when this record was written, so it left no
+database. Its log shows what its repair made of the extraction. The hook
+before the tree had already put the result registers near their ports, and
+the ECO moved none of them. It moved five maintenance read registers by 41
+to 80 um, put in 280 hold buffers and 149 more at register-file pins, and
+setup repair took the worst path from -223 ps to -165 ps, with 32
+endpoints still below the margin, the worst at the ``mnt_rdata[50]``
+output:
+
+.. code-block:: text
+
+   eco: register mnt_rdata\[50\]_reg and 3 cells moved 78.0 um, output slack -156.3 ps, D slack -54.6 ps, clock from clkbuf_leaf_361_clk
+       final |       0 |     741 |        0 |      7 |   158 |    +0.1% | -164.852 |    -1549.8 |     -616.8 |     32 | mnt_rdata[50]
+   eco: 1412 new, resized or moved cells, 0 removed, 3150 nets on them
+
+The maintenance read register holds the write data for all six macros and
+then the read word for the port, so it cannot stand near both, and its
+outputs are the likely setup misses of this layout. The tile's ECO, finish
+and sign-off, and the top, are still to run.
