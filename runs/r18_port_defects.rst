@@ -541,5 +541,13 @@ output:
 
 The maintenance read register holds the write data for all six macros and
 then the read word for the port, so it cannot stand near both, and its
-outputs are the likely setup misses of this layout. The tile's ECO, finish
-and sign-off, and the top, are still to run.
+outputs are the likely setup misses of this layout.
+
+A probe tried to shorten the ECO by routing only what the repair changed:
+it read the route stage's extraction from a file, so the database kept the
+router's patches, and destroyed the wires of the 3,150 changed nets alone.
+Its incremental global route finished in a few minutes, but detailed
+routing laid the other nets again over their old wires and stood at 43,939
+violations at 30% of its first pass, against 13,054 at that point in the
+route stage. It was stopped there, and the ECO keeps its full reroute. The
+tile's ECO, finish and sign-off, and the top, are still to run.
