@@ -6,16 +6,18 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 # Threads of every OpenROAD stage, fixed for each level, since the
-# results repeat exactly only at one count. The top's detailed routing
-# took 27 minutes an iteration on four. The tile's route and ECO took
-# 95 and 130 minutes on eight (R60), so it takes twelve.
+# results repeat exactly only at one count. flow/platform.tcl sets the
+# count from NUM_THREADS, so each command passes it there as well as in
+# -threads. Before R85's ECO only -threads had it, and every stage ran on
+# the default four (the logs' ORD-0030 lines): the times below are on four.
+# The top's detailed routing took 27 minutes an iteration.
 NUM_THREADS ?= 4
 NUM_THREADS_fcc_tile ?= 12
 NUM_THREADS_fcc_top ?= 8
 threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
 # The tile's route stage and ECO spend most of their time in detailed
-# routing (2 h 24 min and over 3 h on twelve threads, R81 and R83) and
-# run alone, so they take every core of the fifteen.
+# routing (1 h 19 min and 3 h 38 min on four, R85 and R83) and run alone,
+# so they take every core of the fifteen.
 ROUTE_THREADS_fcc_tile ?= 15
 route_threads = $(or $(ROUTE_THREADS_$(1)),$(call threads,$(1)))
 BUILD := build
@@ -387,7 +389,7 @@ $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $$(VIEWS_$(1)) FORCE
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum | $$(LIB_SLOW) $$(LIB_FAST)
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) PDN=$$(PDN_$(1)) $$(PDN_SETTINGS_$(1)) $$(call floorplan_settings,$(1)) \
-	  openroad -python -exit -threads $$(call threads,$(1)) flow/floorplan.py > $(BUILD)/$(1)/logs/floorplan.log
+	  NUM_THREADS=$$(call threads,$(1)) openroad -python -exit -threads $$(call threads,$(1)) flow/floorplan.py > $(BUILD)/$(1)/logs/floorplan.log
 
 $(BUILD)/$(1)/global.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/floorplan.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
@@ -397,13 +399,13 @@ $(BUILD)/$(1)/global.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 $(BUILD)/$(1)/global.odb: $(BUILD)/$(1)/global.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call place_settings,$(1)) \
 	  TOP_LAYER=$$(TOP_LAYER_$(1)) BUFFER_PORTS=$$(BUFFER_PORTS_$(1)) MACRO_HOLD_DEPTH=$$(MACRO_HOLD_DEPTH_$(1)) \
-	  GPL_ARGS="$$(GPL_ARGS_$(1))" openroad -exit -no_init -threads $$(call threads,$(1)) flow/global.tcl > $(BUILD)/$(1)/logs/global.log
+	  GPL_ARGS="$$(GPL_ARGS_$(1))" NUM_THREADS=$$(call threads,$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) flow/global.tcl > $(BUILD)/$(1)/logs/global.log
 
 $(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/global.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/global.odb flow/scan_stitch.py,)
 
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.sum
-	$$(ENV_$(1)) openroad -python -exit -threads $$(call threads,$(1)) flow/scan_stitch.py $(1) \
+	$$(ENV_$(1)) NUM_THREADS=$$(call threads,$(1)) openroad -python -exit -threads $$(call threads,$(1)) flow/scan_stitch.py $(1) \
 	  $(BUILD)/$(1)/global.odb $(BUILD)/$(1)/scan.odb > $(BUILD)/$(1)/logs/scan.log
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/scan.odb FORCE
@@ -413,9 +415,9 @@ $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/scan.odb FORCE
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call place_settings,$(1)) $$(call repair_limits,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
-	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/place.tcl > $(BUILD)/$(1)/logs/place.log
+	  NUM_THREADS=$$(call threads,$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) flow/place.tcl > $(BUILD)/$(1)/logs/place.log
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) FUNC_SDC=$$(dir $$(SDC_$(1)))func.sdc WIRE_RC_SCALE="$$(WIRE_RC_SCALE_$(1))" \
-	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/timing.tcl > $(BUILD)/$(1)/logs/timing.log
+	  NUM_THREADS=$$(call threads,$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) flow/timing.tcl > $(BUILD)/$(1)/logs/timing.log
 	$$(ENV_$(1)) DEF=$(BUILD)/$(1)/place.def PICTURE=$(BUILD)/$(1)/place.png klayout -b -r flow/picture.py > $(BUILD)/$(1)/logs/picture.log
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb FORCE
@@ -426,7 +428,7 @@ $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb FORCE
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call cts_settings,$(1)) \
 	  LATENCY_TARGET_PS=$$(LATENCY_TARGET_PS_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
-	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/cts.tcl > $(BUILD)/$(1)/logs/cts.log
+	  NUM_THREADS=$$(call threads,$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) flow/cts.tcl > $(BUILD)/$(1)/logs/cts.log
 
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/cts.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
@@ -435,7 +437,7 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb FORCE
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
-	  LATENCY_TARGET_PS=$$(LATENCY_TARGET_PS_$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) flow/route.tcl > $(BUILD)/$(1)/logs/route.log
+	  LATENCY_TARGET_PS=$$(LATENCY_TARGET_PS_$(1)) NUM_THREADS=$$(call route_threads,$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) flow/route.tcl > $(BUILD)/$(1)/logs/route.log
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/route.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
@@ -444,7 +446,7 @@ $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) $$(ECO_SETTINGS_$(1)) \
-	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
+	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) NUM_THREADS=$$(call route_threads,$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
 
 $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $$(GDS_$(1)) FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $$(GDS_$(1)) $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
@@ -453,7 +455,7 @@ $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $$(GDS_$(1)) FORCE
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) FILL_CELLS="$$(FILL_CELLS)" $$(call vt_eco_settings,$(1)) \
-	  openroad -exit -no_init -threads $$(call threads,$(1)) flow/finish.tcl > $(BUILD)/$(1)/logs/finish.log
+	  NUM_THREADS=$$(call threads,$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) flow/finish.tcl > $(BUILD)/$(1)/logs/finish.log
 	$$(ENV_$(1)) LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def GDS=$$@ GDS_FILES="$$(CELL_GDS) $$(GDS_$(1))" \
 	  GDS_ALLOW_EMPTY='$$(GDS_ALLOW_EMPTY)' klayout -b -r flow/gds.py > $(BUILD)/$(1)/logs/gds.log
 	LAYOUT=$$@ PICTURE=$(BUILD)/$(1)/final.png \
@@ -468,7 +470,7 @@ $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/final.gds FORCE
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.sum | $$(LIB_TYPICAL)
 	for corner in slow typical fast; do \
 	  $$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) CORNER=$$$$corner SDC_FOR_VIEWS=1 \
-	    openroad -exit -no_init -threads $$(call threads,$(1)) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$$$corner.log; \
+	    NUM_THREADS=$$(call threads,$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) flow/views.tcl > $(BUILD)/$(1)/logs/views_$$$$corner.log; \
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -27,8 +27,11 @@ top to its GDS, and
 sign-off command and our own checks (see below). ``make ci`` runs the
 checks of every landing, and ``make model`` the protocol models. Every tool
 runs with a fixed number of threads, so that a run repeats exactly: twelve
-for the tile, eight for the top and ``NUM_THREADS`` (4 unless set on the
-command line) for the allocator. From a clean build folder, ``make place`` takes
+for the tile (fifteen for its route stage and ECO), eight for the top and
+``NUM_THREADS`` (4 unless set on the command line) for the allocator. Each
+OpenROAD command gets the count both as ``-threads`` and as
+``NUM_THREADS``, which ``flow/platform.tcl`` sets; until R85's ECO only
+``-threads`` had it, and every stage of every level ran on four. From a clean build folder, ``make place`` takes
 about 35 minutes on 4 threads: 18 for the tile, 5 for the allocator and 9
 for the top. The tile's share of ``make ci``, through global placement, is
 about 13 minutes.

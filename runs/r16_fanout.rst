@@ -72,8 +72,8 @@ The detailed router's tail
 --------------------------
 
 The first R72 route stage ran its detailed router to the flow's 64 passes.
-It came down to 9 violations after 30 passes (70 minutes on twelve
-threads, with about four busy) and to 2 by the 35th, both M3 spacing
+It came down to 9 violations after 30 passes (70 minutes on four
+threads: the flow asked for twelve, and the platform script set four) and to 2 by the 35th, both M3 spacing
 between a signal wire and a VSS via stack of the grid, which it never
 cleared. Most later passes took seconds, but every few passes the router
 widened its search: passes 43 and 46 took 14 minutes each, and pass 51

@@ -259,7 +259,7 @@ by 100 ps more than its D input. It moved 13 registers, 8 of them
 ``res_data``, by 31 to 65 um. Its second start stopped at legalization
 (DPL-0033), because the moved cells kept their master and were locked with
 the unchanged ones; the lock now compares the location too. The third
-start took 4 h 10 min on 12 threads. It repaired, routed every wire again
+start took 4 h 10 min on four threads (twelve asked for). It repaired, routed every wire again
 in 40 passes with 5 violations left, and read -86 ps extracted, with the
 worst paths in the intake and the maintenance read words. Finish's Vt swaps took that
 to -45 ps, with -4 ps of hold at the fast corner.
@@ -366,7 +366,7 @@ by 10 to 14 um, and nine event and status registers.
 The clock tree stage read -12 ps of setup at the slow corner on its
 placement estimate (TNS -0.04 ns), with the maintenance read outputs the
 worst five endpoints, and hold met at both corners (+9 ps at the fast
-one). The route stage, now on fifteen threads, stopped in its first global
+one). The route stage, asked to run on fifteen threads, stopped in its first global
 route:
 
 .. code-block:: text
@@ -494,7 +494,8 @@ second trial: 47,768 cells, 145.152 x 97.2 um at 0.540, placement setup
 -25 ps (TNS -0.057 ns), hold -2 ps, utilization 0.584 after repair, and
 2,070 in the estimate (`placement picture <fcc_tile_place.png>`_).
 
-Its route stage ran on 15 threads in 2 h 11 min. The clock tree stage read
+Its route stage ran in 2 h 11 min on four threads, where it asked for
+fifteen (see the thread count below). The clock tree stage read
 -24 ps of setup on its estimate (TNS -0.185 ns) and +6 ps of hold at the
 fast corner. The first global route ended with no overflow at 62.3% usage
 in 11 minutes, where R84's had left 10,790. Repair on its parasitics took
@@ -523,7 +524,7 @@ pick address, and one net on them, a 41 fF buffer load, takes 115 ps of
 wire and leaves 344 ps of slew, where the global route's estimate had
 read -7 ps. The ECO repairs on this extraction.
 
-The ECO was started on this route stage (15 threads) and stopped in its
+The ECO was started on this route stage and stopped in its
 global route, unfinished, when this record was written, so it left no
 database. Its log shows what its repair made of the extraction. The hook
 before the tree had already put the result registers near their ports, and
