@@ -117,12 +117,14 @@ R84   fcc_tile   placement, e461af9 RTL       -0.008      -0.019    -0.007   9,6
 R84   fcc_tile   route, first global route    n/a         n/a       n/a      10,790    n/a       14,445 die    `R80 <r18_port_defects.rst>`_
 R85   fcc_tile   placement, channel, corridor -0.025      -0.057    -0.002   2,070 est n/a       14,109 die    `R80 <r18_port_defects.rst>`_
 R85   fcc_tile   route, extracted (flow)      -0.228      -27.253   -0.010   0         2,496     14,109 die    `R80 <r18_port_defects.rst>`_
+R85   fcc_tile   ECO, stopped in routing      -0.165      n/a       n/a      0         3,955     14,109 die    `R80 <r18_port_defects.rst>`_
+R85b  fcc_tile   route probe, 0.30 reserve    n/a         n/a       n/a      3,702     n/a       14,109 die    `R80 <r18_port_defects.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile of R85 and the allocator of R81
-(`fcc_tile <fcc_tile_place.png>`_, `fcc_alloc <fcc_alloc_place.png>`_) and
-the top of R83 (`fcc_top <fcc_top_place.png>`_), and the tile of R84 on
-e461af9's RTL (`fcc_tile R84 <fcc_tile_place_r84.png>`_); after routing and fill, the
-allocator of R81 (`fcc_alloc <fcc_alloc_final.png>`_), the tile of R83
-after its ECO (`fcc_tile <fcc_tile_final.png>`_) and the top of R83 on
-that tile (`fcc_top <fcc_top_final.png>`_).
+(`fcc_tile <fcc_tile_place.png>`__, `fcc_alloc <fcc_alloc_place.png>`__) and
+the top of R83 (`fcc_top <fcc_top_place.png>`__), and the tile of R84 on
+e461af9's RTL (`fcc_tile R84 <fcc_tile_place_r84.png>`__); after routing and fill, the
+allocator of R81 (`fcc_alloc <fcc_alloc_final.png>`__), the tile of R83
+after its ECO (`fcc_tile <fcc_tile_final.png>`__) and the top of R83 on
+that tile (`fcc_top <fcc_top_final.png>`__).

@@ -382,7 +382,7 @@ derives the outline from the cell area at 54%, so the tile widened by one
 step, to 148.608 x 97.2 um, with its macros where they were. Global
 placement then raised its target density in the timing-driven passes from
 0.70 to 0.753 and 0.803, and the cells packed into the middle of the core
-and left its corners empty (`placement picture <fcc_tile_place_r84.png>`_,
+and left its corners empty (`placement picture <fcc_tile_place_r84.png>`__,
 drawn by ``flow/picture.py``), where R81's spread over the whole core. The cell growth does not come from one part
 of the mend: without the refund's release the netlist has 48,695 cells,
 without the failed loan's gating 47,999, and with both folded into one
@@ -492,7 +492,7 @@ round, which the routing stage's own route does.
 R85 is the tile's build of 02cdfa7 on the main machine, which repeats the
 second trial: 47,768 cells, 145.152 x 97.2 um at 0.540, placement setup
 -25 ps (TNS -0.057 ns), hold -2 ps, utilization 0.584 after repair, and
-2,070 in the estimate (`placement picture <fcc_tile_place.png>`_).
+2,070 in the estimate (`placement picture <fcc_tile_place.png>`__).
 
 Its route stage ran in 2 h 11 min on four threads, where it asked for
 fifteen (see the thread count below). The clock tree stage read
@@ -552,3 +552,73 @@ routing laid the other nets again over their old wires and stood at 43,939
 violations at 30% of its first pass, against 13,054 at that point in the
 route stage. It was stopped there, and the ECO keeps its full reroute. The
 tile's ECO, finish and sign-off, and the top, are still to run.
+
+R85: the ECO, stopped in detailed routing
+-----------------------------------------
+
+Thread count. Every OpenROAD stage had run on four threads, whatever the
+Makefile asked for: ``flow/platform.tcl`` sets the count from the
+environment's ``NUM_THREADS`` (4), after ``-threads`` has set it, and the
+logs' ORD-0030 lines read "Using 4 thread(s)" in every stage of every
+level. The flow now passes each level's count to both (4f572da), which
+changes no stage's recorded inputs. The first start of this ECO ran on
+four threads and was stopped in its fourth detailed-routing pass, once
+this was found; it had made the same repair and the same first three
+passes (56,965, 30,525 and 29,254 violations) as the start on fifteen
+threads below, so the router's counts do not depend on the thread count.
+
+The ECO on fifteen threads made the same repair as the start recorded
+above (setup -223 to -165 ps, 32 endpoints left, the worst at
+``mnt_rdata[50]``; 336 buffers from design repair, 280 hold buffers and
+149 at register-file pins; 1,412 new, resized or moved cells on 3,150
+nets). Its global route ended with no overflow at 63.30% usage (M2
+72.1%, M3 66.0%, M4 67.7%). Detailed routing then slowed down as it went
+(violations after each pass, and the pass's minutes):
+
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+pass   0      1      2      3      4      5      6      7      8      9      10
+count  56,965 30,525 29,254 10,989 6,862  4,954  3,583  2,816  2,356  2,017  1,499
+min    6      6      7      7      5      4      4      4      4      6      9
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+====== ====== ====== ====== ====== ====== ====== ======
+pass   11     12     13     14     15     16     17
+count  1,169  996    923    830    741    698    3,955
+min    10     12     14     18     22     27     7
+====== ====== ====== ====== ====== ====== ====== ======
+
+From the ninth pass on, each pass took longer than the one before, on
+two to four of the fifteen threads (its CPU time over its elapsed time),
+since only the few regions that still had violations were worked, and
+the eighteenth pass, which reroutes with new costs, went back to 3,955.
+R83's ECO, on 5a5af4d's RTL, had 1,183 violations after its seventh pass
+and 5 after its thirty-third, in 3 h 38 min on four threads. At this pace
+the forty passes would not have ended in the time left, so the run was
+stopped 3 h 23 min after its start; it left no database.
+
+The route stage's 2,496 violations lay mostly in the middle of the core
+(10 um bins: 367 at x 50 to 60 um, y 30 to 40 um, and 100 to 210 in the
+bins around it, against none in the north strips), 600 of them M2
+end-of-line keep-outs and 475 M2 shorts. The cells there are no denser
+than elsewhere in the south body (0.65 to 0.73 of each bin's area, and
+about 21 signal pins per 100 um2 in every bin from x 20 to 140 um), so
+the crowding comes from the wires that cross the middle, not from pin
+access alone.
+
+A probe on R85's tree database held more of each layer back in global
+routing, M2 0.30 and M3 and M4 0.25 in place of 0.20 (route stage on 8
+threads, ``LAYER_ADJUSTMENTS`` alone changed). Its first global route
+ended after its fifty rounds with 3,702 overflow at 69.7% usage (M2 1,119,
+M4 2,473), so the stage stopped there. The mended RTL's tile therefore
+routes globally only at the reserve it has now, 0.20, and the detailed
+router has no more room than that reserve.
+
+What this leaves open: no layout of the mended RTL has reached a routed,
+clean tile, and none can in one session with this outline and netlist,
+since the route stage (2 h 11 min on four threads) and an ECO whose
+detailed routing does not settle take longer than a session. The
+candidates for the next layout are a tile that needs fewer wires in its
+middle (the pending table's decodes and pick terms, which cross it), a
+larger tile outline within the die limit (the top's 82,450 um2 leaves
+1,750 um2 below 84,200), and an ECO that changes less of the routed
+tile; none of them has been tried.

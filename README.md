@@ -44,8 +44,12 @@ that cross the north-row macros had no way round them. With an
 area-oriented synthesis script, an 8.64 um north channel and a 2.16 um
 corridor under the north row, its layout on 02cdfa7 (R85) has gone
 through its route stage with no global-route overflow, 2,496 detailed-routing
-violations after seven passes and -228 ps of setup extracted; its ECO,
-finish and sign-off are still to run, and the top waits for it. The last complete tile layout (R83, on 5a5af4d) is SIGNOFF FAIL at
+violations after seven passes and -228 ps of setup extracted. Its ECO
+repaired setup to -165 ps on its estimate, but its detailed routing
+slowed down past 700 violations and went back to 3,955 in its eighteenth
+pass, and was stopped (R85); with more of M2 to M4 held back, the tile's
+global route overflows (R85b: 3,702). So the mended tile has no routed
+layout, and the top waits for it. The last complete tile layout (R83, on 5a5af4d) is SIGNOFF FAIL at
 setup -51 ps on the ``res_data`` outputs and -31 ps inside, hold -10 ps at
 FF on a scan input, 129 slew pins, 4 routing violations and one LVS short.
 The top built on it (R83) is SIGNOFF FAIL at setup -5 ps on one request
@@ -80,7 +84,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R84); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). Tile on 02cdfa7 through its route stage: -0.228 ns extracted, before its ECO (R85) | runs R84, R83, R85 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R84); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). Tile on 02cdfa7 through its route stage: -0.228 ns extracted; its ECO repaired to -0.165 ns on its estimate and was stopped in detailed routing (R85) | runs R84, R83, R85 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -125,9 +129,14 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 - Layout of the mended RTL: the tile of 02cdfa7 (R85) has gone through its
   route stage (no global-route overflow, 2,496 detailed-routing violations
-  after seven passes, -228 ps of setup extracted). Its ECO (about 3.5
-  hours), finish, views and sign-off are next, and then the top, which is
-  built on the tile's views, and its sign-off.
+  after seven passes, -228 ps of setup extracted). Its ECO's detailed
+  routing did not settle (698 violations after 17 passes, each slower than
+  the one before, then 3,955) and was stopped, so the tile has no routed
+  layout and the top has not been built on it. The tile's middle has no
+  routing room left: its global route overflows with more than a fifth of
+  M2 to M4 held back (R85b). Not yet tried: a tile whose logic needs fewer
+  wires across its middle, a larger tile within the die limit, and an ECO
+  that changes less of the routed tile.
 - Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
   tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
   ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
