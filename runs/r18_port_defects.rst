@@ -618,7 +618,7 @@ clean tile, and none can in one session with this outline and netlist,
 since the route stage (2 h 11 min on four threads) and an ECO whose
 detailed routing does not settle take longer than a session. The
 candidates for the next layout are a tile that needs fewer wires in its
-middle (the pending table's decodes and pick terms, which cross it), a
-larger tile outline within the die limit (the top's 82,450 um2 leaves
-1,750 um2 below 84,200), and an ECO that changes less of the routed
-tile; none of them has been tried.
+middle (the pending table's decodes and pick terms, which cross it) and an
+ECO that changes less of the routed tile; neither has been tried. The
+outline itself is not free: the requirements start each partition at 54%
+utilization, so the tile's size follows from its netlist's cell area.

@@ -134,9 +134,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   the one before, then 3,955) and was stopped, so the tile has no routed
   layout and the top has not been built on it. The tile's middle has no
   routing room left: its global route overflows with more than a fifth of
-  M2 to M4 held back (R85b). Not yet tried: a tile whose logic needs fewer
-  wires across its middle, a larger tile within the die limit, and an ECO
-  that changes less of the routed tile.
+  M2 to M4 held back (R85b), and its outline follows from its netlist at
+  the required 54% start. Not yet tried: a tile whose logic needs fewer
+  wires across its middle, and an ECO that changes less of the routed
+  tile.
 - Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
   tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
   ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
