@@ -596,14 +596,16 @@ and 5 after its thirty-third, in 3 h 38 min on four threads. At this pace
 the forty passes would not have ended in the time left, so the run was
 stopped 3 h 23 min after its start; it left no database.
 
-The route stage's 2,496 violations lay mostly in the middle of the core
-(10 um bins: 367 at x 50 to 60 um, y 30 to 40 um, and 100 to 210 in the
-bins around it, against none in the north strips), 600 of them M2
-end-of-line keep-outs and 475 M2 shorts. The cells there are no denser
-than elsewhere in the south body (0.65 to 0.73 of each bin's area, and
-about 21 signal pins per 100 um2 in every bin from x 20 to 140 um), so
-the crowding comes from the wires that cross the middle, not from pin
-access alone.
+The route stage's 2,496 violations lay mostly in the middle of the core,
+in 10 um bins (``scripts/route_hotspots.py`` on the route stage's database
+and report): 367 in the bin at x 50 to 60 um, y 30 to 40 um, and 109 to
+209 in eight more bins between x 40 and 120 um and y 10 and 40 um, against
+none in the north strips; 600 of them are M2 end-of-line keep-outs and 475
+M2 shorts. The cells there are no denser than elsewhere in the south body:
+cell area is 0.60 to 0.78 of each bin from x 20 to 140 um and y 0 to
+40 um, 0.68 in the worst bin, and those bins hold 1,589 to 2,342 signal
+pins per 100 um2. So the crowding comes from the wires that
+cross the middle rather than from pin access alone.
 
 A probe on R85's tree database held more of each layer back in global
 routing, M2 0.30 and M3 and M4 0.25 in place of 0.20 (route stage on 8
