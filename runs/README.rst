@@ -119,6 +119,7 @@ R85   fcc_tile   placement, channel, corridor -0.025      -0.057    -0.002   2,0
 R85   fcc_tile   route, extracted (flow)      -0.228      -27.253   -0.010   0         2,496     14,109 die    `R80 <r18_port_defects.rst>`_
 R85   fcc_tile   ECO, stopped in routing      -0.165      n/a       n/a      0         3,955     14,109 die    `R80 <r18_port_defects.rst>`_
 R85b  fcc_tile   route probe, 0.30 reserve    n/a         n/a       n/a      3,702     n/a       14,109 die    `R80 <r18_port_defects.rst>`_
+R85c  fcc_tile   route stage, 18 more passes  n/a         n/a       n/a      0         88        14,109 die    `R80 <r18_port_defects.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile of R85 and the allocator of R81

@@ -624,3 +624,34 @@ middle (the pending table's decodes and pick terms, which cross it) and an
 ECO that changes less of the routed tile; neither has been tried. The
 outline itself is not free: the requirements start each partition at 54%
 utilization, so the tile's size follows from its netlist's cell area.
+
+A second probe (R85c) went on routing R85's route-stage database as it
+stood, with no ECO change: ``detailed_route`` on 14 threads, up to 30
+passes (``scripts/drt_more.tcl`` holds its commands, with the paths made
+settings; that file itself was run only as far as its pin lookup). Its first start stopped at once with DRT-1231, a scan-enable pin
+of a pending-table register without an access point; the second start
+first destroyed the wires of that pin's net, so that the router laid it
+again. From the route stage's 2,496 violations its passes left:
+
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+pass   0      1      2      3      4      5      6      7      8
+count  2,501  2,500  2,500  1,942  1,561  1,343  1,159  1,054  958
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+pass   9      10     11     12     13     14     15     16     17
+count  771    651    416    316    193    158    112    88     184
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The passes took up to 8 minutes each, about 75 minutes for the eighteen, and
+the eighteenth, which reroutes with new costs as in the ECO, went up to
+184; the probe was stopped there, with no database written. Of the 88
+violations after the seventeenth pass, 45 were on M2 and 28 on M3. So the
+route stage's own wires settle at about the pace of R83's ECO, where the
+ECO's full reroute of the same tile, with 1,412 cells changed, stalled
+near 700. An ECO that keeps the route stage's wires and lays again only
+those of the nets that it changes is therefore the nearer candidate; the
+earlier probe of that kind (above) read its parasitics from a file and
+kept the router's patches, and detailed routing then laid the other nets
+over their old wires, so a new one has to start from the routed database
+itself.

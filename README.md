@@ -135,9 +135,11 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   layout and the top has not been built on it. The tile's middle has no
   routing room left: its global route overflows with more than a fifth of
   M2 to M4 held back (R85b), and its outline follows from its netlist at
-  the required 54% start. Not yet tried: a tile whose logic needs fewer
-  wires across its middle, and an ECO that changes less of the routed
-  tile.
+  the required 54% start. The route stage's own wires, routed on with no
+  change, came to 88 violations in 17 more passes (R85c), so the next
+  candidate is an ECO that keeps them and lays again only the nets that
+  it changes; a tile whose logic needs fewer wires across its middle is
+  the other. Neither has been tried.
 - Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
   tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
   ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
