@@ -42,10 +42,16 @@ check-scan-final:
 check-mbist-final:
 	$(call check_run,mbist-final,python3 scripts/mbist_sim.py --out $(CHECKS)/mbist_final)
 
-# Four-lane return bursts of 11 to 18 cycles into one E2E macro, a run that
-# the sign-off bench leaves out because it fails (design review finding S1)
+# Four-lane return bursts into one E2E macro, of 11 to 18 cycles on fixed ports
+# (return_burst_long) and of 11 to 64 cycles on random ports and classes
+# (return_burst_swept). The sign-off bench leaves both out because they fail
+# (design review finding S1).
+RETURN_BURST_RUNS = ( status=0; \
+  python3 scripts/bench_extra.py --test return_burst_long --out $(CHECKS)/return_burst_long || status=1; \
+  python3 scripts/bench_extra.py --test return_burst_swept --out $(CHECKS)/return_burst_swept || status=1; \
+  exit $$status )
 check-return-burst:
-	$(call check_run,return-burst,python3 scripts/bench_extra.py --test return_burst_long --out $(CHECKS)/return_burst)
+	$(call check_run,return-burst,$(RETURN_BURST_RUNS))
 
 # Every level is checked, even after one has failed. The pending list is
 # not read here: an open item is not a pass at sign-off.

@@ -164,13 +164,21 @@ Review of the later changes
        macro for longer than the queues cover, overflows them and the
        dropped credits are lost.
      - serious, open
-     - No fix. A 1R1W macro applies one E2E update a cycle, and absorbing
-       four a cycle into one macro without loss needs storage beyond the
-       tile's scan budget. We keep RET_QUEUE_DEPTH (8) queues with drop and
-       count, and the specification bounds the adapter's burst at ten cycles
-       of all four lanes into one macro.
-     - ``+test=return_burst``, model case ``return_burst``. The finding
-       stays among the open items.
+     - No fix within the required macros and scan limits. Each 1R1W E2E
+       macro makes one word update a cycle, so in such a burst at least
+       three returns a cycle must wait, and a burst may last as long as the
+       macro has credit out (up to 256 entries times E2E_BALANCE). Holding
+       every waiting credit needs a pending count for each of the tile's
+       512 E2E entries, 11 bits wide even when the macro always applies the
+       largest count first (about 5,600 flops), where the tile has room for
+       658 more (9 chains of 600 against its 4,742 flops in R81, with the
+       allocator's 6 chains and the top's 5 at the least) and the die 2%
+       more area under its outline goal (R83). We keep RET_QUEUE_DEPTH (8)
+       queues with drop and count, and the specification bounds the
+       adapter's burst at ten cycles of all four lanes into one macro.
+     - ``+test=return_burst``, model case ``return_burst``, and the runs
+       ``return_burst_long`` and ``return_burst_swept`` outside the bench
+       list, which fail. The finding stays among the open items.
    * - S2
      - A repay that empties the ledger of (plane k, port p) and a new borrow
        for the same pair are in flight together. The clear of the owes bit

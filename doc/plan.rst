@@ -547,8 +547,9 @@ fcc_top, ring  delay line 12 x 16, frame and access       312      1      600   
 ============== ========================================== ======== ====== ========== ====== ======
 
 The tile is the tightest. Its chains hold 591 and 592 flops against 600
-(R32), which is also why a lossless per-entry return accumulator (about
-3,000 more flops) does not fit. The allocator's chains hold 389 flops each
+(R32), which is also why a lossless per-entry return accumulator (512
+counts of 11 bits, about 5,600 more flops, design review finding S1) does
+not fit. The allocator's chains hold 389 flops each
 and the top's 287 to 312. Shift passes through all 46 chains on the final
 netlists (R36).
 

@@ -235,6 +235,19 @@ Runs
        ``return_burst_long``, outside the bench list, sends bursts of 11 to
        18 cycles and fails (S1).
      - R1, S1
+   * - ``return_burst_swept``
+     - Outside the bench list. With E2E and stage balances of 60 and limits
+       of 64, five bursts on all four lanes into one tile and one E2E macro
+       are sent, of 11, 11, 11, 24 and 64 cycles into tiles 1, 2, 3, 0 and 1
+       with class[2] 0, 1, 0, 1 and 0. A burst of L cycles returns, with
+       stage and E2E counts of 1, the grants of 4L (port, class) pairs drawn
+       from the seed, each requested once and L to a plane, so no plane
+       borrows. After 300 idle cycles RET_DROPS of the tile must be unchanged
+       and every E2E and stage balance that the burst used must be back at
+       60. The run fails on the RTL at this commit, which drops 3 returns in
+       each 11-cycle burst, 42 in the 24-cycle burst and 162 in the 64-cycle
+       burst (``make check-return-burst``, S1).
+     - R1, S1
    * - ``stall``
      - ``gnt_ready`` held low on one lane for 800 cycles, twice, under full
        traffic. The other lanes keep granting, and nothing is lost or granted

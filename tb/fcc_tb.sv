@@ -2994,6 +2994,163 @@ module fcc_tb;
     u_traffic.auto_return = 1'b1;
   endtask
 
+  // Four-lane bursts into one tile and one E2E macro, as the requirement allows them, on
+  // (port, class) pairs drawn from the seed. Each pair is requested once, so no plane runs dry
+  // and nothing is owed. Every return must be applied, so the run fails while design review
+  // finding S1 stands.
+  task automatic test_return_burst_swept();
+    config_t full;
+    int lengths [5];
+    int tiles [5];
+    int class_high [5];
+    full = default_config();
+    full.e2e_balance = 60;
+    full.e2e_limit = 64;
+    full.stage_balance = 60;
+    full.stage_limit = 64;
+    configure(full);
+    lengths = '{11, 11, 11, 24, 64};
+    tiles = '{1, 2, 3, 0, 1};
+    class_high = '{0, 1, 0, 1, 0};
+    u_traffic.auto_return = 1'b0;
+    foreach (lengths[b]) begin
+      int pairs [256];
+      int ports [4][$];
+      int classes [4][$];
+      logic [15:0] values [4];
+      longint grants_before;
+      int borrowed_before;
+      int tile;
+      int length;
+      int macro;
+      int first;
+      int last;
+      int dropped;
+      int e2e_missing;
+      int e2e_wrong;
+      int stage_missing;
+      int stage_wrong;
+      sweep();
+      tile = tiles[b];
+      length = lengths[b];
+      macro = e2e_macro(64 * tile, 4 * class_high[b]);
+      for (int k = 0; k < 4; k++) begin
+        ports[k].delete();
+        classes[k].delete();
+        u_traffic.ready_percent[k] = 100;
+        u_traffic.stall[k] = 1'b0;
+      end
+
+      // 4L pairs of the tile and E2E macro in random order, L to a plane
+      for (int i = 0; i < 256; i++) begin
+        pairs[i] = i;
+      end
+      for (int i = 255; i > 0; i--) begin
+        int j;
+        int swap;
+        j = int'($urandom_range(0, i));
+        swap = pairs[i];
+        pairs[i] = pairs[j];
+        pairs[j] = swap;
+      end
+      grants_before = u_score.grants_total;
+      borrowed_before = u_score.borrowed_grants;
+      for (int i = 0; i < 4 * length; i++) begin
+        int port;
+        int class_id;
+        port = 64 * tile + pairs[i] / 4;
+        class_id = 4 * class_high[b] + pairs[i] % 4;
+        request(int'($urandom_range(0, 3)), port, i % 4, class_id);
+        ports[i % 4].push_back(port);
+        classes[i % 4].push_back(class_id);
+      end
+      wait_quiet(4000, "grants for a swept burst");
+      if (u_score.grants_total - grants_before != 4 * length || u_score.borrowed_grants != borrowed_before) begin
+        fail($sformatf("%0d grants and %0d loans before a burst of %0d cycles into tile %0d, expected %0d grants and no loan",
+                       u_score.grants_total - grants_before, u_score.borrowed_grants - borrowed_before, length, tile,
+                       4 * length));
+      end
+      u_traffic.forget_all();
+      wait_cycles(20);
+
+      // one return a lane each cycle, kept out of the model since the pools are read after it
+      u_score.manual_returns = 1'b1;
+      u_traffic.return_pace = 1'b0;
+      for (int i = 0; i < length; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          u_traffic.push_return(k, return_word(ports[k][i], classes[k][i], 1, 1, 1'b0));
+        end
+      end
+      while (!u_traffic.returns_empty()) begin
+        @(posedge clk);
+      end
+      u_traffic.return_pace = 1'b1;
+      wait_cycles(300);
+      u_score.manual_returns = 1'b0;
+      u_score.manual_log.delete();
+      u_ring.read_registers(REG_RET_DROPS, 4, values);
+      dropped = int'(values[tile]) - u_score.exp_ret_drops[tile];
+      u_score.exp_ret_drops[tile] = int'(values[tile]);
+
+      // E2E entries of the burst
+      first = 127;
+      last = 0;
+      for (int k = 0; k < 4; k++) begin
+        foreach (ports[k][i]) begin
+          int address;
+          address = e2e_word_address(ports[k][i], classes[k][i]);
+          first = (address < first) ? address : first;
+          last = (address > last) ? address : last;
+        end
+      end
+      u_ring.read_block(macro, first, last - first + 1);
+      e2e_missing = 0;
+      e2e_wrong = 0;
+      for (int k = 0; k < 4; k++) begin
+        foreach (ports[k][i]) begin
+          logic [63:0] word;
+          int balance;
+          word = u_ring.block_words[e2e_word_address(ports[k][i], classes[k][i]) - first];
+          balance = int'(word[32 * (classes[k][i] % 2) +: 16]);
+          e2e_missing += cfg.e2e_balance - balance;
+          e2e_wrong += (balance != cfg.e2e_balance) ? 1 : 0;
+        end
+      end
+
+      // stage entries of the burst, each (plane, port) once
+      stage_missing = 0;
+      stage_wrong = 0;
+      for (int k = 0; k < 4; k++) begin
+        bit used [64];
+        used = '{default: 1'b0};
+        first = 63;
+        last = 0;
+        foreach (ports[k][i]) begin
+          used[ports[k][i] % 64] = 1'b1;
+          first = (ports[k][i] % 64 < first) ? ports[k][i] % 64 : first;
+          last = (ports[k][i] % 64 > last) ? ports[k][i] % 64 : last;
+        end
+        u_ring.read_block(stage_macro(64 * tile, k), first, last - first + 1);
+        for (int address = first; address <= last; address++) begin
+          if (used[address]) begin
+            int balance;
+            balance = int'(u_ring.block_words[address - first][15:0]);
+            stage_missing += cfg.stage_balance - balance;
+            stage_wrong += (balance != cfg.stage_balance) ? 1 : 0;
+          end
+        end
+      end
+      $display("swept burst of %0d cycles on four lanes into tile %0d, classes %0d to %0d, E2E macro %0d: %0d of %0d returns dropped, %0d E2E and %0d stage credits missing",
+               length, tile, 4 * class_high[b], 4 * class_high[b] + 3, macro, dropped, 4 * length, e2e_missing, stage_missing);
+      if (dropped != 0 || e2e_wrong != 0 || stage_wrong != 0) begin
+        fail($sformatf("swept burst of %0d cycles on four lanes into tile %0d: %0d of %0d returns dropped, %0d E2E and %0d stage credits missing, expected none",
+                       length, tile, dropped, 4 * length, e2e_missing, stage_missing));
+      end
+    end
+    sweep_untouched();
+    u_traffic.auto_return = 1'b1;
+  endtask
+
   // long gnt_ready stalls: other lanes keep going, nothing is lost or repeated
   task automatic test_stall();
     longint lanes_before [4];
@@ -3307,6 +3464,7 @@ module fcc_tb;
       "borrow": test_borrow();
       "return_burst": test_return_burst();
       "return_burst_long": test_return_burst_long();
+      "return_burst_swept": test_return_burst_swept();
       "stall": test_stall();
       "parity": test_parity();
       "same_word": test_same_word();
