@@ -187,16 +187,15 @@ route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT
   ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) \
   DRT_END_ITERATION=$(or $(DRT_END_ITERATION_$(1)),64)
 
-# Detailed-routing passes of the route stage. The tile's ECO routes every
-# wire again, so its route stage's wires serve only the extraction that the
-# ECO repairs on, and the tile stops after 6 passes. In R81 the first 12
-# passes took 101 of the 144 minutes of 30 and left 118 violations; in
-# R83's ECO route, 6 passes left 1,630 violations on 51,792 nets, which
-# change a few nets' parasitics at most. In R72 the route stage had 9
-# violations left after 30 passes (70 minutes) and 2 from the 35th on,
-# while single passes from the 43rd took 14 to over 40 minutes; the run
-# was stopped in its 52nd.
-DRT_END_ITERATION_fcc_tile := 6
+# Detailed-routing passes of the route stage. The tile's ECO lays again
+# only the nets that it changes (flow/eco_tile.tcl), so its route stage
+# routes on until its own wires are nearly clean. Its wires on 02cdfa7
+# had 2,496 violations after 7 passes, and routed on unchanged they came
+# to 88 after 17 more (R85c). In R72 the route stage had 9 violations
+# left after 30 passes (70 minutes) and 2 from the 35th on, while single
+# passes from the 43rd took 14 to over 40 minutes, so the stage stops
+# after its 31st pass.
+DRT_END_ITERATION_fcc_tile := 30
 
 # Setup that detailed routing may start on. The tile's and the top's are
 # looser, so that their first pass goes on to GDS and sign-off with the
@@ -283,9 +282,18 @@ GR_OVERFLOW_LIMIT_fcc_top := 0
 ECO_REPAIR_fcc_tile ?= 1
 ECO_REPAIR_fcc_alloc ?= 1
 ECO_REPAIR_fcc_top ?= 1
-ECO_SCRIPT_fcc_tile := flow/eco.tcl
+# The tile and the top keep their route stage's wires in the ECO and lay
+# again only the nets that it changes (flow/eco_keep.tcl). The tile's full
+# reroute after its repair did not settle (R85), and the top's took 27
+# minutes a pass. On the allocator's route stage of 89b9d7c the same ECO
+# laid 173 changed nets again in four passes to no violation, with setup
+# +22 ps and hold +10 ps extracted (probe R86a).
+ECO_SCRIPT_fcc_tile := flow/eco_keep.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
-ECO_SCRIPT_fcc_top := flow/eco.tcl
+ECO_SCRIPT_fcc_top := flow/eco_keep.tcl
+ECO_SOURCES_fcc_tile := flow/eco_repair.tcl
+ECO_SOURCES_fcc_alloc := flow/eco_repair.tcl
+ECO_SOURCES_fcc_top := flow/eco_repair.tcl
 # The tile's ECO stops detailed routing at 40 passes: in R60 its reroute
 # had 3 violations left at the 35th and 2 after the 64th, and the R72
 # route stage held 2 from the 35th on (above).
