@@ -188,7 +188,7 @@ route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT
   DRT_END_ITERATION=$(or $(DRT_END_ITERATION_$(1)),64)
 
 # Detailed-routing passes of the route stage. The tile's ECO lays again
-# only the nets that it changes (flow/eco_tile.tcl), so its route stage
+# only the nets that it changes (flow/eco_keep.tcl), so its route stage
 # routes on until its own wires are nearly clean. Its wires on 02cdfa7
 # had 2,496 violations after 7 passes, and routed on unchanged they came
 # to 88 after 17 more (R85c). In R72 the route stage had 9 violations

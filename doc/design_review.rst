@@ -167,15 +167,27 @@ Review of the later changes
      - No fix within the required macros and scan limits. Each 1R1W E2E
        macro makes one word update a cycle, so in such a burst at least
        three returns a cycle must wait, and a burst may last as long as the
-       macro has credit out (up to 256 entries times E2E_BALANCE). Holding
-       every waiting credit needs a pending count for each of the tile's
-       512 E2E entries, 11 bits wide even when the macro always applies the
-       largest count first (about 5,600 flops), where the tile has room for
-       658 more (9 chains of 600 against its 4,742 flops in R81, with the
-       allocator's 6 chains and the top's 5 at the least) and the die 2%
-       more area under its outline goal (R83). We keep RET_QUEUE_DEPTH (8)
-       queues with drop and count, and the specification bounds the
-       adapter's burst at ten cycles of all four lanes into one macro.
+       macro has credit out (up to 256 entries times E2E_BALANCE). Any
+       lossless scheme must hold the credit that waits, entry by entry.
+       With two lanes into each E2E macro, the waiting entries grow by one
+       a cycle until about half of the tile's 512 entries wait, each with
+       an amount of 1 to 63 that the adapter picks, so no scheme holds them
+       in under about 2,000 bits, and with the largest amount applied first
+       a count for each entry needs 11 bits (about 5,600 flops). The tile
+       has room for 658 more flops (9 chains of 600 against its 4,742 in
+       R81, with the allocator's 6 chains and the top's 5 at the least),
+       1,330 with its present queues, and the die 2% more area under its
+       outline goal (R83). The macro words carry no free field except 11
+       unused bits of each stage word's loaned count, and those are indexed
+       by plane and port, where one plane's returns to one port can be in
+       eight classes. The requirements bound each return queue at 2 to 8
+       entries. Holding back grants until the credit out of a macro fits
+       the queues (about 46 credits) would cut a tile's credit in flight
+       from 8,192 at the default E2E balance of 16 to 92, and with it throughput
+       whenever the fabric's round trip exceeds about 120 cycles. We keep
+       RET_QUEUE_DEPTH (8) queues with drop and count, and the
+       specification bounds the adapter's burst at ten cycles of all four
+       lanes into one macro.
      - ``+test=return_burst``, model case ``return_burst``, and the runs
        ``return_burst_long`` and ``return_burst_swept`` outside the bench
        list, which fail. The finding stays among the open items.
