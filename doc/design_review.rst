@@ -174,9 +174,9 @@ Review of the later changes
        an amount of 1 to 63 that the adapter picks, so no scheme holds them
        in under about 2,000 bits, and with the largest amount applied first
        a count for each entry needs 11 bits (about 5,600 flops). The tile
-       has room for 658 more flops (9 chains of 600 against its 4,742 in
-       R81, with the allocator's 6 chains and the top's 5 at the least),
-       1,330 with its present queues, and the die 2% more area under its
+       has room for 655 more flops (9 chains of 600 against its 4,745 in
+       R87, with the allocator's 6 chains and the top's 5 at the least),
+       1,327 with its present queues, and the die 2% more area under its
        outline goal (R83). The macro words carry no free field except 11
        unused bits of each stage word's loaned count, and those are indexed
        by plane and port, where one plane's returns to one port can be in

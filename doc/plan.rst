@@ -535,10 +535,10 @@ and 2,590 flops.
 ============== ========================================== ======== ====== ========== ====== ======
 level          largest storage                            flops    chains capacity   use    run
 ============== ========================================== ======== ====== ========== ====== ======
-fcc_tile       pending table 512 x 4, return queues       4,729    8      4,800      99%    R32
+fcc_tile       pending table 512 x 4, return queues       4,745    8      4,800      99%    R87
                4 x 8 x 21, owes and can-lend 512,
                pipelines about 500
-fcc_alloc      grant FIFOs 16 x 4 x 23, ledger            2,334    6      3,600      65%    R31
+fcc_alloc      grant FIFOs 16 x 4 x 23, ledger            3,530    6      3,600      98%    R87
                pipelines about 190, message registers
 fcc_top, clk   pass-through 1,152, lanes 420, counters    2,013    7      4,200      48%    R33
                256, registers and indirect access
@@ -546,11 +546,10 @@ fcc_top, ring  delay line 12 x 16, frame and access       312      1      600   
                registers
 ============== ========================================== ======== ====== ========== ====== ======
 
-The tile is the tightest. Its chains hold 591 and 592 flops against 600
-(R32), which is also why a lossless per-entry return accumulator (512
-counts of 11 bits, about 5,600 more flops, design review finding S1) does
-not fit. The allocator's chains hold 389 flops each
-and the top's 287 to 312. Shift passes through all 46 chains on the final
+The tile is the tightest. Its chains hold 593 and 594 flops against 600
+(R87), which is also why no lossless store of the return credit that
+waits for an E2E macro fits in flops (design review finding S1). The allocator's chains hold 588 and 589 flops (R87)
+and the top's 287 to 312 (R33). Shift passes through all 46 chains on the final
 netlists (R36).
 
 MBIST

@@ -32,36 +32,42 @@ too low; since e461af9 the failed loan's slot waits for that refund, and
 since 355963e the refund clears it and the intake enters it again. A
 seventh defect, returns dropped in a four-lane burst of more than ten
 cycles into one E2E macro (design review finding S1), is not mended and
-stays listed. On the RTL of 355963e the bench passes every run, and CI
-passed 17 of 17 steps in a fresh clone of 02cdfa7, whose RTL is that of
-355963e.
+stays listed, with its two failing bench runs outside the bench list
+(`make check-return-burst`, R87: 3 to 162 returns dropped in bursts of 11
+to 64 cycles). On the RTL of 355963e the bench passes every run in its
+list, and CI passed 17 of 17 steps in a fresh clone of 313ebd6, whose RTL
+is that of 355963e.
 
-The layout has not caught up with these RTL changes. The allocator, whose RTL did not
-change, gives SIGNOFF PASS on its current GDS (R84): setup +19 ps, hold
-+8 ps at FF, DRC clean, IR drop 0.84%. The mended tile did not route at
-first (R84: 10,790 overflow in its first global route), because the nets
-that cross the north-row macros had no way round them. With an
-area-oriented synthesis script, an 8.64 um north channel and a 2.16 um
-corridor under the north row, its layout on 02cdfa7 (R85) has gone
-through its route stage with no global-route overflow, 2,496 detailed-routing
-violations after seven passes and -228 ps of setup extracted. Its ECO
-repaired setup to -165 ps on its estimate, but its detailed routing
-slowed down past 700 violations and went back to 3,955 in its eighteenth
-pass, and was stopped (R85); with more of M2 to M4 held back, the tile's
-global route overflows (R85b: 3,702). So the mended tile has no routed
-layout, and the top waits for it. The last complete tile layout (R83, on 5a5af4d) is SIGNOFF FAIL at
-setup -51 ps on the ``res_data`` outputs and -31 ps inside, hold -10 ps at
-FF on a scan input, 129 slew pins, 4 routing violations and one LVS short.
-The top built on it (R83) is SIGNOFF FAIL at setup -5 ps on one request
-input, one slew pin at 331 ps and levels; its DRC deck is clean, hold is
-met and IR is 1.68%. The die was 406.08 x 203.04 um (tile 145.152 x 97.2
-um, allocator 57.888 x 123.12 um, plain channel 6.48 um) and grows with
-the tile. Figures from runs R75 and earlier (the tile), R70 (the top) and
-R71 (the own checks) were made on the RTL before the mends and are kept in
-the records for comparison only. Figures come from the runs named below
-(records in [runs/](runs/README.rst)), made on the commits from c8407af to
-the one that records them; the layouts of R83 come from the build of
-e02b5e7 and f1f85f3, and the tile's R85 from the build of 02cdfa7.
+The layout has not caught up with these RTL changes. The allocator, whose
+RTL did not change, gives SIGNOFF PASS, rebuilt from 313ebd6 (R87): setup +19 ps, hold +8 ps at FF, DRC clean, IR
+drop 0.84%. The tile of the current RTL has not yet been routed clean.
+Its layout on 02cdfa7's settings (R85) went through its route stage with
+no global-route overflow and 2,496 detailed-routing violations after
+seven passes, but the ECO that routed every net again stalled near 700
+violations and was stopped. The ECO now keeps the route stage's wires and
+lays again only the nets that it changes (`flow/eco_keep.tcl`; on the
+allocator it ended clean in four passes from 301 violations, where the
+full reroute took five from 7,455, R87a). In this build (R87) the tile's route stage
+had 343 detailed-routing violations left after pass 13, as in R86, but
+its later passes each took 13 minutes on one core, so it could not end,
+nor its ECO and the top follow, within a session; the violations lie in a
+band under the north row's two western macros. So the top has not been
+built on the current tile (record
+[runs/r19_keep_eco.rst](runs/r19_keep_eco.rst)). The last complete tile layout (R83, on 5a5af4d's RTL, which lacks the mend of
+the failed-loan retry) is SIGNOFF FAIL at setup -51 ps on the
+``res_data`` outputs and -31 ps inside, hold -10 ps at FF on a scan
+input, 129 slew pins, 4 routing violations and one LVS short. The top
+built on it (R83) is SIGNOFF FAIL at setup -5 ps on one request input,
+one slew pin at 331 ps and levels; its DRC deck is clean, hold is met and
+IR is 1.68%. The die was 406.08 x 203.04 um (tile 145.152 x 97.2 um,
+allocator 57.888 x 123.12 um, plain channel 6.48 um). Figures from runs
+R75 and earlier (the tile), R70 (the top) and R71 (the own checks) were
+made on the RTL before the mends and are kept in the records for
+comparison only. Figures come from the runs named below (records in
+[runs/](runs/README.rst)), made on the commits from c8407af to the one
+that records them; the layouts of R83 come from the build of e02b5e7 and
+f1f85f3, the tile's R85 from the build of 02cdfa7, and R87 from the build
+of 313ebd6.
 
 **RTL freeze** is declared at commit 7333105. Later RTL changes need a
 reason from a report, a review or a failing test. The mends since
@@ -84,7 +90,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R84); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). Tile on 02cdfa7 through its route stage: -0.228 ns extracted; its ECO repaired to -0.165 ns on its estimate and was stopped in detailed routing (R85) | runs R84, R83, R85 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R87); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). Tile of the current RTL through its route stage: -0.228 ns extracted; its ECO repaired to -0.165 ns on its estimate and was stopped in detailed routing (R85); in R87 its route stage was cut in detailed routing, at -0.007 ns on the global-route estimate | runs R87, R83, R85 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -94,10 +100,10 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | SLVT share | at most 35% of cells | 13.4% over the block on the final netlists before the mends; tile 16.4% after its R85 placement | `check-slvt`, run R71; R85 |
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54 (R81, and R85 with the 8.64 um north channel and 2.16 um corridor in its core), allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 47,768 after synthesis at 02cdfa7 with its area script (R85), 46,471 on 5a5af4d's RTL; allocator 23,309 (R81); top 9,858 before the mends (R70) | runs R85, R81, R70 |
-| scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,742 flops on 8 chains and allocator 3,530 on 6 (R81); shift passed through every chain before the mends (R71) | runs R81, R71 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R84), tile 0.73% and top 1.68% on 5a5af4d's RTL (R83) | runs R84, R83 |
+| scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,745 flops on 8 chains and allocator 3,530 on 6 (R87); shift passed through every chain before the mends (R71) | runs R87, R71 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R87), tile 0.73% and top 1.68% on 5a5af4d's RTL (R83) | runs R87, R83 |
 | flat timing, all modes, extracted | met | on the R82 build (tile without its ECO): setup -111.5 ps and hold -3.8 ps inside the tiles, boundary paths +50.7 ps of setup and +18.5 ps of hold; budgets 8 findings, the ``mbist_mode`` pins within budget (R83b). Not yet run on the R83 tile | `check-flat-timing`, `check-budgets`, run R83b |
-| DRC, LVS, antennas | clean | allocator clean (R84); on 5a5af4d's RTL, tile after its ECO: kit deck clean, 4 routing violations and 1 LVS short; top: DRC deck, routing and LVS clean (R83) | runs R84, R83 |
+| DRC, LVS, antennas | clean | allocator clean (R87); on 5a5af4d's RTL, tile after its ECO: kit deck clean, 4 routing violations and 1 LVS short; top: DRC deck, routing and LVS clean (R83) | runs R87, R83 |
 
 ## Building and testing
 
@@ -109,7 +115,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time and passed 17 of 17 steps in a fresh clone of
-355963e.
+313ebd6.
 
 `make final` builds every level to GDS and its views (the partitions side by
 side, then the top),
@@ -127,19 +133,21 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Layout of the mended RTL: the tile of 02cdfa7 (R85) has gone through its
-  route stage (no global-route overflow, 2,496 detailed-routing violations
-  after seven passes, -228 ps of setup extracted). Its ECO's detailed
-  routing did not settle (698 violations after 17 passes, each slower than
-  the one before, then 3,955) and was stopped, so the tile has no routed
-  layout and the top has not been built on it. The tile's middle has no
-  routing room left: its global route overflows with more than a fifth of
-  M2 to M4 held back (R85b), and its outline follows from its netlist at
-  the required 54% start. The route stage's own wires, routed on with no
-  change, came to 88 violations in 17 more passes (R85c), so the next
-  candidate is an ECO that keeps them and lays again only the nets that
-  it changes; a tile whose logic needs fewer wires across its middle is
-  the other. Neither has been tried.
+- Layout of the current RTL: the tile has no routed layout, and the top
+  has not been built on it. Its route stage ends with no global-route
+  overflow, and its detailed routing leaves 2,496 violations after seven
+  passes and 343 after fourteen (R85, R86, R87), but from pass 11 on each
+  pass takes about 13 minutes on one core, so at that pace the stage's 31
+  passes would take about seven and a half hours from the tree, more
+  than a session. The
+  violations lie in a band under the north row's two western macros (356
+  of 479 after pass 12, R87). The ECO that keeps the route stage's wires
+  (`flow/eco_keep.tcl`) has run only on the allocator (R86a, R87a). A
+  route stage with fewer passes, with that ECO routing on from it, and
+  more room in the crowded band are the candidates; neither has been
+  tried. The tile's middle has no routing room to spare: its global route
+  overflows with more than a fifth of M2 to M4 held back (R85b), and its
+  outline follows from its netlist at the required 54% start.
 - Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
   tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
   ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
@@ -148,10 +156,21 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   now moves the result registers towards their ports from placement on.
 - Flat timing and the budgets check have run only on the R82 build.
 - A four-lane return burst longer than ten cycles into one tile and one
-  E2E macro drops returns (design review finding S1, `make
-  check-return-burst`: 3 to 24 returns in bursts of 11 to 18 cycles). A
-  1R1W macro applies one E2E update a cycle and the return lanes are
-  valid-only, so the integration notes bound the adapter's burst.
+  E2E macro drops returns, and their credit is lost until the next sweep
+  (design review finding S1; `make check-return-burst`, R87: 3 to 24
+  returns in bursts of 11 to 18 cycles on fixed ports, and 3, 42 and 162
+  in bursts of 11, 24 and 64 cycles on random ones). It is not mended.
+  Each 1R1W E2E macro applies one update a cycle, the return lanes are
+  valid-only, and any lossless scheme must hold the waiting credit of
+  each E2E entry, about 2,000 bits at the least, where the tile has room
+  for 655 more flops under the scan limit and the macro words have no
+  free field to hold it; the design review's row S1 gives the
+  arithmetic. Until a mend is found, the integration notes bound the
+  adapter's burst at ten cycles.
+- Scripts kept in the tree outside the build and CI:
+  `flow/eco_pass.tcl`, the ECO stage that passed a routed database on
+  unchanged, last used by the Makefile at e192a59, and
+  `scripts/drt_more.tcl`, the probe of run R85c, at 89b9d7c.
 - Hand-off views (`make handoff`) were last written from the R49 tile and
   the R52 top (R58); since closure left misses, release 1.0 has not been
   made.
