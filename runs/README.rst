@@ -125,7 +125,7 @@ R86a  fcc_alloc  ECO keeping wires, probe     +0.022      n/a       +0.010   0  
 R86   fcc_tile   route stage, lost in pass 14 n/a         n/a       n/a      0         343       14,109 die    `R86 <r19_keep_eco.rst>`_
 R87   fcc_alloc  whole sign-off run, PASS     +0.019      0.000     +0.008   0         0         7,127 die     `R86 <r19_keep_eco.rst>`_
 R87a  fcc_alloc  ECO keeping wires, probe     +0.020      0.000     +0.008   0         0         7,127 die     `R86 <r19_keep_eco.rst>`_
-R87   fcc_tile   route stage, cut in pass 14  -0.007 est  -0.011    +0.002   0         343       14,109 die    `R86 <r19_keep_eco.rst>`_
+R87   fcc_tile   route stage, cut in pass 17  -0.007 est  -0.011    +0.002   0         187       14,109 die    `R86 <r19_keep_eco.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile of R85 and the allocator of R81

@@ -92,21 +92,20 @@ count  55,912 27,786 25,648 9,144  4,665  3,171  2,496  1,907
 min    11     11     11     11     7      6      5      4
 ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-====== ====== ====== ====== ====== ====== ======
-pass   8      9      10     11     12     13
-count  1,604  1,148  771    553    479    343
-min    5      7      8      13     13     13
-====== ====== ====== ====== ====== ====== ======
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+pass   8      9      10     11     12     13     14     15     16
+count  1,604  1,148  771    553    479    343    267    224    187
+min    5      7      8      13     13     13     18     15     19
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-From pass 11 on, each pass took 12 to 13 minutes on one core of
+From pass 11 on, each pass took 12 to 19 minutes on one core of
 the fifteen (``top`` showed the router at 100%, the machine's load at
 1.0), since the router works only the regions that still have
-violations, and those lie close together. At that pace the seventeen
-passes left would take close to four hours, so the route stage cannot
+violations, and those lie close together. At that pace the fourteen
+passes left would take four hours or more, so the route stage cannot
 end, and the ECO, the tile's
 sign-off and the top cannot follow, within this session. The stage was
-still in pass 14 when the session ended, and it left no
-database.
+in pass 17 when the session ended, and it left no database.
 
 The router's report after pass 12 (``route_drc.rpt-12.rpt``, 479
 violations) shows where the remainder lies. ``scripts/route_hotspots.py``
@@ -120,7 +119,11 @@ bin with up to 2,338 signal pins per 100 um2, about as in the bins east of
 it, which hold most of the other 123. M2 end-of-line keep-outs and shorts are 187 of the 479,
 and M3 and M4 spacing, keep-outs and shorts most of the rest. So the band
 is crowded by the wires that run between those two macros' pins and the
-logic to the south and east, as in R85.
+logic to the south and east, as in R85. Synthesis is flat, so most cells
+carry no module name, but of those that keep a register's name, the lend
+unit's are the densest there (219 in the band against 208 in the area
+east of it, twice as large), and the lend unit claims reads on every
+stage macro.
 
 What this leaves: the tile of the current RTL has no routed layout, the
 ECO that keeps the wires has not run on it, and the top has not been

@@ -48,8 +48,9 @@ violations and was stopped. The ECO now keeps the route stage's wires and
 lays again only the nets that it changes (`flow/eco_keep.tcl`; on the
 allocator it ended clean in four passes from 301 violations, where the
 full reroute took five from 7,455, R87a). In this build (R87) the tile's route stage
-had 343 detailed-routing violations left after pass 13, as in R86, but
-its later passes each took 13 minutes on one core, so it could not end,
+had 343 detailed-routing violations left after pass 13, as in R86, and
+187 after pass 16, but its later passes each took 13 to 19 minutes on
+one core, so it could not end,
 nor its ECO and the top follow, within a session; the violations lie in a
 band under the north row's two western macros. So the top has not been
 built on the current tile (record
@@ -136,8 +137,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 - Layout of the current RTL: the tile has no routed layout, and the top
   has not been built on it. Its route stage ends with no global-route
   overflow, and its detailed routing leaves 2,496 violations after seven
-  passes and 343 after fourteen (R85, R86, R87), but from pass 11 on each
-  pass takes about 13 minutes on one core, so at that pace the stage's 31
+  passes, 343 after fourteen and 187 after seventeen (R85, R86, R87), but
+  from pass 11 on each pass takes 13 to 19 minutes on one core, so at that pace the stage's 31
   passes would take about seven and a half hours from the tree, more
   than a session. The
   violations lie in a band under the north row's two western macros (356
