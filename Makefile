@@ -182,20 +182,22 @@ LATENCY_TARGET_PS_fcc_top := 0
 LAYER_ADJUSTMENTS_fcc_tile := M2 0.20 M3 0.20 M4 0.20 M5 0.10
 LAYER_ADJUSTMENTS_fcc_alloc := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 LAYER_ADJUSTMENTS_fcc_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0
-route_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
+# The global-route stage (flow/grt.tcl) takes grt_settings, detailed
+# routing (flow/route.tcl) drt_settings, and the ECOs both.
+grt_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
   REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" ROUTE_REPAIR=$(ROUTE_REPAIR_$(1)) ROUTE_REROUTE=$(ROUTE_REROUTE_$(1)) \
-  ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1)) \
-  DRT_END_ITERATION=$(or $(DRT_END_ITERATION_$(1)),64)
+  ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1))
+drt_settings = DRT_END_ITERATION=$(or $(DRT_END_ITERATION_$(1)),64)
+route_settings = $(call grt_settings,$(1)) $(call drt_settings,$(1))
 
-# Detailed-routing passes of the route stage. The tile's ECO lays again
-# only the nets that it changes (flow/eco_keep.tcl), so its route stage
-# routes on until its own wires are nearly clean. Its wires on 02cdfa7
-# had 2,496 violations after 7 passes, and routed on unchanged they came
-# to 88 after 17 more (R85c). In R72 the route stage had 9 violations
-# left after 30 passes (70 minutes) and 2 from the 35th on, while single
-# passes from the 43rd took 14 to over 40 minutes, so the stage stops
-# after its 31st pass.
-DRT_END_ITERATION_fcc_tile := 30
+# Detailed-routing passes of the route stage. The tile's route stage stops
+# after its seventh pass, and its ECO (flow/eco_keep.tcl) routes on from
+# those wires in rounds that each start the router's schedule again. Run on
+# in one stage, the tile's passes from the twelfth on took 13 to 19 minutes
+# each on one core, with 187 violations left after the seventeenth (R87);
+# a new run on the wires of the seventh pass left 88 after 17 passes of up
+# to 8 minutes (R85c).
+DRT_END_ITERATION_fcc_tile := 6
 
 # Setup that detailed routing may start on. The tile's and the top's are
 # looser, so that their first pass goes on to GDS and sign-off with the
@@ -291,18 +293,25 @@ ECO_REPAIR_fcc_top ?= 1
 ECO_SCRIPT_fcc_tile := flow/eco_keep.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
 ECO_SCRIPT_fcc_top := flow/eco_keep.tcl
-ECO_SOURCES_fcc_tile := flow/eco_repair.tcl
+ECO_SOURCES_fcc_tile := flow/eco_repair.tcl flow/eco_route.sh flow/eco_route.tcl
 ECO_SOURCES_fcc_alloc := flow/eco_repair.tcl
-ECO_SOURCES_fcc_top := flow/eco_repair.tcl
-# The tile's ECO stops detailed routing at 40 passes: in R60 its reroute
-# had 3 violations left at the 35th and 2 after the 64th, and the R72
-# route stage held 2 from the 35th on (above).
+ECO_SOURCES_fcc_top := flow/eco_repair.tcl flow/eco_route.sh flow/eco_route.tcl
+# The ECO that keeps the wires leaves its changed nets open, and
+# flow/eco_route.sh routes them in rounds of detailed routing.
+ECO_ROUTE_fcc_tile := flow/eco_route.sh
+ECO_ROUTE_fcc_top := flow/eco_route.sh
+# The tile's ECO routes in rounds of 17 passes (DRT_END_ITERATION=16),
+# each starting the router's schedule again on the last round's wires, up
+# to ECO_DRT_ROUNDS while each leaves fewer violations than the one before.
+# In the router's own schedule the eighteenth pass takes new costs, and on
+# R85's ECO and R85c it sent the count from 698 to 3,955 and from 88 to
+# 184. The top routes in one round, as before.
 # Its result registers stand 122 um from their output buffers, and the
 # repair could not buffer the wire (R81, flow/eco.tcl), so registers over
 # 60 um from their output buffer that miss the output budget move nearer.
-ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=40 ECO_OUTPUT_REGISTER_UM=60 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
+ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_DRT_ROUNDS=4 ECO_OUTPUT_REGISTER_UM=60 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
-ECO_SETTINGS_fcc_top := ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
+ECO_SETTINGS_fcc_top := ECO_DRT_ROUNDS=1 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
 
 # Finish: the last repair by Vt swaps on the routed wires (flow/eco_vt.tcl),
 # where a level sets its setup margin, in ns, with the hold kept at every
@@ -325,7 +334,7 @@ GDS_fcc_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 
 .PHONY: help place final signoff ci model FORCE
 help:
-	@echo "make STAGE-LEVEL, STAGE one of synth floorplan global scan place cts route eco finish views"
+	@echo "make STAGE-LEVEL, STAGE one of synth floorplan global scan place cts grt route eco finish views"
 	@echo "             and LEVEL one of $(LEVELS)"
 	@echo "make place   all levels through placement, partitions first"
 	@echo "make final   all levels to GDS, partitions first with their views"
@@ -370,13 +379,14 @@ VIEW_LIBS_fcc_top := $(foreach p,$(PARTITIONS),$(foreach c,slow typical fast,$(B
 ENV_fcc_top := PARTITION_VIEWS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p))"
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) global-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-$(1) scan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) views-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 global-$(1): $(BUILD)/$(1)/global.odb
 scan-$(1): $(BUILD)/$(1)/scan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt.odb
 route-$(1): $(BUILD)/$(1)/route.odb
 eco-$(1): $(BUILD)/$(1)/eco.odb
 finish-$(1): $(BUILD)/$(1)/final.gds
@@ -438,13 +448,21 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	  LATENCY_TARGET_PS=$$(LATENCY_TARGET_PS_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
 	  NUM_THREADS=$$(call threads,$(1)) openroad -exit -no_init -threads $$(call threads,$(1)) flow/cts.tcl > $(BUILD)/$(1)/logs/cts.log
 
-$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb FORCE
+$(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/cts.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
-	  flow/platform.tcl flow/settings.tcl flow/route.tcl flow/stage_report.tcl \
-	  $$(wildcard flow/hooks/$(1)_pre_route.tcl flow/hooks/$(1)_bumps.tcl),$$(call route_settings,$(1)) $$(LATENCY_TARGET_PS_$(1)) $$(TOP_LAYER_$(1)))
+	  flow/platform.tcl flow/settings.tcl flow/grt.tcl flow/stage_report.tcl \
+	  $$(wildcard flow/hooks/$(1)_pre_route.tcl flow/hooks/$(1)_bumps.tcl),$$(call grt_settings,$(1)) $$(TOP_LAYER_$(1)))
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.sum
+	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call grt_settings,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
+	  NUM_THREADS=$$(call route_threads,$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) flow/grt.tcl > $(BUILD)/$(1)/logs/grt.log
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb FORCE
+	$$(call record_inputs,$(BUILD)/$(1)/grt.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
+	  flow/platform.tcl flow/settings.tcl flow/route.tcl flow/stage_report.tcl,$$(call drt_settings,$(1)) $$(LATENCY_TARGET_PS_$(1)) $$(TOP_LAYER_$(1)))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
-	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
+	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call drt_settings,$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) \
 	  LATENCY_TARGET_PS=$$(LATENCY_TARGET_PS_$(1)) NUM_THREADS=$$(call route_threads,$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) flow/route.tcl > $(BUILD)/$(1)/logs/route.log
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
@@ -455,6 +473,8 @@ $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) $$(ECO_SETTINGS_$(1)) \
 	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) NUM_THREADS=$$(call route_threads,$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
+	$$(if $$(ECO_ROUTE_$(1)),$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) $$(ECO_SETTINGS_$(1)) \
+	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) NUM_THREADS=$$(call route_threads,$(1)) bash $$(ECO_ROUTE_$(1)) > $(BUILD)/$(1)/logs/eco_route.log)
 
 $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $$(GDS_$(1)) FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $$(GDS_$(1)) $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
@@ -498,21 +518,31 @@ final:
 # Sign-off: every level from an empty build folder to GDS, then the
 # sign-off command on each and the own checks. The partitions' sign-off
 # runs go on while the top is built, and the top's comes last, since its
-# check of its levels reads theirs. A failing level doesn't stop the
-# others, so the whole list of misses comes out of one run; the target
-# fails at the end.
+# check of its levels reads theirs. A level whose build fails is listed
+# and the others go on, and the sign-off command still runs on it, so
+# that its verdict lists what it lacks; the top is not built on a
+# partition that failed. The whole list of misses comes out of one run,
+# and the target fails at the end.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_JOBS_fcc_top ?= 10
 SIGNOFF_FAILED := $(BUILD)/signoff/failed
-.PHONY: $(addprefix signoff-level-,$(LEVELS))
+.PHONY: $(addprefix signoff-level-,$(LEVELS)) $(addprefix signoff-build-,$(LEVELS))
 signoff:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff/fcc_tile signoff/fcc_alloc signoff/fcc_top) $(SIGNOFF_FAILED)
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) -j2 views-fcc_tile views-fcc_alloc
-	$(MAKE) -j3 signoff-level-fcc_tile signoff-level-fcc_alloc finish-fcc_top
+	touch $(SIGNOFF_FAILED)
+	$(MAKE) -j2 $(addprefix signoff-build-,$(PARTITIONS))
+	$(MAKE) -j3 $(addprefix signoff-level-,$(PARTITIONS)) signoff-build-fcc_top
 	$(MAKE) signoff-level-fcc_top
 	$(MAKE) checks || echo checks >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+$(addprefix signoff-build-,$(PARTITIONS)): signoff-build-%:
+	$(MAKE) views-$* || echo "$*-build" >> $(SIGNOFF_FAILED)
+
+signoff-build-fcc_top:
+	if grep -q -- '-build$$' $(SIGNOFF_FAILED); then echo "fcc_top-build (not started: $$(grep -- '-build$$' $(SIGNOFF_FAILED) | tr '\n' ' '))" >> $(SIGNOFF_FAILED); \
+	else $(MAKE) finish-fcc_top || echo "fcc_top-build" >> $(SIGNOFF_FAILED); fi
 
 $(addprefix signoff-level-,$(LEVELS)): signoff-level-%:
 	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out $(BUILD)/signoff/$* \
@@ -525,7 +555,7 @@ model:
 # "CI PASS step" when it gets through; .ci/run counts them.
 CI_STEPS := $(foreach level,$(LEVELS),bench-$(level)) mutants-fcc_top coverage-fcc_top flow-fcc_tile \
   $(foreach level,$(LEVELS),early-$(level)) floorplan-check floorplan-check-test \
-  model-test xcheck xcheck-test slvt-test flat-timing-log-test test-doc
+  model-test xcheck xcheck-test slvt-test flat-timing-log-test test-doc eco-route-test
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 ci-steps:
 	@echo $(CI_STEPS)
@@ -563,6 +593,11 @@ ci-flat-timing-log-test: check-test-flat-timing-log
 # The product-test tables against the file that the simulations read
 ci-test-doc: check-test-doc
 	@echo "CI PASS test-doc"
+
+# The ECO routing driver's rounds and restarts, on a stand-in for openroad
+ci-eco-route-test:
+	bash tests/eco_route/eco_route_test.sh
+	@echo "CI PASS eco-route-test"
 
 ci-xcheck-test:
 	python3 tests/xcheck/xcheck_test.py

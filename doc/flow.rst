@@ -19,7 +19,8 @@ The netlist's cell counts, before scan, are in ``reports/synth_cells.txt``
 ``reports/place_cells.txt``.
 Single stages are ``make synth-<level>``, ``floorplan-<level>``,
 ``global-<level>``, ``scan-<level>``, ``place-<level>``, ``cts-<level>``,
-``route-<level>``, ``finish-<level>`` and ``views-<level>``, with
+``grt-<level>``, ``route-<level>``, ``eco-<level>``, ``finish-<level>`` and
+``views-<level>``, with
 ``<level>`` one of ``fcc_tile``, ``fcc_alloc`` and ``fcc_top``. ``make
 final`` builds the partitions to their GDS and views side by side, then the
 top to its GDS, and
@@ -46,7 +47,12 @@ global placement         ``flow/global.tcl``                  ``global.odb`` (le
 scan chains              ``flow/scan_stitch.py``              ``scan.odb``, ``reports/scan_chains.txt``
 placement                ``flow/place.tcl``                   ``place.odb``, ``place.png``, ``reports/place.txt``
 clock tree               ``flow/cts.tcl``                     ``cts.odb``, ``reports/cts.txt``
-routing                  ``flow/route.tcl``                   ``route.odb``, ``route.spef``, ``reports/route.txt``
+global route and repair  ``flow/grt.tcl``                     ``grt.odb`` (with its guides),
+                                                              ``reports/route_repaired.txt``
+detailed routing         ``flow/route.tcl``                   ``route.odb``, ``route.spef``, ``reports/route.txt``
+ECO                      ``flow/eco.tcl`` (allocator),        ``eco.odb``, ``eco.spef``, ``reports/eco.txt``
+                         ``flow/eco_keep.tcl`` and
+                         ``flow/eco_route.sh`` (tile, top)
 finish                   ``flow/finish.tcl``, ``flow/gds.py`` ``final.odb``, ``final.v``, ``final.def``,
                                                               ``final.sdc``, ``final.spef``, ``final.gds``,
                                                               ``final.png``, ``reports/final.txt``
@@ -412,7 +418,11 @@ slack by corner, the tree's own latency and the tuned one.
 Routing
 ~~~~~~~
 
-``flow/route.tcl`` routes the partitions on M2 to M5 and the top on M2 to
+Routing runs in two stages: ``flow/grt.tcl`` routes globally and repairs on
+that route's parasitics, and writes ``grt.odb`` with the guides, which
+``flow/route.tcl`` then follows in detailed routing, so that a change to
+detailed routing starts from the saved global route. Both route the
+partitions on M2 to M5 and the top on M2 to
 M7, with the clock on M4 and up as the tree's wire model assumed. Global
 routing holds back 25% of the tracks on every layer in the allocator and
 the top. The stage stops with an error while more overflow is left than the
@@ -491,7 +501,10 @@ the others the routing stage's own with fifty. The repair on the global
 route's parasitics covers slew and capacitance, setup, and hold at both
 corners. Detailed routing starts only if the slow corner's setup slack is
 above -50 ps (-150 ps in the tile, so that its misses reach sign-off). ``detailed_route`` runs at most 64
-iterations on ``NUM_THREADS`` threads. ``check_antennas`` finds nothing on
+iterations on ``NUM_THREADS`` threads, except in the tile, whose stage stops
+after its seventh pass and leaves the rest to its ECO (below): run on in
+one stage, its passes from the twelfth on took 13 to 19 minutes each on one
+core (R87). ``check_antennas`` finds nothing on
 ASAP7, which has no antenna rules. ``route.odb`` is written before
 extraction, which drops the router's patches, and the kit's extraction
 rules give ``route.spef``.
@@ -505,30 +518,44 @@ routed latency is reported against the target in ``reports/route.txt``.
 ECO
 ~~~
 
-The ECO stage works on the routed database (``flow/eco.tcl``). It extracts
-the routed wires, repairs on those parasitics and routes again what it
-changed. Electrical repair comes first where the level asks for it
+The ECO stage works on the routed database and repairs on the routed
+parasitics. Electrical repair comes first where the level asks for it
 (``ECO_REPAIR_DESIGN``), then hold at the fast corner, buffers in front of
 register-file pins that are still short of their hold margin, and setup at
 the slow corner. The cells that the repair leaves alone are locked during
-legalization. Detailed routing then lays every signal and clock wire again
-along the guides, since with only the changed nets' wires destroyed the
-router laid new wires over the old ones (585,569 violations in the
-allocator's first pass).
+legalization.
+
+The allocator's ECO (``flow/eco.tcl``) extracts the routed wires, repairs,
+and lays every signal and clock wire again along new guides, since with
+only the changed nets' wires destroyed in the same session the router laid
+new wires over the old ones (585,569 violations in the allocator's first
+pass).
+
+The tile's and the top's ECO keeps the routed wires. ``flow/eco_keep.tcl``
+reads the route stage's database and its SPEF, repairs, destroys the wires
+of the nets on new, resized or moved cells and of the nets whose pins
+changed, routes those globally and writes ``eco_open.odb``.
+``flow/eco_route.sh`` then routes it in rounds of ``flow/eco_route.tcl``,
+each a session of its own whose detailed routing starts the router's
+schedule of passes again from the last round's wires: the tile in rounds of
+17 passes, while a round leaves violations and fewer than the one before,
+up to four (``ECO_DRT_ROUNDS``), and the top in one round. A round that
+stops with DRT-1231, a pin that its net's old wire leaves without an access
+point, starts again with that net's wire destroyed, so that the router lays
+it again on its saved guide; ``reports/eco.txt`` counts such pins
+(``relaid_pins``), the rounds and the violations left. The last round's
+database becomes ``eco.odb`` and is extracted.
 
 ================= ============ ========= ========= ========== ===================
 level             electrical   hold      setup     guides     then at finish
 ================= ============ ========= ========= ========== ===================
 allocator         no           5 ps      20 ps     incremental none
-tile              30% slew     10 ps     20 ps     full route Vt swaps, 10 ps
-top               10% slew     15 ps     5 ps      incremental Vt swaps, 5 ps
+tile              30% slew     10 ps     20 ps     kept wires Vt swaps, 10 ps
+top               25% slew     15 ps     5 ps      kept wires Vt swaps, 5 ps
 ================= ============ ========= ========= ========== ===================
 
-The tile's incremental route stopped with GRT-0232 after 2 h 20 min (R48),
-so its ECO routes every net again with the route stage's options. Its
-extraction after that route reads worse than the repair left it (-41 ps
-estimated, -128 ps extracted in R49), and the finish stage's Vt swaps,
-which move no wire, take back what they can (to -46 ps in R49). The top's
+The finish stage's Vt swaps, which move no wire, take back what the
+routed ECO loses against its repair. The top's
 routed database kept slew misses where the estimate had met the limit with
 20% to spare, since extraction read up to 45% more slew on its 145 um nets
 (R61). Its pass-through nets are held from buffering, so their hold is kept
@@ -594,7 +621,7 @@ hook                                   sourced
                                        before ``clock_tree_synthesis``
 ``flow/hooks/<level>_post_cts.tcl``    right after ``clock_tree_synthesis``, before the macro clock
                                        pins are hung on the tree and before any repair
-``flow/hooks/<level>_pre_route.tcl``   in ``route.tcl`` before ``global_route``
+``flow/hooks/<level>_pre_route.tcl``   in ``grt.tcl`` before ``global_route``
 ====================================== ============================================================
 
 The top has no insertion delay target of its own (``LATENCY_TARGET_PS`` is
@@ -642,7 +669,10 @@ the top is built to its GDS, runs it on the top last, since the top's check
 of its levels reads the partitions' runs under ``build/signoff``, and ends
 with ``make checks``, our own scripts. A failing level does not stop the
 others, so one run lists every miss, and ``build/signoff/failed`` names the
-levels and checks that failed. The
+levels and checks that failed. A level whose build stops is listed there
+as ``<level>-build``, and the sign-off command still runs on it and lists
+what it lacks; the top is not built while a partition's build has failed.
+The
 sign-off configurations read ``build/<level>/final.odb`` and
 ``final.gds``.
 

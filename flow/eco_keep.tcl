@@ -1,6 +1,8 @@
 # Timing ECO that keeps the routed wires: one repair round on the route
 # stage's extraction, then only the nets whose pins changed or moved are
-# laid again.
+# opened and routed globally. The database with those nets open
+# (eco_open.odb) goes to flow/eco_route.sh, which routes it in detailed
+# routing rounds, each in a session of its own.
 #
 # The tile's full reroute after its repair did not settle (R85: 698
 # violations after 17 passes, then 3,955), while its route stage's own
@@ -30,6 +32,7 @@ foreach corner [sta::scenes] {
 write_paths $reports/eco_before
 write_stage_report $reports/eco_before.txt $start
 
+file delete -force $out/eco_open.odb
 if {!$::env(ECO_REPAIR)} {
   file copy -force $out/route.odb $out/eco.odb
   file copy -force $out/route.spef $out/eco.spef
@@ -120,19 +123,6 @@ dict for {name names} [net_pins $block] {
 }
 puts "eco: [llength $changed] new, resized or moved cells, $removed removed, [dict size $nets] nets on them"
 
-# Nets named in ECO_RELAY_PINS are laid again too: the router stops with
-# DRT-1231 (no access point) on a pin whose old wire blocks the way in.
-if {[info exists ::env(ECO_RELAY_PINS)]} {
-  foreach name $::env(ECO_RELAY_PINS) {
-    set pin [$block findITerm $name]
-    if {$pin eq "NULL"} {
-      error "eco: no pin $name"
-    }
-    dict set nets [[$pin getNet] getName] [$pin getNet]
-  }
-}
-
-set violations 0
 if {[dict size $nets] > 0 || $removed > 0} {
   set relaid 0
   dict for {name net} $nets {
@@ -157,25 +147,14 @@ if {[dict size $nets] > 0 || $removed > 0} {
     write_db $out/eco_failed.odb
     error "global routing in the ECO left $overflow overflow, over the limit of $::env(GR_OVERFLOW_LIMIT)"
   }
-
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 4 \
-    -droute_end_iter $::env(DRT_END_ITERATION) -save_guide_updates -verbose 1
-  if {[file exists $reports/eco_drc.rpt]} {
-    set channel [open $reports/eco_drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-  }
 }
 
-# Written before extraction, which drops the router's patches
-write_db $out/eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $out/eco.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $out/eco.spef
+# The repair's figures, which flow/eco_route.tcl adds to the stage report
+set channel [open $reports/eco_repair.txt w]
+foreach {key value} [list changed_cells [llength $changed] removed_cells $removed \
+                       macro_hold_buffers $macro_buffers moved_registers $moved_registers \
+                       changed_nets [dict size $nets]] {
+  puts $channel "$key $value"
 }
-write_paths $reports/eco
-write_stage_report $reports/eco.txt $start [list changed_cells [llength $changed] removed_cells $removed \
-  macro_hold_buffers $macro_buffers moved_registers $moved_registers \
-  changed_nets [dict size $nets] drc_violations $violations]
+close $channel
+write_db $out/eco_open.odb
