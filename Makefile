@@ -300,6 +300,12 @@ ECO_SOURCES_fcc_top := flow/eco_repair.tcl flow/eco_route.sh flow/eco_route.tcl
 # flow/eco_route.sh routes them in rounds of detailed routing.
 ECO_ROUTE_fcc_tile := flow/eco_route.sh
 ECO_ROUTE_fcc_top := flow/eco_route.sh
+# The ECO that keeps the wires routes its changed nets globally with no
+# tracks held back, since the kept wires take theirs (ECO_LAYER_ADJUSTMENTS),
+# and allows up to 100 overflowed edges (ECO_GR_OVERFLOW_LIMIT), which the
+# detailed router, free to move kept wires where it works, can clear:
+# with the route stage's reserve the tile's ECO route left 3,129 overflow
+# and stopped the stage, and with none 27 (R88).
 # The tile's ECO routes in rounds of 17 passes (DRT_END_ITERATION=16),
 # each starting the router's schedule again on the last round's wires, up
 # to ECO_DRT_ROUNDS while each leaves fewer violations than the one before.
@@ -309,9 +315,9 @@ ECO_ROUTE_fcc_top := flow/eco_route.sh
 # Its result registers stand 122 um from their output buffers, and the
 # repair could not buffer the wire (R81, flow/eco.tcl), so registers over
 # 60 um from their output buffer that miss the output budget move nearer.
-ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_DRT_ROUNDS=4 ECO_OUTPUT_REGISTER_UM=60 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
+ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_DRT_ROUNDS=4 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_OUTPUT_REGISTER_UM=60 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
-ECO_SETTINGS_fcc_top := ECO_DRT_ROUNDS=1 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
+ECO_SETTINGS_fcc_top := ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0 M6 0 M7 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
 
 # Finish: the last repair by Vt swaps on the routed wires (flow/eco_vt.tcl),
 # where a level sets its setup margin, in ns, with the hold kept at every

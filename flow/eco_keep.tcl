@@ -22,7 +22,14 @@ source flow/eco_repair.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+# The changed nets are routed globally around the kept wires, which
+# already take their tracks, so no layer holds tracks back here
+# (ECO_LAYER_ADJUSTMENTS, 0 on every routing layer). With the route
+# stage's reserve of a fifth of M2 to M4 on top of the kept wires, the
+# tile's route of its 3,409 changed nets left 3,129 overflow; with none
+# held back, 27, on edges with 0 to 2 free tracks, and with half that
+# reserve, 2,550 (R88, probes on the failed ECO's database).
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -123,6 +130,7 @@ dict for {name names} [net_pins $block] {
 }
 puts "eco: [llength $changed] new, resized or moved cells, $removed removed, [dict size $nets] nets on them"
 
+set overflow 0
 if {[dict size $nets] > 0 || $removed > 0} {
   set relaid 0
   dict for {name net} $nets {
@@ -143,9 +151,13 @@ if {[dict size $nets] > 0 || $removed > 0} {
   set channel [open $reports/eco_global.txt]
   set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $channel]] end]
   close $channel
-  if {$overflow eq "" || $overflow > $::env(GR_OVERFLOW_LIMIT)} {
+  # A few overflowed edges are allowed (ECO_GR_OVERFLOW_LIMIT): the
+  # detailed router also moves kept wires in the regions that it works, so
+  # it can make room where the global route found none.
+  # The overflow is counted in the stage report.
+  if {$overflow eq "" || $overflow > $::env(ECO_GR_OVERFLOW_LIMIT)} {
     write_db $out/eco_failed.odb
-    error "global routing in the ECO left $overflow overflow, over the limit of $::env(GR_OVERFLOW_LIMIT)"
+    error "global routing in the ECO left $overflow overflow, over the limit of $::env(ECO_GR_OVERFLOW_LIMIT)"
   }
 }
 
@@ -153,7 +165,7 @@ if {[dict size $nets] > 0 || $removed > 0} {
 set channel [open $reports/eco_repair.txt w]
 foreach {key value} [list changed_cells [llength $changed] removed_cells $removed \
                        macro_hold_buffers $macro_buffers moved_registers $moved_registers \
-                       changed_nets [dict size $nets]] {
+                       changed_nets [dict size $nets] eco_global_overflow $overflow] {
   puts $channel "$key $value"
 }
 close $channel
