@@ -126,6 +126,10 @@ R86   fcc_tile   route stage, lost in pass 14 n/a         n/a       n/a      0  
 R87   fcc_alloc  whole sign-off run, PASS     +0.019      0.000     +0.008   0         0         7,127 die     `R86 <r19_keep_eco.rst>`_
 R87a  fcc_alloc  ECO keeping wires, probe     +0.020      0.000     +0.008   0         0         7,127 die     `R86 <r19_keep_eco.rst>`_
 R87   fcc_tile   route stage, cut in pass 17  -0.007 est  -0.011    +0.002   0         187       14,109 die    `R86 <r19_keep_eco.rst>`_
+R88   fcc_alloc  whole sign-off run, PASS     +0.019      0.000     +0.008   0         0         7,127 die     `R88 <r20_signoff_flow.rst>`_
+R88a  fcc_alloc  ECO route driver, probe      +0.020      0.000     +0.008   0         0         7,127 die     `R88 <r20_signoff_flow.rst>`_
+R88   fcc_tile   route stage, seven passes    -0.228      -27.253   -0.010   0         2,496     14,109 die    `R88 <r20_signoff_flow.rst>`_
+R88   fcc_tile   ECO, stopped in global route -0.165 est  n/a       n/a      3,129     n/a       14,109 die    `R88 <r20_signoff_flow.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile of R85 and the allocator of R81

@@ -18,57 +18,36 @@ at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
-**Status.** The design is not signed off. Two rounds of directed tests at
-the ports found defects, and both are mended in the RTL (record
-[runs/r18_port_defects.rst](runs/r18_port_defects.rst)). The first round,
-on 5ea071e, found that requests without credit held back requests with
-credit, that grants left without credit when ``mbist_mode`` was taken,
-that one tile's grants on one plane ran four in seven cycles, that a ring
-write refused at ``rst_n`` could have been done, and that the
-``mbist_mode`` synchronizer's paths were timed in no mode. The second, on
-5a5af4d, found that a request whose loan failed could be tried again
-before its E2E refund had landed, so that its grant reported a balance one
-too low; since e461af9 the failed loan's slot waits for that refund, and
-since 355963e the refund clears it and the intake enters it again. A
-seventh defect, returns dropped in a four-lane burst of more than ten
-cycles into one E2E macro (design review finding S1), is not mended and
-stays listed, with its two failing bench runs outside the bench list
-(`make check-return-burst`, R87: 3 to 162 returns dropped in bursts of 11
-to 64 cycles). On the RTL of 355963e the bench passes every run in its
-list, and CI passed 17 of 17 steps in a fresh clone of 313ebd6, whose RTL
-is that of 355963e.
+**Status.** The design is not signed off. Figures below come from the
+runs named with them; R88 is the build of 6f469bb and 8fc98b5 from an
+empty build folder, and its record is
+[runs/r20_signoff_flow.rst](runs/r20_signoff_flow.rst).
 
-The layout has not caught up with these RTL changes. The allocator, whose
-RTL did not change, gives SIGNOFF PASS, rebuilt from 313ebd6 (R87): setup +19 ps, hold +8 ps at FF, DRC clean, IR
-drop 0.84%. The tile of the current RTL has not yet been routed clean.
-Its layout on 02cdfa7's settings (R85) went through its route stage with
-no global-route overflow and 2,496 detailed-routing violations after
-seven passes, but the ECO that routed every net again stalled near 700
-violations and was stopped. The ECO now keeps the route stage's wires and
-lays again only the nets that it changes (`flow/eco_keep.tcl`; on the
-allocator it ended clean in four passes from 301 violations, where the
-full reroute took five from 7,455, R87a). In this build (R87) the tile's route stage
-had 343 detailed-routing violations left after pass 13, as in R86, and
-187 after pass 16, but its later passes each took 13 to 19 minutes on
-one core, so it could not end,
-nor its ECO and the top follow, within a session; the violations lie in a
-band under the north row's two western macros. So the top has not been
-built on the current tile (record
-[runs/r19_keep_eco.rst](runs/r19_keep_eco.rst)). The last complete tile layout (R83, on 5a5af4d's RTL, which lacks the mend of
-the failed-loan retry) is SIGNOFF FAIL at setup -51 ps on the
-``res_data`` outputs and -31 ps inside, hold -10 ps at FF on a scan
-input, 129 slew pins, 4 routing violations and one LVS short. The top
-built on it (R83) is SIGNOFF FAIL at setup -5 ps on one request input,
-one slew pin at 331 ps and levels; its DRC deck is clean, hold is met and
-IR is 1.68%. The die was 406.08 x 203.04 um (tile 145.152 x 97.2 um,
-allocator 57.888 x 123.12 um, plain channel 6.48 um). Figures from runs
-R75 and earlier (the tile), R70 (the top) and R71 (the own checks) were
-made on the RTL before the mends and are kept in the records for
-comparison only. Figures come from the runs named below (records in
-[runs/](runs/README.rst)), made on the commits from c8407af to the one
-that records them; the layouts of R83 come from the build of e02b5e7 and
-f1f85f3, the tile's R85 from the build of 02cdfa7, and R87 from the build
-of 313ebd6.
+- RTL: the defects that directed tests found at the ports are mended
+  (record [runs/r18_port_defects.rst](runs/r18_port_defects.rst)), except
+  design review finding S1: a four-lane return burst of more than ten
+  cycles into one E2E macro drops returns (`make check-return-burst`,
+  R87: 3 to 162 returns dropped in bursts of 11 to 64 cycles). Its two
+  failing bench runs stay outside the bench list. The bench passes every
+  run in its list.
+- Allocator: SIGNOFF PASS on R88 (setup +19 ps, hold +8 ps at FF, DRC
+  clean, IR drop 0.84%).
+- Tile: the current RTL's tile goes through its route stage (R88: no
+  global-route overflow, 2,496 detailed-routing violations after its
+  seven passes, setup -0.228 ns extracted). Its ECO had stopped in its
+  global route, the stop of `make signoff` on 3be14ad; with that mended it
+  was started again, and has not yet ended, so the tile has no routed
+  layout of the current RTL past its ECO, and no sign-off run of it.
+- Top: not built on the current tile. Its last layout (R83) was built on
+  the tile of 5a5af4d's RTL, which lacks the mend of the failed-loan
+  retry, and is SIGNOFF FAIL at setup -5 ps on one request input, one
+  slew pin and levels; its DRC deck is clean, hold is met and IR is 1.68%.
+- `make signoff` builds every level and runs the sign-off command on
+  each; a level whose build fails is listed and the others' runs go on.
+  A whole run of it on this commit has not been made.
+- `runs/signoff.csv` holds each level's figures from its last whole
+  sign-off run: the allocator's from R88, the tile's and the top's from
+  R83, on 5a5af4d's RTL.
 
 **RTL freeze** is declared at commit 7333105. Later RTL changes need a
 reason from a report, a review or a failing test. The mends since
@@ -91,7 +70,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R87); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). Tile of the current RTL through its route stage: -0.228 ns extracted; its ECO repaired to -0.165 ns on its estimate and was stopped in detailed routing (R85); in R87 its route stage was cut in detailed routing, at -0.007 ns on the global-route estimate | runs R87, R83, R85 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R88); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). Tile of the current RTL after its route stage: setup -0.228 ns, hold -0.010 ns extracted; its ECO's repair reaches -0.165 ns on that extraction (R88) | runs R88, R83 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -102,9 +81,9 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54 (R81, and R85 with the 8.64 um north channel and 2.16 um corridor in its core), allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 47,768 after synthesis at 02cdfa7 with its area script (R85), 46,471 on 5a5af4d's RTL; allocator 23,309 (R81); top 9,858 before the mends (R70) | runs R85, R81, R70 |
 | scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,745 flops on 8 chains and allocator 3,530 on 6 (R87); shift passed through every chain before the mends (R71) | runs R87, R71 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R87), tile 0.73% and top 1.68% on 5a5af4d's RTL (R83) | runs R87, R83 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R88), tile 0.73% and top 1.68% on 5a5af4d's RTL (R83) | runs R88, R83 |
 | flat timing, all modes, extracted | met | on the R82 build (tile without its ECO): setup -111.5 ps and hold -3.8 ps inside the tiles, boundary paths +50.7 ps of setup and +18.5 ps of hold; budgets 8 findings, the ``mbist_mode`` pins within budget (R83b). Not yet run on the R83 tile | `check-flat-timing`, `check-budgets`, run R83b |
-| DRC, LVS, antennas | clean | allocator clean (R87); on 5a5af4d's RTL, tile after its ECO: kit deck clean, 4 routing violations and 1 LVS short; top: DRC deck, routing and LVS clean (R83) | runs R87, R83 |
+| DRC, LVS, antennas | clean | allocator clean (R88); on 5a5af4d's RTL, tile after its ECO: kit deck clean, 4 routing violations and 1 LVS short; top: DRC deck, routing and LVS clean (R83) | runs R88, R83 |
 
 ## Building and testing
 
@@ -115,13 +94,16 @@ at each level, the floorplan check and its planted-fault test, the reference
 model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
-three steps at a time and passed 17 of 17 steps in a fresh clone of
-313ebd6.
+three steps at a time. It passed 17 of 17 steps in a fresh clone of
+313ebd6; its eighteenth step, `eco-route-test` (the ECO routing driver's
+restarts and rounds on a stand-in for openroad), was added since.
 
 `make final` builds every level to GDS and its views (the partitions side by
 side, then the top),
 `make signoff` rebuilds everything from an empty build folder and runs the
-sign-off command on each level and then the project's own checks, `make
+sign-off command on each level and then the project's own checks; a
+level whose build fails is named in `build/signoff/failed` and the other
+levels' sign-off runs go on, `make
 model` runs the Murphi protocol models, and `make help` lists the stages. A
 stage is redone when the content of its inputs changes.
 
@@ -134,21 +116,19 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Layout of the current RTL: the tile has no routed layout, and the top
-  has not been built on it. Its route stage ends with no global-route
-  overflow, and its detailed routing leaves 2,496 violations after seven
-  passes, 343 after fourteen and 187 after seventeen (R85, R86, R87), but
-  from pass 11 on each pass takes 13 to 19 minutes on one core, so at that pace the stage's 31
-  passes would take about seven and a half hours from the tree, more
-  than a session. The
-  violations lie in a band under the north row's two western macros (356
-  of 479 after pass 12, R87). The ECO that keeps the route stage's wires
-  (`flow/eco_keep.tcl`) has run only on the allocator (R86a, R87a). A
-  route stage with fewer passes, with that ECO routing on from it, and
-  more room in the crowded band are the candidates; neither has been
-  tried. The tile's middle has no routing room to spare: its global route
-  overflows with more than a fifth of M2 to M4 held back (R85b), and its
-  outline follows from its netlist at the required 54% start.
+- Layout of the current RTL: the tile has not gone through its ECO, and
+  the top has not been built on it. The tile's route stage ends with no
+  global-route overflow and 2,496 detailed-routing violations after its
+  seven passes (R88), most of them in a band under the north row's two
+  western macros (R87). Its ECO repairs 1,412 cells and routes the 3,409
+  nets on them around the kept wires, in rounds of detailed routing
+  (`flow/eco_route.sh`); that route has run on the allocator (R88a) but
+  has not yet ended on the tile. The tile's middle has no routing room to
+  spare: its global route overflows with more than a fifth of M2 to M4
+  held back (R85b), and its outline follows from its netlist at the
+  required 54% start.
+- The top's ECO that keeps its wires (`flow/eco_keep.tcl` with one round
+  of `flow/eco_route.sh`) has not yet run on the top.
 - Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
   tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
   ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
