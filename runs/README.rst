@@ -130,6 +130,7 @@ R88   fcc_alloc  whole sign-off run, PASS     +0.019      0.000     +0.008   0  
 R88a  fcc_alloc  ECO route driver, probe      +0.020      0.000     +0.008   0         0         7,127 die     `R88 <r20_signoff_flow.rst>`_
 R88   fcc_tile   route stage, seven passes    -0.228      -27.253   -0.010   0         2,496     14,109 die    `R88 <r20_signoff_flow.rst>`_
 R88   fcc_tile   ECO, stopped in global route -0.165 est  n/a       n/a      3,129     n/a       14,109 die    `R88 <r20_signoff_flow.rst>`_
+R88   fcc_tile   ECO, round 1 of routing      -0.165 est  n/a       n/a      23        88        14,109 die    `R88 <r20_signoff_flow.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile of R85 and the allocator of R81

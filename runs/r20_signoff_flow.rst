@@ -100,13 +100,28 @@ reserve 2,550 (probes). The ECO now holds nothing back
 (``eco_global_overflow``); detailed routing, which moves kept wires where
 it works, decides.
 
-The ECO was started again with this change; its state when this record
-was written is in the section below.
+The ECO was started again with this change (excerpt
+``excerpts/r88_tile_eco.txt``). It made the same repair, and its global
+route left 23 overflowed edges. Its first round of detailed routing
+stopped with DRT-1231 at ``u_slots.credit\[2\]\[0\]_reg/SE``, the pin of
+R85c; the driver started the round again with that net open, and the
+round then went from 353 violations after its first pass to 88 after its
+seventeenth. The second round had not ended when the session's time ran
+out, and the stage was stopped there, with no ``eco.odb``.
+
+A scratch build of the top on the R88 tile's route stage, passed on
+without its ECO (``ECO_REPAIR_fcc_tile=0``, in a separate build folder),
+went through its floorplan, placement, tree and global route, and its
+detailed routing went from 5,615 violations to none in seven passes. Its
+ECO had not run when it was stopped with the rest; it is not a layout of
+the design, only a run of the top's stages.
 
 What is open
 ------------
 
 - The tile has no routed layout of the current RTL that has gone through
   its ECO, finish and sign-off, and the top has not been built on it.
+- The tile's ECO rounds: one round leaves 88 violations; the further
+  rounds, finish, views and sign-off have not run.
 - A whole ``make signoff`` of this commit has not been run; the runs above
   are its stages, level by level.

@@ -35,9 +35,11 @@ empty build folder, and its record is
 - Tile: the current RTL's tile goes through its route stage (R88: no
   global-route overflow, 2,496 detailed-routing violations after its
   seven passes, setup -0.228 ns extracted). Its ECO had stopped in its
-  global route, the stop of `make signoff` on 3be14ad; with that mended it
-  was started again, and has not yet ended, so the tile has no routed
-  layout of the current RTL past its ECO, and no sign-off run of it.
+  global route, the stop of `make signoff` on 3be14ad; started again with
+  that mended, its first round of detailed routing restarted once past a
+  pin without an access point and left 88 violations, and the run was
+  stopped in its second round (R88). So the tile has no routed layout of
+  the current RTL past its ECO, and no sign-off run of it.
 - Top: not built on the current tile. Its last layout (R83) was built on
   the tile of 5a5af4d's RTL, which lacks the mend of the failed-loan
   retry, and is SIGNOFF FAIL at setup -5 ps on one request input, one
@@ -122,8 +124,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   seven passes (R88), most of them in a band under the north row's two
   western macros (R87). Its ECO repairs 1,412 cells and routes the 3,409
   nets on them around the kept wires, in rounds of detailed routing
-  (`flow/eco_route.sh`); that route has run on the allocator (R88a) but
-  has not yet ended on the tile. The tile's middle has no routing room to
+  (`flow/eco_route.sh`); on the tile its first round left 88 violations,
+  and the later rounds have not yet run to their end (R88). The tile's middle has no routing room to
   spare: its global route overflows with more than a fifth of M2 to M4
   held back (R85b), and its outline follows from its netlist at the
   required 54% start.
