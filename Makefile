@@ -306,16 +306,18 @@ ECO_ROUTE_fcc_top := flow/eco_route.sh
 # detailed router, free to move kept wires where it works, can clear:
 # with the route stage's reserve the tile's ECO route left 3,129 overflow
 # and stopped the stage, and with none 27 (R88).
-# The tile's ECO routes in rounds of 17 passes (DRT_END_ITERATION=16),
-# each starting the router's schedule again on the last round's wires, up
-# to ECO_DRT_ROUNDS while each leaves fewer violations than the one before.
-# In the router's own schedule the eighteenth pass takes new costs, and on
+# The tile's ECO routes in one round of 17 passes (DRT_END_ITERATION=16);
+# in the router's own schedule the eighteenth pass takes new costs, and on
 # R85's ECO and R85c it sent the count from 698 to 3,955 and from 88 to
-# 184. The top routes in one round, as before.
+# 184. The round leaves 88 violations, 76 of them in one spot of
+# about 4 x 4 um at the north end of stage macro 3's pin edge, and a second
+# round, which starts the schedule again, took them only to 87 in its first
+# four passes of about 5 minutes each (R89), so ECO_DRT_ROUNDS is 1 there.
+# The top routes in one round.
 # Its result registers stand 122 um from their output buffers, and the
 # repair could not buffer the wire (R81, flow/eco.tcl), so registers over
 # 60 um from their output buffer that miss the output budget move nearer.
-ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_DRT_ROUNDS=4 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_OUTPUT_REGISTER_UM=60 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
+ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_OUTPUT_REGISTER_UM=60 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_top := ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0 M6 0 M7 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
 

@@ -23,18 +23,18 @@ fcc_tile,bench_mbist_cycles,885
 fcc_tile,bench_pt_latency_cycles,2
 fcc_tile,bench_workload_end_ns,3365
 fcc_tile,bench_workload_start_ns,808
-fcc_tile,cell_area_um2,6490.56
-fcc_tile,core_area_um2,13631
-fcc_tile,die_area_um2,14108.8
+fcc_tile,cell_area_um2,6765.44
+fcc_tile,core_area_um2,13631.02
+fcc_tile,die_area_um2,14108.77
 fcc_tile,excepted_endpoints,0
 fcc_tile,exceptions,7
-fcc_tile,hold_slack_ns,-0.009716
+fcc_tile,hold_slack_ns,0.006145
 fcc_tile,period_ns,1.111
-fcc_tile,power_mw,55.5646
-fcc_tile,setup_slack_ns,-0.050941
-fcc_tile,synth_cells,46465
-fcc_tile,timed_endpoints,31242
-fcc_tile,wire_length_um,487318
+fcc_tile,power_mw,55.87
+fcc_tile,setup_slack_ns,-0.407809
+fcc_tile,synth_cells,47762
+fcc_tile,timed_endpoints,31260
+fcc_tile,wire_length_um,567025.93
 fcc_top,bench_grant_latency_cycles,10
 fcc_top,bench_grants_per_kcycle,3344
 fcc_top,bench_mbist_cycles,885

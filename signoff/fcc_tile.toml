@@ -91,15 +91,6 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "a test control that the partition takes but does not need"
 
-# The tile returns the grant-slot credit of a try that took nothing at its
-# own mark, so it no longer reads the plane field of a completion. The
-# field stays in the partition interface until both partitions are laid
-# out again.
-[[allow]]
-what = "unread_input"
-names = ["cpl_data[9]", "cpl_data[10]"]
-reason = "plane field of a completion, which the tile no longer needs"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
