@@ -312,7 +312,7 @@ ECO_ROUTE_fcc_top := flow/eco_route.sh
 # 184. The round leaves 88 violations, 76 of them in one spot of
 # about 4 x 4 um at the north end of stage macro 3's pin edge, and a second
 # round, which starts the schedule again, took them only to 87 in its first
-# four passes of about 5 minutes each (R89), so ECO_DRT_ROUNDS is 1 there.
+# five passes of about 5 minutes each (R89), so ECO_DRT_ROUNDS is 1 there.
 # The top routes in one round.
 # Its result registers stand 122 um from their output buffers, and the
 # repair could not buffer the wire (R81, flow/eco.tcl), so registers over

@@ -537,9 +537,11 @@ of the nets on new, resized or moved cells and of the nets whose pins
 changed, routes those globally and writes ``eco_open.odb``.
 ``flow/eco_route.sh`` then routes it in rounds of ``flow/eco_route.tcl``,
 each a session of its own whose detailed routing starts the router's
-schedule of passes again from the last round's wires: the tile in rounds of
-17 passes, while a round leaves violations and fewer than the one before,
-up to four (``ECO_DRT_ROUNDS``), and the top in one round. A round that
+schedule of passes again from the last round's wires, while a round leaves
+violations and fewer than the one before, up to ``ECO_DRT_ROUNDS``: one
+round for both, of 17 passes on the tile, since a second round on the
+tile took its violations, which lie at one spot, only from 88 to 87 in
+five passes of about 5 minutes (R89). A round that
 stops with DRT-1231, a pin that its net's old wire leaves without an access
 point, starts again with that net's wire destroyed, so that the router lays
 it again on its saved guide; ``reports/eco.txt`` counts such pins
@@ -554,8 +556,13 @@ tile              30% slew     10 ps     20 ps     kept wires Vt swaps, 10 ps
 top               25% slew     15 ps     5 ps      kept wires Vt swaps, 5 ps
 ================= ============ ========= ========= ========== ===================
 
-The finish stage's Vt swaps, which move no wire, take back what the
-routed ECO loses against its repair. The top's
+The finish stage's Vt swaps, which move no wire, take back part of what
+the routed ECO loses against its repair. On the tile they do not take back
+enough: the nets that its repair changed run two to three times their
+half-perimeter around the kept wires, and the registers that it moves
+towards their output buffers leave their own logic behind, so that the
+tile reads -0.513 ns after its ECO, against -0.228 ns after its route
+stage, and -0.408 ns after the swaps (R89). The top's
 routed database kept slew misses where the estimate had met the limit with
 20% to spare, since extraction read up to 45% more slew on its 145 um nets
 (R61). Its pass-through nets are held from buffering, so their hold is kept

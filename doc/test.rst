@@ -80,18 +80,18 @@ inverted when L is odd.
 ================ ======== ======== ===== =======
 chains           level    clock    flops inverts
 ================ ======== ======== ===== =======
-8t to 8t+5, 8t+7 u_tile t clk      591   yes
-8t+6             u_tile t clk      592   no
-32 to 37         u_alloc  clk      389   yes
-38, 39, 41 to 43 top      clk      378   no
-40, 44           top      clk      377   yes
+8t to 8t+5, 8t+7 u_tile t clk      593   yes
+8t+6             u_tile t clk      594   no
+32, 33, 35, 36   u_alloc  clk      588   no
+34, 37           u_alloc  clk      589   yes
+38 to 44         top      clk      378   no
 45               top      ring_clk 312   no
 ================ ======== ======== ===== =======
 
-The lengths are those of the stitcher's reports of runs R60 (tile), R45
-(allocator) and R67 (top). The 46 chains hold 24,206 flops, with 4,729 in each
-tile, 2,334 in the allocator and 2,956 in the top, of which 312 are on
-``ring_clk``. The longest chain has 592 flops.
+The lengths are those of the stitcher's reports of runs R89 (tile), R88
+(allocator) and R89 (top). The 46 chains hold 25,468 flops, with 4,745 in each
+tile, 3,530 in the allocator and 2,958 in the top, of which 312 are on
+``ring_clk``. The longest chain has 594 flops.
 
 .. end of generated chains
 
@@ -121,10 +121,10 @@ step       clocks  test_mode scan_en mbist_mode rst_n, ring_rst_n cycles        
 reset      100 MHz 0         0       0          0                 4              Hold both resets low, with the test controls at 0.
 release    100 MHz 0         0       0          1                 4              Release both resets.
 entry      stopped 1         0       0          1                 3.4 ns         With the clocks stopped, set test_mode, and start them again at least 3.4 ns later.
-chain test 100 MHz 1         1       0          1                 656 (592 + 64) Shift a known sequence, and compare each scan_out from its chain's length on.
-load       100 MHz 1         1       0          1                 592            Shift the pattern in. Shorter chains get leading padding bits.
+chain test 100 MHz 1         1       0          1                 658 (594 + 64) Shift a known sequence, and compare each scan_out from its chain's length on.
+load       100 MHz 1         1       0          1                 594            Shift the pattern in. Shorter chains get leading padding bits.
 capture    100 MHz 1         0       0          1                 1              Capture.
-unload     100 MHz 1         1       0          1                 592            Shift the response out while the next pattern goes in.
+unload     100 MHz 1         1       0          1                 594            Shift the response out while the next pattern goes in.
 ========== ======= ========= ======= ========== ================= ============== ===================================================================================
 
 Both clocks run at 100 MHz from the tester, in phase, in every step. Every

@@ -131,6 +131,10 @@ R88a  fcc_alloc  ECO route driver, probe      +0.020      0.000     +0.008   0  
 R88   fcc_tile   route stage, seven passes    -0.228      -27.253   -0.010   0         2,496     14,109 die    `R88 <r20_signoff_flow.rst>`_
 R88   fcc_tile   ECO, stopped in global route -0.165 est  n/a       n/a      3,129     n/a       14,109 die    `R88 <r20_signoff_flow.rst>`_
 R88   fcc_tile   ECO, round 1 of routing      -0.165 est  n/a       n/a      23        88        14,109 die    `R88 <r20_signoff_flow.rst>`_
+R89   fcc_tile   ECO extracted, one round     -0.513      -42.970   +0.001   23        88        14,109 die    `R89 <r21_signoff_levels.rst>`_
+R89   fcc_tile   whole sign-off run           -0.408      -17.97    +0.006   23        88        14,109 die    `R89 <r21_signoff_levels.rst>`_
+R89   fcc_top    whole sign-off run           +0.025      0.000     +0.008   0         0         82,450 die    `R89 <r21_signoff_levels.rst>`_
+R89   all        own checks, flat timing      -0.408      -65.962   +0.007   n/a       n/a       n/a           `R89 <r21_signoff_levels.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile of R85 and the allocator of R81

@@ -41,16 +41,16 @@ fcc_top,bench_mbist_cycles,885
 fcc_top,bench_pt_latency_cycles,2
 fcc_top,bench_workload_end_ns,3365
 fcc_top,bench_workload_start_ns,808
-fcc_top,cell_area_um2,2409.78
-fcc_top,core_area_um2,81226.2
-fcc_top,die_area_um2,82450.5
+fcc_top,cell_area_um2,2385.89
+fcc_top,core_area_um2,81226.23
+fcc_top,die_area_um2,82450.48
 fcc_top,excepted_endpoints,6227
 fcc_top,exceptions,20
-fcc_top,hold_slack_ns,0.005011
+fcc_top,hold_slack_ns,0.00792
 fcc_top,max_delays_ns,3.333
 fcc_top,period_ns,1.111
-fcc_top,power_mw,236.427
-fcc_top,setup_slack_ns,-0.004983
+fcc_top,power_mw,261.21
+fcc_top,setup_slack_ns,0.025052
 fcc_top,synth_cells,9849
-fcc_top,timed_endpoints,25274
-fcc_top,wire_length_um,510032
+fcc_top,timed_endpoints,25298
+fcc_top,wire_length_um,513358.78

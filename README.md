@@ -12,16 +12,21 @@ allocator (`fcc_alloc`) and 26 register-file macros, with MBIST and scan.
 
 ![fcc_top after routing](runs/fcc_top_final.png)
 
-The picture shows the top after routing and fill (run R83, on the mended
-RTL and the tile after its ECO): the four tiles
+The picture shows the top after routing and fill (run R89, on the
+current RTL's tile and allocator): the four tiles
 at the corners (R0, MY, MX, R180), the allocator in the centre column, and
 the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
 **Status.** The design is not signed off. Figures below come from the
-runs named with them; R88 is the build of 6f469bb and 8fc98b5 from an
-empty build folder, and its record is
-[runs/r20_signoff_flow.rst](runs/r20_signoff_flow.rst).
+runs named with them. R89 is the last build of every level: the
+allocator's and the tile's stages as built in R88 (flow of 6f469bb and
+8fc98b5, from an empty build folder), the tile's ECO, finish and views
+and the top's whole build at 1c0dd4e, each level's sign-off run, and
+the project's own checks; its record is
+[runs/r21_signoff_levels.rst](runs/r21_signoff_levels.rst). It ran
+`make signoff`'s steps level by level on one build folder, not as one
+whole `make signoff` from an empty folder.
 
 - RTL: the defects that directed tests found at the ports are mended
   (record [runs/r18_port_defects.rst](runs/r18_port_defects.rst)), except
@@ -31,25 +36,28 @@ empty build folder, and its record is
   failing bench runs stay outside the bench list. The bench passes every
   run in its list.
 - Allocator: SIGNOFF PASS on R88 (setup +19 ps, hold +8 ps at FF, DRC
-  clean, IR drop 0.84%).
-- Tile: the current RTL's tile goes through its route stage (R88: no
-  global-route overflow, 2,496 detailed-routing violations after its
-  seven passes, setup -0.228 ns extracted). Its ECO had stopped in its
-  global route, the stop of `make signoff` on 3be14ad; started again with
-  that mended, its first round of detailed routing restarted once past a
-  pin without an access point and left 88 violations, and the run was
-  stopped in its second round (R88). So the tile has no routed layout of
-  the current RTL past its ECO, and no sign-off run of it.
-- Top: not built on the current tile. Its last layout (R83) was built on
-  the tile of 5a5af4d's RTL, which lacks the mend of the failed-loan
-  retry, and is SIGNOFF FAIL at setup -5 ps on one request input, one
-  slew pin and levels; its DRC deck is clean, hold is met and IR is 1.68%.
+  clean, IR drop 0.84%); its build has not changed since.
+- Tile: SIGNOFF FAIL on R89. Its ECO, which keeps the route stage's
+  wires and routes the nets that its repair changed, leaves setup at
+  -0.408 ns at SS inside (161 endpoints) and -0.211 ns at the
+  `mnt_rdata` outputs, 400 pins over the slew limit, 88 routing
+  violations with 10 shorts and one DRC marker, most of them in one spot
+  at stage macro 3's pin edge; hold is met. The ECO's rerouted nets run
+  two to three times their length around the kept wires, and the result
+  registers that it moves leave their drivers behind; the route stage
+  had read -0.228 ns.
+- Top: SIGNOFF FAIL on R89, built on the R89 tile: its own timing is
+  met at every corner and mode (setup +25 ps at SS, hold +8 ps at FF),
+  its DRC deck, routing and LVS are clean and IR drop is 1.69%; it misses
+  one slew pin by 1.9 ps (321.9 ps against 320) and levels, since the
+  tile's own run fails. The top times the tiles through their Liberty
+  views, so the tile's inner misses show only in the tile's run and in
+  flat timing.
 - `make signoff` builds every level and runs the sign-off command on
   each; a level whose build fails is listed and the others' runs go on.
-  A whole run of it on this commit has not been made.
 - `runs/signoff.csv` holds each level's figures from its last whole
   sign-off run: the allocator's from R88, the tile's and the top's from
-  R83, on 5a5af4d's RTL.
+  R89.
 
 **RTL freeze** is declared at commit 7333105. Later RTL changes need a
 reason from a report, a review or a failing test. The mends since
@@ -63,7 +71,7 @@ the trial floorplan meets the goal; the derivation is in the plan.
 
 ![fcc_tile after routing](runs/fcc_tile_final.png)
 
-The tile after its ECO and fill (run R83, on 5a5af4d's RTL); after
+The tile after its ECO and fill (run R89, on the current RTL); after
 placement on 02cdfa7 (R85) it is
 [runs/fcc_tile_place.png](runs/fcc_tile_place.png). The allocator's (R81)
 is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
@@ -72,20 +80,20 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R88); on 5a5af4d's RTL, tile after its ECO: setup -0.051 ns at the outputs, -0.031 ns inside, hold -0.010 ns at FF (R83); top on that tile: setup -0.005 ns, hold met (R83). Tile of the current RTL after its route stage: setup -0.228 ns, hold -0.010 ns extracted; its ECO's repair reaches -0.165 ns on that extraction (R88) | runs R88, R83 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R88); tile after its ECO: setup -0.408 ns inside (161 endpoints) and -0.211 ns at the outputs, hold +0.006 ns (R89; -0.228 ns extracted after its route stage, R88); top on that tile: setup +0.025 ns, hold +0.008 ns at FF, through the tile's views (R89) | runs R88, R89 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
 | MBIST | March C- on 26 macros in at most 20,000 cycles | 885 in the bench at 3539b9a; within 892 cycles on the final netlists before the mends (R71) | bench; `check-mbist-final`, run R71 |
 | coverage | 90% of lines and branches | 98.8% and 99.1% | CI at 355963e; CI at 02cdfa7 passed its bars |
-| mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20; allocator's 26 of 30 and 18 of 20 (R81) | CI at 355963e, run R81 |
-| SLVT share | at most 35% of cells | 13.4% over the block on the final netlists before the mends; tile 16.4% after its R85 placement | `check-slvt`, run R71; R85 |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 and 17 of 20 (R89); tile's 27 of 30 and 17 of 20 (R89); allocator's 26 of 30 and 18 of 20 (R81) | runs R89, R81 |
+| SLVT share | at most 35% of cells | 17.7% over the block: tile 19.6%, allocator 7.7%, top 8.5% | `check-slvt`, run R89 |
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54 (R81, and R85 with the 8.64 um north channel and 2.16 um corridor in its core), allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
-| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 47,768 after synthesis at 02cdfa7 with its area script (R85), 46,471 on 5a5af4d's RTL; allocator 23,309 (R81); top 9,858 before the mends (R70) | runs R85, R81, R70 |
-| scan | at most 48 chains of at most 600 flops | 46 chains; tile 4,745 flops on 8 chains and allocator 3,530 on 6 (R87); shift passed through every chain before the mends (R71) | runs R87, R71 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R88), tile 0.73% and top 1.68% on 5a5af4d's RTL (R83) | runs R88, R83 |
-| flat timing, all modes, extracted | met | on the R82 build (tile without its ECO): setup -111.5 ps and hold -3.8 ps inside the tiles, boundary paths +50.7 ps of setup and +18.5 ps of hold; budgets 8 findings, the ``mbist_mode`` pins within budget (R83b). Not yet run on the R83 tile | `check-flat-timing`, `check-budgets`, run R83b |
-| DRC, LVS, antennas | clean | allocator clean (R88); on 5a5af4d's RTL, tile after its ECO: kit deck clean, 4 routing violations and 1 LVS short; top: DRC deck, routing and LVS clean (R83) | runs R88, R83 |
+| cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 47,762 after synthesis (R89); allocator 23,309 (R81); top 9,849 (R89) | runs R89, R81 |
+| scan | at most 48 chains of at most 600 flops | 46 chains, longest 594 flops; tile 4,745 flops on 8 chains, allocator 3,530 on 6, top 2,958 on 8; shift passes through every chain of the final netlists, 1,855 cycles | `check-scan-final`, run R89 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R88), tile 0.67% (R89), top 1.69% (R89) | runs R88, R89 |
+| flat timing, all modes, extracted | met | setup -407.8 ps in func and mbist at SS (the tiles' own paths) and -39.4 ps on the boundary (into a tile's moved mnt_rdata register); hold met, +7.0 ps at FF and +13.5 ps on the boundary; shift met; budgets 8 findings | `check-flat-timing`, `check-budgets`, run R89 |
+| DRC, LVS, antennas | clean | allocator clean (R88); tile after its ECO: 88 routing violations, 10 LVS shorts and 1 V4 spacing marker of the kit's deck, most at stage macro 3's pin edge (R89); top: DRC deck, routing and LVS clean (R89) | runs R88, R89 |
 
 ## Building and testing
 
@@ -96,9 +104,8 @@ at each level, the floorplan check and its planted-fault test, the reference
 model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
-three steps at a time. It passed 17 of 17 steps in a fresh clone of
-313ebd6; its eighteenth step, `eco-route-test` (the ECO routing driver's
-restarts and rounds on a stand-in for openroad), was added since.
+three steps at a time. It passed 18 of 18 steps in a fresh clone of
+1c0dd4e in about 22 minutes, beside the R89 runs.
 
 `make final` builds every level to GDS and its views (the partitions side by
 side, then the top),
@@ -118,26 +125,29 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Layout of the current RTL: the tile has not gone through its ECO, and
-  the top has not been built on it. The tile's route stage ends with no
-  global-route overflow and 2,496 detailed-routing violations after its
-  seven passes (R88), most of them in a band under the north row's two
-  western macros (R87). Its ECO repairs 1,412 cells and routes the 3,409
-  nets on them around the kept wires, in rounds of detailed routing
-  (`flow/eco_route.sh`); on the tile its first round left 88 violations,
-  and the later rounds have not yet run to their end (R88). The tile's middle has no routing room to
-  spare: its global route overflows with more than a fifth of M2 to M4
-  held back (R85b), and its outline follows from its netlist at the
-  required 54% start.
-- The top's ECO that keeps its wires (`flow/eco_keep.tcl` with one round
-  of `flow/eco_route.sh`) has not yet run on the top.
-- Tile and top on 5a5af4d's RTL (R83): the rows of `signoff/pending`. The
-  tile misses setup at the ``res_data`` outputs (-51 ps) and inside (-31
-  ps), hold at FF on a scan input (-10 ps), 129 slew pins, 4 routing
-  violations and one LVS short; the top misses setup by 5 ps on one
-  request input and one slew pin, and levels. A pre-CTS hook of the tile
-  now moves the result registers towards their ports from placement on.
-- Flat timing and the budgets check have run only on the R82 build.
+- Tile closure (R89, rows `fcc_tile:*`): the ECO that keeps the route
+  stage's wires makes the tile's timing worse, not better: -0.228 ns
+  extracted after the route stage, -0.513 ns after the ECO and -0.408 ns
+  after the finish stage's Vt swaps, with 400 slew pins. The nets that
+  its repair changes are routed again around the kept wires and run two
+  to three times their half-perimeter (137 nets grew by more than 20 um),
+  and the five `mnt_rdata` registers that it moves towards their output
+  buffers leave their D drivers and QN loads behind (one D wire went from
+  1 um to 177 um). Its one round of detailed routing leaves 88
+  violations, 76 of them in one spot at the north end of stage macro 3's
+  pin edge, where its global route overflowed; a second round does not
+  clear them. The tile's middle has no routing room to spare: its global
+  route overflows with more than a fifth of M2 to M4 held back (R85b),
+  and its outline follows from its netlist at the required 54% start.
+- Top (R89, rows `fcc_top:*`): one slew pin at 321.9 ps against 320 ps
+  at SS, and levels, since the tile's own run fails.
+- Own checks (`make checks` on R89): SLVT share, MBIST on the final
+  netlists and the layout check pass; flat timing fails on the tiles'
+  setup (-407.8 ps) and one boundary path (-39.4 ps, into the moved
+  `mnt_rdata[63]` register), the budgets check has 8 findings, and the
+  return-burst check fails as below. The scan shift through all 46
+  chains of the final netlists passes once the product-test tables hold
+  R89's chain lengths.
 - A four-lane return burst longer than ten cycles into one tile and one
   E2E macro drops returns, and their credit is lost until the next sweep
   (design review finding S1; `make check-return-burst`, R87: 3 to 24
