@@ -50,7 +50,9 @@ whole `make signoff` from an empty folder.
   met at every corner and mode (setup +25 ps at SS, hold +8 ps at FF),
   its DRC deck, routing and LVS are clean and IR drop is 1.69%; it misses
   one slew pin by 1.9 ps (321.9 ps against 320) and levels, since the
-  tile's own run fails. The top times the tiles through their Liberty
+  tile's own run fails. Its slack and record checks failed in R89 only
+  on a pending row of R83's miss and on R83's recorded figures; with both
+  brought up to date, a recheck of those checks passes. The top times the tiles through their Liberty
   views, so the tile's inner misses show only in the tile's run and in
   flat timing.
 - `make signoff` builds every level and runs the sign-off command on
