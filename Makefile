@@ -314,12 +314,18 @@ ECO_ROUTE_fcc_top := flow/eco_route.sh
 # round, which starts the schedule again, took them only to 87 in its first
 # five passes of about 5 minutes each (R89), so ECO_DRT_ROUNDS is 1 there.
 # The top routes in one round.
-# Its result registers stand 122 um from their output buffers, and the
-# repair could not buffer the wire (R81, flow/eco.tcl), so registers over
-# 60 um from their output buffer that miss the output budget move nearer.
-ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_OUTPUT_REGISTER_UM=60 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
+# Where the ECO's global route leaves overflow, the kept nets whose pins
+# span an overflowed cell, widened by ECO_RIPUP_MARGIN_UM, are opened too
+# and everything open is routed globally again, up to ECO_RIPUP_ROUNDS
+# times (flow/eco_keep.tcl): the 23 overflowed edges of R89's tile ECO
+# left 76 of its 88 violations in one spot.
+# The ECO moves no register: R89's tile ECO moved five maintenance read
+# registers towards their output buffers on the routed database, the
+# repair saw their new wires at their old extracted parasitics, and their
+# paths then missed by up to 0.513 ns (flow/retired/eco_move_registers.tcl).
+ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_RIPUP_ROUNDS=3 ECO_RIPUP_MARGIN_UM=1.0 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
-ECO_SETTINGS_fcc_top := ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0 M6 0 M7 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
+ECO_SETTINGS_fcc_top := ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0 M6 0 M7 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_RIPUP_ROUNDS=3 ECO_RIPUP_MARGIN_UM=1.0 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
 
 # Finish: the last repair by Vt swaps on the routed wires (flow/eco_vt.tcl),
 # where a level sets its setup margin, in ns, with the hold kept at every

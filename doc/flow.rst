@@ -557,27 +557,36 @@ top               25% slew     15 ps     5 ps      kept wires Vt swaps, 5 ps
 ================= ============ ========= ========= ========== ===================
 
 The finish stage's Vt swaps, which move no wire, take back part of what
-the routed ECO loses against its repair. On the tile they do not take back
-enough: the nets that its repair changed run two to three times their
-half-perimeter around the kept wires, and the registers that it moves
-towards their output buffers leave their own logic behind, so that the
-tile reads -0.513 ns after its ECO, against -0.228 ns after its route
-stage, and -0.408 ns after the swaps (R89). The top's
+the routed ECO loses against its repair. On the tile of R89 they did not
+take back enough: the nets that its repair changed ran two to three times
+their half-perimeter around the kept wires, and the registers that it moved
+towards their output buffers left their own logic behind, so that the
+tile read -0.513 ns after its ECO, against -0.228 ns after its route
+stage, and -0.408 ns after the swaps. The top's
 routed database kept slew misses where the estimate had met the limit with
 20% to spare, since extraction read up to 45% more slew on its 145 um nets
 (R61). Its pass-through nets are held from buffering, so their hold is kept
 by Vt swaps at finish.
 
-Before the repair, the tile moves output registers that stand far from
-their ports (``ECO_OUTPUT_REGISTER_UM``, 60 um). On R81's route the result
-registers sat beside the E2E macros' read ports, 122 um from their output
-buffers, and ``res_data[25]`` read -139 ps where its wire was laid on M2
-and M3. A register is moved when its output misses the setup margin, its D
-input has at least 100 ps more slack than its output, and it stands
-further than the limit from its output buffer. It goes with the cells
-between it and that buffer to the midpoint of its D driver and the buffer,
-and takes its clock from the nearest leaf buffer of the same tree. The
-moved cells are legalized with the new ones.
+The ECO moves no register. Until R89 the tile moved output registers that
+stood over 60 um from their output buffer towards it before the repair;
+R89 moved five maintenance read registers 41 to 80 um, the repair saw
+their new D and Q wires at the old nets' extracted parasitics, and their
+paths missed by up to 0.513 ns once routed. That code is kept, outside the
+flow, in ``flow/retired/eco_move_registers.tcl``. The placement hook
+(``flow/hooks/fcc_tile_pre_cts.tcl``) moves output registers before the
+clock tree instead, where every later stage sees their wires.
+
+Where the global route of the changed nets leaves overflow, the kept nets
+whose pins span an overflowed cell, widened by ``ECO_RIPUP_MARGIN_UM``
+(1 um), lose their wires too, and every open net is routed globally again,
+up to ``ECO_RIPUP_ROUNDS`` (3) times while each round leaves less overflow
+than the one before. In R89 the tile's ECO route left 23 overflowed edges
+in one spot at stage macro 3's pin edge, where 76 of the 88 violations of
+its detailed routing lay. ``reports/eco_repair.txt`` counts the rounds,
+the nets laid again, and the changed nets of two or three pins whose
+global route runs over 1.5 times their pin box's half perimeter and 20 um
+more (``detoured_nets``, ``detour_um``).
 
 The repair here has the extraction for the nets that exist, but no
 estimate for the nets that it changes or makes (EST-0027). It therefore

@@ -69,11 +69,6 @@ if {!$::env(ECO_REPAIR)} {
 set block [ord::get_db_block]
 set before [snapshot $block]
 
-set moved_registers 0
-if {[info exists ::env(ECO_OUTPUT_REGISTER_UM)] && $::env(ECO_OUTPUT_REGISTER_UM) ne ""} {
-  set moved_registers [move_output_registers $block $::env(ECO_OUTPUT_REGISTER_UM) [expr {$::env(ECO_SETUP_MARGIN_NS) * 1000.0}]]
-}
-
 if {!$full_reroute} {
   global_route -start_incremental {*}$gr_args
 }
@@ -185,5 +180,5 @@ write_db $out/eco.odb
 extract $out eco
 write_paths $reports/eco
 write_stage_report $reports/eco.txt $start [list changed_cells [llength $changed] removed_cells $removed \
-  macro_hold_buffers $macro_buffers moved_registers $moved_registers \
+  macro_hold_buffers $macro_buffers \
   changed_nets [dict size $nets] drc_violations $violations]

@@ -48,6 +48,96 @@ if {!$::env(ECO_REPAIR)} {
   exit
 }
 
+# Global route of the nets without wires, with the route stage's options;
+# returns the overflow of its report (empty if the report has none)
+proc eco_global_route {report congestion} {
+  file delete -force $congestion
+  utl::teeFileBegin $report
+  global_route -allow_congestion {*}$::env(GR_ARGS) -congestion_report_file $congestion -verbose
+  utl::teeFileEnd
+  set channel [open $report]
+  set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $channel]] end]
+  close $channel
+  return $overflow
+}
+
+# Destroys the wires of the signal nets whose pin box meets an overflowed
+# cell of the congestion report, widened by margin_um; returns their count.
+# A missing or unreadable report stops the stage.
+proc eco_ripup_congested {block congestion margin_um} {
+  if {![file exists $congestion]} {
+    error "eco: overflow left but no congestion report $congestion"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $dbu)}]
+  set boxes {}
+  set channel [open $congestion]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+                       [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+    }
+  }
+  close $channel
+  if {![llength $boxes]} {
+    error "eco: overflow left but no cell read from $congestion"
+  }
+  set ripped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set nx0 [$box xMin]
+    set ny0 [$box yMin]
+    set nx1 [$box xMax]
+    set ny1 [$box yMax]
+    foreach cell $boxes {
+      lassign $cell x0 y0 x1 y1
+      if {$nx0 <= $x1 && $nx1 >= $x0 && $ny0 <= $y1 && $ny1 >= $y0} {
+        odb::dbWire_destroy $wire
+        incr ripped
+        break
+      }
+    }
+  }
+  return $ripped
+}
+
+# Changed nets of two or three pins whose global route runs over 1.5 times
+# their pin box's half perimeter and 20 um more: their count and their
+# length over it (um). Nets of more pins are left out, since their trees
+# run longer than the half perimeter anyway.
+proc eco_detours {nets} {
+  set count 0
+  set excess 0.0
+  dict for {name net} $nets {
+    if {[$net getITermCount] + [$net getBTermCount] > 3} {
+      continue
+    }
+    set block [$net getBlock]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set box [$net getTermBBox]
+    set hpwl [expr {([$box dx] + [$box dy]) / $dbu}]
+    set length 0.0
+    # A guide is a row of global-route cells; its length between the end
+    # cells' centres is its long side less its short side.
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set length [expr {$length + abs([$rect dx] - [$rect dy]) / $dbu}]
+    }
+    if {$length > 1.5 * $hpwl + 20.0} {
+      incr count
+      set excess [expr {$excess + $length - $hpwl}]
+    }
+  }
+  return [list $count $excess]
+}
+
 # Pins of every net, to find the nets that the repair changes
 set block [ord::get_db_block]
 proc net_pins {block} {
@@ -63,11 +153,6 @@ proc net_pins {block} {
 }
 set before [snapshot $block]
 set pins_before [net_pins $block]
-
-set moved_registers 0
-if {[info exists ::env(ECO_OUTPUT_REGISTER_UM)] && $::env(ECO_OUTPUT_REGISTER_UM) ne ""} {
-  set moved_registers [move_output_registers $block $::env(ECO_OUTPUT_REGISTER_UM) [expr {$::env(ECO_SETUP_MARGIN_NS) * 1000.0}]]
-}
 
 # Repair on the extracted parasitics
 if {$::env(ECO_REPAIR_DESIGN)} {
@@ -131,6 +216,9 @@ dict for {name names} [net_pins $block] {
 puts "eco: [llength $changed] new, resized or moved cells, $removed removed, [dict size $nets] nets on them"
 
 set overflow 0
+set ripup_rounds 0
+set ripped_total 0
+set detours {0 0}
 if {[dict size $nets] > 0 || $removed > 0} {
   set relaid 0
   dict for {name net} $nets {
@@ -145,12 +233,33 @@ if {[dict size $nets] > 0 || $removed > 0} {
   # On a routed database the global router routes only the nets that have
   # no wires, so this gives guides to the changed nets alone, with the
   # route stage's options.
-  utl::teeFileBegin $reports/eco_global.txt
-  global_route -allow_congestion {*}$::env(GR_ARGS) -congestion_report_file $reports/eco_congestion.rpt -verbose
-  utl::teeFileEnd
-  set channel [open $reports/eco_global.txt]
-  set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} [read $channel]] end]
-  close $channel
+  set overflow [eco_global_route $reports/eco_global.txt $reports/eco_congestion.rpt]
+
+  # Overflowed edges lie where the kept wires fill every track, and the
+  # detailed router did not clear such a spot: 23 overflowed edges at stage
+  # macro 3's pin edge left 76 of the tile's 88 violations after 17 passes,
+  # and a second round kept 87 (R89). So the wires of every kept net whose
+  # pins span an overflowed global-route cell, widened by
+  # ECO_RIPUP_MARGIN_UM, are destroyed too, and all open nets are routed
+  # globally again, up to ECO_RIPUP_ROUNDS times while overflow is left and
+  # each round leaves less than the one before.
+  set ripped_total 0
+  set ripup_rounds 0
+  set last ""
+  while {$overflow ne "" && $overflow > 0 && $ripup_rounds < $::env(ECO_RIPUP_ROUNDS)
+         && ($last eq "" || $overflow < $last)} {
+    incr ripup_rounds
+    set ripped [eco_ripup_congested $block $reports/eco_congestion.rpt $::env(ECO_RIPUP_MARGIN_UM)]
+    incr ripped_total $ripped
+    puts "eco: overflow $overflow, round $ripup_rounds: wires of $ripped kept nets at the overflowed cells destroyed"
+    if {$ripped == 0} {
+      break
+    }
+    set last $overflow
+    set overflow [eco_global_route $reports/eco_global_ripup$ripup_rounds.txt $reports/eco_congestion.rpt]
+  }
+  set detours [eco_detours $nets]
+  puts "eco: $ripped_total kept nets laid again in $ripup_rounds rounds, overflow $overflow; [lindex $detours 0] changed nets of two or three pins routed over 1.5 times their pin box and 20 um more, [format %.0f [lindex $detours 1]] um over it"
   # A few overflowed edges are allowed (ECO_GR_OVERFLOW_LIMIT): the
   # detailed router also moves kept wires in the regions that it works, so
   # it can make room where the global route found none.
@@ -164,8 +273,10 @@ if {[dict size $nets] > 0 || $removed > 0} {
 # The repair's figures, which flow/eco_route.tcl adds to the stage report
 set channel [open $reports/eco_repair.txt w]
 foreach {key value} [list changed_cells [llength $changed] removed_cells $removed \
-                       macro_hold_buffers $macro_buffers moved_registers $moved_registers \
-                       changed_nets [dict size $nets] eco_global_overflow $overflow] {
+                       macro_hold_buffers $macro_buffers changed_nets [dict size $nets] \
+                       ripup_rounds $ripup_rounds ripped_nets $ripped_total \
+                       detoured_nets [lindex $detours 0] detour_um [format %.0f [lindex $detours 1]] \
+                       eco_global_overflow $overflow] {
   puts $channel "$key $value"
 }
 close $channel
