@@ -293,13 +293,19 @@ ECO_REPAIR_fcc_top ?= 1
 ECO_SCRIPT_fcc_tile := flow/eco_keep.tcl
 ECO_SCRIPT_fcc_alloc := flow/eco.tcl
 ECO_SCRIPT_fcc_top := flow/eco_keep.tcl
-ECO_SOURCES_fcc_tile := flow/eco_repair.tcl flow/eco_route.sh flow/eco_route.tcl
+ECO_SOURCES_fcc_tile := flow/eco_repair.tcl flow/eco_passes.sh flow/eco_route.sh flow/eco_route.tcl
 ECO_SOURCES_fcc_alloc := flow/eco_repair.tcl
-ECO_SOURCES_fcc_top := flow/eco_repair.tcl flow/eco_route.sh flow/eco_route.tcl
+ECO_SOURCES_fcc_top := flow/eco_repair.tcl flow/eco_passes.sh flow/eco_route.sh flow/eco_route.tcl
 # The ECO that keeps the wires leaves its changed nets open, and
-# flow/eco_route.sh routes them in rounds of detailed routing.
-ECO_ROUTE_fcc_tile := flow/eco_route.sh
-ECO_ROUTE_fcc_top := flow/eco_route.sh
+# flow/eco_route.sh routes them in rounds of detailed routing. The driver
+# flow/eco_passes.sh runs both in ECO_PASSES passes, each repairing on the
+# extraction of the one before. Its repair times the nets that it changes
+# at no wire or at their old extracted parasitics, and in R89 the tile's
+# changed nets, routed around the kept wires, ran two to three times their
+# half-perimeter, where its one pass could not see them; a second pass
+# repairs on their routed wires.
+ECO_DRIVER_fcc_tile := flow/eco_passes.sh
+ECO_DRIVER_fcc_top := flow/eco_passes.sh
 # The ECO that keeps the wires routes its changed nets globally with no
 # tracks held back, since the kept wires take theirs (ECO_LAYER_ADJUSTMENTS),
 # and allows up to 100 overflowed edges (ECO_GR_OVERFLOW_LIMIT), which the
@@ -323,9 +329,9 @@ ECO_ROUTE_fcc_top := flow/eco_route.sh
 # registers towards their output buffers on the routed database, the
 # repair saw their new wires at their old extracted parasitics, and their
 # paths then missed by up to 0.513 ns (flow/retired/eco_move_registers.tcl).
-ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_RIPUP_ROUNDS=3 ECO_RIPUP_MARGIN_UM=1.0 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
+ECO_SETTINGS_fcc_tile := DRT_END_ITERATION=16 ECO_PASSES=2 ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_RIPUP_ROUNDS=3 ECO_RIPUP_MARGIN_UM=1.0 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 30 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.010 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.020
 ECO_SETTINGS_fcc_alloc := ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN_NS=0.005 ECO_MACRO_HOLD_MARGIN_NS=0.025 ECO_SETUP_MARGIN_NS=0.020
-ECO_SETTINGS_fcc_top := ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0 M6 0 M7 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_RIPUP_ROUNDS=3 ECO_RIPUP_MARGIN_UM=1.0 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
+ECO_SETTINGS_fcc_top := ECO_PASSES=2 ECO_DRT_ROUNDS=1 ECO_LAYER_ADJUSTMENTS="M2 0 M3 0 M4 0 M5 0 M6 0 M7 0" ECO_GR_OVERFLOW_LIMIT=100 ECO_RIPUP_ROUNDS=3 ECO_RIPUP_MARGIN_UM=1.0 ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_ARGS="-slew_margin 25 -cap_margin 20" ECO_HOLD_MARGIN_NS=0.015 ECO_MACRO_HOLD_MARGIN_NS=0.020 ECO_SETUP_MARGIN_NS=0.005
 
 # Finish: the last repair by Vt swaps on the routed wires (flow/eco_vt.tcl),
 # where a level sets its setup margin, in ns, with the hold kept at every
@@ -486,9 +492,8 @@ $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) $$(ECO_SETTINGS_$(1)) \
-	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) NUM_THREADS=$$(call route_threads,$(1)) openroad -exit -no_init -threads $$(call route_threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log
-	$$(if $$(ECO_ROUTE_$(1)),$$(ENV_$(1)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) $$(call route_settings,$(1)) $$(ECO_SETTINGS_$(1)) \
-	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) NUM_THREADS=$$(call route_threads,$(1)) bash $$(ECO_ROUTE_$(1)) > $(BUILD)/$(1)/logs/eco_route.log)
+	  ECO_REPAIR=$$(ECO_REPAIR_$(1)) TOP_LAYER=$$(TOP_LAYER_$(1)) NUM_THREADS=$$(call route_threads,$(1)) \
+	  $$(if $$(ECO_DRIVER_$(1)),bash $$(ECO_DRIVER_$(1)) > $(BUILD)/$(1)/logs/eco_passes.log,openroad -exit -no_init -threads $$(call route_threads,$(1)) $$(ECO_SCRIPT_$(1)) > $(BUILD)/$(1)/logs/eco.log)
 
 $(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $$(GDS_$(1)) FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $$(GDS_$(1)) $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \

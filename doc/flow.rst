@@ -548,6 +548,16 @@ it again on its saved guide; ``reports/eco.txt`` counts such pins
 (``relaid_pins``), the rounds and the violations left. The last round's
 database becomes ``eco.odb`` and is extracted.
 
+The tile and the top run both in two passes (``flow/eco_passes.sh``,
+``ECO_PASSES``). The repair times the nets that it changes at no wire,
+or at their old extracted parasitics, so one pass cannot see what routing
+its own changes costs; the second pass repairs on the extraction of the
+first (``eco_pass1.odb`` and ``eco_pass1.spef``, whose reports and logs
+stay in ``reports/eco_pass1`` and ``logs/eco_pass1``) and routes what it
+changes in turn. A pass that changes nothing still runs one round of
+detailed routing, which on the allocator's probe took about 7 minutes on
+three threads.
+
 ================= ============ ========= ========= ========== ===================
 level             electrical   hold      setup     guides     then at finish
 ================= ============ ========= ========= ========== ===================

@@ -1,6 +1,7 @@
 # Timing ECO that keeps the routed wires: one repair round on the route
-# stage's extraction, then only the nets whose pins changed or moved are
-# opened and routed globally. The database with those nets open
+# stage's extraction (ECO_PASS 1) or on that of the pass before
+# (eco_passN, flow/eco_passes.sh), then only the nets whose pins changed or
+# moved are opened and routed globally. The database with those nets open
 # (eco_open.odb) goes to flow/eco_route.sh, which routes it in detailed
 # routing rounds, each in a session of its own.
 #
@@ -14,8 +15,12 @@ set start [clock seconds]
 set out $::env(OUT_DIR)
 set reports $out/reports
 
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set base [expr {$pass == 1 ? "route" : "eco_pass[expr {$pass - 1}]"}]
+puts "eco: pass $pass on $base.odb"
+
 source flow/platform.tcl
-read_db $out/route.odb
+read_db $out/$base.odb
 source flow/settings.tcl
 source flow/stage_report.tcl
 source flow/eco_repair.tcl
@@ -34,7 +39,7 @@ foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
 }
 
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner $out/$base.spef
 }
 write_paths $reports/eco_before
 write_stage_report $reports/eco_before.txt $start
