@@ -19,14 +19,16 @@ the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
 **Status.** The design is not signed off. Figures below come from the
-runs named with them. R89 is the last build of every level: the
-allocator's and the tile's stages as built in R88 (flow of 6f469bb and
-8fc98b5, from an empty build folder), the tile's ECO, finish and views
-and the top's whole build at 1c0dd4e, each level's sign-off run, and
-the project's own checks; its record is
-[runs/r21_signoff_levels.rst](runs/r21_signoff_levels.rst). It ran
-`make signoff`'s steps level by level on one build folder, not as one
-whole `make signoff` from an empty folder.
+runs named with them. This README describes commit 223909e's flow and
+the runs R89 and R90. R89 is the last finished layout of the tile and the
+top (the tile's ECO, finish and views and the top's whole build at
+1c0dd4e, record [runs/r21_signoff_levels.rst](runs/r21_signoff_levels.rst)).
+R90 rebuilt every level's stages from an empty build folder on a new
+machine with the flow of 223909e: the allocator through its sign-off run,
+the tile through its route stage and into its ECO, which had not ended
+when this was written; its record is
+[runs/r22_route_estimate.rst](runs/r22_route_estimate.rst). No whole
+`make signoff` from an empty folder has been run on this flow.
 
 - RTL: the defects that directed tests found at the ports are mended
   (record [runs/r18_port_defects.rst](runs/r18_port_defects.rst)), except
@@ -35,30 +37,30 @@ whole `make signoff` from an empty folder.
   R87: 3 to 162 returns dropped in bursts of 11 to 64 cycles). Its two
   failing bench runs stay outside the bench list. The bench passes every
   run in its list.
-- Allocator: SIGNOFF PASS on R88 (setup +19 ps, hold +8 ps at FF, DRC
-  clean, IR drop 0.84%); its build has not changed since.
-- Tile: SIGNOFF FAIL on R89. Its ECO, which keeps the route stage's
-  wires and routes the nets that its repair changed, leaves setup at
-  -0.408 ns at SS inside (161 endpoints) and -0.211 ns at the
-  `mnt_rdata` outputs, 400 pins over the slew limit, 88 routing
-  violations with 10 shorts and one DRC marker, most of them in one spot
-  at stage macro 3's pin edge; hold is met. The ECO's rerouted nets run
-  two to three times their length around the kept wires, and the result
-  registers that it moves leave their drivers behind; the route stage
-  had read -0.228 ns.
-- Top: SIGNOFF FAIL on R89, built on the R89 tile: its own timing is
-  met at every corner and mode (setup +25 ps at SS, hold +8 ps at FF),
-  its DRC deck, routing and LVS are clean and IR drop is 1.69%; it misses
-  one slew pin by 1.9 ps (321.9 ps against 320) and levels, since the
-  tile's own run fails. Its slack and record checks failed in R89 only
-  on a pending row of R83's miss and on R83's recorded figures; with both
-  brought up to date, a recheck of those checks passes. The top times the tiles through their Liberty
-  views, so the tile's inner misses show only in the tile's run and in
-  flat timing.
+- Allocator: SIGNOFF PASS on R90 (setup +19 ps, hold +8 ps at FF, DRC
+  clean, IR drop 0.84%), the same figures as R88.
+- Tile: its last finished layout, R89, is SIGNOFF FAIL: setup -0.408 ns
+  at SS inside (161 endpoints) and -0.211 ns at the `mnt_rdata` outputs,
+  400 pins over the slew limit, 88 routing violations with 10 shorts and
+  one DRC marker. Since then the ECO moves no register, lays again the
+  kept nets at the cells where its global route overflows, and runs in
+  two passes, the second repairing on the first's extraction (a1339b0,
+  223909e). R90's route stage repeats R88 (-0.228 ns extracted, 2,496
+  violations after seven passes), and its loss lies in the global-route
+  stage: the reroute sends timing-critical pick nets round the crowded
+  middle at two to three times their length, and the estimate that the
+  repair there works on reads the tile's setup about 0.1 ns light.
+- Top: its last build, R89 on the R89 tile, is SIGNOFF FAIL: its own
+  timing is met at every corner and mode (setup +25 ps at SS, hold +8 ps
+  at FF), its DRC deck, routing and LVS are clean and IR drop is 1.69%;
+  it misses one slew pin by 1.9 ps (321.9 ps against 320) and levels,
+  since the tile's own run fails. The top times the tiles through their
+  Liberty views, so the tile's inner misses show only in the tile's run
+  and in flat timing. It has not been built on a new tile since.
 - `make signoff` builds every level and runs the sign-off command on
   each; a level whose build fails is listed and the others' runs go on.
 - `runs/signoff.csv` holds each level's figures from its last whole
-  sign-off run: the allocator's from R88, the tile's and the top's from
+  sign-off run: the allocator's from R90, the tile's and the top's from
   R89.
 
 **RTL freeze** is declared at commit 7333105. Later RTL changes need a
@@ -82,7 +84,7 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R88); tile after its ECO: setup -0.408 ns inside (161 endpoints) and -0.211 ns at the outputs, hold +0.006 ns (R89; -0.228 ns extracted after its route stage, R88); top on that tile: setup +0.025 ns, hold +0.008 ns at FF, through the tile's views (R89) | runs R88, R89 |
+| core clock | 900 MHz (1,111 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps | allocator: setup +0.019 ns, hold +0.008 ns, SIGNOFF PASS (R90); tile after its ECO: setup -0.408 ns inside (161 endpoints) and -0.211 ns at the outputs, hold +0.006 ns (R89; -0.228 ns extracted after its route stage, R88 and R90); top on that tile: setup +0.025 ns, hold +0.008 ns at FF, through the tile's views (R89) | runs R89, R90 |
 | sustained grants | at least 3,000 per 1,000 cycles | 3,344 | bench `+test=workload` at 3539b9a (R81's bench) |
 | request to grant | at most 10 cycles uncontended | 9, and 10 with a loan; 9 beside requests that wait for credit; one a cycle on one plane | bench `+test=latency` at 3539b9a |
 | pass-through | exactly 2 cycles | 2 | every bench run |
@@ -93,9 +95,9 @@ is [runs/fcc_alloc_final.png](runs/fcc_alloc_final.png).
 | outline | 2:1, 54% start in partitions, channels at most 12 um, die at most 84,200 um2 | tile 145.152 x 97.2 um at 0.54 (R81, and R85 with the 8.64 um north channel and 2.16 um corridor in its core), allocator 57.888 x 123.12 um at 0.54 (R81); top 406.08 x 203.04 um (82,450 um2) with a 6.48 um plain channel (R82). The layout check last passed on the earlier outline (R71) | runs R81, R82 |
 | cells | plan: 21,000 tile, 19,000 allocator, 11,000 top | tile 47,762 after synthesis (R89); allocator 23,309 (R81); top 9,849 (R89) | runs R89, R81 |
 | scan | at most 48 chains of at most 600 flops | 46 chains, longest 594 flops; tile 4,745 flops on 8 chains, allocator 3,530 on 6, top 2,958 on 8; shift passes through every chain of the final netlists, 1,855 cycles | `check-scan-final`, run R89 |
-| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R88), tile 0.67% (R89), top 1.69% (R89) | runs R88, R89 |
+| static IR drop | 3% (2% top, 1% each partition) | allocator 0.84% (R90), tile 0.67% (R89), top 1.69% (R89) | runs R89, R90 |
 | flat timing, all modes, extracted | met | setup -407.8 ps in func and mbist at SS (the tiles' own paths) and -39.4 ps on the boundary (into a tile's moved mnt_rdata register); hold met, +7.0 ps at FF and +13.5 ps on the boundary; shift met; budgets 8 findings | `check-flat-timing`, `check-budgets`, run R89 |
-| DRC, LVS, antennas | clean | allocator clean (R88); tile after its ECO: 88 routing violations, 10 LVS shorts and 1 V4 spacing marker of the kit's deck, most at stage macro 3's pin edge (R89); top: DRC deck, routing and LVS clean (R89) | runs R88, R89 |
+| DRC, LVS, antennas | clean | allocator clean (R90); tile after its ECO: 88 routing violations, 10 LVS shorts and 1 V4 spacing marker of the kit's deck, most at stage macro 3's pin edge (R89); top: DRC deck, routing and LVS clean (R89) | runs R88, R89 |
 
 ## Building and testing
 
@@ -107,7 +109,7 @@ model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
 three steps at a time. It passed 18 of 18 steps in a fresh clone of
-1c0dd4e in about 22 minutes, beside the R89 runs.
+223909e in about 18 minutes, beside the R90 runs.
 
 `make final` builds every level to GDS and its views (the partitions side by
 side, then the top),
@@ -127,20 +129,22 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 
 `signoff/pending` lists every open item with its figure. In short:
 
-- Tile closure (R89, rows `fcc_tile:*`): the ECO that keeps the route
-  stage's wires makes the tile's timing worse, not better: -0.228 ns
-  extracted after the route stage, -0.513 ns after the ECO and -0.408 ns
-  after the finish stage's Vt swaps, with 400 slew pins. The nets that
-  its repair changes are routed again around the kept wires and run two
-  to three times their half-perimeter (137 nets grew by more than 20 um),
-  and the five `mnt_rdata` registers that it moves towards their output
-  buffers leave their D drivers and QN loads behind (one D wire went from
-  1 um to 177 um). Its one round of detailed routing leaves 88
-  violations, 76 of them in one spot at the north end of stage macro 3's
-  pin edge, where its global route overflowed; a second round does not
-  clear them. The tile's middle has no routing room to spare: its global
-  route overflows with more than a fifth of M2 to M4 held back (R85b),
-  and its outline follows from its netlist at the required 54% start.
+- Tile closure (rows `fcc_tile:*` and `tile_eco`): the last finished
+  layout, R89, misses setup by 0.408 ns inside and 0.211 ns at the
+  outputs, with 400 slew pins and 88 routing violations; its ECO made the
+  route stage's -0.228 ns worse by moving five `mnt_rdata` registers away
+  from their logic and by routing its changed nets around the kept wires.
+  The flow of 223909e no longer moves registers in the ECO, lays again
+  the kept nets where the ECO's global route overflows, and repairs in a
+  second pass on the first pass's extraction; R90's ECO with these mends
+  had not ended when this was written. The route stage's own loss (R90):
+  its resistance-aware reroute routes critical pick nets at two to three
+  times their length (`net10975`: 77 um apart, 202 um routed, 41 fF
+  extracted), and the global route's estimate, on which the repair
+  before detailed routing works, reads the tile's setup 106 ps light on
+  average over its 500 worst endpoints (1.2 times its wire capacitance
+  extracted). A reroute that favours the critical nets and a scaled
+  estimate have been probed on the global route only.
 - Top (R89, rows `fcc_top:*`): one slew pin at 321.9 ps against 320 ps
   at SS, and levels, since the tile's own run fails.
 - Own checks (`make checks` on R89): SLVT share, MBIST on the final
@@ -164,8 +168,11 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   adapter's burst at ten cycles.
 - Scripts kept in the tree outside the build and CI:
   `flow/eco_pass.tcl`, the ECO stage that passed a routed database on
-  unchanged, last used by the Makefile at e192a59, and
-  `scripts/drt_more.tcl`, the probe of run R85c, at 89b9d7c.
+  unchanged, last used by the Makefile at e192a59;
+  `scripts/drt_more.tcl`, the probe of run R85c, at 89b9d7c; and
+  `flow/retired/eco_move_registers.tcl`, the ECO's move of output
+  registers, which runs as part of `flow/eco_repair.tcl` at 9e64b20
+  (R89's tile ECO ran it at 1c0dd4e).
 - Hand-off views (`make handoff`) were last written from the R49 tile and
   the R52 top (R58); since closure left misses, release 1.0 has not been
   made.
