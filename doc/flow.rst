@@ -558,13 +558,13 @@ changes in turn. A pass that changes nothing still runs one round of
 detailed routing, which on the allocator's probe took about 7 minutes on
 three threads.
 
-================= ============ ========= ========= ========== ===================
-level             electrical   hold      setup     guides     then at finish
-================= ============ ========= ========= ========== ===================
+================= ============ ========= ========= =========== ===================
+level             electrical   hold      setup     guides      then at finish
+================= ============ ========= ========= =========== ===================
 allocator         no           5 ps      20 ps     incremental none
-tile              30% slew     10 ps     20 ps     kept wires Vt swaps, 10 ps
-top               25% slew     15 ps     5 ps      kept wires Vt swaps, 5 ps
-================= ============ ========= ========= ========== ===================
+tile              30% slew     10 ps     20 ps     kept wires  Vt swaps, 10 ps
+top               25% slew     15 ps     5 ps      kept wires  Vt swaps, 5 ps
+================= ============ ========= ========= =========== ===================
 
 The finish stage's Vt swaps, which move no wire, take back part of what
 the routed ECO loses against its repair. On the tile of R89 they did not

@@ -1,5 +1,5 @@
 R90: the tile's ECO mended, and the route stage's own loss found in its global route
-===================================================================================
+====================================================================================
 
 R89's tile missed by far more than its earlier layouts: -0.228 ns extracted
 after its route stage, -0.513 ns after its ECO and -0.408 ns after the
@@ -105,12 +105,11 @@ kept net with its guides, and read 53,728 violations after its first
 pass, against 353 in R88's ECO; why the first pass reads so many more has
 not been looked into.
 
-Its detailed routing read 53,728, 11,480, 8,732, 3,449, 2,207, 1,661,
-1,447, 1,211 and 1,163 violations after its first nine passes of 17, about
-5 minutes each on 15 threads, when this record was written (11:53 UTC on
-the run's machine). The route stage's own wires routed on with no change
-had read 958 after their ninth pass (R85c). The round, pass 2,
-finish and views had not ended.
+Its detailed routing read 53,728, 11,480, 8,732, 3,449, 2,207, 1,661, 1,447, 1,211, 1,163, 1,066, 776, 699 violations after its first 12 passes of
+17, 5 to 10 minutes each on 15 threads, when this record was last written
+(12:21 UTC on the run's machine); the route stage's own wires, routed on
+with no change, had read 958 after their ninth pass and 416 after their
+twelfth (R85c). The round, pass 2, finish and views had not ended.
 
 What is open
 ------------
