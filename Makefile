@@ -184,7 +184,7 @@ LAYER_ADJUSTMENTS_fcc_alloc := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 LAYER_ADJUSTMENTS_fcc_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0
 # The global-route stage (flow/grt.tcl) takes grt_settings, detailed
 # routing (flow/route.tcl) drt_settings, and the ECOs both.
-grt_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
+grt_settings = LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS_$(1))" LAYER_RC_SCALE="$(LAYER_RC_SCALE_$(1))" GR_OVERFLOW_LIMIT=$(GR_OVERFLOW_LIMIT_$(1)) GR_ARGS="$(GR_ARGS_$(1))" \
   REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" ROUTE_REPAIR=$(ROUTE_REPAIR_$(1)) ROUTE_REROUTE=$(ROUTE_REROUTE_$(1)) \
   ROUTE_WNS_LIMIT_NS=$(ROUTE_WNS_LIMIT_NS_$(1)) SETUP_MARGIN_NS=0.01 HOLD_MARGIN_NS=$(ROUTE_HOLD_MARGIN_NS_$(1))
 drt_settings = DRT_END_ITERATION=$(or $(DRT_END_ITERATION_$(1)),64)
@@ -244,7 +244,14 @@ REPAIR_DESIGN_ARGS_fcc_top := -slew_margin 20 -cap_margin 10
 # in setup repair on the fanout-limited placement (R72), so the tile now
 # repairs on a plain first route and passes the option to the reroute
 # alone, whose guides detailed routing follows.
-GR_ARGS_fcc_tile := -resistance_aware
+# The tile's reroute also gives the tenth of its nets with the worst
+# slack their way first in its congestion passes. Without that, R90's
+# reroute laid net10975 of the pick path, whose two pins are 77 um apart,
+# over 202 um round the crowded middle (41.1 fF extracted, 115 ps of wire
+# delay and 120 ps more in its load), and other pick nets at two to three
+# times their length; with -critical_nets_percentage 10 the same reroute
+# laid it over 109 um (probe on R90's grt.odb).
+GR_ARGS_fcc_tile := -resistance_aware -critical_nets_percentage 10
 ROUTE_REPAIR_fcc_tile := 1
 ROUTE_REPAIR_fcc_alloc := 1
 ROUTE_REPAIR_fcc_top := 1
@@ -253,6 +260,23 @@ ROUTE_REROUTE_fcc_alloc := incremental
 ROUTE_REROUTE_fcc_top := incremental
 GR_ARGS_fcc_alloc :=
 GR_ARGS_fcc_top :=
+
+# Layer resistance and capacitance of the global route's estimate, as
+# factors on the kit's figures (flow/layer_rc.tcl), for the repair at
+# global route. On the tile's R90 route stage the kit's figures read setup
+# 106 ps better than the extraction on average over the 500 worst
+# endpoints (62 ps in the median), and the extraction carried 1.18 to 1.24
+# times their wire capacitance on nets over 10 um; scaled by 1.2 they read
+# 19 ps worse on average (5 ps better in the median) (scripts/
+# rc_calibration.tcl and .py). On the allocator the kit's figures read 16
+# ps worse than its extraction, and it keeps them. Until R90 the tile's
+# pre-route hook raised M2 to M5's capacitance by a quarter with
+# set_layer_rc -capacitance alone, which set their resistance to zero in
+# the estimate and in the database's layers, so that the repair saw no
+# wire resistance and the resistance-aware reroute had none to weigh.
+LAYER_RC_SCALE_fcc_tile := 1.2 1.2
+LAYER_RC_SCALE_fcc_alloc :=
+LAYER_RC_SCALE_fcc_top :=
 
 # Global-route overflow that detailed routing may start on
 GR_OVERFLOW_LIMIT_fcc_tile := 0
@@ -470,7 +494,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 
 $(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/cts.odb $$(VIEW_LIBS_$(1)) $$(SDC_$(1)) $$(wildcard $$(dir $$(SDC_$(1)))*.tcl) \
-	  flow/platform.tcl flow/settings.tcl flow/grt.tcl flow/stage_report.tcl \
+	  flow/platform.tcl flow/settings.tcl flow/grt.tcl flow/layer_rc.tcl flow/stage_report.tcl \
 	  $$(wildcard flow/hooks/$(1)_pre_route.tcl flow/hooks/$(1)_bumps.tcl),$$(call grt_settings,$(1)) $$(TOP_LAYER_$(1)))
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.sum

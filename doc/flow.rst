@@ -473,13 +473,23 @@ once the router had ended its incremental mode.
 The estimate misses the routed timing. On the R49 route database a fresh
 global route read -23 ps where the extraction read -111 ps, and the nets of
 the worst paths carried 24 to 32% more capacitance once routed, at about the
-same resistance (R59). The tile's pre-route hook raises the M2 to M5
-capacitance of the estimate by 25%. On the rebuilt tile (R60) the repaired
-second route then read -4 ps and the extraction -188 ps, on the reset tree
-from ``rst_n`` and on the maintenance macro select, whose placement buffers
-drive 18 to 39 loads over 30 to 57 um and saw 73 to 132 ps of wire delay.
-The correction does not close the gap, and the remaining cause lies in how
-the detailed router lays these nets.
+same resistance (R59). From R60 to R90 a pre-route hook of the tile raised
+the M2 to M5 capacitance of the estimate by 25% with ``set_layer_rc
+-capacitance`` alone, which sets those layers' resistance to zero, in the
+estimate and in the session's database layers. The repair at global route
+then saw no wire resistance, and the resistance-aware reroute had none to
+weigh: the repaired route read -4 ps and the extraction -188 ps (R60), and
+-7 ps against -228 ps (R85 to R90). The hook is gone. ``flow/layer_rc.tcl``
+scales both figures of every routing layer by ``LAYER_RC_SCALE``, per
+corner and without touching the database, and the tile takes 1.2 for
+both: on the R90 route stage the kit's figures read setup 106 ps better
+than the extraction on average over the 500 worst endpoints, and 1.2
+times them 19 ps worse (``scripts/rc_calibration.tcl`` and ``.py``). The
+tile's reroute also passes ``-critical_nets_percentage 10``, since R90's
+laid pick nets at two to three times their length round the crowded
+middle (``net10975``: 77 um apart, 202 um routed, 41 fF extracted); on
+R90's database the option laid it over 109 um. Neither change has been
+through a route stage yet.
 
 =============================== ========= ======== ======== ======== ==========
 tile global route               M2        M3       M4       M5       overflow

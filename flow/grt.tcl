@@ -9,6 +9,7 @@ set top_layer $::env(TOP_LAYER)
 source flow/platform.tcl
 read_db $out/cts.odb
 source flow/settings.tcl
+source flow/layer_rc.tcl
 source flow/stage_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

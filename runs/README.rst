@@ -138,6 +138,8 @@ R89   all        own checks, flat timing      -0.408      -65.962   +0.007   n/a
 R90   fcc_alloc  whole sign-off run, PASS     +0.019      0.000     +0.008   0         0         7,127 die     `R90 <r22_route_estimate.rst>`_
 R90   fcc_tile   route stage, seven passes    -0.228      -27.253   -0.010   0         2,496     14,109 die    `R90 <r22_route_estimate.rst>`_
 R90   fcc_tile   ECO pass 1, 12 passes of 17  n/a         n/a       n/a      16, 0     699       14,109 die    `R90 <r22_route_estimate.rst>`_
+R90a  fcc_tile   grt stage probe, two mends   -0.037 est  -0.264    +0.005   0         n/a       14,109 die    `R90 <r22_route_estimate.rst>`_
+R90b  fcc_alloc  ECO flavour swaps, probe     +0.051      0.000     +0.010   0         0         7,127 die     `R90 <r22_route_estimate.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================
 
 Layout pictures: after placement, the tile of R85 and the allocator of R81

@@ -86,8 +86,13 @@ Where the 0.22 ns goes (excerpt ``excerpts/r90_tile_route_estimate.txt``):
   routed ``net10975`` over 109 um instead of 202 and ``net16213`` over 152
   instead of 221, with -26 ps on its own estimate.
 
-Both belong to the global-route stage, before detailed routing; the ECO
-can only repair after it. They have not been through a route stage yet.
+- Under both, the stage's own estimate timed M2 to M5 at no resistance:
+  the tile's pre-route hook, meant to raise their capacitance, zeroed it
+  (R90a below).
+
+All three belong to the global-route stage, before detailed routing; the
+ECO can only repair after it. Their mends have not been through a route
+stage yet.
 
 R90: the tile's ECO, pass 1
 ---------------------------
@@ -111,12 +116,66 @@ Its detailed routing read 53,728, 11,480, 8,732, 3,449, 2,207, 1,661, 1,447, 1,2
 with no change, had read 958 after their ninth pass and 416 after their
 twelfth (R85c). The round, pass 2, finish and views had not ended.
 
+R90a: the global-route stage with both mends (probe), and the hook that zeroed the resistance
+---------------------------------------------------------------------------------------------
+
+A copy of R90's ``cts.odb`` went through ``flow/grt.tcl`` with the
+estimate's layer resistance and capacitance scaled by 1.2
+(``flow/layer_rc.tcl``, ``LAYER_RC_SCALE``) and the reroute given
+``-critical_nets_percentage 10``, four threads (excerpt
+``excerpts/r90a_tile_grt_probe.txt``). The repair put in 624 buffers for
+slew and capacitance (350 in R90's own stage) and resized 1,177 cells for
+setup (394 up, 783 to another flavour; 318 in R90), and ended at -71 ps;
+the reroute left no overflow at 62.47% usage, and the stage ended at setup
+-37 ps (TNS -0.26 ns) and hold +5 ps at the fast corner on its own
+estimate. It took 130 minutes on four threads, against 99 on fifteen.
+
+Reading why the probe's estimate moved so far showed a defect older than
+this round. The tile's pre-route hook (``flow/hooks/fcc_tile_pre_route.tcl``,
+from R60) raised M2 to M5's capacitance by a quarter with ``set_layer_rc
+-layer M2 -capacitance ...`` alone, and that command sets the layer's
+resistance to zero when it is given no ``-resistance``, in the estimate
+of every corner and in the session's database layers. On a floorplan
+database, M3 read 36.3 ohm/um and 0.154 fF/um before the hook and 0 ohm/um
+and 0.192 fF/um after it, and its resistance per square went from 0.654
+to 0. Since R60 the tile's repair at global route has therefore timed its
+nets with no wire resistance, and its resistance-aware reroute has had no
+resistance to weigh: the repaired route read -4 ps and the extraction
+-188 ps in R60, -7 ps and -228 ps in R85 to R90. The calibration above was
+made without the hook, on the kit's figures. In the probe the hook ran
+after the scaling, so it timed M2 to M5 at no resistance and 1.5 times the
+kit's capacitance; its figures are of that setting, not of the one now in
+the flow. The hook is removed, and ``flow/layer_rc.tcl`` scales both
+figures per corner without touching the database. No global-route stage
+has run with the flow as it now stands.
+
+R90b: flavour swaps in the ECO (probe)
+--------------------------------------
+
+Of the 735 resizes of R90's first ECO pass, 493 only swapped a cell to
+another threshold-voltage flavour. The kit's L, R and SL cells differ only
+in their implant layer (their LEF entries are the same but for it), so
+such a cell keeps its pins, and the finish stage already swaps flavours on
+routed wires. The ECO laid the wires of their nets again all the same. A
+version of ``flow/eco_keep.tcl`` that keeps them, run on a copy of the
+allocator's route stage with a setup margin of 60 ps so that its repair
+swaps (two threads; excerpt ``excerpts/r90b_alloc_eco_flavour.txt``):
+271 changed cells on 482 nets and 102 flavour swaps
+that kept their wires, and its round of detailed routing ended with no
+violation after 1,379, 79, 30, 3, 3 and 0 in six passes, with setup
++51 ps at the slow corner and hold +10 ps at the fast one extracted
+(+19 ps and +8 ps on the route stage). That version is the
+ECO's from a later commit of this round; R90's own ECO runs the version
+of 223909e.
+
 What is open
 ------------
 
 - The tile has no finished layout of this flow; its last finished layout
-  is R89's (1c0dd4e), with the misses that R89's record lists.
+  is R89's (1c0dd4e), with the misses that R89's record lists. R90's ECO
+  runs the flow of 223909e on a route stage whose repair timed no wire
+  resistance.
+- The global-route stage as it now stands (no hook, both figures scaled
+  by 1.2, critical nets first in the reroute) and the ECO that keeps the
+  wires of flavour swaps have not run on the tile.
 - The top has not been built on a new tile; its last build is R89's.
-- The global-route stage's mends above (critical nets in the reroute,
-  the estimate scaled to the tile's extraction) have not run through a
-  route stage.

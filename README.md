@@ -19,8 +19,9 @@ the pass-through stations in the two vertical channels. The picture after
 placement is [runs/fcc_top_place.png](runs/fcc_top_place.png).
 
 **Status.** The design is not signed off. Figures below come from the
-runs named with them. This README describes commit 223909e's flow and
-the runs R89 and R90. R89 is the last finished layout of the tile and the
+runs named with them. Its figures come from the runs R89 and R90; R90
+ran the flow of 223909e, and the global-route stage and the ECO have
+changed since, as below. R89 is the last finished layout of the tile and the
 top (the tile's ECO, finish and views and the top's whole build at
 1c0dd4e, record [runs/r21_signoff_levels.rst](runs/r21_signoff_levels.rst)).
 R90 rebuilt every level's stages from an empty build folder on a new
@@ -47,9 +48,15 @@ when this was written; its record is
   two passes, the second repairing on the first's extraction (a1339b0,
   223909e). R90's route stage repeats R88 (-0.228 ns extracted, 2,496
   violations after seven passes), and its loss lies in the global-route
-  stage: the reroute sends timing-critical pick nets round the crowded
-  middle at two to three times their length, and the estimate that the
-  repair there works on reads the tile's setup about 0.1 ns light.
+  stage: a pre-route hook of the tile, meant to raise the estimate's
+  capacitance, set M2 to M5's resistance to zero (since R60), so the repair
+  there timed no wire resistance; the kit's own figures also read the
+  tile's setup about 0.1 ns light; and the reroute sends timing-critical
+  pick nets round the crowded middle at two to three times their length.
+  The hook is removed, the estimate is scaled to the tile's extraction
+  and the reroute routes critical nets first, and the ECO keeps the wires
+  of cells that it only swaps to another threshold-voltage flavour; none
+  of these has run on the tile yet.
 - Top: its last build, R89 on the R89 tile, is SIGNOFF FAIL: its own
   timing is met at every corner and mode (setup +25 ps at SS, hold +8 ps
   at FF), its DRC deck, routing and LVS are clean and IR drop is 1.69%;
@@ -140,11 +147,14 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   had not ended when this was written. The route stage's own loss (R90):
   its resistance-aware reroute routes critical pick nets at two to three
   times their length (`net10975`: 77 um apart, 202 um routed, 41 fF
-  extracted), and the global route's estimate, on which the repair
-  before detailed routing works, reads the tile's setup 106 ps light on
-  average over its 500 worst endpoints (1.2 times its wire capacitance
-  extracted). A reroute that favours the critical nets and a scaled
-  estimate have been probed on the global route only.
+  extracted), the estimate on which the repair before detailed routing
+  works had no M2 to M5 resistance (the pre-route hook's `set_layer_rc
+  -capacitance` zeroed it), and the kit's figures read the tile's setup
+  106 ps light on average over its 500 worst endpoints (1.2 times their
+  wire capacitance extracted). The flow now has the hook removed, both
+  figures scaled by 1.2, the critical nets first in the reroute, and an
+  ECO that keeps the wires of flavour swaps; none of this has run through
+  the tile's route stage.
 - Top (R89, rows `fcc_top:*`): one slew pin at 321.9 ps against 320 ps
   at SS, and levels, since the tile's own run fails.
 - Own checks (`make checks` on R89): SLVT share, MBIST on the final
