@@ -143,6 +143,17 @@ proc eco_detours {nets} {
   return [list $count $excess]
 }
 
+# A cell's figures with its master's threshold-voltage flavour left out.
+# The kit's L, R and SL cells share their layout but for the implant
+# layer, so a cell that the repair only swapped to another flavour keeps
+# its pins and its wires, as at the finish stage's swaps. In R90's first
+# pass the setup repair made 493 such swaps of its 735 resizes, and the
+# wires of their nets were laid again.
+proc eco_footprint {figures} {
+  lset figures 0 [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $figures 0] {}]
+  return $figures
+}
+
 # Pins of every net, to find the nets that the repair changes
 set block [ord::get_db_block]
 proc net_pins {block} {
@@ -168,13 +179,14 @@ set macro_buffers [buffer_macro_hold_pins $block [expr {$::env(ECO_MACRO_HOLD_MA
 puts "eco: $macro_buffers hold buffers at register-file pins"
 repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN_NS) * 1000.0}] -repair_tns 100
 
-# Legalize the new, resized and moved cells only
+# Legalize the new, resized and moved cells only; a flavour swap keeps its
+# place
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before $name] eq $now} {
+      && [eco_footprint [dict get $before $name]] eq [eco_footprint $now]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -186,13 +198,17 @@ foreach inst $locked {
 check_placement
 
 # Nets to lay again: those on a new, resized or moved cell, and those
-# whose pins changed, such as the input net of a removed buffer
+# whose pins changed, such as the input net of a removed buffer or a cell
+# whose pins the repair swapped; not those of a flavour swap alone
 set changed {}
+set flavour_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  if {![dict exists $before $name] || [eco_footprint [dict get $before $name]] ne [eco_footprint $now]} {
     lappend changed $inst
+  } elseif {[dict get $before $name] ne $now} {
+    incr flavour_swaps
   }
 }
 set removed 0
@@ -218,7 +234,7 @@ dict for {name names} [net_pins $block] {
     }
   }
 }
-puts "eco: [llength $changed] new, resized or moved cells, $removed removed, [dict size $nets] nets on them"
+puts "eco: [llength $changed] new, resized or moved cells, $removed removed, [dict size $nets] nets on them; $flavour_swaps flavour swaps keep their wires"
 
 set overflow 0
 set ripup_rounds 0
@@ -277,7 +293,7 @@ if {[dict size $nets] > 0 || $removed > 0} {
 
 # The repair's figures, which flow/eco_route.tcl adds to the stage report
 set channel [open $reports/eco_repair.txt w]
-foreach {key value} [list changed_cells [llength $changed] removed_cells $removed \
+foreach {key value} [list changed_cells [llength $changed] flavour_swaps $flavour_swaps removed_cells $removed \
                        macro_hold_buffers $macro_buffers changed_nets [dict size $nets] \
                        ripup_rounds $ripup_rounds ripped_nets $ripped_total \
                        detoured_nets [lindex $detours 0] detour_um [format %.0f [lindex $detours 1]] \

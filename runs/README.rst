@@ -137,7 +137,7 @@ R89   fcc_top    whole sign-off run           +0.025      0.000     +0.008   0  
 R89   all        own checks, flat timing      -0.408      -65.962   +0.007   n/a       n/a       n/a           `R89 <r21_signoff_levels.rst>`_
 R90   fcc_alloc  whole sign-off run, PASS     +0.019      0.000     +0.008   0         0         7,127 die     `R90 <r22_route_estimate.rst>`_
 R90   fcc_tile   route stage, seven passes    -0.228      -27.253   -0.010   0         2,496     14,109 die    `R90 <r22_route_estimate.rst>`_
-R90   fcc_tile   ECO pass 1, 12 passes of 17  n/a         n/a       n/a      16, 0     699       14,109 die    `R90 <r22_route_estimate.rst>`_
+R90   fcc_tile   ECO pass 1, extracted        -0.163      -17.297   +0.000   16, 0     290       14,109 die    `R90 <r22_route_estimate.rst>`_
 R90a  fcc_tile   grt stage probe, two mends   -0.037 est  -0.264    +0.005   0         n/a       14,109 die    `R90 <r22_route_estimate.rst>`_
 R90b  fcc_alloc  ECO flavour swaps, probe     +0.051      0.000     +0.010   0         0         7,127 die     `R90 <r22_route_estimate.rst>`_
 ===== ========== ============================ =========== ========= ======== ========= ========= ============= =======================

@@ -108,13 +108,26 @@ half-perimeter and 20 um more, 7,969 um over it in all. The round of
 detailed routing started with 4,235 open nets (``eco_open.odb``), every
 kept net with its guides, and read 53,728 violations after its first
 pass, against 353 in R88's ECO; why the first pass reads so many more has
-not been looked into.
+not been looked into. The nets that the rip-up laid again are those whose
+pins span the spot, so long nets among them lost wires that did not pass
+through it; a choice by the wires' own path would lay fewer again.
 
-Its detailed routing read 53,728, 11,480, 8,732, 3,449, 2,207, 1,661, 1,447, 1,211, 1,163, 1,066, 776, 699 violations after its first 12 passes of
-17, 5 to 10 minutes each on 15 threads, when this record was last written
-(12:21 UTC on the run's machine); the route stage's own wires, routed on
-with no change, had read 958 after their ninth pass and 416 after their
-twelfth (R85c). The round, pass 2, finish and views had not ended.
+Its detailed routing read 53,728, 11,480, 8,732, 3,449, 2,207, 1,661,
+1,447, 1,211, 1,163, 1,066, 776, 699, 534, 459, 451, 335 and 290
+violations after its 17 passes, 5 to 16 minutes each on 15 threads, 2 h
+39 min in all; the route stage's own wires, routed on with no change, had
+read 88 after their seventeenth pass (R85c), and R88's and R89's ECO round
+88 as well. The round restarted once at its start on DRT-1231 at
+``u_slots.credit[2][0]_reg/SE``, the pin of R85c and R88. Extracted, pass
+1 reads setup -0.163 ns (TNS -17.3 ns) at the slow corner and hold
++0.000 ns at the fast one, against -0.513 ns (TNS -43.0 ns) after R89's
+ECO. The worst paths are no longer the pick: ``mnt_valid`` into the
+maintenance read registers (-163 ps), the ``mnt_rdata`` outputs (-150 ps)
+and the intake heads (-133 ps).
+
+Pass 2 started at 13:43 UTC on the run's machine; it, finish and views
+had not ended when this record was last written, and the session's end
+stops them.
 
 R90a: the global-route stage with both mends (probe), and the hook that zeroed the resistance
 ---------------------------------------------------------------------------------------------

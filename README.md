@@ -26,8 +26,7 @@ top (the tile's ECO, finish and views and the top's whole build at
 1c0dd4e, record [runs/r21_signoff_levels.rst](runs/r21_signoff_levels.rst)).
 R90 rebuilt every level's stages from an empty build folder on a new
 machine with the flow of 223909e: the allocator through its sign-off run,
-the tile through its route stage and into its ECO, which had not ended
-when this was written; its record is
+the tile through its route stage and the first of its two ECO passes; its record is
 [runs/r22_route_estimate.rst](runs/r22_route_estimate.rst). No whole
 `make signoff` from an empty folder has been run on this flow.
 
@@ -46,7 +45,12 @@ when this was written; its record is
   one DRC marker. Since then the ECO moves no register, lays again the
   kept nets at the cells where its global route overflows, and runs in
   two passes, the second repairing on the first's extraction (a1339b0,
-  223909e). R90's route stage repeats R88 (-0.228 ns extracted, 2,496
+  223909e). R90's first ECO pass with these mends reads setup -0.163 ns
+  extracted (TNS -17.3 ns; R89's ECO read -0.513 ns) and hold +0.000 ns at
+  FF, with 290 routing violations left; its worst paths are now the
+  maintenance read registers and outputs and the intake heads, not the
+  pick. Its second pass, finish and views were still running when this
+  was written. R90's route stage repeats R88 (-0.228 ns extracted, 2,496
   violations after seven passes), and its loss lies in the global-route
   stage: a pre-route hook of the tile, meant to raise the estimate's
   capacitance, set M2 to M5's resistance to zero (since R60), so the repair
@@ -143,8 +147,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
   from their logic and by routing its changed nets around the kept wires.
   The flow of 223909e no longer moves registers in the ECO, lays again
   the kept nets where the ECO's global route overflows, and repairs in a
-  second pass on the first pass's extraction; R90's ECO with these mends
-  had not ended when this was written. The route stage's own loss (R90):
+  second pass on the first pass's extraction; R90's first pass with these
+  mends reads -0.163 ns extracted with 290 routing violations (R89: 88),
+  its second pass had not ended when this was written, and the rip-up,
+  which chooses nets by their pins' span, laid 867 kept nets again. The route stage's own loss (R90):
   its resistance-aware reroute routes critical pick nets at two to three
   times their length (`net10975`: 77 um apart, 202 um routed, 41 fF
   extracted), the estimate on which the repair before detailed routing
