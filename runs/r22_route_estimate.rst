@@ -125,9 +125,11 @@ ECO. The worst paths are no longer the pick: ``mnt_valid`` into the
 maintenance read registers (-163 ps), the ``mnt_rdata`` outputs (-150 ps)
 and the intake heads (-133 ps).
 
-Pass 2 started at 13:43 UTC on the run's machine; it, finish and views
-had not ended when this record was last written, and the session's end
-stops them.
+Pass 2 started at 13:43 UTC on the run's machine. By 14:04 its repair,
+on pass 1's extraction, had put in 173 buffers for slew and capacitance
+and resized 35 cells, and 25 buffers for hold, and was in its setup
+repair; it, finish and views had not ended when this record was last
+written, and the session's end stops them.
 
 R90a: the global-route stage with both mends (probe), and the hook that zeroed the resistance
 ---------------------------------------------------------------------------------------------

@@ -119,8 +119,8 @@ at each level, the floorplan check and its planted-fault test, the reference
 model's tests, the four-state reset check with its planted fault, and the
 SLVT count's planted-fault test and the flat timing script's test on
 planted logs, and the product-test tables against their source. It runs
-three steps at a time. It passed 18 of 18 steps in a fresh clone of
-223909e in about 18 minutes, beside the R90 runs.
+three steps at a time. It passed 18 of 18 steps in fresh clones of
+223909e and of 3fdc9c6, in about 18 and 17 minutes, beside the R90 runs.
 
 `make final` builds every level to GDS and its views (the partitions side by
 side, then the top),
